@@ -1,0 +1,385 @@
+Interface
+=========
+
+pascoite_ntb takes 64 B dirty cache lines on its west edge, sends them to the partner controller as PCIe posted writes on its east edge, and reports each descriptor on the west edge once a flush read has proved every one of its writes durable. This document gives what is seen at the ports and registers. It is the reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - core_clk
+     - in
+     - 943 ps. Clocks the west ports, the registers and the whole write path.
+   * - link_clk
+     - in
+     - 1000 ps, asynchronous to core_clk. Clocks every lk\_ port.
+   * - apb_clk
+     - in
+     - 10 ns, asynchronous to both. Clocks every apb\_ port.
+   * - core_rst_n, link_rst_n, apb_rst_n
+     - in
+     - Active-low resets, one per clock domain, asynchronous in assertion and release.
+   * - scan_en, scan_mode
+     - in
+     - Test controls. Both must be 0 in functional operation.
+   * - scan_in[7:0], scan_out[7:0]
+     - in, out
+     - Scan chains. scan_out is 0 outside scan shift.
+
+A reset must be held for at least four cycles of its own clock, with that clock running. A domain leaves reset four cycles after its pin is released, because the release and the assertion both pass a two-stage synchronizer and then two more register stages. While a domain is in reset, none of its ports accepts a transfer: cw_ready, lk_rx_ready and apb_pready are 0 and dd_valid and lk_tx_valid are 0.
+
+Cache write port (west, core_clk)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - cw_valid
+     - 1
+     - in
+     - A beat is offered.
+   * - cw_ready
+     - 1
+     - out
+     - The beat is taken in a cycle with cw_valid and cw_ready both 1. Driven from a register.
+   * - cw_data
+     - 256
+     - in
+     - 32 bytes of the line. Byte k of the beat is the byte at address cw_addr + k.
+   * - cw_be
+     - 32
+     - in
+     - Byte enables, one per byte of cw_data.
+   * - cw_addr
+     - 48
+     - in
+     - Local byte address of the beat. Bits 4:0 are 0. Bit 5 is 0 on the first beat of a line and 1 on the second.
+   * - cw_id
+     - 8
+     - in
+     - Descriptor ID.
+   * - cw_eod
+     - 1
+     - in
+     - Set on the second beat of a descriptor's last line.
+
+A line is two beats with the same cw_id and the same cw_addr[47:6], first bit 5 = 0, then bit 5 = 1. Beats of one line may be separated by idle cycles. A descriptor is a run of lines with one ID, ended by cw_eod. Descriptors follow each other without interleaving. IDs must be issued in increasing order modulo 256, starting from 0 after a core reset, and an ID may be reused only after its done report. A line with a cw_id other than the expected one is still sent under its own ID, and sets the error bit ID_SEQUENCE.
+
+A beat whose byte enables are all 0 is accepted and sends nothing. A line is sent as the smallest number of posted writes whose first and last DW enables express its byte enables (see Splitting).
+
+cw_ready is 0 while the core domain is in reset, while CTRL.ENABLE is 0, while the link is down or a replay is queued, for the quiet time after a core reset, and whenever the write path is full. It may drop at any cycle. A beat offered in the first cycle after cw_ready rises is taken.
+
+Descriptor done port (west, core_clk)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - dd_valid
+     - 1
+     - out
+     - A descriptor is reported. There is no ready: a report is one cycle.
+   * - dd_id
+     - 8
+     - out
+     - Its ID.
+   * - dd_status
+     - 4
+     - out
+     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: some of its writes were sent again after a link drop or a flush time-out.
+   * - dd_info
+     - 60
+     - out
+     - Bits 47:0: local address of the descriptor's first line. Bits 59:48: the number of lines, saturating at 4095.
+
+Every output is driven from a register. Descriptors are reported exactly once each, in ID order, at most one per cycle. A descriptor is reported only after the completion of a flush read issued after its last write has been received in the link epoch of those writes (see Durability). A line that is not sent because of a window miss or a limit error still counts for its descriptor, and its status bit is set. A descriptor all of whose lines were errored is reported after a flush read too, so order is kept.
+
+Link transmit port (east, link_clk)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - lk_tx_valid
+     - 1
+     - out
+     - A beat of a TLP is presented.
+   * - lk_tx_ready
+     - 1
+     - in
+     - The controller takes the beat in a cycle with lk_tx_valid and lk_tx_ready both 1.
+   * - lk_tx_sop
+     - 1
+     - out
+     - First beat of a TLP. lk_tx_hdr is valid in this beat only.
+   * - lk_tx_eop
+     - 1
+     - out
+     - Last beat of a TLP.
+   * - lk_tx_hdr
+     - 128
+     - out
+     - The 4-DW header, DW0 in bits 31:0.
+   * - lk_tx_data
+     - 256
+     - out
+     - Payload, address aligned: the DW at partner address A sits in lane A[4:2].
+   * - lk_tx_dwen
+     - 8
+     - out
+     - Lanes of lk_tx_data that carry payload. 0 for a read.
+
+All outputs come from registers and hold their values while lk_tx_valid is 1 and lk_tx_ready is 0. The beats of one TLP are presented back to back when the controller is ready. A memory write of n payload beats takes n cycles, the header beside the first beat. A flush read takes one cycle with sop, eop and no payload.
+
+Link receive port (east, link_clk)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - lk_rx_valid
+     - 1
+     - in
+     - A beat of a received TLP.
+   * - lk_rx_ready
+     - 1
+     - out
+     - The beat is taken in a cycle with lk_rx_valid and lk_rx_ready both 1. Driven from a register.
+   * - lk_rx_sop, lk_rx_eop
+     - 1 each
+     - in
+     - First and last beat of a TLP.
+   * - lk_rx_hdr
+     - 128
+     - in
+     - Header, valid with sop, DW0 in bits 31:0.
+   * - lk_rx_data
+     - 256
+     - in
+     - Payload. Only DW0 of the first beat is read.
+   * - lk_up
+     - 1
+     - in
+     - The link is up. Asynchronous level.
+
+The block expects only completions. A received TLP that is not a completion (Cpl or CplD) for this requester ID is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. Completion data beyond the first DW is not read.
+
+Register port (south, apb_clk)
+------------------------------
+
+APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes about six apb_clk cycles of wait. An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
+
+TLP formats
+-----------
+
+Memory write header (4 DW), as sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:29
+     - Fmt
+     - 3'b011
+   * - 28:24
+     - Type
+     - 5'b00000
+   * - 9:0
+     - Length
+     - Payload DWs, 1 to 64
+   * - 63:48
+     - Requester ID
+     - REQUESTER_ID
+   * - 47:40
+     - Tag
+     - 0
+   * - 39:36, 35:32
+     - Last DW BE, First DW BE
+     - Byte enables of the last and first DW. Last DW BE is 0 for a 1-DW write.
+   * - 127:66
+     - Address[63:2]
+     - Partner address of the first DW; bits 63:48 are 0. DW2 (bits 95:64) holds address[63:32] and DW3 (bits 127:96) address[31:2] with 2'b00 below.
+
+Other header bits are 0. Flush read header: Fmt 3'b001, Type 5'b00000, Length 1, First DW BE 4'hF, Last DW BE 0, address FLUSH_ADDR, and a 10-bit tag: bits 9:8 of the tag in DW0 bit 23 (T9) and bit 19 (T8), bits 7:0 in the Tag field. Tag bits 9:7 hold the link epoch and bits 6:0 the scoreboard index.
+
+A completion is accepted when DW0 Fmt/Type is Cpl (3'b000, 5'b01010) or CplD (3'b010, 5'b01010), DW2 bits 31:16 equal REQUESTER_ID, and it ends with eop. Its status is DW1 bits 15:13; its tag is {DW0 bit 23, DW0 bit 19, DW2 bits 15:8}.
+
+Splitting
+---------
+
+Consecutive lines of one descriptor whose partner addresses follow each other are joined into one write while the link side still has a TLP queued. A write is closed at a 256 B or 4 KB partner-address boundary, at a line whose byte enables it cannot take, at the end of a descriptor, when the next line does not follow, and when the link side has nothing queued. The byte enables of one write must be all ones except in its first and last DW, so a line with holes is cut into several writes, one per run of enabled DWs, each with the first and last DW enables of its run. Runs that start or end inside a DW keep the DW's partial enables. A write is never longer than 256 B.
+
+Address translation
+-------------------
+
+The window table has 128 entries. WINDOW_SIZE.LOG2 = s selects windows of 2^s bytes (s from 12 to 40). A beat's window is index = cw_addr[s+6:s], and its offset is cw_addr mod 2^s. An entry is {VALID in bit 63, LIMIT in bits 62:48, BASE in bits 47:0}. The line is sent to BASE + offset, modulo 2^48, when VALID is 1 and offset < LIMIT x 4096; LIMIT = 0 means the whole window. A line with VALID = 0 is a window miss, one with the offset at or past the limit a limit error; either is not sent, counts in ERROR_STATUS and sets its descriptor's status. The translation is done per line, on its first beat.
+
+Flush reads and durability
+--------------------------
+
+Every TLP the block sends is held in the replay store (512 entries of 32 bytes; a header takes one entry and each payload beat one) until a flush covering it completes. After each descriptor's last write a flush read follows in the same stream. A flush read is also inserted between two writes once 128 entries have been written since the last flush read, so that a descriptor larger than the store still frees entries.
+
+A completion is acted on only when its tag is outstanding in the current epoch, its read lies between the store's oldest unproven entry (tail) and its newest (head), and no later completion has already moved the tail past it. It then frees every entry up to and including its read, and every descriptor whose last write lies before it becomes done. A completion with a status other than successful still proves order; it sets CPL_ERROR and bit 2 of the status of each descriptor that it makes done. Any other completion only releases its tag, and one from an earlier epoch is dropped and counted as stale.
+
+A flush read that has no completion after CPL_TIMEOUT is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
+
+Link drop and replay
+--------------------
+
+When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since it was left.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped for the quiet time, one CPL_TIMEOUT at its reset value, so that no completion of a read issued before the reset can prove a later write. The next descriptor ID expected is 0.
+   * - link_rst_n alone
+     - Acts as a link drop. A TLP being presented is cut, and lk_tx_valid is 0 until the link domain is out of reset.
+   * - apb_rst_n alone
+     - Ends an APB access in flight with an error. The registers, the window table and the traffic are not affected.
+
+Register map
+------------
+
+Every register is 32 bits. Reset values are 0 unless given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0: LINK_UP as seen by the core domain. 1: REPLAY (a replay is being queued). 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
+   * - 0x008
+     - WINDOW_SIZE
+     - RW
+     - 5:0: LOG2, reset 12. Values below 12 read and act as 12, above 40 as 40.
+   * - 0x00C
+     - FLUSH_ADDR_LO
+     - RW
+     - 31:2: flush read address bits 31:2.
+   * - 0x010
+     - FLUSH_ADDR_HI
+     - RW
+     - 15:0: flush read address bits 47:32.
+   * - 0x014
+     - REQUESTER_ID
+     - RW
+     - 15:0: requester ID of every request, and the one completions must carry.
+   * - 0x018
+     - CPL_TIMEOUT
+     - RW
+     - 15:0: flush completion time-out in units of 16 core_clk cycles, reset 256 (4096 cycles). 0 acts as 1.
+   * - 0x020
+     - TABLE_INDEX
+     - RW
+     - 6:0: window table entry for TABLE_CMD.
+   * - 0x024
+     - TABLE_DATA_LO
+     - RW
+     - Entry bits 31:0.
+   * - 0x028
+     - TABLE_DATA_HI
+     - RW
+     - Entry bits 63:32.
+   * - 0x02C
+     - TABLE_CMD
+     - WO
+     - Write 1: write TABLE_DATA to the entry. Write 2: read the entry into TABLE_DATA. The access is done before the APB write completes.
+   * - 0x030
+     - ERROR_STATUS
+     - W1C
+     - 0: WINDOW_MISS. 1: LIMIT. 2: CPL_ERROR. 3: CPL_TIMEOUT. 4: STALE (completion from an earlier epoch). 5: UNEXPECTED (tag not outstanding). 6: MALFORMED. 7: ID_SEQUENCE.
+   * - 0x034
+     - IRQ_MASK
+     - RW
+     - One enable per ERROR_STATUS bit. apb_irq = CTRL.IRQ_ENABLE and any enabled error bit set.
+   * - 0x038
+     - FLUSH_DATA
+     - RO
+     - DW0 of the last completion that was acted on.
+   * - 0x040
+     - LINES
+     - RO
+     - Lines taken, modulo 2^32.
+   * - 0x044
+     - WRITES
+     - RO
+     - Memory writes queued, first sends only.
+   * - 0x048
+     - FLUSHES
+     - RO
+     - Flush reads issued, re-issues included.
+   * - 0x04C
+     - DONE
+     - RO
+     - Descriptors reported.
+   * - 0x050
+     - STALE
+     - RO
+     - Completions dropped as stale.
+   * - 0x054
+     - TIMEOUTS
+     - RO
+     - Flush time-outs.
+   * - 0x058
+     - LINK_DROPS
+     - RO
+     - Link drops seen by the core domain.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A TABLE_CMD write and the lookups of the same window
+     - The table is single ported and the lookup wins. The table access takes the first cycle without a lookup, at most two cycles later. Lines whose lookup is before that cycle use the old entry, later ones the new.
+   * - A record write and a retire read of the reorder buffer
+     - The write wins and nothing is reported in that cycle.
+   * - Completions for several outstanding flushes
+     - Any order is allowed. The first completion to arrive that lies in range makes done everything before its read. A completion for an earlier read that arrives after it only releases its tag.
+   * - A completion in the same cycle as the tag's time-out
+     - The completion wins.
+   * - lk_up falls at any stage of a write
+     - The write is either presented whole before the drop, or not at all and then replayed.
+   * - A reset of one domain
+     - As given under Resets of one domain. The first transfer offered in the first cycle after the port's ready rises is taken.
