@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. Bench runs are named test=NAME, and the bench's file list is in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - A 64-line descriptor with cw_be = 0x0F0F0F0F on every beat needs 1,025 store entries against 512. Its only flush waits behind a write that never enters the full store, and cw_ready stays low.
+     - An intermediate flush read every N = 128 entries. Only a flush after a descriptor's last write can mark it done.
+     - test=sparse. Pipeline model, store smaller than a descriptor, no intermediate flush fails.
+   * - R2
+     - high
+     - A header cycle per write and a flush cycle per descriptor give 8 beats in 10 cycles. The single-port store needs 10 cycles per 256 B descriptor.
+     - Header beside the first data beat. Header and flush entries through a side buffer into the other store pair.
+     - test=workload with 1, 4 and 16 writes per descriptor, link_throughput_pct at least 88.89.
+   * - R3
+     - high
+     - Flushes FA, FB, FC. FB completes first and the tail passes FA. FA's completion then compares as lying beyond C's last write, and C is reported before FC completes.
+     - A completion acts only when its read lies between tail and head, otherwise it releases its tag.
+     - test=reorder. Message and pipeline models, acting outside tail..head fails.
+   * - R4
+     - high
+     - A reset of one side of a crossing leaves the other side's pointer or request toggle out of step. lk_up falls inside an open write, whose header then takes the replay's payload.
+     - Each crossing is reset as one unit. Four-phase register handshake. FIFO entries carry the epoch.
+     - test=resets, test=linkdrop. Pipeline model, a replay that stops at the open write fails.
+   * - R5
+     - high
+     - After a drop, a new descriptor takes the freed tag index. The old epoch's completion matches it and reports writes that a second drop loses.
+     - 10-bit tags with the epoch in bits 9:7. An epoch value is not reused within CPL_TIMEOUT of leaving it.
+     - test=linkdrop. Message model, early epoch reuse fails.
+   * - R6
+     - high
+     - ASAP7's scan flops have no reset pin, and a synchronizer stage on a chain pulses the reset during shift.
+     - Synchronous resets from the synchronizer. Only its flops are asynchronous and off the chains. Bypass in scan_mode.
+     - Chain listing script, gate-level shift simulation, shift-mode timing at FF.
+   * - R7
+     - medium
+     - A descriptor whose last line misses every window issues no flush, and the retire head stops.
+     - An errored line still carries the descriptor's end, and the final flush is issued.
+     - test=errors.
+   * - R8
+     - medium
+     - A 4-line descriptor into an idle block sends its first line after about 18 ns against 15.43 ns.
+     - Lines are joined only while the link side has a TLP queued. The header is written with the closing beat.
+     - test=workload, write_latency_ns over 16 or more phases.
+   * - R9
+     - medium
+     - The first round-trip bound left out the flush interval and the FIFO backlog, and 32 tags cap 256 B descriptors near 240 ns.
+     - N, the round-trip limit and the FLUSH_TAGS floor are derived together in the Specification.
+     - test=workload with the partner at the round-trip limit, and above it.
+   * - R10
+     - medium
+     - A reorder SRAM clock at +60 ps exceeds the insertion limit and costs hold buffers on 74 inputs.
+     - Reorder SRAM clock at 0 ps, because the loop has about 200 ps of slack.
+     - Clock tree run, timing to the reorder SRAM address at SS and FF.
+   * - R11
+     - medium
+     - Delay cells on leaf nets cannot make an SRAM clock pin 60 ps early.
+     - Early pins hang on a tree node found by query, at least their offset ahead of the leaf mean, then trimmed.
+     - Schedule comparison after clock tree synthesis and after routing.
+   * - R12
+     - medium
+     - A record write and a retire read want the reorder SRAM in the same cycle.
+     - The write wins and nothing retires in that cycle. The read data is taken as lost after a write.
+     - test=reorder. Pipeline model, read data kept over a write fails.
+   * - R13
+     - high
+     - A flush time-out frees the tag in the same epoch and never re-issues the read. The late completion proves later writes through a reused index, or a lone descriptor is never reported.
+     - A time-out is handled as a link drop. The epoch advances and the store replays from its tail with a fresh tag.
+     - test=timeout. Message model, a time-out that only releases its tag fails.
+   * - R14
+     - high
+     - After core_rst_n alone, completions of reads issued before the reset carry the same epoch and prove new writes.
+     - Ingress closed and every completion dropped for a quiet time of 4096 core_clk cycles after release.
+     - test=resets. Message model, no quiet time fails.
+   * - R15
+     - high
+     - core_rst_n alone cuts a TLP off on the live link port.
+     - The link side finishes the TLP it has started before it acknowledges the clear. Its payload is complete, because the header follows the payload.
+     - test=resets, with the reset in every beat of a 256 B write.
+   * - R16
+     - high
+     - A late completion passes the tail..head check after the store wraps and frees unproven entries.
+     - When a completion moves the tail, every outstanding tag it passes is marked superseded, and a superseded tag only releases.
+     - test=reorder. Message model, no supersede marking fails.
+   * - R17
+     - medium
+     - An asynchronous reset assertion reaches cw_ready and every synchronous reset untimed.
+     - The synchronizer also synchronizes assertion. Two flops with asynchronous clear, then two plain flops that drive the resets and the registered ready outputs.
+     - Sign-off clock-domain crossing check, test=resets.
+
+Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
+
+The protocol models and the derivations of the Specification changed three further rules after these reviews. The proven frontier carries a wrap bit, an epoch value is entered only after its retirement time (both under Protocol models), and the flush round-trip limit for full rate is 260 ns rather than about 300 ns (under Sizes and margins).

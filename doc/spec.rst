@@ -1,0 +1,633 @@
+Specification
+=============
+
+pascoite_ntb is the mirror-write engine of one non-transparent-bridge link of the storage interconnect chip. It takes dirty 64 B cache lines on its west edge, translates each into the partner controller's aperture, and sends them as PCIe posted writes through the transaction layer of a Gen5 x8 controller on its east edge. After the last write of a descriptor it sends a 1-DW flush read. PCIe ordering does not let the read pass the writes before it, so its completion proves that they have landed, and only then is the descriptor reported done on the west edge. Every TLP stays in a replay store until a flush covering it completes, so a link that goes down and returns loses nothing.
+
+The block is flat, in ASAP7, at 1.06 GHz. It has ten SRAMs and about 48,000 standard-cell instances. What is seen at the ports and registers is defined in the Interface document. This specification covers the internal design, its floorplan and clocking, and the derivation of its sizes. The targets are those of Requirements, section 5.
+
+Normal operation
+----------------
+
+A line arrives as two beats of 256 bits. The ingress registers each beat at the port and pairs the beats into a line. The window unit looks up the line's window in a 128-entry table, adds the window base and checks the limit. The splitter joins contiguous lines of one descriptor into posted writes of up to 256 B while the link side still has a TLP queued, and otherwise sends each line alone at once. It cuts writes at 256 B and 4 KB boundaries and where the byte enables cannot be expressed by first and last DW enables, and it builds each 4-DW header.
+
+Each payload beat is written in the same cycle into the outbound data FIFO and the replay store. The header is written when the write closes, into the header FIFO and into a store position reserved for it before the first payload beat, so the store keeps every TLP in stream order. After a descriptor's last write the flush unit appends a flush read in the same stream, with a tag from the scoreboard. The link side pairs each header with its payload beats and presents the header beside the first beat, so a 256 B write takes 8 link_clk cycles and a flush read one.
+
+A completion that proves a flush frees every store entry up to the read and marks done every descriptor that ended before it. The retire loop reports done descriptors in ID order, one per cycle, from the reorder buffer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Contents
+   * - core_clk
+     - 943 ps
+     - core PLL
+     - ingress, window, splitter, replay store, flush, scoreboard, reorder buffer, registers, write side of the outbound FIFOs, read side of the completion FIFO
+   * - link_clk
+     - 1000 ps
+     - PCIe controller, asynchronous
+     - transmit framing, receive capture, read side of the outbound FIFOs, write side of the completion FIFO
+   * - apb_clk
+     - 10 ns
+     - management domain, asynchronous
+     - APB interface
+
+Setup uncertainty is 3% of each period (28.3, 30 and 300 ps) and hold uncertainty 8 ps.
+
+Each domain has one reset synchronizer (ntb_reset_sync). The pin clears two flops asynchronously, and two further flops without a reset follow them, so both assertion and release reach the domain on a clock edge. The fourth flop drives every synchronous reset of the domain and gates the domain's ready outputs. The first two flops (DFFASRHQNx1) are the only asynchronously reset registers, and they have no scan twin. Every other control register is reset synchronously, so it maps to a scan flop. Datapath registers have no reset. A domain therefore enters reset and leaves it four cycles after its pin changes. In scan_mode the synchronizer output is the pin itself through a multiplexer, so that shifting never pulses a reset.
+
+Every crossing is an asynchronous FIFO with Gray pointers through two-stage synchronizers, a four-phase request and acknowledge with held data, or a two-stage synchronizer on a level. A crossing FIFO or handshake is reset as one unit. A reset of either side clears both sides through a reset handshake, and each side holds its valid and ready low until both sides are out of reset. The effect of each reset alone is given in the Interface document. Internally it comes down to the following rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Internal effect
+   * - core_rst_n
+     - Store, scoreboard, reorder buffer, epoch and registers return to their reset values. The window table's valid vector is cleared. The link side finishes the TLP it is presenting before it acknowledges the FIFO clear. Its payload is complete in the data FIFO, because a header is written only after its payload. After release the ingress stays closed and every completion is dropped for the quiet time of 4096 core_clk cycles (one CPL_TIMEOUT at its reset value). This assumes that every completion arrives within 4096 cycles of its read.
+   * - link_rst_n
+     - Handled as a link drop (see Link drop and replay). A TLP being presented is cut.
+   * - apb_rst_n
+     - The APB interface returns to idle and ends an access in flight with an error. The request toggle is part of the four-phase handshake, so the core side sees no phantom access.
+
+There are two modes. In ``func`` the three clocks run at their periods. In ``shift`` all three clock pins run at 100 MHz from the tester with scan_en and scan_mode at 1. Both modes close on one layout.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Storage
+   * - ntb_ingress
+     - core
+     - port register, two-entry skid buffer, beat pairing, ID sequence check
+     - flops
+   * - ntb_window
+     - core
+     - table read, 48-bit base add, limit compare, table access from the registers
+     - fakeram7_128x64, valid vector in flops
+   * - ntb_splitter
+     - core
+     - joining and cutting of writes, header build, reorder record
+     - flops
+   * - ntb_store
+     - core
+     - replay store, head, tail and send pointers, header reservation, side buffer, replay read, FIFO write side
+     - 4 x fakeram_256x128
+   * - ntb_flush
+     - core
+     - final and intermediate flush insertion, flush header build
+     - flops
+   * - ntb_scoreboard
+     - core
+     - FLUSH_TAGS entries, completion match, supersede marking, time-out, release
+     - flops
+   * - ntb_epoch
+     - core
+     - link state seen by the core, epoch counter, retirement timers, replay sequencing, quiet time
+     - flops
+   * - ntb_reorder
+     - core
+     - done, completion-error and replayed vectors, retire loop, done report
+     - fakeram_256x64, vectors in flops
+   * - ntb_outbound
+     - core to link
+     - data and header FIFOs, Gray pointers, reset as one unit, epoch filter on the read side
+     - 4 x fakeregfile_64x64, headers in flops
+   * - ntb_link_tx
+     - link
+     - TLP framing, header beside the first beat, output registers
+     - flops
+   * - ntb_link_rx
+     - link
+     - completion capture and decode
+     - flops
+   * - ntb_cpl_fifo
+     - link to core
+     - completion FIFO
+     - flops, 8 entries
+   * - ntb_apb, ntb_regs
+     - apb, core
+     - APB slave, four-phase handshake, register file, counters, interrupt
+     - flops
+
+A line passes five core stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Stall condition
+   * - C1
+     - port register, skid buffer, beat pairing
+     - cw_ready low when the skid buffer cannot take two more beats
+   * - C2
+     - window index select, table read (SRAM clock early, see Clock trees)
+     - a table access from the registers takes a cycle without a lookup
+   * - C3
+     - 48-bit base add, limit compare, error flags of the line
+     - none
+   * - C4
+     - join or close the write, header build, reorder record write on the descriptor's last line
+     - side buffer full, or a flush being inserted
+   * - C5
+     - payload beat into the data FIFO and the store, header or flush into the side buffer, header into the header FIFO
+     - store space, data or header FIFO space, a free flush tag, a replay
+
+The completion path has three stages. K1 takes one entry from the completion FIFO. K2 reads the scoreboard entry of its tag and decides (see Flush and scoreboard). K3 sets the done bits of the reorder buffer. The retire loop runs beside them.
+
+Replay store
+------------
+
+The store has 512 entries of 256 bits. Even entries lie in macros 0 and 1 (bits 127:0 and 255:128), odd entries in macros 2 and 3, so a read selects one pair. Positions are 10 bits, the 9-bit index and a wrap bit, so that head minus tail distinguishes a full store from an empty one.
+
+A write takes one header entry and one entry per payload beat. The first payload beat of a write reserves the header's position, the entry before it. Header and flush entries go through a one-entry side buffer and are written into the pair that the payload beat of that cycle does not use. Consecutive positions alternate between the pairs, so the side buffer waits at most one cycle and the single-port macros keep up with 8 beats in 9 cycles.
+
+Three pointers describe the store. Head is the next position to write. Tail is the oldest entry not yet proven. Send is the next entry to re-send and is used only during a replay. Entries from tail to head are held, and the store accepts an entry only while head minus tail leaves room for it (two entries for the first beat of a write, which also reserves its header).
+
+A flush entry keeps, beside its header, the sequence number of the last descriptor that ended before it. A replay needs it to fill the scoreboard again.
+
+Flush and scoreboard
+--------------------
+
+The flush unit inserts a final flush read after each descriptor's last write, or after the end marker of a descriptor all of whose lines were errored. It also inserts an intermediate flush read between two writes once N = 128 entries have been written since the last flush read, so that a descriptor larger than the store still frees entries. Every flush, intermediate or final, records the last descriptor that ended before it. A flush read is sent to the header FIFO in the cycle its entry leaves the side buffer for the store.
+
+Each scoreboard entry holds a valid bit, a superseded bit, the store position of the read, the covered descriptor's sequence number and the age of the tag. A tag is {epoch[2:0], index[6:0]}. A free index is allocated from the valid vector as it stands at the start of the cycle, so an index released in a cycle is not reused in that cycle.
+
+K2 handles a completion as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - quiet time, no current epoch, or epoch field differs from the current epoch
+     - Dropped and counted as stale.
+   * - index not outstanding
+     - Dropped, UNEXPECTED set.
+   * - tag superseded
+     - Tag released, nothing else.
+   * - read between tail and head
+     - Tail moves to the read's position plus one. Every other outstanding tag whose read lies between the old and the new tail is marked superseded. The covered descriptor goes to K3. The tag is released.
+   * - read outside tail and head, not superseded
+     - Tag released. This case cannot occur while supersede marking works, and an assertion guards it.
+
+K3 sets the done bit of every descriptor from the proven frontier up to the covered one, with a 256-bit range mask, and moves the frontier. The frontier and the covered descriptor are 9-bit sequence numbers (the ID and a wrap bit). With 256 descriptors open and none proven, the newest ID equals the frontier's ID, and an 8-bit range would mark nothing.
+
+A tag that is outstanding, not superseded and older than CPL_TIMEOUT x 16 cycles triggers the link-drop sequence below, with lk_up still high. A completion that reaches K2 in the cycle of its tag's time-out wins, and the time-out is ignored.
+
+Retire loop
+-----------
+
+The reorder SRAM holds one 64-bit record per ID: status bits 1:0 (window miss, limit), the line count and the address of the first line. It is written when the descriptor's last line passes C4. The done, completion-error and replayed bits are kept in 256-bit flop vectors.
+
+In every cycle without a record write the SRAM is read at the next head, so the record of the head is ready when its done bit arrives. The loop retires the head when its done bit is set, the read data is valid, and no record write takes the SRAM in that cycle. It then registers dd_valid, dd_id, dd_status and dd_info, clears the done bit and advances the head. The loop path runs from the head register through the 256:1 select of the done bit, the increment and the select of the next head into the head register and the SRAM's address pins. It is exactly one cycle.
+
+A write cycle leaves the SRAM's read data undefined, so a record write clears the read-valid flag. The head record is read again in the next cycle without a write, and the loop retires nothing until then.
+
+Link drop and replay
+--------------------
+
+A drop is seen by the core domain when lk_up falls, when link_rst_n is asserted or when a flush times out. The drop sequence is the same in each case.
+
+1. The current epoch is left and its retirement timer starts. Every outstanding tag is released.
+2. cw_ready falls and C5 takes no new entry. The side buffer still drains into the store, but a flush that leaves it is not sent.
+3. The outbound FIFOs are cleared through the reset handshake. On a time-out the link is up, so the link side finishes the TLP it is presenting first. The link side also drops any FIFO entry whose epoch is not the current one.
+4. Send is set to tail.
+
+The epoch counter moves to the next value when that value has been out of use for CPL_TIMEOUT. With eight values this is at once in practice. Until then no epoch is current and every completion is dropped as stale. When the link is up, an epoch is current and the side buffer is empty, the replay reads the store from send to head, one entry per cycle. Payload and header entries are sent unchanged. A flush entry is sent with a fresh tag and its covered descriptor. The reserved position of a write whose header has not been built yet is skipped, and its payload beats are re-sent, so that its header finds them in the data FIFO when it follows after the replay. When send reaches head, C5 and the ingress resume. A descriptor some of whose writes were sent again reports bit 3 of its status.
+
+Scan and clock gating
+---------------------
+
+Full scan uses SDFHx1 flops (QN only, so chains invert). They are swapped in after the floorplan and stitched by location after the first global placement into eight chains on scan_in[7:0] and scan_out[7:0]. Six chains carry the core_clk domain (about 1,800 flops each), one the link_clk domain and one the apb_clk domain, so no chain crosses a clock domain and no lockup latch is needed. Off the chains are only the first two flops of each reset synchronizer and the first stage of each data synchronizer, and no chain ends on a synchronizer. Clock gates are ICGx1 cells behind ntb_clock_gate, with SE on scan_en. A script lists the registers off the chains, and a gate-level simulation shifts a pattern through every chain.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The core is 196.56 x 140.40 um (3,640 sites by 520 rows, 1.400:1), and the die is the same rectangle with the pins on its edges. The size is derived under Sizes and margins from an assumed cell area. The outline is fixed at RTL freeze from the synthesized, scan-swapped area, at 53% and 1.4:1, and joins the specification's limits then.
+
+::
+
+  north
+  +-------------------------------------------------------------------+
+  |             [S0 MY]ch[S1 R0]   [S2 MY]ch[S3 R0]                  |
+  | cw_ [WIN MY]  replay store, 84 um                      [O0 MY] lk_tx
+  |                                                        [O1 MY]    |
+  |      translate, splitter, header build, flush          [O2 MY]    |
+  | dd_ [ROB MY]  retire, scoreboard                       [O3 MY] lk_rx
+  |               completion path, registers                          |
+  +-------------------------------------------------------------------+
+  south: apb_, scan_, core_clk, apb_clk, core_rst_n, apb_rst_n
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Data flows from west to east, and the placement follows it. Every macro of the kit has its pins on its west edge in R0, so MY turns them to the east. Macros keep R0 or MY, sit on the manufacturing grid and have a 2.16 um halo for pin access and for the taps of the rows beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Lower-left (um)
+     - Orientation
+     - Reason
+   * - window table (fakeram7_128x64)
+     - 16.72 x 21.6
+     - (12.0, 88.0)
+     - MY
+     - beside the ingress strip, pins toward the translate logic
+   * - store 0 and 1 (fakeram_256x128)
+     - 16.72 x 84.0
+     - (47.84, 54.24), (76.56, 54.24)
+     - MY, R0
+     - facing pair against the north edge, 12 um channel between them for address, write data and bank select
+   * - store 2 and 3
+     - 16.72 x 84.0
+     - (103.28, 54.24), (132.00, 54.24)
+     - MY, R0
+     - second facing pair, the four centred on the die
+   * - reorder buffer (fakeram_256x64)
+     - 16.72 x 42.0
+     - (12.0, 8.0)
+     - MY
+     - south-west, near the dd\_ pins, pins toward the retire logic
+   * - outbound FIFO 0 to 3 (fakeregfile_64x64)
+     - 8.36 x 28.0
+     - x = 163.2, y = 7.72, 40.04, 72.36, 104.68
+     - MY
+     - column 25 um inside the east edge, pins toward the link registers
+
+The ingress registers occupy a strip about 10 um wide along the west edge. Placement scripts find macros and ports by query.
+
+Pin edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+   * - west, upper two thirds
+     - cw\_
+     - 347
+     - M4 and M6, alternating
+   * - west, lower third
+     - dd\_
+     - 73
+     - M4 and M6
+   * - east, upper half
+     - lk_tx\_
+     - 396
+     - M4 and M6
+   * - east, lower half
+     - lk_rx\_, lk_up
+     - 389
+     - M4 and M6
+   * - east, middle
+     - link_clk, link_rst_n
+     - 2
+     - M6
+   * - south
+     - apb\_, scan_en, scan_mode, scan_in, scan_out, core_clk, apb_clk, core_rst_n, apb_rst_n
+     - 104
+     - M5 and M7
+
+The east edge takes 787 pins on 140 um, one every 0.178 um. Alternating between M4 (0.048 um pitch) and M6 (0.064 um pitch) gives each layer one pin every 0.36 um, several tracks apart. The core_clk pin sits in the west third of the south edge, below the ingress strip.
+
+Power grid
+~~~~~~~~~~
+
+Standard-cell rails are M1 and M2 followpins. M8 (horizontal) and M9 (vertical) carry a mesh of 1.2 um straps at a 10.8 um pitch, with the M8 pitch halved to 5.4 um over the store macros, where the current density is highest. The M9 straps are the block's supply pins. Via stacks join the M2 rails to every M9 strap that crosses them, and M8 to M9 at every crossing. SRAMs are strapped on M5 over their M4 supply pins, every 2.16 um, and the M5 straps join M8 and M9 through via stacks. No power stripe runs on M3 to M7 outside the macros, so those layers are left to signals. The static drop limit is 3% per rail at 0.63 V, that is 18.9 mV, measured from the M9 straps.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock is built from its pin as one tree with insertion delay at most 350 ps and skew at most 80 ps among the registers outside the schedule. Clock nets route with non-default rules on M5 and above. The core_clk trunk runs north from its pin along the ingress strip toward the store, so that the SRAM clock pins can be taken early from it. SRAM clock pins are left out of tree synthesis and hung afterwards on a tree node found by query, at least their offset ahead of the leaf mean, then trimmed with delay cells, because a delay cell can only make a pin later. The store's clock pins lie at the macros' north ends, more than 140 um of wire from the core_clk pin.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Offsets are relative to the leaf mean of the clock, at SS. They are starting values and are fixed from the first placed timing, each with its reason. A script compares the achieved arrivals with this table (within 15 ps) and reports the hold-buffer area against 10% of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Pins
+     - Offset
+     - Reason
+   * - window table clock
+     - core_clk
+     - 1 SRAM clk
+     - -60 ps
+     - more of the cycle after the table read for the base add and the limit compare
+   * - replay store clocks
+     - core_clk
+     - 4 SRAM clk
+     - -60 ps
+     - the read crosses four wide macros and a bank select
+   * - reorder buffer clock
+     - core_clk
+     - 1 SRAM clk
+     - 0 ps
+     - the loop has about 200 ps of slack to the address setup, and a late clock would cost insertion delay and hold buffers on 74 inputs
+   * - retire head, done vector, read-valid flag
+     - core_clk
+     - about 270 flops
+     - 0 ps
+     - the loop starts and ends on the head register, so skew cannot help it
+   * - west port registers (cw\_ inputs, cw_ready, dd\_ outputs)
+     - core_clk
+     - about 420 flops
+     - 0 ps
+     - port budgets count from the leaf mean, and registers on port paths must lie within 30 ps of it, so the 302 ps left to an output is spent on clock-to-output and wire alone
+   * - outbound FIFO write clocks
+     - core_clk
+     - 4 SRAM wclk
+     - 0 ps
+     - short paths from the C5 registers
+   * - outbound FIFO read clocks
+     - link_clk
+     - 4 SRAM rclk
+     - 0 ps
+     - short paths to the link registers
+   * - east port registers
+     - link_clk
+     - about 800 flops
+     - 0 ps
+     - the east budgets leave 520 to 570 ps inside the block
+
+The early SRAM clocks move hold toward the SRAM outputs. The kit's SRAM models give 218 ps from clock to read data, which covers the 60 ps with a wide margin.
+
+Sizes and margins
+-----------------
+
+Flush interval, round trip and flush tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate the link is the bottleneck. A 4 KB descriptor is 16 headers, 128 payload entries and two flush reads (one intermediate), 146 entries in 130 link cycles, so the store fills at r = 1.12 entries per ns. A 256 B descriptor is 10 entries in 9 cycles, 1.11 per ns.
+
+An entry is freed when a flush after it completes. The oldest entry waits for the next flush to be inserted (at most N plus one write, 128 + 8 entries), for that flush to pass the outbound backlog (64 data beats and 8 headers, 72 entries), and for the round trip T, measured at the block's ports, plus about 8 ns of crossings and the completion path. Full rate holds while
+
+  N + 8 + 72 + r (T + 8 ns) <= 512.
+
+With N = 128 this gives T <= 263 ns for 4 KB descriptors, the worst case among the full-rate workloads, and T <= 380 ns for 256 B descriptors, which flush every 10 entries. The specification's round-trip limit for full rate is therefore 260 ns. An estimate at one entry per ns gives about 300 ns, which is too high. A smaller N would raise the limit at the cost of one link cycle per flush. N = 128 keeps that cost below 1% and leaves the store four flush intervals deep. Progress needs N + 9 + 1 <= 512, so that a full store always holds a sent flush.
+
+A flush tag is held from the flush's store write to its completion: the backlog (72 ns at most), T and the 8 ns. With 256 B descriptors one flush is sent every 9 ns, so
+
+  FLUSH_TAGS >= (72 + T + 8) / 9 = 38 at T = 260 ns.
+
+The floor is 38 tags. FLUSH_TAGS is 64 until the first synthesis counts the cells, and is then set within 38 to 96 to come nearest 48,000 instances. At 64 tags the tags limit 256 B descriptors to T <= 496 ns, so the store is the binding limit. The index field has 7 bits, so 128 tags would be the structural maximum.
+
+Lines whose byte enables split every DW into its own write put two entries into the store per link cycle. They fill the store faster than it drains, and cw_ready then paces them. Full rate is not required for them.
+
+Outbound and completion FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data FIFO must hold a whole write (8 beats), because its header follows its payload and the link side cannot start a write before its header. Its pointer loop across the crossing (two synchronizer stages each way and the pointer registers) takes about 8 cycles, so 16 beats would sustain full rate. The depth is the fakeregfile_64x64's 64 words, four macros wide. The depth lets the core side, which runs 6% faster and can burst a whole descriptor, stay eight 256 B writes ahead of the link, and it sets the 72-entry backlog above.
+
+The header FIFO holds 16 entries. With 256 B descriptors the 64 beats of data come with 8 headers and 8 flush reads, so the header FIFO fills no earlier than the data FIFO. With one-beat writes it fills first, and its 16 entries still cover the 8-cycle pointer loop.
+
+Completions arrive at most one per link_clk cycle and K1 takes one per core_clk cycle, which is faster. The completion FIFO only has to cover its own pointer loop of about 6 cycles, and 8 entries do so. lk_rx_ready falls when it is full.
+
+Latency
+~~~~~~~
+
+The budget is 10 core_clk plus 6 link_clk cycles, 15.43 ns. An isolated line in an idle block takes the following cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - first beat into C1, second beat one cycle later
+     - 1 core
+   * - C2 to C5 of the second beat, header written with it
+     - 5 core
+   * - header FIFO write pointer registered and Gray-coded
+     - 2 core
+   * - two synchronizer stages, phase included
+     - 2 link
+   * - pointer compare and FIFO read enable
+     - 1 link
+   * - FIFO read data, output register, first beat taken
+     - 2 link
+   * - second beat taken
+     - 1 link
+   * - total
+     - 8 core + 6 link = 13.54 ns
+
+The reserve is about 1.9 ns. write_latency_ns is measured on every line that enters an idle block, from the core_clk edge that takes its first beat to the link_clk edge that takes its last data beat, over at least 16 phases of link_clk against core_clk.
+
+West port
+~~~~~~~~~
+
+The west input and output delays are 613 ps each, which leaves 330 ps of the 943 ps cycle inside the block, and 302 ps after the setup uncertainty. An input needs only a short wire and the setup of its port register, and the capture clock's insertion delay adds to its margin. An output needs the clock's arrival, the register's clock-to-output (about 55 ps at SS) and about 25 ps of wire, so the clock of cw_ready and the dd\_ registers must arrive by about 220 ps. Every cw\_ input therefore goes straight into a register within a few microns of its pin, every west output comes straight from a register, and the port registers hang on an early branch of the tree (see Skew schedule). The fan-out of the 350 input bits to the table and the store starts one cycle later, from those registers.
+
+The minimum input delay is 0, so each input needs hold delay roughly equal to its register's clock arrival at FF. With the port registers near 80 ps at FF, about four hold buffers on each of the 510 registered west and east inputs (the unread completion data has no register) come to about 2,000 cells and 150 um2 (estimate), about 2% of the standard-cell area against the specification's 10% limit.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumption
+     - Area (um2)
+   * - flops
+     - about 12,000 SDFHx1 at 0.3645 um2 (scoreboard 2,600, header FIFO 2,200, ingress 1,100, window and splitter stages 1,500, reorder vectors 800, FIFO side flops 700, completion FIFO 500, link side 1,500, registers and APB 800)
+     - 4,370
+   * - other cells
+     - about 36,000 at 0.073 um2 average
+     - 2,630
+   * - standard cells
+     - about 48,000, 0.146 um2 average
+     - 7,000
+   * - store
+     - 4 x 16.72 x 84.0
+     - 5,618
+   * - reorder buffer
+     - 16.72 x 42.0
+     - 702
+   * - window table
+     - 16.72 x 21.6
+     - 361
+   * - outbound FIFO
+     - 4 x 8.36 x 28.0
+     - 936
+   * - macros
+     -
+     - 7,618
+   * - core at 53%
+     - (7,000 + 7,618) / 0.53
+     - 27,580
+
+At 1.4:1 the core is 196.5 x 140.4 um, rounded up to whole rows and sites as 196.56 x 140.40 um (27,597 um2, 52.97%). Tap cells add about 1%. The figures rest on the cell-area assumption above, and the outline is fixed at RTL freeze from the synthesized area.
+
+IR-drop estimate
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Basis
+   * - 4 x fakeram_256x128
+     - 16.0
+     - 4.0 mW each, from Requirements, section 5 (estimate)
+   * - fakeram_256x64
+     - 2.5
+     - Requirements, section 5 (estimate)
+   * - fakeram7_128x64
+     - 1.5
+     - Requirements, section 5 (estimate)
+   * - 4 x fakeregfile_64x64
+     - 6.0
+     - 1.5 mW each, Requirements, section 5 (estimate)
+   * - standard cells
+     - about 14
+     - clock tree and flops about 8, logic about 5, leakage about 1 (estimate, replaced by the workload run's activity)
+   * - total
+     - about 40
+     - about 63 mA at 0.63 V
+
+The store macros draw about 4.5 uA/um2 against about 1 uA/um2 over the standard cells, which is why the M8 pitch is halved over them. The static IR-drop run uses the SRAM figures above and the workload run's activity for the cells.
+
+Protocol models
+---------------
+
+The message protocol and the core-side pipeline are checked in Murphi before their RTL (model/messages.m and model/pipeline.m, run by model/run.sh). Both check ownership, data, order and deadlock. Each model has three descriptors, two tag indices with two epoch values, and a store of four entries, smaller than its first descriptor. A verifier that runs past five minutes counts as a failure. Cover statements confirm that the cases of interest are reached, and a cover that is never hit also fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Contents
+     - States
+     - Time
+   * - messages
+     - writes, intermediate and final flush reads, partner taking TLPs in order and returning completions in any order, link down and up, time-out as a link drop, replay with fresh tags, stale completions across epochs, epoch reuse after retirement, a core reset with its quiet time. Up to three drops. A completion that no state expects is an error.
+     - 71,025
+     - 2 s
+   * - pipeline
+     - C5 with header reservation and the side buffer, flush insertion, tag allocation, K1, K2, K3, the retire loop with the reorder SRAM's read-data rule, replay, time-out in the cycle of a completion, the link side pairing headers with beats. Descriptors use two IDs, so the third reuses the first. Up to two drops.
+     - 12,652
+     - 1 s
+
+The checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - the store holds at most its entries, send lies between tail and head, an outstanding tag that is not superseded lies between tail and head, two live tags never hold one position, the side buffer's entry lies between tail and head, the tail never passes an entry that was not written
+   * - data
+     - an entry is freed only after its write landed, a descriptor is reported only after all its writes landed, the reported record is the descriptor's own, every payload beat is paired with its own header
+   * - order
+     - reports follow the descriptor order, each exactly once, and the proven frontier never moves back
+   * - deadlock
+     - no state without a transition, and from every state all descriptors can still be reported (liveness)
+
+The models leave out the window unit, the splitter's joining rules, completion status, the register file and the crossings' synchronizers, whose delays they replace by arbitrary interleaving. The pipeline model clears the outbound FIFOs at a drop in one step, as the reset handshake does, so the epoch filter on FIFO entries is not exercised there. It leaves the core reset to the message model.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule below was broken once in a copy of a model, and the model failed as listed. The correct models pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Model
+     - Failure
+   * - a completion acts wherever its read lies
+     - messages, pipeline
+     - two flushes outstanding, the later one completes first, then the earlier one moves the tail back over freed entries
+   * - no supersede marking
+     - messages
+     - a flush's completion is delayed while the tail passes it and the store wraps. Its position lies between tail and head again, it acts and frees entries whose writes have not landed.
+   * - an epoch value reused before its retirement time
+     - messages
+     - after a time-out and a link drop, a completion of the first epoch arrives in the reused epoch and matches no outstanding tag
+   * - a time-out releases its tag in the same epoch
+     - messages
+     - the late completion arrives for a tag that is no longer outstanding, or for its reuse
+   * - no quiet time after a core reset
+     - messages
+     - a completion of a read issued before the reset arrives for a tag index of the new run
+   * - 8-bit frontier and covered descriptor
+     - pipeline
+     - both IDs open, the second descriptor's flush completes first, the range from the frontier to it is empty, and the first descriptor is never reported
+   * - read data kept over a reorder SRAM write
+     - pipeline
+     - a descriptor retires in the cycle after a record write and reports an undefined record
+   * - no intermediate flush
+     - pipeline
+     - the first descriptor fills the store without a flush in it and nothing progresses
+   * - the replay stops at an open write's reserved header
+     - pipeline
+     - the open write's re-sent header finds no payload in the data FIFO and the link side waits for good
+
+Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. With supersede marking, the range check on completions can only fail on a fault, so it is kept as a guard with an assertion. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. The reorder SRAM's read data is treated as lost after every write. A time-out loses to a completion in the same cycle. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this.
+
+Also shown by the models, with no fault: sending a flush read at side-buffer entry rather than at its store write, and letting the replay start beside a full side buffer, are both safe because K1 and K2 take two cycles and the side buffer drains in one. The intermediate flush's covered descriptor only shortens the time to a report, since a later final flush marks the whole range.
+
+Bench cases from the counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected outcome
+     - Run
+   * - Two descriptors, the second's final flush completes before the first's.
+     - Both reported in order after the second completion. The first completion only releases its tag.
+     - test=reorder
+   * - A completion held back while 1,100 store entries pass, then delivered.
+     - It only releases its tag. No report and no freed entry follow from it.
+     - test=reorder
+   * - Eight link drops within one CPL_TIMEOUT, then a completion from the first epoch.
+     - The ninth epoch waits for the first value's retirement. The completion is dropped and counted as stale.
+     - test=linkdrop
+   * - A flush time-out, then its completion.
+     - Replay from the tail with a fresh tag. The late completion is dropped as stale, and the descriptor reports bit 3.
+     - test=timeout
+   * - core_rst_n alone with flushes outstanding, completions delivered during and after the quiet time.
+     - Every completion in the quiet time is dropped. New descriptors from ID 0 are reported only after their own flushes.
+     - test=resets
+   * - 256 descriptors open with IDs 0 to 255, the last final flush completes first.
+     - All 256 reported in order.
+     - test=reorder
+   * - A descriptor ends in the cycle before the head descriptor becomes done.
+     - The head's report carries its own record.
+     - test=reorder
+   * - A descriptor of 1,025 entries (every DW its own write) followed by a full-line descriptor.
+     - Both reported. The store is never full while no flush read is outstanding.
+     - test=sparse
+   * - lk_up falls between an open write's first payload beat and its header, at each beat.
+     - The write is presented whole once, after the replay, with its own payload.
+     - test=linkdrop
