@@ -1,0 +1,342 @@
+module ntb_scoreboard
+  import ntb_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n_sync,
+
+  input  logic [15:0]               cfg_requester_id,
+
+  input  logic                      cq_valid,
+  output logic                      cq_ready,
+  input  logic                      cq_is_cpl,
+  input  logic [15:0]               cq_req_id,
+  input  logic [TAG_BITS-1:0]       cq_tag,
+  input  logic [2:0]                cq_status,
+  input  logic [31:0]               cq_dw0,
+
+  input  logic [EPOCH_BITS-1:0]     epoch,
+  input  logic                      link_drop,
+  input  logic                      replay_start,
+  input  logic                      quiet,
+  input  logic                      age_tick,
+  output logic                      timeout_drop,
+
+  output logic                      alloc_ready,
+  output logic [TAG_INDEX_BITS-1:0] alloc_index,
+  input  logic                      alloc_valid,
+  input  logic [STORE_POS_BITS-1:0] alloc_pos,
+  input  logic [DESC_ID_BITS:0]     alloc_seq,
+
+  input  logic [STORE_POS_BITS-1:0] store_head,
+  input  logic [STORE_POS_BITS-1:0] store_tail,
+  output logic                      prove_valid,
+  output logic [STORE_POS_BITS-1:0] prove_pos,
+  output logic                      flush_outstanding,
+
+  input  logic [DESC_ID_BITS:0]     stream_desc_seq,
+  output logic                      prove_desc_valid,
+  output logic [DESC_ID_BITS-1:0]   prove_desc,
+  output logic                      prove_cpl_error,
+  output logic                      replay_mark_valid,
+  output logic [DESC_ID_BITS-1:0]   replay_mark_first,
+  output logic [DESC_ID_BITS-1:0]   replay_mark_last,
+
+  output logic [31:0]               st_flush_data,
+  output logic                      ev_stale,
+  output logic                      ev_unexpected,
+  output logic                      ev_malformed,
+  output logic                      ev_cpl_error,
+  output logic                      ev_timeout
+);
+
+  localparam int SEQ_BITS = DESC_ID_BITS + 1;
+  localparam int SLOT_BITS = $clog2(FLUSH_TAGS);
+
+  // The age counts ticks of one sixteenth of the time-out. A tag times out at the seventeenth tick after its
+  // issue, so between 16 and 17 sixteenths of CPL_TIMEOUT, never early.
+  localparam int AGE_BITS = 5;
+  localparam logic [AGE_BITS-1:0] AGE_LIMIT = 5'd17;
+
+  // tag table
+  logic [FLUSH_TAGS-1:0]     tag_valid_q;
+  logic [FLUSH_TAGS-1:0]     tag_superseded_q;
+  logic [STORE_POS_BITS-1:0] tag_pos_q [FLUSH_TAGS];
+  logic [SEQ_BITS-1:0]       tag_seq_q [FLUSH_TAGS];
+  logic [AGE_BITS-1:0]       tag_age_q [FLUSH_TAGS];
+
+  // completion lookup
+  logic                      cq_take;
+  logic [TAG_INDEX_BITS-1:0] cq_index;
+  logic                      cq_in_table;
+  logic [SLOT_BITS-1:0]      lookup_index;
+  logic                      cq_bad;
+  logic                      cq_stale;
+
+  logic                      lookup_valid_q;
+  logic                      lookup_bad_q;
+  logic                      lookup_stale_q;
+  logic                      lookup_known_q;
+  logic [SLOT_BITS-1:0]      lookup_index_q;
+  logic [EPOCH_BITS-1:0]     lookup_epoch_q;
+  logic [STORE_POS_BITS-1:0] lookup_pos_q;
+  logic [SEQ_BITS-1:0]       lookup_seq_q;
+  logic [2:0]                lookup_status_q;
+  logic [31:0]               lookup_dw0_q;
+
+  // completion decision
+  logic                      closed_q;
+  logic                      still_current;
+  logic                      live_valid;
+  logic                      live_superseded;
+  logic                      matched;
+  logic [STORE_POS_BITS-1:0] act_offset;
+  logic [STORE_POS_BITS-1:0] act_span;
+  logic                      in_range;
+  logic                      act;
+  logic                      new_desc;
+  logic [SEQ_BITS-1:0]       proven_seq_q;
+
+  // per tag updates
+  logic [FLUSH_TAGS-1:0]     release_match;
+  logic [FLUSH_TAGS-1:0]     before_proof;
+  logic [FLUSH_TAGS-1:0]     completion_near;
+  logic [FLUSH_TAGS-1:0]     expired;
+  logic [FLUSH_TAGS-1:0]     expired_superseded;
+  logic                      expired_waiting;
+  logic                      timeout_pending_q;
+
+  // allocation
+  logic [SLOT_BITS-1:0]      alloc_index_q;
+  logic [FLUSH_TAGS-1:0]     offered_onehot;
+  logic [SLOT_BITS:0]        free_all;
+  logic [SLOT_BITS:0]        free_other;
+
+  // completion intake
+  assign cq_take = cq_valid & cq_ready;
+  assign cq_index = cq_tag[TAG_INDEX_BITS-1:0];
+  assign cq_in_table = (cq_index < TAG_INDEX_BITS'(FLUSH_TAGS));
+  assign lookup_index = cq_in_table ? cq_index[SLOT_BITS-1:0] : '0;
+  assign cq_bad = !cq_is_cpl | (cq_req_id != cfg_requester_id);
+
+  // During the quiet time after a core reset, and from a link drop until the replay, no completion can belong
+  // to a read of this epoch.
+  assign cq_stale = quiet | closed_q | link_drop | (cq_tag[TAG_BITS-1:TAG_INDEX_BITS] != epoch);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      cq_ready <= 1'b0;
+      lookup_valid_q <= 1'b0;
+    end else begin
+      cq_ready <= 1'b1;
+      lookup_valid_q <= cq_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cq_take) begin
+      lookup_bad_q <= cq_bad;
+      lookup_stale_q <= cq_stale;
+      lookup_known_q <= cq_in_table & tag_valid_q[lookup_index];
+      lookup_index_q <= lookup_index;
+      lookup_epoch_q <= cq_tag[TAG_BITS-1:TAG_INDEX_BITS];
+      lookup_pos_q <= tag_pos_q[lookup_index];
+      lookup_seq_q <= tag_seq_q[lookup_index];
+      lookup_status_q <= cq_status;
+      lookup_dw0_q <= cq_dw0;
+    end
+  end
+
+  // completion decision
+  // The tag state is read again here, so a release or a proof in the cycle before is seen.
+  assign still_current = (lookup_epoch_q == epoch) & !closed_q & !link_drop;
+  assign live_valid = tag_valid_q[lookup_index_q];
+  assign live_superseded = tag_superseded_q[lookup_index_q];
+  assign matched = lookup_valid_q & !lookup_bad_q & !lookup_stale_q & still_current & lookup_known_q & live_valid;
+
+  assign act_offset = lookup_pos_q - store_tail;
+  assign act_span = store_head - store_tail;
+  assign in_range = (act_offset < act_span);
+  assign act = matched & !live_superseded & in_range;
+  assign new_desc = act & (lookup_seq_q != proven_seq_q);
+
+  assign prove_valid = act;
+  assign prove_pos = lookup_pos_q;
+
+  // per tag release, supersede and age
+  // A tag whose read lies before the proven read is superseded. The sign of the difference is enough, because
+  // every read not yet superseded lies within one store length of the proof.
+  always_comb begin
+    for (int i = 0; i < FLUSH_TAGS; i++) begin
+      logic [STORE_POS_BITS-1:0] distance;
+      distance = tag_pos_q[i] - lookup_pos_q;
+      before_proof[i] = distance[STORE_POS_BITS-1];
+      release_match[i] = matched & (lookup_index_q == SLOT_BITS'(i));
+      completion_near[i] = (cq_take & (cq_index == TAG_INDEX_BITS'(i)))
+                         | (lookup_valid_q & (lookup_index_q == SLOT_BITS'(i)));
+      expired[i] = tag_valid_q[i] & (tag_age_q[i] == AGE_LIMIT) & !completion_near[i];
+    end
+  end
+
+  assign expired_superseded = expired & tag_superseded_q;
+  assign expired_waiting = |(expired & ~tag_superseded_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      tag_valid_q <= '0;
+      tag_superseded_q <= '0;
+    end else begin
+      for (int i = 0; i < FLUSH_TAGS; i++) begin
+        if (link_drop) begin
+          tag_valid_q[i] <= 1'b0;
+        end else if (alloc_valid && (alloc_index_q == SLOT_BITS'(i))) begin
+          tag_valid_q[i] <= 1'b1;
+          tag_superseded_q[i] <= 1'b0;
+        end else begin
+          if (release_match[i] || expired_superseded[i]) begin
+            tag_valid_q[i] <= 1'b0;
+          end
+          if (act && tag_valid_q[i] && before_proof[i]) begin
+            tag_superseded_q[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FLUSH_TAGS; i++) begin
+      if (alloc_valid && (alloc_index_q == SLOT_BITS'(i))) begin
+        tag_pos_q[i] <= alloc_pos;
+        tag_seq_q[i] <= alloc_seq;
+        tag_age_q[i] <= '0;
+      end else if (age_tick && (tag_age_q[i] != AGE_LIMIT)) begin
+        tag_age_q[i] <= tag_age_q[i] + 1'b1;
+      end
+    end
+  end
+
+  // free index, lowest first
+  // The index offered next is registered. It is searched once among the free tags and once with the offered
+  // index taken out, and the allocation only selects between the two, so the store's accept logic does not
+  // reach the search.
+  function automatic logic [SLOT_BITS:0] lowest_free(input logic [FLUSH_TAGS-1:0] taken);
+    logic [SLOT_BITS:0] found;
+    found = '0;
+    for (int i = FLUSH_TAGS - 1; i >= 0; i--) begin
+      if (!taken[i]) begin
+        found = {1'b1, SLOT_BITS'(i)};
+      end
+    end
+    return found;
+  endfunction
+
+  always_comb begin
+    offered_onehot = '0;
+    offered_onehot[alloc_index_q] = 1'b1;
+  end
+
+  assign free_all = lowest_free(tag_valid_q);
+  assign free_other = lowest_free(tag_valid_q | offered_onehot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      alloc_ready <= 1'b0;
+      alloc_index_q <= '0;
+    end else if (alloc_valid) begin
+      alloc_ready <= free_other[SLOT_BITS];
+      alloc_index_q <= free_other[SLOT_BITS-1:0];
+    end else begin
+      alloc_ready <= free_all[SLOT_BITS];
+      alloc_index_q <= free_all[SLOT_BITS-1:0];
+    end
+  end
+
+  assign alloc_index = TAG_INDEX_BITS'(alloc_index_q);
+
+  assign flush_outstanding = |(tag_valid_q & ~tag_superseded_q);
+
+  // time-out and epoch state
+  // A time-out of a read that is still needed is handled as a link drop, which releases every tag.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      closed_q <= 1'b0;
+      timeout_pending_q <= 1'b0;
+      timeout_drop <= 1'b0;
+      ev_timeout <= 1'b0;
+    end else begin
+      if (link_drop) begin
+        closed_q <= 1'b1;
+      end else if (replay_start) begin
+        closed_q <= 1'b0;
+      end
+
+      timeout_drop <= expired_waiting & !timeout_pending_q & !link_drop;
+      ev_timeout <= expired_waiting & !timeout_pending_q & !link_drop;
+      if (link_drop) begin
+        timeout_pending_q <= 1'b0;
+      end else if (expired_waiting) begin
+        timeout_pending_q <= 1'b1;
+      end
+    end
+  end
+
+  // proven descriptors
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      proven_seq_q <= {1'b1, {DESC_ID_BITS{1'b1}}};
+      prove_desc_valid <= 1'b0;
+      replay_mark_valid <= 1'b0;
+    end else begin
+      // a proof names a descriptor only once, the last one ended at or before the proven read
+      prove_desc_valid <= new_desc;
+      if (new_desc) begin
+        proven_seq_q <= lookup_seq_q;
+      end
+      // The replay mark names the descriptors waiting when a replay starts, from the first one not proven to
+      // the last one whose header or end has entered the store. It follows replay_start by one cycle and is
+      // left out when nothing waits.
+      replay_mark_valid <= replay_start & (stream_desc_seq != proven_seq_q) & (store_head != store_tail);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_desc) begin
+      prove_desc <= lookup_seq_q[DESC_ID_BITS-1:0];
+      prove_cpl_error <= (lookup_status_q != 3'b000);
+    end
+    if (replay_start) begin
+      replay_mark_first <= proven_seq_q[DESC_ID_BITS-1:0] + 1'b1;
+      replay_mark_last <= stream_desc_seq[DESC_ID_BITS-1:0];
+    end
+    if (act) begin
+      st_flush_data <= lookup_dw0_q;
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      ev_malformed <= 1'b0;
+      ev_stale <= 1'b0;
+      ev_unexpected <= 1'b0;
+      ev_cpl_error <= 1'b0;
+    end else begin
+      ev_malformed <= lookup_valid_q & lookup_bad_q;
+      ev_stale <= lookup_valid_q & !lookup_bad_q & (lookup_stale_q | !still_current);
+      ev_unexpected <= lookup_valid_q & !lookup_bad_q & !lookup_stale_q & still_current
+                     & !(lookup_known_q & live_valid);
+      ev_cpl_error <= act & (lookup_status_q != 3'b000);
+    end
+  end
+
+  // assertions
+  proof_between_tail_and_head : assert property (@(posedge clk) disable iff (!rst_n_sync)
+    !prove_valid || (act_offset < act_span));
+
+  proof_by_outstanding_tag : assert property (@(posedge clk) disable iff (!rst_n_sync)
+    !prove_valid || (tag_valid_q[lookup_index_q] && !tag_superseded_q[lookup_index_q]));
+
+  allocation_of_free_tag : assert property (@(posedge clk) disable iff (!rst_n_sync)
+    !alloc_valid || (alloc_ready && !tag_valid_q[alloc_index_q]));
+
+endmodule

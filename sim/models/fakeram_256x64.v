@@ -1,0 +1,24 @@
+module fakeram_256x64 (
+  input clk,
+  input ce_in,
+  input we_in,
+  input [7:0] addr_in,
+  input [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // read data follows a read access by one clock and holds until the next access
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= {64{1'bx}};
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
