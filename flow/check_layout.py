@@ -1,0 +1,475 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.4
+ASPECT_TOLERANCE = 0.01
+MINIMUM_HALO_UM = (2.0, 1.0)
+MACRO_ORIENTATIONS = {"N", "FN"}
+CHAIN_DOMAINS = ["core_clk"] * 6 + ["link_clk", "apb_clk"]
+CHAIN_BALANCE = 1.02
+SIGNAL_TOP_LAYER = 7
+SUPPLY_LAYERS = {"M8", "M9"}
+
+# port sides by name, with the layer direction that each side uses
+SIDES = [
+    (r"^(cw_|dd_)", "west"),
+    (r"^(lk_|link_clk$|link_rst_n$)", "east"),
+    (r"^(apb_|scan_|core_clk$|core_rst_n$)", "south"),
+]
+SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
+
+failures = []
+
+
+def report(name, passed, detail):
+    print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+    if not passed:
+        failures.append(name)
+
+
+def read_lefs(paths):
+    masters = {}
+    sites = {}
+    grid = None
+    for path in paths:
+        master = None
+        pin = None
+        site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MANUFACTURINGGRID":
+                    grid = float(words[1])
+                elif words[0] == "SITE" and master is None and ";" not in words:
+                    site = words[1]
+                elif site is not None and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
+                    master = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                    masters[words[1]] = master
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    master["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    master["pins"][pin] = "INOUT"
+                elif words[0] == "DIRECTION" and pin is not None:
+                    master["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and pin is None and words[1] in masters:
+                    master = None
+    return masters, sites, grid
+
+
+def statements(text):
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if statement.startswith("-"):
+            yield statement[1:].split()
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": {}, "pins": {}, "nets": {}, "special": {}, "rows": []}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site = row.group(1)
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        design["rows"].append((site, x, y, count_x, step_x))
+
+    def section(name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for words in statements(section("COMPONENTS")):
+        component = {"master": words[1], "placed": None, "halo": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component["placed"] = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            elif word == "HALO":
+                component["halo"] = tuple(int(value) for value in words[index + 1:index + 5])
+        design["components"][words[0]] = component
+    for words in statements(section("PINS")):
+        pin = {"layer": None, "placed": None, "use": "SIGNAL"}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                pin["layer"] = words[index + 1]
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["placed"] = (int(words[index + 2]), int(words[index + 3]))
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+        design["pins"][words[0]] = pin
+    for words in statements(section("NETS")):
+        layers = set()
+        connections = []
+        index = 1
+        while index + 3 < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words):
+                layers.add(words[position + 1])
+        design["nets"][words[0]] = {"connections": connections, "layers": layers}
+    for words in statements(section("SPECIALNETS")):
+        layers = set()
+        use = ""
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words):
+                layers.add(words[position + 1])
+            elif word == "USE" and position + 1 < len(words):
+                use = words[position + 1]
+        design["special"][words[0]] = {"layers": layers, "use": use}
+    return design
+
+
+def component_box(design, masters, name):
+    component = design["components"][name]
+    x, y, orientation = component["placed"]
+    width, height = masters[component["master"]]["size"]
+    if orientation in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    dbu = design["dbu"]
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def core_box(design, sites):
+    dbu = design["dbu"]
+    boxes = []
+    for site, x, y, count, step in design["rows"]:
+        width, height = sites[site]
+        boxes.append((x, y, x + count * step, y + round(height * dbu)))
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def check_floorplan(design, masters, sites):
+    dbu = design["dbu"]
+    left, bottom, right, top = core_box(design, sites)
+    core_area = (right - left) * (top - bottom) / dbu / dbu
+    used = 0.0
+    taps = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("CORE WELLTAP") or master["class"].startswith("ENDCAP"):
+            taps += area
+        else:
+            used += area
+    utilization = used / core_area
+    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           "%.2f%% of the core at the floorplan (cells and macros, scan swapped), %.2f%% with taps, target %.0f%%"
+           % (100 * utilization, 100 * (used + taps) / core_area, 100 * UTILIZATION))
+    aspect = (right - left) / (top - bottom)
+    report("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+           "core %.3f x %.3f um, %.3f to 1" % ((right - left) / dbu, (top - bottom) / dbu, aspect))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_macros(design, masters, sites, grid):
+    dbu = design["dbu"]
+    core = core_box(design, sites)
+    step = max(1, round(grid * dbu))
+    macros = [name for name, component in design["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK")]
+    report("macro count", len(macros) == 10, "%d macros" % len(macros))
+    boxes = {}
+    halos = {}
+    faults = []
+    for name in macros:
+        component = design["components"][name]
+        if component["placed"] is None:
+            faults.append("%s unplaced" % name)
+            continue
+        x, y, orientation = component["placed"]
+        if orientation not in MACRO_ORIENTATIONS:
+            faults.append("%s in %s" % (name, orientation))
+        if x % step or y % step:
+            faults.append("%s off the manufacturing grid" % name)
+        box = component_box(design, masters, name)
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            faults.append("%s outside the core" % name)
+        halo = component["halo"]
+        if halo is None or min(halo[0], halo[2]) < MINIMUM_HALO_UM[0] * dbu or min(halo[1], halo[3]) < MINIMUM_HALO_UM[1] * dbu:
+            faults.append("%s halo %s" % (name, halo))
+            halo = (0, 0, 0, 0)
+        boxes[name] = box
+        halos[name] = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(boxes[first], boxes[second]):
+                faults.append("%s overlaps %s" % (first, second))
+    report("macro placement", not faults,
+           "; ".join(faults[:10]) if faults else "R0 or MY, on grid, inside the core, apart, with halos")
+
+    intruders = []
+    for name, component in design["components"].items():
+        if name in boxes or component["placed"] is None:
+            continue
+        box = component_box(design, masters, name)
+        for macro, keepout in halos.items():
+            if overlaps(box, keepout):
+                intruders.append("%s in the keep-out of %s" % (name, macro))
+    report("macro keep-outs", not intruders,
+           "; ".join(intruders[:10]) if intruders else "no cell inside a macro or its halo")
+
+    placed_by_master = {}
+    for name in boxes:
+        placed_by_master.setdefault(design["components"][name]["master"], []).append(name)
+    faults = []
+    for name in placed_by_master.get("fakeram_256x128", []):
+        if core[3] - boxes[name][3] > 1.0 * dbu:
+            faults.append("%s not against the north edge" % name)
+    for name in placed_by_master.get("fakeregfile_64x64", []):
+        inset = (core[2] - boxes[name][2]) / dbu
+        if abs(inset - 25.0) > 2.0:
+            faults.append("%s %.1f um inside the east edge" % (name, inset))
+    report("macro plan", not faults, "; ".join(faults) if faults else "store on the north edge, FIFO column 25 um inside the east edge")
+
+
+def check_pins(design):
+    x_min, y_min, x_max, y_max = design["die"]
+    faults = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] != "M9":
+                faults.append("%s on %s" % (name, pin["layer"]))
+            continue
+        wanted = None
+        for pattern, side in SIDES:
+            if re.match(pattern, name):
+                wanted = side
+        if wanted is None or pin["placed"] is None:
+            faults.append("%s has no side" % name)
+            continue
+        x, y = pin["placed"]
+        sides = {"west": x <= x_min + 1000, "east": x >= x_max - 1000, "south": y <= y_min + 1000}
+        if not sides[wanted]:
+            faults.append("%s not on the %s edge" % (name, wanted))
+        if pin["layer"] not in SIDE_LAYERS[wanted]:
+            faults.append("%s on %s" % (name, pin["layer"]))
+    report("pin sides", not faults,
+           "; ".join(faults[:10]) if faults else "%d ports on their edges and layers" % len(design["pins"]))
+
+
+def check_layers(design, flow_dir):
+    settings = ""
+    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        with open(path) as script:
+            settings += script.read()
+    faults = []
+    layers = re.findall(r"set_routing_layers\s+-signal\s+M(\d+)-M(\d+)(?:\s+-clock\s+M(\d+)-M(\d+))?", settings)
+    if not layers:
+        faults.append("the flow sets no routing layers")
+    for low, high, clock_low, clock_high in layers:
+        if int(high) > SIGNAL_TOP_LAYER or (clock_high and int(clock_high) > SIGNAL_TOP_LAYER):
+            faults.append("signal layers up to M%s" % max(high, clock_high))
+    for name, net in design["nets"].items():
+        above = [layer for layer in net["layers"] if re.match(r"M(\d+)$", layer) and int(layer[1:]) > SIGNAL_TOP_LAYER]
+        if above:
+            faults.append("%s routed on %s" % (name, ",".join(sorted(above))))
+    for name, pin in design["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND") and pin["layer"] and int(pin["layer"][1:]) > SIGNAL_TOP_LAYER:
+            faults.append("port %s on %s" % (name, pin["layer"]))
+    supply = set()
+    for name, net in design["special"].items():
+        if net["layers"] & SUPPLY_LAYERS:
+            if net["use"] not in ("POWER", "GROUND"):
+                faults.append("special net %s on %s" % (name, ",".join(sorted(net["layers"] & SUPPLY_LAYERS))))
+            supply |= net["layers"] & SUPPLY_LAYERS
+    if supply != SUPPLY_LAYERS:
+        faults.append("no power straps on %s" % ",".join(sorted(SUPPLY_LAYERS - supply)))
+    report("routing layers", not faults,
+           "; ".join(faults[:10]) if faults else "signals on M1 to M7, M8 and M9 carry power only")
+
+
+def check_chains(design, masters, unswapped_path):
+    components = design["components"]
+    drivers = {}
+    loads = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                continue
+            direction = masters[components[instance]["master"]]["pins"].get(pin, "INOUT")
+            if direction == "OUTPUT":
+                drivers[net_name] = (instance, pin)
+            else:
+                loads.setdefault(net_name, []).append((instance, pin))
+    pin_net = {}
+    port_nets = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                port_nets[pin] = net_name
+            else:
+                pin_net[(instance, pin)] = net_name
+
+    def inputs_of(instance):
+        pins = masters[components[instance]["master"]]["pins"]
+        return [pin for pin, direction in pins.items() if direction == "INPUT" and (instance, pin) in pin_net]
+
+    def clock_port(instance):
+        net = pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for inst, pin in design["nets"][net]["connections"] if inst == "PIN"]
+            if ports and net not in drivers:
+                return ports[0]
+            if net not in drivers:
+                return None
+            driver = drivers[net][0]
+            following = "CLK" if (driver, "CLK") in pin_net else None
+            if following is None:
+                candidates = inputs_of(driver)
+                if len(candidates) != 1:
+                    return None
+                following = candidates[0]
+            net = pin_net[(driver, following)]
+        return None
+
+    def reaches_end(net, end_port):
+        return any(inst == "PIN" and pin == end_port for inst, pin in design["nets"][net]["connections"])
+
+    # the next net on a chain behind buffers, inverters or the gate in front of scan_out
+    def forward(net, end_port):
+        frontier = [net]
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                for instance, pin in loads.get(current, []):
+                    if instance in scan_flops:
+                        continue
+                    pins = masters[components[instance]["master"]]["pins"]
+                    outputs = [name for name, direction in pins.items()
+                               if direction == "OUTPUT" and (instance, name) in pin_net]
+                    if len(outputs) != 1:
+                        continue
+                    candidate = pin_net[(instance, outputs[0])]
+                    if any(p == "SI" for _, p in loads.get(candidate, [])) or reaches_end(candidate, end_port):
+                        return candidate
+                    if len([name for name, direction in pins.items() if direction == "INPUT"]) == 1:
+                        following.append(candidate)
+            frontier = following
+        return None
+
+    scan_flops = {name for name, component in components.items() if "SI" in masters[component["master"]]["pins"]}
+    registers = {name for name, component in components.items()
+                 if "CLK" in masters[component["master"]]["pins"] and "GCLK" not in masters[component["master"]]["pins"]}
+    if not os.path.exists(unswapped_path):
+        report("scan chains", False, "no list of registers kept off the chains at %s" % unswapped_path)
+        return
+    with open(unswapped_path) as listing:
+        first_stages = {line.strip() for line in listing if line.strip()}
+    seen = {}
+    faults = []
+    lengths = {}
+    for index, domain in enumerate(CHAIN_DOMAINS):
+        start = port_nets.get("scan_in[%d]" % index)
+        end_port = "scan_out[%d]" % index
+        if start is None:
+            faults.append("scan_in[%d] unconnected" % index)
+            continue
+        net = start
+        chain = []
+        reached = False
+        for _ in range(len(components) + 10):
+            if reaches_end(net, end_port):
+                reached = True
+                break
+            following = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI"]
+            if len(following) > 1:
+                faults.append("chain %d forks at net %s" % (index, net))
+                break
+            if following:
+                instance = following[0][0]
+                chain.append(instance)
+                net = pin_net.get((instance, "QN"))
+                if net is None:
+                    break
+                continue
+            stepped = forward(net, end_port)
+            if stepped is None:
+                break
+            net = stepped
+        if not reached:
+            faults.append("chain %d does not reach %s" % (index, end_port))
+        domains = {clock_port(instance) for instance in chain}
+        if domains != {domain}:
+            faults.append("chain %d spans %s, not %s alone" % (index, ",".join(sorted(str(d) for d in domains)), domain))
+        if chain and chain[-1] in first_stages:
+            faults.append("chain %d ends on the synchronizer stage %s" % (index, chain[-1]))
+        for instance in chain:
+            if instance in seen:
+                faults.append("%s on chains %d and %d" % (instance, seen[instance], index))
+            seen[instance] = index
+        lengths.setdefault(domain, []).append(len(chain))
+    missing = scan_flops - set(seen)
+    if missing:
+        faults.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    off_chain = registers - scan_flops
+    unexplained = sorted(name for name in off_chain
+                         if name not in first_stages and not components[name]["master"].startswith("DFFASRHQN"))
+    if unexplained:
+        faults.append("%d registers without scan, such as %s" % (len(unexplained), unexplained[0]))
+    for domain, counts in lengths.items():
+        if counts and max(counts) > CHAIN_BALANCE * min(counts) + 1:
+            faults.append("%s chains unbalanced: %s" % (domain, counts))
+    detail = ", ".join("%s %s" % (domain, "/".join(str(count) for count in counts)) for domain, counts in lengths.items())
+    report("scan chains", not faults, "; ".join(faults[:10]) if faults else
+           "%d flops on 8 chains (%s), %d synchronizer first stages and %d reset flops off them"
+           % (len(seen), detail, len(first_stages & off_chain),
+              sum(1 for name in off_chain if components[name]["master"].startswith("DFFASRHQN"))))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--scan-report", required=True)
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    for path in [args.placed, args.floorplan_def] + args.lef:
+        if not os.path.exists(path):
+            print("FAIL inputs: %s is missing" % path)
+            return 1
+    masters, sites, grid = read_lefs(args.lef)
+    if grid is None:
+        print("FAIL inputs: no manufacturing grid in the LEFs")
+        return 1
+
+    floorplan = read_def(args.floorplan_def)
+    check_floorplan(floorplan, masters, sites)
+    placed = read_def(args.placed)
+    check_macros(placed, masters, sites, grid)
+    check_pins(placed)
+    check_layers(placed, args.flow)
+    check_chains(placed, masters, args.scan_report)
+
+    print("%d checks failed" % len(failures) if failures else "all checks passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,23 @@
+set platform $::env(PLATFORM_DIR)
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  lappend lef_files $platform/lef/$macro.lef
+}
+
+# slow corner, every flavour that synthesis may pick
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty_files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+  }
+}
+foreach macro $macro_masters {
+  lappend liberty_files $platform/lib/NLDM/$macro.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+SCAN_SWAP = re.compile(r"^DFFHQN(x[123])_(ASAP7_75t_\w+)$")
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro is not None:
+                    sizes[macro] = float(words[1]) * float(words[3])
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def read_masters(netlist):
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
+    skip = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+    counts = {}
+    with open(netlist) as text:
+        for line in text:
+            match = instance.match(line)
+            if match and match.group(1) not in skip:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--aspect", type=float, default=1.4)
+    parser.add_argument("--margin", type=float, default=1.08)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    masters = read_masters(args.netlist)
+    cell_area = 0.0
+    macro_area = 0.0
+    missing = []
+    for master, count in masters.items():
+        swapped = SCAN_SWAP.match(master)
+        if swapped:
+            master = "SDFH%s_%s" % swapped.groups()
+        if master not in sizes:
+            missing.append(master)
+            continue
+        if master.startswith("fake"):
+            macro_area += sizes[master] * count
+        else:
+            cell_area += sizes[master] * count
+    if missing:
+        sys.exit("no LEF size for: " + " ".join(sorted(missing)))
+
+    # whole rows first, then the whole sites that come nearest the aspect
+    core_area = (cell_area + macro_area) / args.utilization
+    rows = round(math.sqrt(core_area / args.aspect) / ROW_HEIGHT)
+    height = round(rows * ROW_HEIGHT, 3)
+    sites = round(height * args.aspect / SITE_WIDTH)
+    width = round(sites * SITE_WIDTH, 3)
+
+    with open(args.output, "w") as out:
+        out.write("set core_sites %d\n" % sites)
+        out.write("set core_rows %d\n" % rows)
+        out.write("set core_width %.3f\n" % width)
+        out.write("set core_height %.3f\n" % height)
+        out.write("set core_margin %.3f\n" % args.margin)
+        out.write("set cell_area %.1f\n" % cell_area)
+        out.write("set macro_area %.1f\n" % macro_area)
+    print("cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%"
+          % (cell_area, macro_area, width, height, 100 * (cell_area + macro_area) / (width * height)))
+
+
+if __name__ == "__main__":
+    main()
