@@ -1,0 +1,99 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+DIGESTS := $(BUILD)/digests
+NETLIST := $(SYNTH_DIR)/pascoite_ntb.v
+SDC := constraints/func.sdc
+CONFIG := signoff/pascoite_ntb.toml
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+SIGNOFF = signoff
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR) OUTLINE_TCL=$(LAYOUT_DIR)/outline.tcl
+
+# Each stage waits on a digest of its inputs' contents, which is rewritten only when that content changes,
+# so a touched or regenerated file with the same content reruns nothing.
+SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/outline.py flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/scan_swap.tcl flow/tapcells.tcl flow/pdn.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
+
+.SECONDEXPANSION:
+$(DIGESTS)/%.sha256: $$($$*_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($(*)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(NETLIST)
+
+$(NETLIST): $(DIGESTS)/SYNTH.sha256
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) $@ 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+
+$(LAYOUT_DIR)/floorplan.odb: $(DIGESTS)/FLOORPLAN.sha256
+	@mkdir -p $(LAYOUT_DIR)
+	python3 flow/outline.py --netlist $(NETLIST) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --utilization 0.53 --aspect 1.4 --output $(LAYOUT_DIR)/outline.tcl
+	$(LAYOUT_ENV) $(call LAYOUT_STAGE,floorplan) 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
+
+place: $(LAYOUT_DIR)/place.odb
+
+$(LAYOUT_DIR)/place.odb: $(DIGESTS)/PLACE.sha256
+	$(LAYOUT_ENV) $(call LAYOUT_STAGE,place) 2>&1 | tee $(LAYOUT_DIR)/place.log
+
+$(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.odb
+
+picture: $(LAYOUT_DIR)/place.png
+
+$(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
+	$(LAYOUT_ENV) $(PICTURE) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+
+# the layout ends at placement until the clock tree and routing stages exist
+layout: place picture
+
+equiv: place
+	$(EQUIVALENCE) $(LAYOUT_DIR)/place.v $(SYNTH_DIR)/stages
+
+model:
+	model/run.sh
+
+test:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/place.def
+
+check: place
+	python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floorplan-def $(LAYOUT_DIR)/floorplan.def \
+	  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --flow flow $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+ci:
+	.ci/run
+
+signoff: layout
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
+
+FORCE:
+
+.PHONY: synth floorplan place picture layout equiv model test bench early check ci signoff clean FORCE
