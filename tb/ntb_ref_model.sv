@@ -1,0 +1,776 @@
+package ntb_ref_model_pkg;
+
+  // register offsets
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_WINDOW_SIZE = 12'h008;
+  localparam logic [11:0] REG_FLUSH_ADDR_LO = 12'h00C;
+  localparam logic [11:0] REG_FLUSH_ADDR_HI = 12'h010;
+  localparam logic [11:0] REG_REQUESTER_ID = 12'h014;
+  localparam logic [11:0] REG_CPL_TIMEOUT = 12'h018;
+  localparam logic [11:0] REG_TABLE_INDEX = 12'h020;
+  localparam logic [11:0] REG_TABLE_DATA_LO = 12'h024;
+  localparam logic [11:0] REG_TABLE_DATA_HI = 12'h028;
+  localparam logic [11:0] REG_TABLE_CMD = 12'h02C;
+  localparam logic [11:0] REG_ERROR_STATUS = 12'h030;
+  localparam logic [11:0] REG_IRQ_MASK = 12'h034;
+  localparam logic [11:0] REG_FLUSH_DATA = 12'h038;
+  localparam logic [11:0] REG_LINES = 12'h040;
+  localparam logic [11:0] REG_WRITES = 12'h044;
+  localparam logic [11:0] REG_FLUSHES = 12'h048;
+  localparam logic [11:0] REG_DONE = 12'h04C;
+  localparam logic [11:0] REG_STALE = 12'h050;
+  localparam logic [11:0] REG_TIMEOUTS = 12'h054;
+  localparam logic [11:0] REG_LINK_DROPS = 12'h058;
+
+  // error status bits
+  localparam int ERR_WINDOW_MISS = 0;
+  localparam int ERR_LIMIT = 1;
+  localparam int ERR_CPL_ERROR = 2;
+  localparam int ERR_CPL_TIMEOUT = 3;
+  localparam int ERR_STALE = 4;
+  localparam int ERR_UNEXPECTED = 5;
+  localparam int ERR_MALFORMED = 6;
+  localparam int ERR_ID_SEQUENCE = 7;
+
+  localparam int STORE_ENTRIES = 512;
+  localparam int FLUSH_INTERVAL = 128;
+
+  class ntb_desc;
+    int number;
+    int id;
+    logic [47:0] first_local;
+    int lines;
+    bit miss;
+    bit limit;
+    int first_item;
+    int end_item;
+    int proven_count;
+    bit closed;
+    realtime open_time;
+    realtime close_time;
+    bit reported;
+    bit dropped;
+    realtime drop_time;
+    bit resent;
+    bit replay_allowed;
+    int final_seq = -1;
+  endclass
+
+  // one TLP of the store stream, in the order the block keeps it
+  class ntb_entry;
+    bit is_read;
+    logic [127:0] hdr;
+    int first_item;
+    int count;
+    int beats;
+    int desc;
+    int sends;
+    int tag;
+    bit delivered;
+    bit ever_delivered;
+    int status = -1;
+  endclass
+
+  // a flush read as the partner received it
+  class ntb_read;
+    int generation;
+    int seq;
+    int session;
+    int log_index;
+    int tag;
+    realtime recv_time;
+    realtime due;
+    int status;
+    logic [31:0] dw0;
+    bit completion;
+    bit withheld;
+  endclass
+
+  class ntb_ref_model;
+
+    int errors;
+    int max_errors = 20;
+
+    // configuration as the block holds it
+    logic [63:0] window_table [128];
+    int window_log2 = 12;
+    logic [47:0] flush_addr;
+    logic [15:0] requester_id;
+    int cpl_timeout = 256;
+    real core_period = 0.943;
+
+    // ingress, per generation (a core reset starts a new one)
+    int generation;
+    ntb_desc descs[$];
+    longint item_paddr[$];
+    logic [3:0] item_be[$];
+    logic [31:0] item_data[$];
+    int item_desc[$];
+    int item_line[$];
+    bit item_proven[$];
+    int item_sends[$];
+    int line_count;
+    bit line_half;
+    logic [47:0] half_addr;
+    bit half_miss;
+    bit half_limit;
+    logic [47:0] half_paddr;
+    int open_desc = -1;
+    int lines_taken;
+
+    // stream as observed on lk_tx
+    ntb_entry stream[$];
+    int send_ptr;
+    int next_new_item;
+    int next_final_desc;
+    int entries_since_flush;
+    int max_entries_between_flushes;
+    int writes_first;
+    int flushes_seen;
+    int replays;
+    int low_bound;
+    int cur_epoch = -1;
+    realtime epoch_change_time;
+    realtime last_cause_time = -1;
+    realtime last_replay_time;
+    realtime last_epoch_seen [8];
+    int stale_certain;
+    int stale_possible;
+    realtime epoch_observed_time;
+    int tag_owner [int];
+    realtime recent_completions[$];
+
+    // partner log of received TLPs
+    int log_seq[$];
+    int log_generation[$];
+    bit log_is_read[$];
+    int log_session[$];
+    int session_mark [int];
+    realtime latest_proof_read_time = -1;
+    realtime latest_error_read_time = -1;
+    bit strict_status;
+
+    // reports
+    int next_report;
+    int reports;
+    int reports_total;
+
+    function void fail(string text);
+      errors++;
+      if (errors <= max_errors)
+        $display("BENCH FAIL %0.3f ns: %s", $realtime, text);
+    endfunction
+
+    function int clamp_log2(int value);
+      if (value < 12)
+        return 12;
+      if (value > 40)
+        return 40;
+      return value;
+    endfunction
+
+    // address translation
+    function void translate(logic [47:0] local_addr, output bit miss, output bit limit, output logic [47:0] paddr);
+      int s;
+      int index;
+      logic [47:0] offset;
+      logic [63:0] entry;
+      s = clamp_log2(window_log2);
+      index = int'((local_addr >> s) & 48'h7F);
+      offset = local_addr & ((48'h1 << s) - 48'h1);
+      entry = window_table[index];
+      miss = !entry[63];
+      limit = entry[63] && entry[62:48] != 0 && offset >= (48'(entry[62:48]) << 12);
+      paddr = entry[47:0] + offset;
+    endfunction
+
+    function void start_generation();
+      generation++;
+      descs.delete();
+      item_paddr.delete();
+      item_be.delete();
+      item_data.delete();
+      item_desc.delete();
+      item_line.delete();
+      item_proven.delete();
+      item_sends.delete();
+      stream.delete();
+      line_half = 0;
+      open_desc = -1;
+      pending_cut = -1;
+      send_ptr = 0;
+      next_new_item = 0;
+      next_final_desc = 0;
+      entries_since_flush = 0;
+      low_bound = 0;
+      cur_epoch = -1;
+      next_report = 0;
+      reports = 0;
+      lines_taken = 0;
+      writes_first = 0;
+      flushes_seen = 0;
+      latest_proof_read_time = -1;
+      latest_error_read_time = -1;
+      tag_owner.delete();
+      recent_completions.delete();
+      stale_certain = 0;
+      stale_possible = 0;
+      for (int e = 0; e < 8; e++)
+        last_epoch_seen[e] = -1;
+    endfunction
+
+    function new();
+      generation = -1;
+      start_generation();
+    endfunction
+
+    // a drop cause: lk_up fall, link reset or a withheld completion
+    function void drop_cause(realtime t);
+      count_recent_completions(t);
+      last_cause_time = t;
+      for (int d = next_report; d < descs.size(); d++)
+        if (!descs[d].reported && !descs[d].dropped)
+          descs[d].replay_allowed = 1;
+    endfunction
+
+    // completions taken just before an epoch change may be judged stale by the block
+    function void count_recent_completions(realtime t);
+      foreach (recent_completions[i])
+        if (t - recent_completions[i] < 200.0)
+          stale_possible++;
+      recent_completions.delete();
+    endfunction
+
+    // core reset asserted: every unreported descriptor is dropped
+    function void core_reset(realtime t);
+      for (int d = next_report; d < descs.size(); d++)
+        if (!descs[d].reported && !descs[d].dropped) begin
+          descs[d].dropped = 1;
+          descs[d].drop_time = t;
+        end
+      line_half = 0;
+      open_desc = -1;
+    endfunction
+
+    // beats taken on the west port; items are made per beat, because a write can close on a line's first beat
+    function void beat_taken(logic [255:0] data, logic [31:0] be, logic [47:0] addr, logic [7:0] id, bit eod, realtime t);
+      ntb_desc d;
+      if (!addr[5]) begin
+        if (line_half)
+          fail($sformatf("bench: first beat while a line is open at %h", addr));
+        if (eod)
+          fail("bench: eod on a first beat");
+        line_half = 1;
+        half_addr = addr;
+        translate(addr, half_miss, half_limit, half_paddr);
+        if (open_desc < 0) begin
+          d = new();
+          d.number = descs.size();
+          d.id = id;
+          d.first_local = addr;
+          d.first_item = item_paddr.size();
+          d.end_item = item_paddr.size();
+          d.open_time = t;
+          descs.push_back(d);
+          open_desc = d.number;
+        end
+        d = descs[open_desc];
+        if (d.id != id)
+          fail($sformatf("bench: descriptor %0d changes id", d.number));
+      end
+      else begin
+        if (!line_half || addr[47:6] != half_addr[47:6]) begin
+          fail($sformatf("bench: second beat %h without its first", addr));
+          return;
+        end
+        line_half = 0;
+        lines_taken++;
+        d = descs[open_desc];
+        d.lines++;
+        d.miss |= half_miss;
+        d.limit |= half_limit;
+      end
+      if (!half_miss && !half_limit)
+        for (int k = 0; k < 8; k++)
+          if (be[4*k +: 4] != 0) begin
+            item_paddr.push_back(longint'(half_paddr) + 32 * addr[5] + 4 * k);
+            item_be.push_back(be[4*k +: 4]);
+            item_data.push_back(data[32*k +: 32]);
+            item_desc.push_back(d.number);
+            item_line.push_back(line_count);
+            item_proven.push_back(0);
+            item_sends.push_back(0);
+          end
+      d.end_item = item_paddr.size();
+      if (addr[5])
+        line_count++;
+      if (pending_cut >= 0 && pending_cut + 1 < item_paddr.size()) begin
+        check_cut(pending_cut);
+        pending_cut = -1;
+      end
+      if (addr[5] && eod) begin
+        d.closed = 1;
+        d.close_time = t;
+        open_desc = -1;
+      end
+    endfunction
+
+    // one observed MWr against a run of items; returns 1 when it matches
+    function bit write_matches(logic [127:0] hdr, logic [255:0] data[$], logic [7:0] dwen[$], int first, bit report_faults);
+      logic [31:0] dw0;
+      logic [31:0] dw1;
+      int n;
+      longint addr;
+      int lane0;
+      int beats;
+      logic [3:0] be;
+      int g;
+      int beat;
+      int lane;
+      logic [7:0] expected_dwen;
+      string why;
+      dw0 = hdr[31:0];
+      dw1 = hdr[63:32];
+      n = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
+      addr = longint'({hdr[95:64], hdr[127:98], 2'b00});
+      lane0 = int'(addr[4:2]);
+      beats = (lane0 + n + 7) / 8;
+      why = "";
+      if (first + n > item_paddr.size())
+        why = $sformatf("covers %0d DWs but only %0d items are pending", n, item_paddr.size() - first);
+      else begin
+        for (int j = 0; j < n && why == ""; j++) begin
+          g = first + j;
+          be = (j == 0) ? dw1[3:0] : (j == n - 1) ? dw1[7:4] : 4'hF;
+          beat = (lane0 + j) / 8;
+          lane = (lane0 + j) % 8;
+          if (item_paddr[g] != addr + 4 * j)
+            why = $sformatf("DW %0d address %h, expected %h", j, addr + 4 * j, item_paddr[g]);
+          else if (item_be[g] != be)
+            why = $sformatf("DW %0d at %h byte enables %h, expected %h", j, item_paddr[g], be, item_be[g]);
+          else if (item_desc[g] != item_desc[first])
+            why = $sformatf("write at %h joins descriptors %0d and %0d", addr, item_desc[first], item_desc[g]);
+          else
+            for (int b = 0; b < 4; b++)
+              if (be[b] && data[beat][32*lane+8*b +: 8] != item_data[g][8*b +: 8])
+                why = $sformatf("DW %0d at %h byte %0d is %h, expected %h", j, item_paddr[g], b,
+                                data[beat][32*lane+8*b +: 8], item_data[g][8*b +: 8]);
+        end
+      end
+      if (why == "" && data.size() != beats)
+        why = $sformatf("write of %0d DWs at %h has %0d beats, expected %0d", n, addr, data.size(), beats);
+      if (why == "")
+        for (int k = 0; k < beats; k++) begin
+          expected_dwen = 0;
+          for (int l = 0; l < 8; l++)
+            if (k * 8 + l >= lane0 && k * 8 + l < lane0 + n)
+              expected_dwen[l] = 1;
+          if (dwen[k] != expected_dwen && why == "")
+            why = $sformatf("write at %h beat %0d lk_tx_dwen %h, expected %h", addr, k, dwen[k], expected_dwen);
+        end
+      if (why != "" && report_faults)
+        fail($sformatf("lk_tx MWr: %s", why));
+      return why == "";
+    endfunction
+
+    // header rules that hold for every MWr
+    function void check_write_header(logic [127:0] hdr);
+      logic [31:0] dw0;
+      logic [31:0] dw1;
+      int n;
+      longint addr;
+      dw0 = hdr[31:0];
+      dw1 = hdr[63:32];
+      n = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
+      addr = longint'({hdr[95:64], hdr[127:98], 2'b00});
+      if ((dw0 & 32'h00FF_FC00) != 0)
+        fail($sformatf("MWr DW0 %h has reserved or attribute bits set", dw0));
+      if (dw1[31:16] != requester_id)
+        fail($sformatf("MWr requester ID %h, expected %h", dw1[31:16], requester_id));
+      if (dw1[15:8] != 0)
+        fail($sformatf("MWr tag %h, expected 0", dw1[15:8]));
+      if (n > 64)
+        fail($sformatf("MWr length %0d DWs", n));
+      if (hdr[95:80] != 0 || hdr[97:96] != 0)
+        fail($sformatf("MWr address bits 63:48 or 1:0 set in %h", hdr[127:64]));
+      if ((addr >> 8) != ((addr + 4 * n - 1) >> 8))
+        fail($sformatf("MWr at %h of %0d DWs crosses a 256 B boundary", addr, n));
+      if (dw1[3:0] == 0)
+        fail($sformatf("MWr at %h has first DW BE 0", addr));
+      if (n == 1 && dw1[7:4] != 0)
+        fail($sformatf("1-DW MWr at %h has last DW BE %h", addr, dw1[7:4]));
+      if (n > 1 && dw1[7:4] == 0)
+        fail($sformatf("MWr at %h of %0d DWs has last DW BE 0", addr, n));
+    endfunction
+
+    function void check_read_header(logic [127:0] hdr);
+      logic [31:0] dw0;
+      logic [31:0] dw1;
+      dw0 = hdr[31:0];
+      dw1 = hdr[63:32];
+      if ((dw0 & 32'h1F77_FFFF) != 32'h0000_0001)
+        fail($sformatf("flush read DW0 %h", dw0));
+      if (dw1[31:16] != requester_id)
+        fail($sformatf("flush read requester ID %h, expected %h", dw1[31:16], requester_id));
+      if (dw1[7:0] != 8'h0F)
+        fail($sformatf("flush read byte enables %h", dw1[7:0]));
+      if ({hdr[95:64], hdr[127:98], 2'b00} != {16'h0, flush_addr[47:2], 2'b00})
+        fail($sformatf("flush read address %h, expected %h", {hdr[95:64], hdr[127:96]}, flush_addr));
+    endfunction
+
+    static function int read_tag(logic [127:0] hdr);
+      return int'({hdr[23], hdr[19], hdr[47:40]});
+    endfunction
+
+    static function logic [127:0] read_key(logic [127:0] hdr);
+      logic [127:0] key;
+      key = hdr;
+      key[23] = 0;
+      key[19] = 0;
+      key[47:40] = 0;
+      return key;
+    endfunction
+
+    // the item run of a write with a byte run that continues into the next DW of the same line must not end there
+    longint cut_start;
+    int pending_cut = -1;
+
+    function void check_cut(int last);
+      int g;
+      g = last + 1;
+      if (g >= item_paddr.size()) begin
+        pending_cut = last;
+        return;
+      end
+      if (item_line[g] == item_line[last] && item_paddr[g] == item_paddr[last] + 4 && item_be[last][3] && item_be[g][0]
+          && (item_paddr[g] % 256) != 0)
+      begin
+        string line_text;
+        line_text = "";
+        for (int i = 0; i < item_paddr.size(); i++)
+          if (item_line[i] == item_line[last])
+            line_text = {line_text, $sformatf(" %0h:%h", item_paddr[i] % 64, item_be[i])};
+        fail($sformatf("write cut inside a byte run at %h: DW byte enables %h then %h, the write covers %h to %h; line DWs%s",
+                       item_paddr[g], item_be[last], item_be[g], cut_start, item_paddr[last], line_text));
+      end
+    endfunction
+
+    function void mark_sent(ntb_entry e);
+      e.sends++;
+      for (int g = e.first_item; g < e.first_item + e.count; g++) begin
+        item_sends[g]++;
+        if (item_sends[g] > 1)
+          descs[item_desc[g]].resent = 1;
+      end
+    endfunction
+
+    function bit cause_since(realtime t);
+      return last_cause_time >= 0 && last_cause_time >= t;
+    endfunction
+
+    // epoch from a flush tag
+    function void note_epoch(int tag, realtime t);
+      int epoch;
+      epoch = tag >> 7;
+      if (cur_epoch >= 0 && epoch != cur_epoch) begin
+        if (!cause_since(epoch_change_time))
+          fail($sformatf("flush tag epoch changes from %0d to %0d without a link drop or time-out", cur_epoch, epoch));
+        if (last_epoch_seen[epoch] >= 0 && t - last_epoch_seen[epoch] < cpl_timeout * 16.0 * core_period - 20.0)
+          fail($sformatf("epoch %0d used again %0.1f ns after its last flush, within CPL_TIMEOUT", epoch,
+                         t - last_epoch_seen[epoch]));
+        epoch_change_time = t;
+        epoch_observed_time = t;
+        tag_owner.delete();
+      end
+      if (cur_epoch < 0)
+        epoch_observed_time = t;
+      cur_epoch = epoch;
+      last_epoch_seen[epoch] = t;
+    endfunction
+
+    // replay start: the entry that the block sends first after an epoch change; stream.size() means nothing is sent again
+    function int find_replay(logic [127:0] hdr, logic [255:0] data[$], logic [7:0] dwen[$], bit is_read);
+      ntb_entry e;
+      for (int p = stream.size(); p >= low_bound && p >= 0; p--) begin
+        if (p > 0 && !(stream[p-1].is_read && stream[p-1].ever_delivered))
+          continue;
+        if (p == stream.size()) begin
+          if (is_read || write_matches(hdr, data, dwen, next_new_item, 0))
+            return p;
+          continue;
+        end
+        e = stream[p];
+        if (e.is_read != is_read)
+          continue;
+        if (is_read ? (read_key(hdr) == e.hdr) : (hdr == e.hdr && write_matches(hdr, data, dwen, e.first_item, 0)))
+          return p;
+      end
+      return -1;
+    endfunction
+
+    function void start_replay(int p, realtime t);
+      replays++;
+      last_replay_time = t;
+      count_recent_completions(t);
+      send_ptr = p;
+      for (int d = next_report; d < descs.size(); d++)
+        if (!descs[d].reported && !descs[d].dropped)
+          descs[d].replay_allowed = 1;
+    endfunction
+
+    // one whole TLP taken on lk_tx; returns the read for the partner when it is a flush read that the partner received
+    function ntb_read tlp_seen(logic [127:0] hdr, logic [255:0] data[$], logic [7:0] dwen[$], bit received, int session,
+                               realtime t);
+      logic [2:0] fmt;
+      logic [4:0] kind;
+      bit is_read;
+      int tag;
+      int seq;
+      ntb_entry e;
+      ntb_read r;
+      int replay_at;
+      fmt = hdr[31:29];
+      kind = hdr[28:24];
+      seq = -1;
+      if (fmt == 3'b011 && kind == 0)
+        is_read = 0;
+      else if (fmt == 3'b001 && kind == 0)
+        is_read = 1;
+      else begin
+        fail($sformatf("lk_tx TLP with Fmt %b Type %b", fmt, kind));
+        return null;
+      end
+      if (is_read) begin
+        check_read_header(hdr);
+        if (data.size() != 1 || dwen[0] != 0)
+          fail("flush read with payload lanes or more than one beat");
+        tag = read_tag(hdr);
+        if (tag_owner.exists(tag) && (tag >> 7) == cur_epoch)
+          fail($sformatf("flush tag %h issued while still outstanding (read %0d of %0d, delivered %0b)", tag,
+                         tag_owner[tag], stream.size(), stream[tag_owner[tag]].delivered));
+      end
+      else
+        check_write_header(hdr);
+
+      // replay start after a drop cause
+      if (last_cause_time > last_replay_time && (!is_read || cur_epoch < 0 || (tag >> 7) != cur_epoch)) begin
+        replay_at = find_replay(hdr, data, dwen, is_read);
+        if (replay_at >= 0 && replay_at < stream.size())
+          start_replay(replay_at, t);
+        else if (replay_at == stream.size() && is_read) begin
+          last_replay_time = t;
+          count_recent_completions(t);
+        end
+      end
+
+      if (send_ptr < stream.size()) begin
+        e = stream[send_ptr];
+        if (e.is_read != is_read || (is_read && read_key(hdr) != e.hdr) || (!is_read && hdr != e.hdr)) begin
+          fail($sformatf("lk_tx replay: TLP %h is not store entry %0d (%h), due next", hdr, send_ptr, e.hdr));
+          return null;
+        end
+        if (!is_read)
+          void'(write_matches(hdr, data, dwen, e.first_item, 1));
+        else begin
+          if (e.sends > 0 && tag == e.tag)
+            fail($sformatf("flush read re-issued with its old tag %h", tag));
+          e.tag = tag;
+          e.delivered = 0;
+          note_epoch(tag, t);
+          tag_owner[tag] = send_ptr;
+        end
+        seq = send_ptr;
+        mark_sent(e);
+        send_ptr++;
+      end
+      else if (is_read) begin
+        e = new();
+        e.is_read = 1;
+        e.hdr = read_key(hdr);
+        e.tag = tag;
+        e.desc = -1;
+        if (next_final_desc < descs.size() && descs[next_final_desc].closed
+            && next_new_item >= descs[next_final_desc].end_item) begin
+          e.desc = next_final_desc;
+          descs[next_final_desc].final_seq = stream.size();
+          next_final_desc++;
+        end
+        else if (entries_since_flush < FLUSH_INTERVAL - 28)
+          fail($sformatf("flush read after %0d entries that ends no descriptor", entries_since_flush));
+        note_epoch(tag, t);
+        tag_owner[tag] = stream.size();
+        entries_since_flush = 0;
+        seq = stream.size();
+        stream.push_back(e);
+        mark_sent(e);
+        send_ptr = stream.size();
+      end
+      else begin
+        if (!write_matches(hdr, data, dwen, next_new_item, 1))
+          return null;
+        e = new();
+        e.is_read = 0;
+        e.hdr = hdr;
+        e.first_item = next_new_item;
+        e.count = (hdr[9:0] == 0) ? 1024 : int'(hdr[9:0]);
+        e.beats = data.size();
+        e.desc = item_desc[next_new_item];
+        if (e.desc != next_final_desc)
+          fail($sformatf("write of descriptor %0d before the final flush read of descriptor %0d", e.desc,
+                         next_final_desc));
+        if (entries_since_flush > FLUSH_INTERVAL + 12)
+          fail($sformatf("%0d store entries since the last flush read", entries_since_flush));
+        cut_start = item_paddr[next_new_item];
+        check_cut(next_new_item + e.count - 1);
+        next_new_item += e.count;
+        entries_since_flush += 1 + e.beats;
+        if (entries_since_flush > max_entries_between_flushes)
+          max_entries_between_flushes = entries_since_flush;
+        writes_first++;
+        seq = stream.size();
+        stream.push_back(e);
+        mark_sent(e);
+        send_ptr = stream.size();
+      end
+      if (is_read)
+        flushes_seen++;
+
+      // partner log
+      if (received) begin
+        log_seq.push_back(seq);
+        log_generation.push_back(generation);
+        log_is_read.push_back(is_read);
+        log_session.push_back(session);
+        if (!session_mark.exists(session))
+          session_mark[session] = log_seq.size() - 1;
+        if (is_read) begin
+          r = new();
+          r.generation = generation;
+          r.seq = seq;
+          r.session = session;
+          r.log_index = log_seq.size() - 1;
+          r.tag = tag;
+          r.recv_time = t;
+          return r;
+        end
+      end
+      return null;
+    endfunction
+
+    // a completion taken by the block
+    function void completion_taken(ntb_read r);
+      ntb_entry e;
+      ntb_entry w;
+      int epoch;
+      if (r.generation != generation)
+        return;
+      epoch = r.tag >> 7;
+      if (epoch != cur_epoch)
+        stale_certain++;
+      else
+        recent_completions.push_back($realtime);
+      if (tag_owner.exists(r.tag) && tag_owner[r.tag] == r.seq)
+        tag_owner.delete(r.tag);
+      e = stream[r.seq];
+      e.ever_delivered = 1;
+      if (e.tag == r.tag && !e.delivered) begin
+        e.delivered = 1;
+        e.status = r.status;
+      end
+      if (!session_mark.exists(r.session))
+        return;
+      for (int i = session_mark[r.session]; i < r.log_index; i++) begin
+        if (log_session[i] != r.session || log_generation[i] != generation || log_is_read[i])
+          continue;
+        w = stream[log_seq[i]];
+        for (int g = w.first_item; g < w.first_item + w.count; g++)
+          if (!item_proven[g]) begin
+            item_proven[g] = 1;
+            descs[item_desc[g]].proven_count++;
+          end
+      end
+      if (r.log_index > session_mark[r.session])
+        session_mark[r.session] = r.log_index;
+      if (r.recv_time > latest_proof_read_time)
+        latest_proof_read_time = r.recv_time;
+      if (r.status != 0 && r.recv_time > latest_error_read_time)
+        latest_error_read_time = r.recv_time;
+    endfunction
+
+    // a done report on the west edge
+    function void report(logic [7:0] id, logic [3:0] status, logic [59:0] info, realtime t);
+      ntb_desc d;
+      int lines;
+      bit error_required;
+      reports_total++;
+      while (next_report < descs.size() && descs[next_report].dropped && t > descs[next_report].drop_time + 8 * core_period)
+        next_report++;
+      if (next_report >= descs.size()) begin
+        fail($sformatf("dd report of ID %0d with no descriptor open", id));
+        return;
+      end
+      d = descs[next_report];
+      if (id != d.id[7:0]) begin
+        fail($sformatf("dd_id %0d, expected %0d (descriptor %0d)", id, d.id, d.number));
+        return;
+      end
+      next_report++;
+      reports++;
+      d.reported = 1;
+      if (!d.closed) begin
+        fail($sformatf("ID %0d reported before its last line was taken", id));
+        return;
+      end
+      if (d.proven_count != d.end_item - d.first_item)
+        fail($sformatf("ID %0d reported with %0d of %0d DWs not proven by a completed flush read of their epoch", id,
+                       d.end_item - d.first_item - d.proven_count, d.end_item - d.first_item));
+      if (!(latest_proof_read_time > d.close_time))
+        fail($sformatf("ID %0d reported with no completed flush read issued after its last line", id));
+      lines = d.lines > 4095 ? 4095 : d.lines;
+      if (info != {12'(lines), d.first_local})
+        fail($sformatf("ID %0d dd_info %h, expected %h", id, info, {12'(lines), d.first_local}));
+      if (status[0] != d.miss || status[1] != d.limit)
+        fail($sformatf("ID %0d dd_status %b, window miss %0d and limit %0d expected", id, status, d.miss, d.limit));
+      if (status[2] && !(latest_error_read_time > d.close_time))
+        fail($sformatf("ID %0d dd_status bit 2 with no errored completion after it", id));
+      if (strict_status && d.final_seq >= 0) begin
+        error_required = stream[d.final_seq].delivered && stream[d.final_seq].status > 0;
+        if (status[2] != error_required)
+          fail($sformatf("ID %0d dd_status bit 2 is %0d, its flush completion status was %0d", id, status[2],
+                         stream[d.final_seq].status));
+      end
+      if (d.resent && !status[3])
+        fail($sformatf("ID %0d had writes sent again but dd_status bit 3 is 0", id));
+      if (status[3] && !d.replay_allowed)
+        fail($sformatf("ID %0d dd_status bit 3 with no link drop or time-out while it was open", id));
+      if (d.final_seq + 1 > low_bound)
+        low_bound = d.final_seq + 1;
+    endfunction
+
+    function int open_descriptors();
+      int count;
+      count = 0;
+      for (int d = next_report; d < descs.size(); d++)
+        if (!descs[d].reported && !descs[d].dropped)
+          count++;
+      return count;
+    endfunction
+
+    function int taken_descriptors();
+      return descs.size();
+    endfunction
+
+    function void final_check();
+      for (int d = next_report; d < descs.size(); d++)
+        if (!descs[d].reported && !descs[d].dropped) begin
+          fail($sformatf("ID %0d (descriptor %0d, %0d lines) never reported", descs[d].id, d, descs[d].lines));
+          break;
+        end
+      if (line_half)
+        fail("bench: a line was left half sent");
+    endfunction
+
+  endclass
+
+endpackage

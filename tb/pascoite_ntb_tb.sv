@@ -1,0 +1,1790 @@
+`timescale 1ns / 1ps
+
+module pascoite_ntb_tb;
+
+  import ntb_ref_model_pkg::*;
+
+  // clocks, resets and test controls
+  logic core_clk = 0;
+  logic link_clk = 0;
+  logic apb_clk = 0;
+  logic core_rst_n = 0;
+  logic link_rst_n = 0;
+  logic apb_rst_n = 0;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  // cache write and done report
+  logic cw_valid = 0;
+  wire cw_ready;
+  logic [255:0] cw_data = 0;
+  logic [31:0] cw_be = 0;
+  logic [47:0] cw_addr = 0;
+  logic [7:0] cw_id = 0;
+  logic cw_eod = 0;
+  wire dd_valid;
+  wire [7:0] dd_id;
+  wire [3:0] dd_status;
+  wire [59:0] dd_info;
+
+  // link
+  wire lk_tx_valid;
+  logic lk_tx_ready = 0;
+  wire lk_tx_sop;
+  wire lk_tx_eop;
+  wire [127:0] lk_tx_hdr;
+  wire [255:0] lk_tx_data;
+  wire [7:0] lk_tx_dwen;
+  logic lk_rx_valid = 0;
+  wire lk_rx_ready;
+  logic lk_rx_sop = 0;
+  logic lk_rx_eop = 0;
+  logic [127:0] lk_rx_hdr = 0;
+  logic [255:0] lk_rx_data = 0;
+  logic lk_up = 0;
+
+  // registers
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+
+  pascoite_ntb dut (
+    .core_clk(core_clk),
+    .link_clk(link_clk),
+    .apb_clk(apb_clk),
+    .core_rst_n(core_rst_n),
+    .link_rst_n(link_rst_n),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cw_valid(cw_valid),
+    .cw_ready(cw_ready),
+    .cw_data(cw_data),
+    .cw_be(cw_be),
+    .cw_addr(cw_addr),
+    .cw_id(cw_id),
+    .cw_eod(cw_eod),
+    .dd_valid(dd_valid),
+    .dd_id(dd_id),
+    .dd_status(dd_status),
+    .dd_info(dd_info),
+    .lk_tx_valid(lk_tx_valid),
+    .lk_tx_ready(lk_tx_ready),
+    .lk_tx_sop(lk_tx_sop),
+    .lk_tx_eop(lk_tx_eop),
+    .lk_tx_hdr(lk_tx_hdr),
+    .lk_tx_data(lk_tx_data),
+    .lk_tx_dwen(lk_tx_dwen),
+    .lk_rx_valid(lk_rx_valid),
+    .lk_rx_ready(lk_rx_ready),
+    .lk_rx_sop(lk_rx_sop),
+    .lk_rx_eop(lk_rx_eop),
+    .lk_rx_hdr(lk_rx_hdr),
+    .lk_rx_data(lk_rx_data),
+    .lk_up(lk_up),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq)
+  );
+
+  ntb_ref_model model;
+
+  // run settings
+  string test_name = "traffic";
+  int unsigned seed = 1;
+  real core_period = 0.943;
+  real link_period = 1.0;
+  real apb_period = 10.0;
+  real drive_skew = 0.1;
+  real watchdog_us = 400.0;
+  bit four_state;
+  int scale = 100;
+
+  // random numbers: one generator per process group, so stimulus does not move when another group draws more
+  int unsigned rng_state [4];
+
+  function automatic int unsigned rand32(int stream_index);
+    int unsigned x;
+    x = rng_state[stream_index];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    rng_state[stream_index] = x;
+    return x;
+  endfunction
+
+  function automatic int urange(int stream_index, int low, int high);
+    return low + int'(rand32(stream_index) % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int stream_index, int percent);
+    return int'(rand32(stream_index) % 100) < percent;
+  endfunction
+
+  localparam int RNG_TEST = 0;
+  localparam int RNG_PARTNER = 1;
+  localparam int RNG_DRIVER = 2;
+  localparam int RNG_DATA = 3;
+
+  // plusargs and clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("scale=%d", scale));
+    four_state = $test$plusargs("four_state");
+    for (int i = 0; i < 4; i++)
+      rng_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
+    for (int i = 0; i < 4; i++)
+      void'(rand32(i));
+    model = new();
+    model.core_period = core_period;
+  end
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    #0;
+    period_ps = int'(core_period * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps * 1ps) core_clk = 1;
+      #((period_ps - high_ps) * 1ps) core_clk = 0;
+    end
+  end
+
+  initial begin : link_clock
+    #0;
+    #((1 + (seed * 379) % 997) * 1ps);
+    forever begin
+      #(link_period / 2.0) link_clk = 1;
+      #(link_period / 2.0) link_clk = 0;
+    end
+  end
+
+  initial begin : apb_clock
+    #0;
+    #((1 + (seed * 1543) % 9973) * 1ps);
+    forever begin
+      #(apb_period / 2.0) apb_clk = 1;
+      #(apb_period / 2.0) apb_clk = 0;
+    end
+  end
+
+  // reset bookkeeping
+  realtime core_reset_time = -1;
+  realtime core_release_time = -1;
+  realtime link_reset_time = -1;
+  realtime link_release_time = -1;
+  realtime apb_reset_time = -1;
+  bit core_generation_pending;
+  bit initial_reset_done;
+  int core_cycle;
+  int link_cycle;
+  int apb_cycle;
+  int core_cycles_in_reset;
+  int link_cycles_in_reset;
+  int apb_cycles_in_reset;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_cycles_in_reset = core_rst_n ? 0 : core_cycles_in_reset + 1;
+  end
+
+  always @(posedge apb_clk)
+    apb_cycles_in_reset = apb_rst_n ? 0 : apb_cycles_in_reset + 1;
+
+  // ports that accept nothing while their domain is in reset
+  always @(posedge core_clk)
+    if (core_cycles_in_reset > 4) begin
+      if (cw_ready)
+        model.fail("cw_ready is 1 while the core domain is in reset");
+      if (dd_valid)
+        model.fail("dd_valid is 1 while the core domain is in reset");
+    end
+
+  always @(posedge link_clk)
+    if (link_cycles_in_reset > 4) begin
+      if (lk_rx_ready)
+        model.fail("lk_rx_ready is 1 while the link domain is in reset");
+      if (lk_tx_valid)
+        model.fail("lk_tx_valid is 1 while the link domain is in reset");
+    end
+
+  always @(posedge apb_clk)
+    if (apb_cycles_in_reset > 4 && apb_pready)
+      model.fail("apb_pready is 1 while the apb domain is in reset");
+
+  // control outputs never unknown once every domain has been reset
+  always @(posedge core_clk)
+    if (four_state && initial_reset_done)
+      if ($isunknown({cw_ready, dd_valid, lk_tx_valid, lk_tx_sop, lk_tx_eop, lk_rx_ready, apb_pready, apb_pslverr,
+                      apb_irq, scan_out}))
+        model.fail($sformatf("control output unknown: cw_ready %b dd_valid %b lk_tx_valid %b sop %b eop %b lk_rx_ready %b pready %b pslverr %b irq %b scan_out %b",
+                             cw_ready, dd_valid, lk_tx_valid, lk_tx_sop, lk_tx_eop, lk_rx_ready, apb_pready,
+                             apb_pslverr, apb_irq, scan_out));
+
+  always @(posedge link_clk)
+    if (four_state && initial_reset_done)
+      if ($isunknown({lk_tx_valid, lk_tx_sop, lk_tx_eop, lk_rx_ready}))
+        model.fail("link control output unknown");
+
+  always @(posedge core_clk)
+    if (four_state && initial_reset_done && dd_valid && $isunknown({dd_id, dd_status, dd_info}))
+      model.fail("dd report fields unknown while dd_valid is 1");
+
+  // cache write driver
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0] be;
+    logic [47:0] addr;
+    logic [7:0] id;
+    bit eod;
+    int gap;
+    bit probe;
+    int drop_after;
+  } beat_t;
+
+  beat_t cw_queue[$];
+  int cw_gap;
+  bit cw_offering;
+  bit cw_gaps_enabled;
+  int cw_gap_percent = 0;
+  int cw_gap_max = 3;
+  realtime probe_time = -1;
+  bit probe_pending;
+  real latency_max;
+  int latency_count;
+  bit latency_phase [16];
+  int core_drop_countdown = -1;
+  int core_ready_rise_cycle = -1;
+  realtime first_ready_after_release = -1;
+  bit cw_ready_last;
+
+  always @(posedge core_clk) begin
+    if (cw_ready && !cw_ready_last && core_release_time >= 0 && first_ready_after_release < 0)
+      first_ready_after_release = $realtime;
+    cw_ready_last = cw_ready;
+    if (cw_valid && cw_ready) begin
+      if (core_generation_pending) begin
+        core_generation_pending = 0;
+        model.start_generation();
+        tx_new_generation();
+      end
+      model.beat_taken(cw_data, cw_be, cw_addr, cw_id, cw_eod, $realtime);
+      if (cw_queue.size() > 0) begin
+        if (cw_queue[0].probe && !cw_addr[5]) begin
+          probe_time = $realtime;
+          probe_pending = 1;
+        end
+        if (cw_queue[0].drop_after >= 0)
+          core_drop_countdown = cw_queue[0].drop_after;
+        void'(cw_queue.pop_front());
+      end
+      cw_offering = 0;
+      cw_gap = (cw_gaps_enabled && chance(RNG_DRIVER, cw_gap_percent)) ? urange(RNG_DRIVER, 1, cw_gap_max) : 0;
+    end
+    if (core_drop_countdown == 0)
+      set_link(0);
+    if (core_drop_countdown >= 0)
+      core_drop_countdown--;
+    #(drive_skew);
+    if (!cw_offering && cw_gap > 0)
+      cw_gap--;
+    else if (!cw_offering && cw_queue.size() > 0 && core_rst_n) begin
+      cw_offering = 1;
+      cw_data = cw_queue[0].data;
+      cw_be = cw_queue[0].be;
+      cw_addr = cw_queue[0].addr;
+      cw_id = cw_queue[0].id;
+      cw_eod = cw_queue[0].eod;
+    end
+    cw_valid = cw_offering;
+  end
+
+  // a core reset abandons whatever the driver still holds and cancels descriptors being queued
+  int traffic_token;
+  bit traffic_hold;
+
+  task automatic cw_abandon();
+    traffic_token++;
+    traffic_hold = 1;
+    cw_queue.delete();
+    cw_offering = 0;
+    cw_valid = 0;
+    cw_gap = 0;
+  endtask
+
+  // done reports
+  always @(posedge core_clk)
+    if (dd_valid)
+      model.report(dd_id, dd_status, dd_info, $realtime);
+
+  // completions the bench delivers as stale on purpose, and stale counts the specification leaves open
+  int stale_extra;
+  int stale_slack;
+
+  // partner: transmit side of the link
+  int session;
+  bit session_live;
+  bit tx_in_tlp;
+  logic [127:0] tx_hdr;
+  logic [255:0] tx_data[$];
+  logic [7:0] tx_dwen[$];
+  int tx_session;
+  bit tx_live;
+  longint tx_data_beats;
+  int tx_ready_percent = 100;
+  bit tx_ready_bursty;
+  int tx_stall_left;
+  realtime tx_block_until = -1;
+  int tx_sop_forbidden_from = -1;
+  bit tx_sop_forbidden;
+  int tx_drop_on_sop = -1;
+  int tx_core_reset_on_sop = -1;
+  int tx_link_reset_on_sop = -1;
+  int tx_trigger_cycle = -1;
+  int tx_trigger_kind;
+  int tx_tlps;
+  int tx_writes;
+  int tx_reads;
+  int tx_cut;
+  int tx_ignored;
+  int mark_cycle[$];
+  longint mark_beats[$];
+  bit marks_enabled;
+  int lk_up_low_cycles;
+  realtime lk_down_time = -1;
+
+  task automatic tx_new_generation();
+    if (tx_in_tlp)
+      model.fail("a TLP was still open on lk_tx when new lines were taken after a core reset");
+    tx_sop_forbidden = 0;
+  endtask
+
+  function automatic void tlp_done();
+    ntb_read read;
+    bit received;
+    bit is_write;
+    longint address;
+    is_write = tx_hdr[31:29] == 3'b011;
+    tx_tlps++;
+    if (is_write)
+      tx_writes++;
+    else
+      tx_reads++;
+    received = tx_live && session_live && tx_session == session;
+    read = model.tlp_seen(tx_hdr, tx_data, tx_dwen, received, session, $realtime);
+    if (read != null)
+      partner_schedule(read);
+    if (!is_write && marks_enabled) begin
+      mark_cycle.push_back(link_cycle);
+      mark_beats.push_back(tx_data_beats);
+    end
+    if (is_write && probe_pending) begin
+      real latency;
+      int phase;
+      latency = $realtime - probe_time;
+      probe_pending = 0;
+      if (latency > latency_max)
+        latency_max = latency;
+      latency_count++;
+      phase = int'($floor((probe_time - $floor(probe_time / link_period) * link_period) / link_period * 16.0)) % 16;
+      latency_phase[phase] = 1;
+    end
+  endfunction
+
+  always @(posedge link_clk) begin
+    link_cycle++;
+    link_cycles_in_reset = link_rst_n ? 0 : link_cycles_in_reset + 1;
+    lk_up_low_cycles = lk_up ? 0 : lk_up_low_cycles + 1;
+    if (!link_rst_n) begin
+      if (lk_tx_valid && lk_tx_ready)
+        tx_ignored++;
+      if (tx_in_tlp)
+        tx_cut++;
+      tx_in_tlp = 0;
+    end
+    else if (lk_tx_valid && lk_tx_ready) begin
+      if (lk_tx_sop) begin
+        if (tx_in_tlp)
+          model.fail("lk_tx_sop inside a TLP");
+        if (tx_sop_forbidden && core_cycle - tx_sop_forbidden_from > 24)
+          model.fail("lk_tx starts a TLP after a core reset before any new line");
+        if (!lk_up && lk_up_low_cycles > 24)
+          model.fail("lk_tx starts a TLP while lk_up is 0");
+        tx_in_tlp = 1;
+        tx_hdr = lk_tx_hdr;
+        tx_data.delete();
+        tx_dwen.delete();
+        tx_session = session;
+        tx_live = session_live;
+        if (lk_tx_hdr[31:29] == 3'b011 && lk_tx_hdr[9:0] == 10'd64) begin
+          if (tx_drop_on_sop >= 0) begin
+            tx_trigger_cycle = link_cycle + tx_drop_on_sop;
+            tx_trigger_kind = 0;
+            tx_drop_on_sop = -1;
+          end
+          if (tx_core_reset_on_sop >= 0) begin
+            tx_trigger_cycle = link_cycle + tx_core_reset_on_sop;
+            tx_trigger_kind = 1;
+            tx_core_reset_on_sop = -1;
+          end
+          if (tx_link_reset_on_sop >= 0) begin
+            tx_trigger_cycle = link_cycle + tx_link_reset_on_sop;
+            tx_trigger_kind = 2;
+            tx_link_reset_on_sop = -1;
+          end
+        end
+      end
+      else if (!tx_in_tlp)
+        model.fail("lk_tx beat outside a TLP");
+      if (tx_in_tlp) begin
+        tx_data.push_back(lk_tx_data);
+        tx_dwen.push_back(lk_tx_dwen);
+        if (lk_tx_dwen != 0)
+          tx_data_beats++;
+        if (lk_tx_eop) begin
+          tx_in_tlp = 0;
+          tlp_done();
+        end
+        else if (tx_data.size() > 8)
+          model.fail("lk_tx TLP longer than 8 beats");
+      end
+    end
+    else if (tx_in_tlp && !lk_tx_valid)
+      model.fail("lk_tx_valid falls inside a TLP");
+    if (tx_trigger_cycle == link_cycle) begin
+      tx_trigger_cycle = -1;
+      case (tx_trigger_kind)
+        0: set_link(0);
+        1: fork core_reset_now(); join_none
+        default: fork link_reset_now(); join_none
+      endcase
+    end
+    #(drive_skew);
+    if (tx_stall_left > 0) begin
+      tx_stall_left--;
+      lk_tx_ready = 0;
+    end
+    else if (tx_ready_bursty && chance(RNG_PARTNER, 100 - tx_ready_percent)) begin
+      tx_stall_left = urange(RNG_PARTNER, 0, 12);
+      lk_tx_ready = 0;
+    end
+    else
+      lk_tx_ready = chance(RNG_PARTNER, tx_ready_percent);
+  end
+
+  // lk_tx holds while stalled
+  property tx_stable_while_stalled;
+    @(posedge link_clk) disable iff (!link_rst_n)
+      lk_tx_valid && !lk_tx_ready |=> lk_tx_valid && $stable(lk_tx_sop) && $stable(lk_tx_eop) && $stable(lk_tx_hdr)
+                                      && $stable(lk_tx_data) && $stable(lk_tx_dwen);
+  endproperty
+  assert property (tx_stable_while_stalled)
+    else $error("lk_tx changed while lk_tx_valid was 1 and lk_tx_ready was 0");
+
+  property tx_read_single_beat;
+    @(posedge link_clk) disable iff (!link_rst_n)
+      lk_tx_valid && lk_tx_sop && lk_tx_hdr[31:29] == 3'b001 |-> lk_tx_eop && lk_tx_dwen == 0;
+  endproperty
+  assert property (tx_read_single_beat)
+    else $error("flush read on lk_tx is not a single beat with sop, eop and no lanes");
+
+  // partner: completions on the receive side
+  typedef struct {
+    ntb_read read;
+    logic [127:0] hdr;
+    logic [255:0] data;
+    int beats;
+    realtime due;
+    bit stale;
+  } completion_t;
+
+  completion_t cpl_queue[$];
+  completion_t held[$];
+  completion_t cpl_current;
+  bit cpl_active;
+  int cpl_beat;
+  real rtt_min = 100.0;
+  real rtt_max = 100.0;
+  bit reverse_pairs;
+  ntb_read pair_first;
+  realtime pair_time;
+  int error_percent;
+  int withhold_next;
+  bit hold_on_drop;
+  bit hold_on_core_reset;
+  bit hold_one_late;
+  ntb_read late_read;
+  bit late_taken;
+  int rx_gap_percent;
+  int cpl_taken;
+  int stale_delivered;
+  int withheld_count;
+  logic [31:0] last_cpl_dw0;
+  bit last_cpl_data;
+  int rx_ready_rise_takes;
+  bit rx_offer_at_release;
+  bit stale_at_release;
+  bit lk_rx_ready_last;
+
+  function automatic logic [127:0] completion_header(int tag, int status, bit with_data, logic [15:0] requester);
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [31:0] dw2;
+    dw0 = with_data ? 32'h4A00_0001 : 32'h0A00_0000;
+    dw0[23] = tag[9];
+    dw0[19] = tag[8];
+    dw1 = {16'h0100, 3'(status), 1'b0, 12'd4};
+    dw2 = {requester, 8'(tag), 8'h00};
+    return {32'h0, dw2, dw1, dw0};
+  endfunction
+
+  function automatic void queue_completion(completion_t c);
+    int i;
+    i = cpl_queue.size();
+    while (i > 0 && cpl_queue[i-1].due > c.due)
+      i--;
+    cpl_queue.insert(i, c);
+  endfunction
+
+  function automatic completion_t make_completion(ntb_read read, realtime due);
+    completion_t c;
+    bit with_data;
+    read.status = chance(RNG_PARTNER, error_percent) ? (chance(RNG_PARTNER, 50) ? 1 : 4) : 0;
+    with_data = read.status == 0;
+    read.dw0 = rand32(RNG_PARTNER);
+    c.read = read;
+    c.hdr = completion_header(read.tag, read.status, with_data, model.requester_id);
+    c.data = {224'h0, read.dw0};
+    c.beats = 1;
+    c.due = due;
+    c.stale = 0;
+    return c;
+  endfunction
+
+  function automatic void partner_schedule(ntb_read read);
+    realtime due;
+    due = read.recv_time + rtt_min + (rtt_max - rtt_min) * real'(rand32(RNG_PARTNER) % 1000) / 1000.0;
+    if (withhold_next > 0) begin
+      withhold_next--;
+      withheld_count++;
+      read.withheld = 1;
+      held.push_back(make_completion(read, due));
+      model.drop_cause($realtime);
+      return;
+    end
+    if (hold_one_late && !late_taken) begin
+      late_taken = 1;
+      late_read = read;
+      held.push_back(make_completion(read, due));
+      return;
+    end
+    if (reverse_pairs) begin
+      if (pair_first == null) begin
+        pair_first = read;
+        pair_time = $realtime;
+        return;
+      end
+      queue_completion(make_completion(read, due));
+      queue_completion(make_completion(pair_first, due));
+      pair_first = null;
+      return;
+    end
+    queue_completion(make_completion(read, due));
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (lk_rx_ready && !lk_rx_ready_last && lk_rx_valid && rx_offer_at_release) begin
+      rx_ready_rise_takes++;
+      rx_offer_at_release = 0;
+    end
+    lk_rx_ready_last = lk_rx_ready;
+    if (lk_rx_valid && lk_rx_ready && link_rst_n) begin
+      if (lk_rx_eop) begin
+        cpl_active = 0;
+        cpl_taken++;
+        if (cpl_current.read != null) begin
+          model.completion_taken(cpl_current.read);
+          if (cpl_current.hdr[31:29] == 3'b010) begin
+            last_cpl_dw0 = cpl_current.data[31:0];
+            last_cpl_data = 1;
+          end
+          else
+            last_cpl_data = 0;
+        end
+        if (cpl_current.stale)
+          stale_delivered++;
+      end
+      else
+        cpl_beat++;
+    end
+    if (reverse_pairs && pair_first != null && $realtime - pair_time > 150.0) begin
+      queue_completion(make_completion(pair_first, pair_first.recv_time + rtt_min));
+      pair_first = null;
+    end
+    #(drive_skew);
+    if (!cpl_active && cpl_queue.size() > 0 && cpl_queue[0].due <= $realtime
+        && (session_live && link_rst_n || rx_offer_at_release) && !chance(RNG_PARTNER, rx_gap_percent)) begin
+      cpl_current = cpl_queue.pop_front();
+      cpl_active = 1;
+      cpl_beat = 0;
+    end
+    lk_rx_valid = cpl_active;
+    lk_rx_sop = cpl_active && cpl_beat == 0;
+    lk_rx_eop = cpl_active && cpl_beat == cpl_current.beats - 1;
+    lk_rx_hdr = cpl_active && cpl_beat == 0 ? cpl_current.hdr : 128'h0;
+    lk_rx_data = cpl_active ? (cpl_beat == 0 ? cpl_current.data : {8{rand32(RNG_DATA)}}) : 256'h0;
+  end
+
+  // a received TLP that the block must drop (not a completion, or another requester)
+  task automatic inject_foreign(int kind);
+    completion_t c;
+    c.read = null;
+    c.due = $realtime;
+    c.stale = 0;
+    c.beats = 1;
+    c.data = {8{rand32(RNG_DATA)}};
+    case (kind)
+      0: c.hdr = completion_header(urange(RNG_PARTNER, 0, 1023), 0, 1, model.requester_id ^ 16'h0101);
+      1: begin
+        c.hdr = {32'h0, 32'h0, 32'h0100_000F, 32'h6000_0010};
+        c.beats = 3;
+      end
+      2: begin
+        c.hdr = completion_header((model.cur_epoch < 0 ? 0 : model.cur_epoch) * 128 + 127, 0, 1, model.requester_id);
+        c.beats = 2;
+      end
+      default: c.hdr = completion_header(urange(RNG_PARTNER, 0, 1023), 0, 1, model.requester_id);
+    endcase
+    queue_completion(c);
+  endtask
+
+  // link up and down
+  function automatic void set_link(bit up);
+    if (up == lk_up)
+      return;
+    if (!up) begin
+      lk_up = 0;
+      lk_down_time = $realtime;
+      session_live = 0;
+      model.drop_cause($realtime);
+      drop_pending_completions(hold_on_drop);
+    end
+    else begin
+      session++;
+      lk_up = 1;
+      session_live = link_rst_n;
+    end
+  endfunction
+
+  function automatic void drop_pending_completions(bit keep);
+    if (keep)
+      foreach (cpl_queue[i])
+        if (cpl_queue[i].read != null) begin
+          cpl_queue[i].stale = 1;
+          held.push_back(cpl_queue[i]);
+        end
+    cpl_queue.delete();
+    if (pair_first != null && keep)
+      held.push_back(make_completion(pair_first, $realtime));
+    pair_first = null;
+    if (cpl_active && cpl_beat == 0) begin
+      cpl_active = 0;
+      if (keep && cpl_current.read != null) begin
+        cpl_current.stale = 1;
+        held.push_back(cpl_current);
+      end
+    end
+  endfunction
+
+  // deliver held completions now, as stale ones
+  task automatic deliver_held(int count);
+    for (int i = 0; i < count && held.size() > 0; i++) begin
+      completion_t c;
+      c = held.pop_front();
+      c.due = $realtime;
+      c.stale = 1;
+      queue_completion(c);
+    end
+  endtask
+
+  // arms an action on the next 256 B write on lk_tx; with no such write within 2 us it happens anyway
+  task automatic arm_write_trigger(int kind, int cycles);
+    case (kind)
+      0: tx_drop_on_sop = cycles;
+      1: tx_core_reset_on_sop = cycles;
+      default: tx_link_reset_on_sop = cycles;
+    endcase
+    fork
+      begin
+        #(2000.0);
+        if (kind == 0 && tx_drop_on_sop >= 0) begin
+          tx_drop_on_sop = -1;
+          set_link(0);
+        end
+        if (kind == 1 && tx_core_reset_on_sop >= 0) begin
+          tx_core_reset_on_sop = -1;
+          core_reset_now();
+        end
+        if (kind == 2 && tx_link_reset_on_sop >= 0) begin
+          tx_link_reset_on_sop = -1;
+          link_reset_now();
+        end
+      end
+    join_none
+  endtask
+
+  // resets
+  task automatic core_reset_now();
+    int hold_cycles;
+    if (!core_rst_n)
+      return;
+    $display("core reset at %0.3f ns", $realtime);
+    core_rst_n = 0;
+    core_reset_time = $realtime;
+    cw_abandon();
+    model.core_reset($realtime);
+    core_generation_pending = 1;
+    tx_sop_forbidden = 1;
+    tx_sop_forbidden_from = core_cycle;
+    if (hold_on_core_reset)
+      drop_pending_completions(1);
+    hold_cycles = urange(RNG_TEST, 5, 40);
+    repeat (hold_cycles) @(posedge core_clk);
+    #(urange(RNG_TEST, 0, 900) * 1ps);
+    core_rst_n = 1;
+    core_release_time = $realtime;
+    first_ready_after_release = -1;
+  endtask
+
+  task automatic link_reset_now();
+    if (!link_rst_n)
+      return;
+    $display("link reset at %0.3f ns", $realtime);
+    link_rst_n = 0;
+    link_reset_time = $realtime;
+    session_live = 0;
+    model.drop_cause($realtime);
+    drop_pending_completions(hold_on_drop);
+    repeat (urange(RNG_TEST, 5, 30)) @(posedge link_clk);
+    if (stale_at_release && held.size() > 0) begin
+      completion_t c;
+      c = held.pop_front();
+      c.due = 0;
+      c.stale = 1;
+      cpl_queue.push_front(c);
+      rx_offer_at_release = 1;
+      stale_extra++;
+    end
+    #(urange(RNG_TEST, 0, 950) * 1ps);
+    link_rst_n = 1;
+    link_release_time = $realtime;
+    session++;
+    session_live = lk_up;
+  endtask
+
+  task automatic apb_reset_now(int cycles);
+    apb_rst_n = 0;
+    apb_reset_time = $realtime;
+    repeat (cycles) @(posedge apb_clk);
+    #(urange(RNG_TEST, 0, 9000) * 1ps);
+    apb_rst_n = 1;
+  endtask
+
+  // register port
+  bit apb_lock;
+  int apb_aborts;
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    while (apb_lock)
+      @(posedge apb_clk);
+    apb_lock = 1;
+    aborted = 0;
+    error = 0;
+    rdata = 0;
+    @(posedge apb_clk);
+    #(drive_skew);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    #(drive_skew);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        aborted = 1;
+        apb_aborts++;
+        break;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        model.fail($sformatf("APB access to %h never completes", addr));
+        break;
+      end
+    end
+    #(drive_skew);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_lock = 0;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(1, addr, data, rdata, error, aborted);
+    if (error && !aborted)
+      model.fail($sformatf("APB write to %h ends with pslverr", addr));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(0, addr, 0, data, error, aborted);
+    if (error && !aborted)
+      model.fail($sformatf("APB read of %h ends with pslverr", addr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      model.fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+  endtask
+
+  // stops at the first access that an apb reset ends; returns 1 when every access completed
+  task automatic table_write_checked(int index, logic [63:0] entry, output bit done);
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    addresses = '{REG_TABLE_INDEX, REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_TABLE_CMD};
+    values = '{32'(index), entry[31:0], entry[63:32], 32'h1};
+    done = 0;
+    for (int i = 0; i < 4; i++) begin
+      apb_access(1, addresses[i], values[i], rdata, error, aborted);
+      if (aborted)
+        return;
+      if (error)
+        model.fail($sformatf("APB write to %h ends with pslverr", addresses[i]));
+    end
+    done = 1;
+    model.window_table[index] = entry;
+  endtask
+
+  task automatic table_write(int index, logic [63:0] entry);
+    bit done;
+    table_write_checked(index, entry, done);
+  endtask
+
+  task automatic table_read(int index, output logic [63:0] entry);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_TABLE_INDEX, index);
+    reg_write(REG_TABLE_CMD, 2);
+    reg_read(REG_TABLE_DATA_LO, low);
+    reg_read(REG_TABLE_DATA_HI, high);
+    entry = {high, low};
+  endtask
+
+  // windows: 64 KB each; 0 to 7 whole, 8 and 9 limited to 16 KB, 10 invalid
+  int window_log2 = 16;
+  logic [47:0] window_base [16];
+  logic [15:0] requester_id = 16'h2A01;
+  logic [47:0] flush_address = 48'h0000_7F00_0040;
+  int cpl_timeout = 256;
+
+  task automatic configure(bit enable);
+    model.window_log2 = window_log2;
+    model.flush_addr = flush_address;
+    model.requester_id = requester_id;
+    model.cpl_timeout = cpl_timeout;
+    reg_write(REG_WINDOW_SIZE, window_log2);
+    reg_write(REG_FLUSH_ADDR_LO, flush_address[31:0]);
+    reg_write(REG_FLUSH_ADDR_HI, flush_address[47:32]);
+    reg_write(REG_REQUESTER_ID, requester_id);
+    reg_write(REG_CPL_TIMEOUT, cpl_timeout);
+    for (int w = 0; w < 10; w++)
+      table_write(w, {1'b1, (w >= 8) ? 15'd4 : 15'd0, window_base[w]});
+    table_write(10, {1'b0, 15'd0, window_base[10]});
+    if (enable)
+      reg_write(REG_CTRL, 1);
+  endtask
+
+  function automatic void choose_windows();
+    for (int w = 0; w < 16; w++) begin
+      window_base[w] = {4'h0, 20'(rand32(RNG_TEST)), 24'(rand32(RNG_TEST)) & 24'hFFF000};
+      if (w == 1)
+        window_base[w][47:16] = 32'hFFFF_FFFF;
+    end
+  endfunction
+
+  // lines and descriptors
+  logic [7:0] next_id;
+  int descs_queued;
+  int max_open = 160;
+  logic [24:0] local_high;
+
+  function automatic logic [47:0] local_address(int window, int offset);
+    logic [47:0] addr;
+    addr = {local_high, 23'h0};
+    addr = addr | (48'(window) << window_log2) | 48'(offset);
+    return addr;
+  endfunction
+
+  typedef enum int {BE_FULL, BE_RANDOM, BE_SPARSE, BE_ZERO_LINE, BE_RUNS} be_mode_t;
+
+  // byte enables of one DW, byte runs only (a DW never holds two separate runs)
+  function automatic logic [3:0] random_dw_be();
+    int pick;
+    logic [3:0] options [8] = '{4'h1, 4'h3, 4'h7, 4'h8, 4'hC, 4'hE, 4'h6, 4'h2};
+    pick = urange(RNG_DATA, 0, 99);
+    if (pick < 55)
+      return 4'hF;
+    if (pick < 75)
+      return 4'h0;
+    return options[pick % 8];
+  endfunction
+
+  int runs_rotation;
+
+  function automatic logic [63:0] line_be(be_mode_t mode);
+    logic [63:0] be;
+    case (mode)
+      BE_FULL: be = '1;
+      BE_SPARSE: be = 64'h0F0F0F0F_0F0F0F0F;
+      BE_ZERO_LINE: be = 0;
+      // byte runs that start or end inside a DW and continue into the next one
+      BE_RUNS: begin
+        be = 64'hFF03_FC1F_78FF_EFFF;
+        be = (be << (4 * runs_rotation)) | (be >> (64 - 4 * runs_rotation));
+        runs_rotation = (runs_rotation + 1) % 16;
+      end
+      default: begin
+        if (chance(RNG_DATA, 40))
+          be = '1;
+        else
+          for (int k = 0; k < 16; k++)
+            be[4*k +: 4] = random_dw_be();
+      end
+    endcase
+    return be;
+  endfunction
+
+  task automatic queue_line(logic [47:0] addr, bit eod, be_mode_t mode, int gap, bit probe, int drop_after);
+    beat_t beat;
+    logic [63:0] be;
+    logic [511:0] data;
+    be = line_be(mode);
+    for (int k = 0; k < 16; k++)
+      data[32*k +: 32] = rand32(RNG_DATA);
+    for (int half = 0; half < 2; half++) begin
+      beat.data = data[256*half +: 256];
+      beat.be = be[32*half +: 32];
+      beat.addr = {addr[47:6], 1'(half), 5'h0};
+      beat.id = next_id;
+      beat.eod = eod && half == 1;
+      beat.gap = gap;
+      beat.probe = probe && half == 0;
+      beat.drop_after = (half == 0) ? drop_after : -1;
+      cw_queue.push_back(beat);
+    end
+  endtask
+
+  // waits while too many descriptors are open, so IDs are never reused early and the queue stays short
+  task automatic wait_room();
+    int waited;
+    waited = 0;
+    while (descs_queued - model.reports >= max_open || cw_queue.size() > 64 || traffic_hold) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200000) begin
+        model.fail($sformatf("no progress: %0d descriptors queued, %0d reported", descs_queued, model.reports));
+        end_run();
+      end
+    end
+  endtask
+
+  // one descriptor of contiguous lines from a window offset
+  task automatic queue_desc(int window, int offset, int lines, be_mode_t mode, int gap = 0);
+    int token;
+    wait_room();
+    token = traffic_token;
+    for (int i = 0; i < lines; i++) begin
+      if (token != traffic_token)
+        return;
+      queue_line(local_address(window, offset + 64 * i), i == lines - 1, mode, gap, 0, -1);
+    end
+    next_id++;
+    descs_queued++;
+  endtask
+
+  // a descriptor of a given number of 256 B writes in one of the whole windows
+  task automatic queue_writes_desc(int writes, be_mode_t mode = BE_FULL);
+    int window;
+    int offset;
+    window = urange(RNG_TEST, 0, 7);
+    offset = urange(RNG_TEST, 0, 65535 / 256 - writes) * 256;
+    queue_desc(window, offset, 4 * writes, mode);
+  endtask
+
+  // a descriptor with random size, lines and byte enables, sometimes split over two places
+  task automatic queue_random_desc(int error_percent_lines = 0);
+    int lines;
+    int window;
+    int offset;
+    bit jump;
+    int token;
+    wait_room();
+    token = traffic_token;
+    lines = chance(RNG_TEST, 70) ? urange(RNG_TEST, 1, 8) : urange(RNG_TEST, 9, 40);
+    window = urange(RNG_TEST, 0, 7);
+    offset = urange(RNG_TEST, 0, 1023 - lines) * 64;
+    jump = chance(RNG_TEST, 20);
+    for (int i = 0; i < lines; i++) begin
+      int line_window;
+      int line_offset;
+      be_mode_t mode;
+      line_window = window;
+      line_offset = offset + 64 * i;
+      if (jump && i >= lines / 2)
+        line_offset = (offset + 64 * i + 8192) % 65536;
+      if (chance(RNG_TEST, error_percent_lines)) begin
+        line_window = chance(RNG_TEST, 50) ? 10 : urange(RNG_TEST, 8, 9);
+        line_offset = (line_window == 10) ? line_offset : 16384 + (line_offset % 32768);
+      end
+      mode = chance(RNG_TEST, 25) ? BE_RANDOM : chance(RNG_TEST, 3) ? BE_ZERO_LINE : BE_FULL;
+      if (token != traffic_token)
+        return;
+      queue_line(local_address(line_window, line_offset), i == lines - 1, mode,
+                 chance(RNG_DRIVER, cw_gap_percent) ? urange(RNG_DRIVER, 0, 4) : 0, 0, -1);
+    end
+    next_id++;
+    descs_queued++;
+  endtask
+
+  // waits until every descriptor queued so far is reported
+  task automatic wait_idle(real limit_us, string what);
+    realtime start;
+    start = $realtime;
+    while (cw_queue.size() > 0 || cw_offering || model.open_descriptors() > 0 || model.line_half) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit_us * 1000.0) begin
+        model.fail($sformatf("%s: %0d descriptors still open after %0.1f us (queue %0d, stream %0d, sent to %0d, lk_up %0b)",
+                             what, model.open_descriptors(), limit_us, cw_queue.size(), model.stream.size(),
+                             model.send_ptr, lk_up));
+        model.final_check();
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(real ns);
+    #(ns * 1ns);
+  endtask
+
+  // start of every run
+  task automatic bring_up();
+    choose_windows();
+    local_high = 25'(rand32(RNG_TEST));
+    core_rst_n = 0;
+    link_rst_n = 0;
+    apb_rst_n = 0;
+    lk_up = 0;
+    #(120.0);
+    core_rst_n = 1;
+    link_rst_n = 1;
+    apb_rst_n = 1;
+    session_live = 0;
+    repeat (8) @(posedge apb_clk);
+    initial_reset_done = 1;
+    set_link(1);
+    session_live = 1;
+    configure(1);
+  endtask
+
+  // counters and the end of a run
+  bit check_counters = 1;
+  bit check_link_drops;
+  int link_drops_expected;
+  bit ending;
+
+  task automatic counter_checks();
+    logic [31:0] value;
+    reg_read(REG_LINES, value);
+    if (value != model.lines_taken)
+      model.fail($sformatf("LINES reads %0d, %0d lines taken", value, model.lines_taken));
+    reg_read(REG_WRITES, value);
+    if (value != model.writes_first)
+      model.fail($sformatf("WRITES reads %0d, %0d distinct writes seen on lk_tx", value, model.writes_first));
+    reg_read(REG_FLUSHES, value);
+    if (value < model.flushes_seen)
+      model.fail($sformatf("FLUSHES reads %0d, %0d flush reads seen on lk_tx", value, model.flushes_seen));
+    reg_read(REG_DONE, value);
+    if (value != model.reports)
+      model.fail($sformatf("DONE reads %0d, %0d reports seen", value, model.reports));
+    reg_read(REG_STALE, value);
+    if (value < model.stale_certain + stale_extra
+        || value > model.stale_certain + stale_extra + model.stale_possible + stale_slack)
+      model.fail($sformatf("STALE reads %0d, expected %0d to %0d", value, model.stale_certain + stale_extra,
+                           model.stale_certain + stale_extra + model.stale_possible + stale_slack));
+    if (check_link_drops) begin
+      reg_read(REG_LINK_DROPS, value);
+      if (value != link_drops_expected)
+        model.fail($sformatf("LINK_DROPS reads %0d, expected %0d", value, link_drops_expected));
+    end
+    $display("counters: lines %0d writes %0d flushes %0d reports %0d replays %0d stale %0d (+%0d possible)",
+             model.lines_taken, model.writes_first, model.flushes_seen, model.reports, model.replays,
+             model.stale_certain + stale_extra, model.stale_possible);
+  endtask
+
+  task automatic end_run();
+    if (ending)
+      return;
+    ending = 1;
+    $display("run %s seed %0d: %0d TLPs (%0d writes, %0d reads), %0d completions, %0d reports, max %0d store entries between flush reads, %0.1f us",
+             test_name, seed, tx_tlps, tx_writes, tx_reads, cpl_taken, model.reports_total,
+             model.max_entries_between_flushes, $realtime / 1000.0);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    wait_idle(60.0, "end of run");
+    model.final_check();
+    if (check_counters)
+      counter_checks();
+    end_run();
+  endtask
+
+  initial begin : watchdog
+    #1;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    model.fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
+    end_run();
+  end
+
+  // workload: latency into an idle block, then sustained 256 B writes
+  task automatic test_workload();
+    int phases;
+    real figure;
+    real worst;
+    rtt_min = 100.0;
+    rtt_max = 100.0;
+    tx_ready_percent = 100;
+
+    // isolated lines at many phases of link_clk against core_clk
+    for (int i = 0; i < 64; i++) begin
+      wait_idle(20.0, "latency probe");
+      wait_ns(150.0);
+      wait_core(urange(RNG_TEST, 1, 37));
+      queue_line(local_address(urange(RNG_TEST, 0, 7), urange(RNG_TEST, 0, 1023) * 64), 1, BE_FULL, 0, 1, -1);
+      next_id++;
+      descs_queued++;
+      phases = 0;
+      foreach (latency_phase[p])
+        phases += latency_phase[p];
+      if (i >= 31 && phases >= 16)
+        break;
+    end
+    wait_idle(20.0, "latency probes");
+    phases = 0;
+    foreach (latency_phase[p])
+      phases += latency_phase[p];
+    $display("write latency over %0d lines at %0d of 16 phases: max %0.3f ns", latency_count, phases, latency_max);
+    if (phases < 16)
+      model.fail($sformatf("latency measured at only %0d phases", phases));
+    $display("FIGURE write_latency_ns %0.3f", latency_max);
+
+    // sustained 256 B writes with the partner at the specification's round-trip limit for full rate
+    rtt_min = 260.0;
+    rtt_max = 260.0;
+    worst = 1000.0;
+    for (int size_index = 0; size_index < 3; size_index++) begin
+      int writes;
+      int descs;
+      int first;
+      int last;
+      real pct;
+      writes = size_index == 0 ? 1 : size_index == 1 ? 4 : 16;
+      descs = (size_index == 0 ? 240 : size_index == 1 ? 70 : 20) * scale / 100;
+      mark_cycle.delete();
+      mark_beats.delete();
+      marks_enabled = 1;
+      for (int d = 0; d < descs; d++)
+        queue_writes_desc(writes);
+      wait_idle(40.0, "sustained writes");
+      marks_enabled = 0;
+      first = mark_cycle.size() / 4;
+      last = mark_cycle.size() - 1 - mark_cycle.size() / 10;
+      if (last - first < 4) begin
+        model.fail("sustained window too short");
+        continue;
+      end
+      pct = 100.0 * real'(mark_beats[last] - mark_beats[first]) / real'(mark_cycle[last] - mark_cycle[first]);
+      $display("sustained 256 B writes, %0d per descriptor: %0d beats in %0d link cycles, %0.2f%%", writes,
+               mark_beats[last] - mark_beats[first], mark_cycle[last] - mark_cycle[first], pct);
+      if (pct < worst)
+        worst = pct;
+    end
+    $display("FIGURE link_throughput_pct %0.2f", worst);
+    finish_run();
+  endtask
+
+  // descriptors of 1, 4 and 16 writes, random ones, the sparse 64-line descriptor, back-pressure and reordering
+  task automatic test_traffic();
+    rtt_min = 40.0;
+    rtt_max = 400.0;
+    tx_ready_percent = 75;
+    tx_ready_bursty = 1;
+    cw_gaps_enabled = 1;
+    cw_gap_percent = 10;
+    for (int i = 0; i < 12 * scale / 100; i++) begin
+      queue_writes_desc(1);
+      queue_writes_desc(4);
+      queue_writes_desc(16);
+    end
+    for (int i = 0; i < 120 * scale / 100; i++)
+      queue_random_desc();
+
+    // byte runs through partial DWs
+    queue_desc(4, 8192, 16, BE_RUNS);
+
+    // a descriptor larger than the store, then a full one
+    queue_desc(2, 0, 64, BE_SPARSE);
+    queue_desc(3, 4096, 1, BE_FULL);
+    wait_idle(40.0, "sparse descriptor");
+
+    // short descriptors back to back so that records are written while others retire
+    tx_ready_percent = 100;
+    tx_ready_bursty = 0;
+    rtt_min = 20.0;
+    rtt_max = 60.0;
+    cw_gaps_enabled = 0;
+    for (int i = 0; i < 200 * scale / 100; i++)
+      queue_desc(urange(RNG_TEST, 0, 7), urange(RNG_TEST, 0, 1023) * 64, 1, chance(RNG_TEST, 80) ? BE_FULL : BE_RANDOM);
+    wait_idle(40.0, "short descriptors");
+
+    // round trip above the limit: the block must stall cleanly
+    rtt_min = 450.0;
+    rtt_max = 450.0;
+    for (int i = 0; i < 60 * scale / 100; i++)
+      queue_writes_desc(chance(RNG_TEST, 50) ? 1 : 4);
+    finish_run();
+  endtask
+
+  // completions in reverse order in pairs, then one held until the store has wrapped past it
+  task automatic test_reorder();
+    logic [31:0] value;
+    reverse_pairs = 1;
+    rtt_min = 200.0;
+    rtt_max = 200.0;
+    tx_ready_percent = 95;
+    for (int i = 0; i < 200 * scale / 100; i++)
+      if (chance(RNG_TEST, 60))
+        queue_writes_desc(1);
+      else
+        queue_random_desc();
+    wait_idle(40.0, "reverse pairs");
+    reverse_pairs = 0;
+    rtt_min = 100.0;
+    rtt_max = 150.0;
+    hold_one_late = 1;
+    for (int i = 0; i < 100; i++)
+      queue_writes_desc(1);
+    while (!late_taken)
+      @(posedge core_clk);
+    while (model.stream.size() < late_read.seq + 2 * STORE_ENTRIES / 9)
+      @(posedge core_clk);
+    wait_ns(200.0);
+    hold_one_late = 0;
+    deliver_held(1);
+    stale_extra = 0;
+    for (int i = 0; i < 40; i++)
+      queue_random_desc();
+    wait_idle(40.0, "late completion");
+    reg_expect(REG_ERROR_STATUS, 0, 32'hFF, "ERROR_STATUS after reordered completions");
+    finish_run();
+  endtask
+
+  // a sustained stream with some core resets at random points
+  bit background_stop;
+
+  task automatic traffic_background();
+    while (!background_stop) begin
+      if (!core_rst_n || traffic_hold || core_generation_pending && cw_queue.size() > 8) begin
+        @(posedge core_clk);
+        continue;
+      end
+      if (chance(RNG_TEST, 60))
+        queue_writes_desc(chance(RNG_TEST, 70) ? 1 : 4);
+      else
+        queue_random_desc();
+    end
+  endtask
+
+  task automatic after_core_reset(bit check_quiet);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    // every APB access while the core domain is in reset ends with pslverr and reads 0
+    if (!core_rst_n) begin
+      apb_access(0, REG_WINDOW_SIZE, 0, value, error, aborted);
+      if (!core_rst_n && !aborted && (!error || value != 0))
+        model.fail($sformatf("APB read during core reset: pslverr %0b data %h", error, value));
+    end
+    wait (core_rst_n);
+    next_id = 0;
+    descs_queued = 0;
+    traffic_hold = 0;
+    wait_core(4);
+    repeat (4) @(posedge apb_clk);
+    reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.QUIET after a core reset");
+    reg_expect(REG_CPL_TIMEOUT, 256, 32'hFFFF, "CPL_TIMEOUT after a core reset");
+    configure(1);
+    if (check_quiet) begin
+      wait (first_ready_after_release >= 0);
+      if (first_ready_after_release - core_release_time < 4000 * core_period)
+        model.fail($sformatf("cw_ready rises %0.1f ns after a core reset, within the quiet time",
+                             first_ready_after_release - core_release_time));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    rtt_min = 100.0;
+    rtt_max = 300.0;
+    tx_ready_percent = 85;
+    tx_ready_bursty = 1;
+    hold_on_core_reset = 1;
+    check_link_drops = 0;
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    for (int r = 0; r < 3; r++) begin
+      wait_ns(urange(RNG_TEST, 800, 2500));
+      case (r)
+        0: core_reset_now();
+        1: begin
+          arm_write_trigger(1, urange(RNG_TEST, 0, 4));
+          wait (!core_rst_n);
+        end
+        default: begin
+          @(posedge core_clk);
+          #(core_period - 0.004);
+          core_reset_now();
+        end
+      endcase
+      after_core_reset(1);
+
+      // completions of reads issued before the reset arrive during the quiet time; whether they count as stale is open
+      stale_slack += held.size();
+      deliver_held(held.size());
+      wait_ns(500.0);
+    end
+    background_stop = 1;
+    finish_run();
+  endtask
+
+  // link resets alone at random points, inside a 256 B write and near a link_clk edge
+  task automatic test_link_reset();
+    logic [31:0] value;
+    rtt_min = 100.0;
+    rtt_max = 250.0;
+    tx_ready_percent = 85;
+    tx_ready_bursty = 1;
+    hold_on_drop = 1;
+    stale_at_release = 1;
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    for (int r = 0; r < 5; r++) begin
+      wait_ns(urange(RNG_TEST, 600, 1500));
+      case (r % 3)
+        0: link_reset_now();
+        1: begin
+          arm_write_trigger(2, urange(RNG_TEST, 0, 6));
+          wait (!link_rst_n);
+          wait (link_rst_n);
+        end
+        default: begin
+          @(posedge link_clk);
+          #(link_period - 0.003);
+          link_reset_now();
+        end
+      endcase
+
+      held.delete();
+      wait_ns(600.0);
+      if (rx_offer_at_release)
+        model.fail("the completion offered when lk_rx_ready rose after a link reset was not taken");
+    end
+    background_stop = 1;
+    wait_idle(40.0, "link resets");
+    reg_read(REG_LINK_DROPS, value);
+    if (value < 5)
+      model.fail($sformatf("LINK_DROPS reads %0d after 5 link resets", value));
+    finish_run();
+  endtask
+
+  // APB resets during accesses while traffic and table writes go on
+  logic [63:0] shadow_table [128];
+  logic [63:0] shadow_possible [128][$];
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    logic [63:0] entry;
+    bit error;
+    bit aborted;
+    rtt_min = 100.0;
+    rtt_max = 200.0;
+    tx_ready_percent = 90;
+
+    // register reset values, clamping and an unmapped address
+    reg_expect(REG_WINDOW_SIZE, window_log2, 32'h3F, "WINDOW_SIZE");
+    reg_write(REG_WINDOW_SIZE, 5);
+    reg_expect(REG_WINDOW_SIZE, 12, 32'h3F, "WINDOW_SIZE written 5");
+    reg_write(REG_WINDOW_SIZE, 63);
+    reg_expect(REG_WINDOW_SIZE, 40, 32'h3F, "WINDOW_SIZE written 63");
+    reg_write(REG_WINDOW_SIZE, window_log2);
+    apb_access(0, 12'hFFC, 0, value, error, aborted);
+    if (!error || value != 0)
+      model.fail($sformatf("unmapped read: pslverr %0b data %h", error, value));
+    for (int w = 0; w < 128; w++)
+      shadow_table[w] = model.window_table[w];
+
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    for (int r = 0; r < 8; r++) begin
+      int index;
+      bit write_done;
+      // table writes to windows the traffic does not use
+      for (int k = 0; k < 3; k++) begin
+        index = urange(RNG_TEST, 16, 127);
+        entry = {rand32(RNG_TEST), rand32(RNG_TEST)};
+        table_write(index, entry);
+        shadow_table[index] = entry;
+        shadow_possible[index].delete();
+      end
+
+      // a reset in the middle of a table write
+      index = urange(RNG_TEST, 16, 127);
+      entry = {rand32(RNG_TEST), rand32(RNG_TEST)};
+      fork
+        begin
+          if (r == 7) begin
+            @(posedge apb_clk);
+            #(apb_period - 0.004);
+          end
+          else
+            wait_ns(urange(RNG_TEST, 5, 250));
+          apb_reset_now(urange(RNG_TEST, 4, 10));
+        end
+        table_write_checked(index, entry, write_done);
+      join
+      if (write_done) begin
+        shadow_table[index] = entry;
+        shadow_possible[index].delete();
+      end
+      else
+        shadow_possible[index].push_back(entry);
+
+      // an access started while the apb domain is still leaving reset may end with an error, but it ends
+      apb_access(0, REG_WINDOW_SIZE, 0, value, error, aborted);
+      if (aborted || !error && value[5:0] != window_log2)
+        model.fail($sformatf("APB access at an apb reset release: pslverr %0b aborted %0b data %h", error, aborted,
+                             value));
+
+      // the first access once the domain is out of reset is taken
+      wait_ns(apb_period * 3);
+      apb_access(0, REG_WINDOW_SIZE, 0, value, error, aborted);
+      if (error || aborted || value[5:0] != window_log2)
+        model.fail($sformatf("first APB access after an apb reset: pslverr %0b aborted %0b data %h", error, aborted,
+                             value));
+      wait_ns(urange(RNG_TEST, 100, 600));
+    end
+    background_stop = 1;
+    wait_idle(40.0, "apb resets");
+
+    // the table survives every apb reset
+    for (int w = 0; w < 128; w++) begin
+      if (w >= 11 && w < 16)
+        continue;
+      table_read(w, entry);
+      if (entry != shadow_table[w] && !(entry inside {shadow_possible[w]}))
+        model.fail($sformatf("window %0d reads %h after apb resets, expected %h or one of %0d interrupted writes", w,
+                             entry, shadow_table[w], shadow_possible[w].size()));
+    end
+    finish_run();
+  endtask
+
+  // lk_up drops at each cycle of a 256 B write, at each early stage of a line, during replay, and stale completions
+  task automatic test_link_drop();
+    int old_index [$];
+    cpl_timeout = 64;
+    rtt_min = 100.0;
+    rtt_max = 250.0;
+    tx_ready_percent = 100;
+    check_link_drops = 1;
+    configure(0);
+    for (int k = 0; k < 10; k++) begin
+      // a drop k link cycles into a 256 B write
+      arm_write_trigger(0, k);
+      for (int i = 0; i < 6; i++)
+        queue_writes_desc(1);
+      wait (!lk_up);
+      link_drops_expected++;
+      wait_ns(urange(RNG_TEST, 60, 250));
+      set_link(1);
+      wait_idle(20.0, "drop inside a write");
+    end
+    for (int k = 0; k < 12; k++) begin
+      // a drop k core cycles after an isolated line's first beat
+      wait_ns(100.0);
+      wait_room();
+      queue_line(local_address(urange(RNG_TEST, 0, 7), urange(RNG_TEST, 0, 1023) * 64), 1, BE_FULL, 0, 0, k);
+      next_id++;
+      descs_queued++;
+      wait (!lk_up);
+      link_drops_expected++;
+      wait_ns(urange(RNG_TEST, 60, 250));
+      set_link(1);
+      wait_idle(20.0, "drop at an early stage");
+    end
+
+    // drops during replay under traffic, completions held and delivered after their index was taken again
+    hold_on_drop = 1;
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    for (int k = 0; k < 4; k++) begin
+      int replays;
+      wait_ns(urange(RNG_TEST, 400, 900));
+      set_link(0);
+      link_drops_expected++;
+      wait_ns(urange(RNG_TEST, 60, 200));
+      replays = model.replays;
+      set_link(1);
+      if (k % 2 == 0) begin
+        while (model.replays == replays && $realtime - lk_down_time < 2000.0)
+          @(posedge link_clk);
+        wait_ns(urange(RNG_TEST, 0, 30));
+        set_link(0);
+        link_drops_expected++;
+        wait_ns(urange(RNG_TEST, 60, 200));
+        set_link(1);
+      end
+      // held completions go back once new flush reads use the same indices
+      wait_ns(300.0);
+      deliver_held(held.size());
+    end
+    hold_on_drop = 0;
+    background_stop = 1;
+    finish_run();
+  endtask
+
+  // window misses, limit errors, 300 descriptors, completion error statuses, error register and interrupt
+  task automatic test_window_errors();
+    logic [31:0] value;
+    rtt_min = 150.0;
+    rtt_max = 150.0;
+    model.strict_status = 1;
+    error_percent = 15;
+    tx_ready_percent = 90;
+    reg_write(REG_IRQ_MASK, 32'h01);
+    reg_write(REG_CTRL, 3);
+    if (apb_irq)
+      model.fail("apb_irq is 1 with no error");
+
+    // last line misses, then every line misses
+    wait_room();
+    for (int i = 0; i < 4; i++)
+      queue_line(local_address(i == 3 ? 10 : 5, 4096 + 64 * i), i == 3, BE_FULL, 0, 0, -1);
+    next_id++;
+    descs_queued++;
+    queue_desc(10, 0, 3, BE_FULL);
+    for (int i = 0; i < 300; i++)
+      queue_random_desc(chance(RNG_TEST, 20) ? 20 : 0);
+    wait_idle(60.0, "300 descriptors");
+    reg_expect(REG_ERROR_STATUS, 32'h07, 32'hFF, "ERROR_STATUS after misses, limits and completion errors");
+    wait_ns(100.0);
+    if (!apb_irq)
+      model.fail("apb_irq is 0 with WINDOW_MISS set and enabled");
+    reg_write(REG_ERROR_STATUS, 32'h01);
+    reg_expect(REG_ERROR_STATUS, 32'h06, 32'hFF, "ERROR_STATUS after clearing WINDOW_MISS");
+    wait_ns(100.0);
+    if (apb_irq)
+      model.fail("apb_irq stays 1 after WINDOW_MISS was cleared");
+    reg_write(REG_ERROR_STATUS, 32'hFF);
+    if (last_cpl_data)
+      reg_expect(REG_FLUSH_DATA, last_cpl_dw0, 32'hFFFF_FFFF, "FLUSH_DATA");
+
+    // larger windows: the index moves to bits 26:20
+    error_percent = 0;
+    window_log2 = 20;
+    model.window_log2 = 20;
+    reg_write(REG_WINDOW_SIZE, 20);
+    for (int i = 0; i < 60; i++)
+      queue_random_desc(10);
+    finish_run();
+  endtask
+
+  // flush completion time-outs: a lone descriptor, time-outs under traffic, and late completions after the index moved on
+  task automatic test_timeout();
+    logic [31:0] value;
+    int held_before;
+    cpl_timeout = 40;
+    rtt_min = 80.0;
+    rtt_max = 200.0;
+    tx_ready_percent = 95;
+    configure(1);
+
+    // a lone descriptor whose first completion never comes
+    withhold_next = 1;
+    queue_writes_desc(1);
+    wait_idle(20.0, "lone descriptor after a time-out");
+
+    // the late completion arrives after the index was reused in the new epoch
+    for (int i = 0; i < 20; i++)
+      queue_writes_desc(1);
+    wait_idle(20.0, "traffic after a time-out");
+    deliver_held(held.size());
+    wait_ns(200.0);
+
+    // time-outs under traffic
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    for (int k = 0; k < 5; k++) begin
+      wait_ns(urange(RNG_TEST, 500, 1500));
+      withhold_next = 1;
+      wait_ns(1500.0);
+      deliver_held(held.size());
+    end
+    background_stop = 1;
+    wait_idle(40.0, "time-outs under traffic");
+    reg_read(REG_TIMEOUTS, value);
+    if (value < withheld_count)
+      model.fail($sformatf("TIMEOUTS reads %0d after %0d withheld completions", value, withheld_count));
+    reg_expect(REG_ERROR_STATUS, 32'h18, 32'h18, "ERROR_STATUS after time-outs and stale completions");
+    finish_run();
+  endtask
+
+  // everything at once
+  task automatic test_mixed();
+    logic [31:0] value;
+    int injected_malformed;
+    int injected_unexpected;
+    cpl_timeout = 200;
+    configure(1);
+    rtt_min = 30.0;
+    rtt_max = 350.0;
+    tx_ready_percent = 80;
+    tx_ready_bursty = chance(RNG_TEST, 50);
+    cw_gaps_enabled = 1;
+    cw_gap_percent = 15;
+    rx_gap_percent = 20;
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    for (int k = 0; k < 10; k++) begin
+      int pick;
+      wait_ns(urange(RNG_TEST, 300, 1200));
+      pick = urange(RNG_TEST, 0, 9);
+      if (pick < 3) begin
+        set_link(0);
+        wait_ns(urange(RNG_TEST, 40, 300));
+        set_link(1);
+      end
+      else if (pick < 5) begin
+        inject_foreign(urange(RNG_TEST, 0, 1));
+        injected_malformed++;
+      end
+      else if (pick < 6) begin
+        inject_foreign(2);
+        injected_unexpected++;
+      end
+      else if (pick < 8) begin
+        int index;
+        index = urange(RNG_TEST, 16, 127);
+        table_write(index, {rand32(RNG_TEST), rand32(RNG_TEST)});
+      end
+      else
+        tx_ready_percent = urange(RNG_TEST, 50, 100);
+    end
+    background_stop = 1;
+    wait_idle(40.0, "mixed");
+    if (injected_malformed > 0)
+      reg_expect(REG_ERROR_STATUS, 32'h40, 32'h40, "ERROR_STATUS.MALFORMED");
+    if (injected_unexpected > 0)
+      reg_expect(REG_ERROR_STATUS, 32'h20, 32'h20, "ERROR_STATUS.UNEXPECTED");
+    finish_run();
+  endtask
+
+  initial begin : main
+    #0.5;
+    $display("run %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "traffic": test_traffic();
+      "reorder": test_reorder();
+      "core_reset": test_core_reset();
+      "link_reset": test_link_reset();
+      "apb_reset": test_apb_reset();
+      "link_drop": test_link_drop();
+      "window_errors": test_window_errors();
+      "timeout": test_timeout();
+      "mixed": test_mixed();
+      default: begin
+        model.fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+endmodule
