@@ -101,7 +101,6 @@ module ntb_scoreboard
   logic [FLUSH_TAGS-1:0]     before_proof;
   logic [FLUSH_TAGS-1:0]     completion_near;
   logic [FLUSH_TAGS-1:0]     expired;
-  logic [FLUSH_TAGS-1:0]     expired_superseded;
   logic                      expired_waiting;
   logic                      timeout_pending_q;
 
@@ -177,8 +176,9 @@ module ntb_scoreboard
     end
   end
 
-  assign expired_superseded = expired & tag_superseded_q;
-  assign expired_waiting = |(expired & ~tag_superseded_q);
+  // A superseded read times out as a link drop too, because its late completion would otherwise match the
+  // next use of its index in the same epoch.
+  assign expired_waiting = |expired;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -192,7 +192,7 @@ module ntb_scoreboard
           tag_valid_q[i] <= 1'b1;
           tag_superseded_q[i] <= 1'b0;
         end else begin
-          if (release_match[i] || expired_superseded[i]) begin
+          if (release_match[i]) begin
             tag_valid_q[i] <= 1'b0;
           end
           if (act && tag_valid_q[i] && before_proof[i]) begin
@@ -256,7 +256,7 @@ module ntb_scoreboard
   assign flush_outstanding = |(tag_valid_q & ~tag_superseded_q);
 
   // time-out and epoch state
-  // A time-out of a read that is still needed is handled as a link drop, which releases every tag.
+  // A time-out is handled as a link drop, which releases every tag.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       closed_q <= 1'b0;
