@@ -94,6 +94,8 @@ module ntb_store
   logic                      item_payload;
   logic                      item_header;
   logic [1:0]                item_alloc;
+  logic                      item_fits;
+  logic                      item_fits_after_flush;
   logic                      dw_room;
   logic                      hw_room;
   logic                      item_room;
@@ -231,11 +233,27 @@ module ntb_store
   // its pair or the side buffer after the buffer has drained.
   assign flush_ready = flush_ok;
   always_comb begin
+    case (item_alloc)
+      2'd1: begin
+        item_fits = room_q[1];
+        item_fits_after_flush = room_q[2];
+      end
+      2'd2: begin
+        item_fits = room_q[2];
+        item_fits_after_flush = room_q[3];
+      end
+      default: begin
+        item_fits = 1'b1;
+        item_fits_after_flush = 1'b1;
+      end
+    endcase
+  end
+
+  always_comb begin
     if (flush_valid) begin
-      entry_ready = writable & item_room & flush_ok & !item_header & fits_with_flush
-                  & ((item_alloc == 2'd0) | room_q[item_alloc + 2'd1]);
+      entry_ready = writable & item_room & flush_ok & !item_header & fits_with_flush & item_fits_after_flush;
     end else begin
-      entry_ready = writable & item_room & ((item_alloc == 2'd0) | room_q[item_alloc]);
+      entry_ready = writable & item_room & item_fits;
     end
   end
   assign flush_take = flush_valid & flush_ready;
