@@ -1,7 +1,7 @@
 package ntb_pkg;
 
   // sizing
-  localparam int FLUSH_TAGS = 64;
+  localparam int FLUSH_TAGS = 96;
   localparam int TAG_INDEX_BITS = 7;
   localparam int EPOCH_BITS = 3;
   localparam int TAG_BITS = EPOCH_BITS + TAG_INDEX_BITS;
