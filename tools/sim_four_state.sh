@@ -1,0 +1,64 @@
+#!/bin/bash
+# Four-state run of the bench top in poppy: after reset no control output of the block may be X or Z.
+# Usage: tools/sim_four_state.sh [SEED] [TOP_FILE]
+# TOP_FILE replaces rtl/pascoite_ntb.sv, for the negative check on a damaged copy.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+seed=${1:-1}
+top_file=${2:-}
+build=${FOUR_STATE_BUILD:-$root/build/four_state}
+mkdir -p "$build"
+cd "$root"
+
+# functional models of the kit cells that the RTL instantiates, written here because poppy runs the RTL without the kit's
+# timing views
+cat > "$build/kit_cells.v" <<'EOF'
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module INVx1_ASAP7_75t_L (output Y, input A);
+  assign Y = ~A;
+endmodule
+
+module AO22x1_ASAP7_75t_L (output Y, input A1, input A2, input B1, input B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+EOF
+
+# file list in the order of design.json, then the macro models and the bench
+python3 - "$build/files.f" "$top_file" <<'EOF'
+import glob
+import json
+import sys
+
+out, top_file = sys.argv[1], sys.argv[2]
+design = json.load(open("design.json"))
+files = []
+for name in design["files"]:
+    if top_file and name.endswith("/pascoite_ntb.sv"):
+        name = top_file
+    files.append(name)
+files += sorted(glob.glob("sim/models/*.v"))
+files.append(out.rsplit("/", 1)[0] + "/kit_cells.v")
+files += ["tb/ntb_ref_model.sv", "tb/pascoite_ntb_tb.sv"]
+open(out, "w").write("\n".join(files) + "\n")
+EOF
+
+log="$build/poppy_seed$seed.log"
+status=0
+poppy sim -f "$build/files.f" --top pascoite_ntb_tb --seed "$seed" --timescale 1ns/1ps \
+  +test=traffic +seed="$seed" +scale=10 +four_state > "$log" 2>&1 || status=$?
+
+last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1 || true)
+if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
+  grep -m 5 'BENCH FAIL\|Error\|error' "$log" || true
+  echo "four-state check FAILED (exit $status, last line: $last), log in $log"
+  exit 1
+fi
+echo "four-state check passed: no control output unknown after reset (seed $seed), log in $log"
