@@ -62,6 +62,7 @@ picture: $(LAYOUT_DIR)/place.png
 
 $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
 	$(LAYOUT_ENV) $(PICTURE) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
+	convert $(LAYOUT_DIR)/place.png -resize 640x -colors 32 $(LAYOUT_DIR)/place_small.png
 
 # the layout ends at placement until the clock tree and routing stages exist
 layout: place picture
