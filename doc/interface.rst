@@ -183,12 +183,12 @@ Link receive port (east, link_clk)
      - in
      - The link is up. Asynchronous level.
 
-The block expects only completions. A received TLP that is not a completion (Cpl or CplD) for this requester ID is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. Completion data beyond the first DW is not read.
+The block expects only completions. A received TLP that is not a completion (Cpl or CplD) for this requester ID is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. Completion data beyond the first DW is not read. Completions already received when the link drops are still delivered to the core domain, and count as stale.
 
 Register port (south, apb_clk)
 ------------------------------
 
-APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes about six apb_clk cycles of wait. An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
+APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes a few apb_clk cycles of wait (three when the clocks are at their nominal periods). An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
 
 TLP formats
 -----------
@@ -235,7 +235,7 @@ Consecutive lines of one descriptor whose partner addresses follow each other ar
 Address translation
 -------------------
 
-The window table has 128 entries. WINDOW_SIZE.LOG2 = s selects windows of 2^s bytes (s from 12 to 40). A beat's window is index = cw_addr[s+6:s], and its offset is cw_addr mod 2^s. An entry is {VALID in bit 63, LIMIT in bits 62:48, BASE in bits 47:0}. The line is sent to BASE + offset, modulo 2^48, when VALID is 1 and offset < LIMIT x 4096; LIMIT = 0 means the whole window. A line with VALID = 0 is a window miss, one with the offset at or past the limit a limit error; either is not sent, counts in ERROR_STATUS and sets its descriptor's status. The translation is done per line, on its first beat.
+The window table has 128 entries. WINDOW_SIZE.LOG2 = s selects windows of 2^s bytes (s from 12 to 40). A beat's window is index = cw_addr[s+6:s], and its offset is cw_addr mod 2^s. An entry is {VALID in bit 63, LIMIT in bits 62:48, BASE in bits 47:0}. BASE must be line aligned, and its bits 5:0 are read as 0. The line is sent to BASE + offset, modulo 2^48, when VALID is 1 and offset < LIMIT x 4096; LIMIT = 0 means the whole window. A line with VALID = 0 is a window miss, one with the offset at or past the limit a limit error; either is not sent, counts in ERROR_STATUS and sets its descriptor's status. The translation is done per line, on its first beat.
 
 Flush reads and durability
 --------------------------
@@ -244,7 +244,7 @@ Every TLP the block sends is held in the replay store (512 entries of 32 bytes; 
 
 A completion is acted on only when its tag is outstanding in the current epoch, its read lies between the store's oldest unproven entry (tail) and its newest (head), and no later completion has already moved the tail past it. It then frees every entry up to and including its read, and every descriptor whose last write lies before it becomes done. A completion with a status other than successful still proves order; it sets CPL_ERROR and bit 2 of the status of each descriptor that it makes done. Any other completion only releases its tag, and one from an earlier epoch is dropped and counted as stale.
 
-A flush read that has no completion after CPL_TIMEOUT is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
+A flush read that has no completion after CPL_TIMEOUT (the time-out is taken between 1.0 and 1.0625 times the programmed value) is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
 
 Link drop and replay
 --------------------
@@ -260,7 +260,7 @@ Resets of one domain
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped for the quiet time, one CPL_TIMEOUT at its reset value, so that no completion of a read issued before the reset can prove a later write. The next descriptor ID expected is 0.
+     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, one CPL_TIMEOUT at its reset value, so that no completion of a read issued before the reset can prove a later write. The next descriptor ID expected is 0.
    * - link_rst_n alone
      - Acts as a link drop. A TLP being presented is cut, and lk_tx_valid is 0 until the link domain is out of reset.
    * - apb_rst_n alone
