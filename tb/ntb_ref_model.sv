@@ -93,10 +93,10 @@ package ntb_ref_model_pkg;
     int max_errors = 20;
 
     // configuration as the block holds it
-    logic [63:0] window_table [128];
+    logic [63:0] window_table [128] = '{default: '0};
     int window_log2 = 12;
-    logic [47:0] flush_addr;
-    logic [15:0] requester_id;
+    logic [47:0] flush_addr = 0;
+    logic [15:0] requester_id = 0;
     int cpl_timeout = 256;
     real core_period = 0.943;
 

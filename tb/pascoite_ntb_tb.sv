@@ -202,9 +202,14 @@ module pascoite_ntb_tb;
   int link_cycles_in_reset;
   int apb_cycles_in_reset;
 
+  // outputs are judged only once the first core reset has reached the domain
+  bit core_reset_acted;
+
   always @(posedge core_clk) begin
     core_cycle++;
     core_cycles_in_reset = core_rst_n ? 0 : core_cycles_in_reset + 1;
+    if (core_cycles_in_reset > 4)
+      core_reset_acted = 1;
   end
 
   always @(posedge apb_clk)
@@ -333,7 +338,7 @@ module pascoite_ntb_tb;
 
   // done reports
   always @(posedge core_clk)
-    if (dd_valid)
+    if (dd_valid && core_reset_acted)
       model.report(dd_id, dd_status, dd_info, $realtime);
 
   // completions the bench delivers as stale on purpose, and stale counts the specification leaves open
@@ -538,7 +543,7 @@ module pascoite_ntb_tb;
   int cpl_taken;
   int stale_delivered;
   int withheld_count;
-  logic [31:0] last_cpl_dw0;
+  logic [31:0] last_cpl_dw0 = 0;
   bit last_cpl_data;
   int rx_ready_rise_takes;
   bit rx_offer_at_release;
@@ -882,6 +887,9 @@ module pascoite_ntb_tb;
   endtask
 
   // stops at the first access that an apb reset ends; returns 1 when every access completed
+  // SRAM contents are undefined until written, so a read-back of an entry never written only shows VALID clear
+  bit window_written [128];
+
   task automatic table_write_checked(int index, logic [63:0] entry, output bit done);
     logic [11:0] addresses [4];
     logic [31:0] values [4];
@@ -900,6 +908,7 @@ module pascoite_ntb_tb;
     end
     done = 1;
     model.window_table[index] = entry;
+    window_written[index] = 1;
   endtask
 
   task automatic table_write(int index, logic [63:0] entry);
@@ -950,7 +959,7 @@ module pascoite_ntb_tb;
   endfunction
 
   // lines and descriptors
-  logic [7:0] next_id;
+  logic [7:0] next_id = 0;
   int descs_queued;
   int max_open = 160;
   logic [24:0] local_high;
@@ -1467,7 +1476,7 @@ module pascoite_ntb_tb;
   endtask
 
   // APB resets during accesses while traffic and table writes go on
-  logic [63:0] shadow_table [128];
+  logic [63:0] shadow_table [128] = '{default: '0};
   logic [63:0] shadow_possible [128][$];
 
   task automatic test_apb_reset();
@@ -1552,6 +1561,8 @@ module pascoite_ntb_tb;
       if (w >= 11 && w < 16)
         continue;
       table_read(w, entry);
+      if (!window_written[w] && !entry[63])
+        continue;
       if (entry != shadow_table[w] && !(entry inside {shadow_possible[w]}))
         model.fail($sformatf("window %0d reads %h after apb resets, expected %h or one of %0d interrupted writes", w,
                              entry, shadow_table[w], shadow_possible[w].size()));
