@@ -221,7 +221,9 @@ module ntb_cpl_fifo
     endcase
   end
 
-  assign clear_pointers = core_state == CORE_STOP && link_state_core == LINK_STOPPED;
+  // The read pointer also clears while the link side is idle, which writes nothing and clears its own pointer
+  // there, so it is known before the first reset ends.
+  assign clear_pointers = core_state == CORE_STOP && (link_state_core == LINK_STOPPED || link_state_core == LINK_IDLE);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -263,6 +265,6 @@ module ntb_cpl_fifo
     end
   end
 
-  assert property (@(posedge link_clk) disable iff (!link_rst_n) !push || write_free != '0);
+  assert property (@(posedge link_clk) disable iff (link_rst_n !== 1'b1) !push || write_free != '0);
 
 endmodule

@@ -158,7 +158,7 @@ module ntb_epoch
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < EPOCHS; e++) begin
-      if (drop && (epoch == EPOCH_BITS'(e))) begin
+      if (!rst_n_sync || (drop && (epoch == EPOCH_BITS'(e)))) begin
         retired_count_q[e] <= '0;
       end else if (age_tick && retired_q[e]) begin
         retired_count_q[e] <= retired_count_q[e] + 1'b1;
@@ -170,10 +170,10 @@ module ntb_epoch
   assign st_replay = (state_q == STATE_START) | (state_q == STATE_REPLAY);
 
   // assertions
-  one_drop_per_event : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  one_drop_per_event : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(link_drop && drop));
 
-  replay_only_after_retire_time : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  replay_only_after_retire_time : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !replay_start || !retired_q[epoch]);
 
 endmodule

@@ -103,10 +103,10 @@ module ntb_flush
   end
 
   // assertions
-  flush_between_writes : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  flush_between_writes : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(flush_valid && entry_take) || (flush_take && !item_header));
 
-  interval_bounded : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  interval_bounded : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     written_q < 8'(FLUSH_INTERVAL + 16));
 
 endmodule

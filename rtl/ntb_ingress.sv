@@ -160,10 +160,10 @@ module ntb_ingress
   end
 
   // assertions
-  skid_no_overflow : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  skid_no_overflow : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(push && !pop && (count_q == 2'd2)));
 
-  eod_on_second_beat : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  eod_on_second_beat : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(in_valid && in_eod) || in_second);
 
 endmodule

@@ -103,6 +103,6 @@ module ntb_link_tx
   assign lk_tx_valid = valid;
   assign tx_idle = !in_tlp && !valid;
 
-  assert property (@(posedge link_clk) disable iff (!link_rst_n) !(advance && next_beat) || dr_valid);
+  assert property (@(posedge link_clk) disable iff (link_rst_n !== 1'b1) !(advance && next_beat) || dr_valid);
 
 endmodule

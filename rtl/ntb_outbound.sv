@@ -208,7 +208,9 @@ module ntb_outbound
     endcase
   end
 
-  assign clear_pointers = core_state == CORE_STOP && link_state_core == LINK_STOPPED;
+  // The pointers also clear while the link side is idle, which reads nothing and clears its own on leaving, so
+  // they are known before the first reset ends.
+  assign clear_pointers = core_state == CORE_STOP && (link_state_core == LINK_STOPPED || link_state_core == LINK_IDLE);
   assign run_next = core_state_next == CORE_RUN;
 
   // core_run rises a cycle after START, so the cleared write pointers reach the link side first
@@ -389,7 +391,9 @@ module ntb_outbound
 
   // the session epoch is held by the core side while core_run is high
   always_ff @(posedge link_clk) begin
-    if (link_state == LINK_STOPPED && core_run_link) begin
+    if (!link_rst_n) begin
+      tx_epoch <= '0;
+    end else if (link_state == LINK_STOPPED && core_run_link) begin
       tx_epoch <= session_epoch;
     end
   end
@@ -491,12 +495,13 @@ module ntb_outbound
 
   // overflow and underflow
   // A write offered while the FIFO is stopped is dropped by design, so only a write into a full FIFO fails.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !data_write || data_write_ptr - data_read_ptr_core < DATA_PTR_BITS'(DATA_FIFO_DEPTH));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !header_write || header_write_ptr - header_read_ptr_core < HEADER_PTR_BITS'(HEADER_FIFO_DEPTH));
-  assert property (@(posedge link_clk) disable iff (!link_rst_n) !hr_pop || hr_valid);
-  assert property (@(posedge link_clk) disable iff (!link_rst_n) !dr_pop || dr_valid);
-  assert property (@(posedge link_clk) disable iff (!link_rst_n) 3'(buffer_count) + 3'(pending) <= 3'(BUFFER_SLOTS));
+  assert property (@(posedge link_clk) disable iff (link_rst_n !== 1'b1) !hr_pop || hr_valid);
+  assert property (@(posedge link_clk) disable iff (link_rst_n !== 1'b1) !dr_pop || dr_valid);
+  assert property (@(posedge link_clk) disable iff (link_rst_n !== 1'b1)
+    3'(buffer_count) + 3'(pending) <= 3'(BUFFER_SLOTS));
 
 endmodule

@@ -23,7 +23,9 @@ module ntb_reset_sync (
     end
   end
 
-  // two more stages, so that an asynchronous assertion reaches the domain on a clock edge too
+  // Two more stages, so that an asynchronous assertion reaches the domain on a clock edge too. They have no
+  // clear, so rst_n_sync is unknown in simulation until the clock has run twice with the pin low, and the
+  // domain's checks are disabled until it is a known 1.
   always_ff @(posedge clk) begin
     retimed_first <= release_second;
     retimed_second <= retimed_first;

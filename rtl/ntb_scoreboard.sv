@@ -208,6 +208,13 @@ module ntb_scoreboard
       if (alloc_valid && (alloc_index_q == SLOT_BITS'(i))) begin
         tag_pos_q[i] <= alloc_pos;
         tag_seq_q[i] <= alloc_seq;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FLUSH_TAGS; i++) begin
+      if (!rst_n_sync || (alloc_valid && (alloc_index_q == SLOT_BITS'(i)))) begin
         tag_age_q[i] <= '0;
       end else if (age_tick && (tag_age_q[i] != AGE_LIMIT)) begin
         tag_age_q[i] <= tag_age_q[i] + 1'b1;
@@ -330,13 +337,13 @@ module ntb_scoreboard
   end
 
   // assertions
-  proof_between_tail_and_head : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  proof_between_tail_and_head : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !prove_valid || (act_offset < act_span));
 
-  proof_by_outstanding_tag : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  proof_by_outstanding_tag : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !prove_valid || (tag_valid_q[lookup_index_q] && !tag_superseded_q[lookup_index_q]));
 
-  allocation_of_free_tag : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  allocation_of_free_tag : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !alloc_valid || (alloc_ready && !tag_valid_q[alloc_index_q]));
 
 endmodule

@@ -245,7 +245,7 @@ module ntb_window
   end
 
   // assertions
-  lookup_wins_table : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  lookup_wins_table : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(lookup_fire && table_fire));
 
 endmodule
