@@ -16,7 +16,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - high
      - A 64-line descriptor with cw_be = 0x0F0F0F0F on every beat needs 1,025 store entries against 512. Its only flush waits behind a write that never enters the full store, and cw_ready stays low.
      - An intermediate flush read every N = 128 entries. Only a flush after a descriptor's last write can mark it done.
-     - test=sparse. Pipeline model, store smaller than a descriptor, no intermediate flush fails.
+     - test=traffic (the sparse descriptor, then one larger than the store and a full one). Pipeline model, store smaller than a descriptor, no intermediate flush fails.
    * - R2
      - high
      - A header cycle per write and a flush cycle per descriptor give 8 beats in 10 cycles. The single-port store needs 10 cycles per 256 B descriptor.
@@ -31,12 +31,12 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - high
      - A reset of one side of a crossing leaves the other side's pointer or request toggle out of step. lk_up falls inside an open write, whose header then takes the replay's payload.
      - Each crossing is reset as one unit. Four-phase register handshake. FIFO entries carry the epoch.
-     - test=resets, test=linkdrop. Pipeline model, a replay that stops at the open write fails.
+     - test=core_reset, test=link_reset, test=apb_reset, test=link_drop. Pipeline model, a replay that stops at the open write fails.
    * - R5
      - high
      - After a drop, a new descriptor takes the freed tag index. The old epoch's completion matches it and reports writes that a second drop loses.
      - 10-bit tags with the epoch in bits 9:7. An epoch value is not reused within CPL_TIMEOUT of leaving it.
-     - test=linkdrop. Message model, early epoch reuse fails.
+     - test=link_drop. Message model, early epoch reuse fails.
    * - R6
      - high
      - ASAP7's scan flops have no reset pin, and a synchronizer stage on a chain pulses the reset during shift.
@@ -46,7 +46,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - medium
      - A descriptor whose last line misses every window issues no flush, and the retire head stops.
      - An errored line still carries the descriptor's end, and the final flush is issued.
-     - test=errors.
+     - test=window_errors.
    * - R8
      - medium
      - A 4-line descriptor into an idle block sends its first line after about 18 ns against 15.43 ns.
@@ -56,7 +56,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - medium
      - The first round-trip bound left out the flush interval and the FIFO backlog, and 32 tags cap 256 B descriptors near 240 ns.
      - N, the round-trip limit and the FLUSH_TAGS floor are derived together in the Specification.
-     - test=workload with the partner at the round-trip limit, and above it.
+     - test=workload with the partner at the round-trip limit, test=traffic above it.
    * - R10
      - medium
      - A reorder SRAM clock at +60 ps exceeds the insertion limit and costs hold buffers on 74 inputs.
@@ -71,22 +71,22 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - medium
      - A record write and a retire read want the reorder SRAM in the same cycle.
      - The write wins and nothing retires in that cycle. The read data is taken as lost after a write.
-     - test=reorder. Pipeline model, read data kept over a write fails.
+     - test=traffic, test=reorder. Pipeline model, read data kept over a write fails.
    * - R13
      - high
      - A flush time-out frees the tag in the same epoch and never re-issues the read. The late completion proves later writes through a reused index, or a lone descriptor is never reported.
-     - A time-out is handled as a link drop. The epoch advances and the store replays from its tail with a fresh tag.
+     - A time-out is handled as a link drop. The epoch advances and the store replays from its tail with a fresh tag. This holds for a superseded read too, whose late completion would otherwise match the next read under its index.
      - test=timeout. Message model, a time-out that only releases its tag fails.
    * - R14
      - high
      - After core_rst_n alone, completions of reads issued before the reset carry the same epoch and prove new writes.
      - Ingress closed and every completion dropped for a quiet time of 4096 core_clk cycles after release.
-     - test=resets. Message model, no quiet time fails.
+     - test=core_reset. Message model, no quiet time fails.
    * - R15
      - high
      - core_rst_n alone cuts a TLP off on the live link port.
      - The link side finishes the TLP it has started before it acknowledges the clear. Its payload is complete, because the header follows the payload.
-     - test=resets, with the reset in every beat of a 256 B write.
+     - test=core_reset.
    * - R16
      - high
      - A late completion passes the tail..head check after the store wraps and frees unproven entries.
@@ -96,7 +96,12 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - medium
      - An asynchronous reset assertion reaches cw_ready and every synchronous reset untimed.
      - The synchronizer also synchronizes assertion. Two flops with asynchronous clear, then two plain flops that drive the resets and the registered ready outputs.
-     - Sign-off clock-domain crossing check, test=resets.
+     - The four-state run (tools/sim_four_state.sh), the sign-off crossing check, test=core_reset and test=link_reset with resets near a clock edge.
+   * - R18
+     - high
+     - A line with byte enables 0xE then 0xF in adjacent DWs is sent as one write of three or more DWs whose first DW enables are 1110b but whose last DW enables are, for example, 0110b. PCIe allows partial enables in such a write only where they are contiguous with the data between the first and last DW, so the controller receives a malformed TLP.
+     - A partial DW starts a write of two or more DWs only with enables 1000b, 1100b or 1110b, and ends one only with 0001b, 0011b or 0111b. Any other partial DW is sent as a 1-DW write of its own.
+     - test=traffic, which rotates such patterns through every DW position and checks every write against the rule.
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 

@@ -74,7 +74,7 @@ Cache write port (west, core_clk)
 
 A line is two beats with the same cw_id and the same cw_addr[47:6], first bit 5 = 0, then bit 5 = 1. Beats of one line may be separated by idle cycles. A descriptor is a run of lines with one ID, ended by cw_eod. Descriptors follow each other without interleaving. IDs must be issued in increasing order modulo 256, starting from 0 after a core reset, and an ID may be reused only after its done report. A line with a cw_id other than the expected one is still sent under its own ID, and sets the error bit ID_SEQUENCE.
 
-A beat whose byte enables are all 0 is accepted and sends nothing. A line is sent as the smallest number of posted writes whose first and last DW enables express its byte enables (see Splitting).
+A beat whose byte enables are all 0 is accepted and sends nothing. A line is sent as posted writes whose byte enables follow the PCIe rules, cut as given under Splitting.
 
 cw_ready is 0 while the core domain is in reset, while CTRL.ENABLE is 0, while the link is down or a replay is queued, for the quiet time after a core reset, and whenever the write path is full. It may drop at any cycle. A beat offered in the first cycle after cw_ready rises is taken.
 
@@ -230,7 +230,9 @@ A completion is accepted when DW0 Fmt/Type is Cpl (3'b000, 5'b01010) or CplD (3'
 Splitting
 ---------
 
-Consecutive lines of one descriptor whose partner addresses follow each other are joined into one write while the link side still has a TLP queued. A write is closed at a 256 B or 4 KB partner-address boundary, at a line whose byte enables it cannot take, at the end of a descriptor, when the next line does not follow, and when the link side has nothing queued. The byte enables of one write must be all ones except in its first and last DW, so a line with holes is cut into several writes, one per run of enabled DWs, each with the first and last DW enables of its run. Runs that start or end inside a DW keep the DW's partial enables. A write is never longer than 256 B.
+Consecutive lines of one descriptor whose partner addresses follow each other are joined into one write while the link side still has a TLP queued. A write is closed at a 256 B or 4 KB partner-address boundary, at a line whose byte enables it cannot take, at the end of a descriptor, when the next line does not follow, and when the link side has nothing queued. The byte enables of one write are all ones except in its first and last DW, so a line with holes is cut into several writes, one per run of enabled DWs. PCIe allows partial enables in a write of two or more DWs only where they are contiguous with the data between its first and last DW. A partial DW therefore starts such a write only with enables 1000b, 1100b or 1110b (byte 0 in bit 0), and ends one only with 0001b, 0011b or 0111b. Any other partial DW, such as 0110b or 1001b, is sent as a 1-DW write of its own, with its enables as First DW BE. The QW-aligned 2-DW case, which PCIe would also allow, is not used. A write is never longer than 256 B.
+
+A line with every DW partial and in its own write, such as cw_be = 0x66666666 on both beats, takes 16 writes and 32 store entries. The intermediate flush keeps such a descriptor from filling the store.
 
 Address translation
 -------------------

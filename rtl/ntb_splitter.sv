@@ -51,6 +51,16 @@ module ntb_splitter
     logic [DESC_ID_BITS-1:0] desc_id;
   } item_t;
 
+  typedef struct packed {
+    logic [7:0] dws;
+    logic [7:0] through;
+    logic [2:0] end_index;
+    logic [3:0] end_be;
+    logic       end_start;
+    logic       single;
+    logic       more_after;
+  } segment_t;
+
   // open write
   logic                    write_open_q;
   logic [DESC_ID_BITS-1:0] write_id_q;
@@ -63,7 +73,7 @@ module ntb_splitter
   logic [3:0]              write_last_be_q;
   logic [3:0]              write_beats_q;
   logic                    write_single_q;
-  logic                    write_last_full_q;
+  logic                    write_last_start_q;
   logic                    write_at_end_q;
   logic                    write_line_end_q;
 
@@ -88,33 +98,22 @@ module ntb_splitter
 
   logic [7:0]              dw_enabled;
   logic [7:0]              dw_full;
+  logic [7:0]              dw_may_start;
+  logic [7:0]              dw_may_end;
+  logic [7:0]              unsent;
   logic [7:0]              sendable;
   logic                    errored;
-  logic                    continue_ok;
+  logic                    continue_match;
   logic                    close_before;
   logic                    continuing;
   logic [7:0]              lowest_onehot;
-  logic [7:0]              new_segment;
-  logic [7:0]              continued_segment;
-  logic [7:0]              new_end;
-  logic [7:0]              continued_end;
-  logic [2:0]              new_end_index;
-  logic [3:0]              new_end_be;
-  logic                    new_end_full;
-  logic [2:0]              continued_end_index;
-  logic [3:0]              continued_end_be;
-  logic                    continued_end_full;
-  logic [7:0]              segment;
-  logic                    reaches_end;
-  logic                    reaches_new_end;
-  logic [7:0]              end_onehot;
-  logic [7:0]              through_end;
-  logic [7:0]              remaining_after;
   logic [2:0]              start_index;
-  logic [2:0]              end_index;
   logic [3:0]              start_be;
-  logic [3:0]              end_be;
-  logic                    end_full;
+  segment_t                segment_from [8];
+  segment_t                new_segment;
+  segment_t                continued_segment;
+  segment_t                segment;
+  logic                    reaches_end;
   logic                    single_after;
   logic                    closes_after;
   logic                    idle_close;
@@ -138,15 +137,22 @@ module ntb_splitter
   logic [1:0]              status_next;
 
   // beat decode
+  // A partial DW may start a write of two or more DWs only if its enables reach byte 3, and end one only if they
+  // reach byte 0. Any other partial DW is sent alone, also where an aligned 2-DW write would allow it.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       dw_enabled[i] = |tr_be[4*i +: 4];
       dw_full[i] = &tr_be[4*i +: 4];
+      dw_may_start[i] = tr_be[4*i +: 4] inside {4'b1000, 4'b1100, 4'b1110, 4'b1111};
+      dw_may_end[i] = tr_be[4*i +: 4] inside {4'b0001, 4'b0011, 4'b0111, 4'b1111};
     end
   end
 
+  // The segment logic ignores the line's error flags, because its results are only taken with a payload entry,
+  // which an errored line never emits.
   assign errored = tr_miss | tr_limit;
-  assign sendable = errored ? 8'h00 : (dw_enabled & ~emitted_q);
+  assign unsent = dw_enabled & ~emitted_q;
+  assign sendable = errored ? 8'h00 : unsent;
 
   always_ff @(posedge clk) begin
     link_busy_q <= link_busy;
@@ -154,113 +160,98 @@ module ntb_splitter
 
   // join or close the open write
   // A beat continues the open write only if it is the next beat of the same 256 B block, belongs to the same
-  // descriptor and its DW 0 may follow the write's last DW.
-  assign continue_ok = write_open_q
-                     & write_at_end_q
-                     & (write_id_q == tr_id)
-                     & (tr_addr[ADDR_BITS-1:8] == write_block_q)
-                     & (tr_addr[7:5] == write_lane_q + 3'd1)
-                     & sendable[0]
-                     & (write_last_full_q | write_single_q);
-  assign close_before = write_open_q & (emitted_q == 8'h00) & !continue_ok;
-  assign continuing = write_open_q & continue_ok & (emitted_q == 8'h00);
+  // descriptor, the write's last DW may be followed and DW 0 may end a write.
+  assign continue_match = write_open_q
+                        & write_at_end_q
+                        & (write_id_q == tr_id)
+                        & (tr_addr[ADDR_BITS-1:8] == write_block_q)
+                        & (tr_addr[7:5] == write_lane_q + 3'd1)
+                        & dw_may_end[0]
+                        & write_last_start_q;
+  assign close_before = write_open_q & (emitted_q == 8'h00) & !(continue_match & !errored);
+  assign continuing = continue_match & (emitted_q == 8'h00);
   assign close_desc_end = tr_eod & (sendable == 8'h00) & (write_id_q == tr_id);
   assign idle_close = write_open_q & write_line_end_q & !link_busy_q;
 
   // next segment
-  // A segment is a run of sendable DWs whose inner DWs are fully enabled. Only the first DW of a write may be
-  // partial and still be followed. The segment that continues the open write and the one that starts a new
-  // write are both formed, and continuing picks one late because it waits on the address compare.
-  function automatic logic [7:0] segment_from(input logic [7:0] start,
-                                              input logic       first_partial,
-                                              input logic [7:0] enabled,
-                                              input logic [7:0] full);
-    logic [7:0] run;
-    run[0] = start[0];
-    for (int i = 1; i < 8; i++) begin
-      run[i] = start[i] | (run[i-1] & enabled[i] & (full[i-1] | (start[i-1] & first_partial)));
+  // A segment is a run of DWs whose inner DWs are fully enabled, whose first DW may start a write and whose last
+  // DW may end one. No DW above the lowest unsent one has been sent, so the segment from each start depends on
+  // the byte enables alone and is formed beside the search for that DW, which then only selects. The segment
+  // that continues the open write is formed too, and continuing picks one late because it waits on the address
+  // compare.
+  function automatic segment_t segment_at(input int          start,
+                                          input logic        start_open,
+                                          input logic [31:0] be,
+                                          input logic [7:0]  enabled,
+                                          input logic [7:0]  may_start,
+                                          input logic [7:0]  may_end,
+                                          input logic [7:0]  full);
+    segment_t   result;
+    logic       grows;
+    logic [7:0] stop;
+    result = '0;
+    grows = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (k == start) begin
+        result.dws[k] = 1'b1;
+        grows = start_open;
+      end else if (k > start) begin
+        result.dws[k] = grows & may_end[k];
+        grows = grows & full[k];
+      end
     end
-    return run;
+    stop = result.dws & ~{1'b0, result.dws[7:1]};
+    for (int k = 0; k < 8; k++) begin
+      result.through[k] = (k <= start) | result.dws[k];
+      result.end_index = result.end_index | ({3{stop[k]}} & 3'(k));
+      result.end_be = result.end_be | ({4{stop[k]}} & be[4*k +: 4]);
+      result.end_start = result.end_start | (stop[k] & may_start[k]);
+    end
+    result.single = (stop == result.dws);
+    result.more_after = |(enabled & ~result.through);
+    return result;
   endfunction
 
   always_comb begin
-    lowest_onehot = 8'h00;
-    for (int i = 7; i >= 0; i--) begin
-      if (sendable[i]) begin
-        lowest_onehot = 8'h00;
-        lowest_onehot[i] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      segment_from[i] = segment_at(i, dw_may_start[i], tr_be, dw_enabled, dw_may_start, dw_may_end, dw_full);
+    end
+    continued_segment = segment_at(0, dw_full[0], tr_be, dw_enabled, dw_may_start, dw_may_end, dw_full);
+  end
+
+  // lowest unsent DW
+  always_comb begin
+    logic [7:0] below;
+    below = 8'h00;
+    for (int i = 0; i < 8; i++) begin
+      lowest_onehot[i] = unsent[i] & !below[i];
+      if (i < 7) begin
+        below[i+1] = below[i] | unsent[i];
       end
     end
   end
 
-  assign new_segment = segment_from(lowest_onehot, 1'b1, sendable, dw_full);
-  assign continued_segment = segment_from(8'h01, 1'b0, sendable, dw_full);
-  assign new_end = new_segment & ~{1'b0, new_segment[7:1]};
-  assign continued_end = continued_segment & ~{1'b0, continued_segment[7:1]};
-
+  // The selects are written as sums of products, because lowest_onehot is one-hot and reaches tr_ready.
   always_comb begin
     start_index = 3'd0;
     start_be = 4'h0;
-    new_end_index = 3'd0;
-    new_end_be = 4'h0;
-    new_end_full = 1'b0;
-    continued_end_index = 3'd0;
-    continued_end_be = 4'h0;
-    continued_end_full = 1'b0;
+    new_segment = '0;
     for (int i = 0; i < 8; i++) begin
-      if (lowest_onehot[i]) begin
-        start_index = 3'(i);
-        start_be = tr_be[4*i +: 4];
-      end
-      if (new_end[i]) begin
-        new_end_index = 3'(i);
-        new_end_be = tr_be[4*i +: 4];
-        new_end_full = dw_full[i];
-      end
-      if (continued_end[i]) begin
-        continued_end_index = 3'(i);
-        continued_end_be = tr_be[4*i +: 4];
-        continued_end_full = dw_full[i];
-      end
+      start_index = start_index | ({3{lowest_onehot[i]}} & 3'(i));
+      start_be = start_be | ({4{lowest_onehot[i]}} & tr_be[4*i +: 4]);
+      new_segment = new_segment | ({$bits(segment_t){lowest_onehot[i]}} & segment_from[i]);
     end
   end
 
   assign segment = continuing ? continued_segment : new_segment;
-  assign end_onehot = continuing ? continued_end : new_end;
-  assign end_index = continuing ? continued_end_index : new_end_index;
-  assign end_be = continuing ? continued_end_be : new_end_be;
-  assign end_full = continuing ? continued_end_full : new_end_full;
+  assign reaches_end = segment.dws[7];
 
-  always_comb begin
-    logic before_end;
-    before_end = 1'b1;
-    through_end = 8'h00;
-    for (int i = 0; i < 8; i++) begin
-      through_end[i] = before_end;
-      before_end = before_end & !end_onehot[i];
-    end
-    remaining_after = sendable & ~through_end;
-  end
+  assign single_after = !continuing & segment.single;
 
-  // segment reaches DW 7
-  // Written as a flat sum of products because it sets tr_ready, which the window and the ingress wait on.
-  always_comb begin
-    logic inner_full;
-    reaches_new_end = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      inner_full = 1'b1;
-      for (int j = i + 1; j < 7; j++) begin
-        inner_full = inner_full & dw_full[j];
-      end
-      reaches_new_end = reaches_new_end | (lowest_onehot[i] & (&(sendable | ~(8'hff << i))) & inner_full);
-    end
-  end
-
-  assign reaches_end = continuing ? ((&sendable) & (&dw_full[6:0])) : reaches_new_end;
-
-  assign single_after = !continuing & (lowest_onehot == new_end);
+  // Once the segment reaches DW 7, that DW may be followed only if it is full or starts the write alone, which
+  // is exactly its may-start class.
   assign closes_after = !reaches_end
-                      | !(dw_full[7] | (!continuing & lowest_onehot[7]))
+                      | !dw_may_start[7]
                       | (tr_addr[7:5] == 3'b111)
                       | tr_eod
                       | (tr_second & !link_busy_q);
@@ -321,7 +312,7 @@ module ntb_splitter
     if (emit_payload) begin
       item.kind = ENTRY_PAYLOAD;
       item.data = tr_data;
-      item.dwen = segment;
+      item.dwen = segment.dws;
       item.first = !continuing;
       item.desc_id = tr_id;
     end else if (emit_desc_end) begin
@@ -354,20 +345,20 @@ module ntb_splitter
       if (beat_finish) begin
         emitted_q <= 8'h00;
       end else if (payload_advance) begin
-        emitted_q <= emitted_q | through_end;
+        emitted_q <= emitted_q | segment.through;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (payload_advance) begin
-      header_desc_end_q <= tr_eod & (remaining_after == 8'h00);
-      header_finishes_q <= (remaining_after == 8'h00);
+      header_desc_end_q <= tr_eod & !segment.more_after;
+      header_finishes_q <= !segment.more_after;
       write_lane_q <= tr_addr[7:5];
-      write_end_q <= end_index;
-      write_last_be_q <= end_be;
-      write_last_full_q <= end_full;
-      write_at_end_q <= segment[7];
+      write_end_q <= segment.end_index;
+      write_last_be_q <= segment.end_be;
+      write_last_start_q <= segment.end_start;
+      write_at_end_q <= segment.dws[7];
       write_line_end_q <= tr_second;
       if (continuing) begin
         write_beats_q <= write_beats_q + 4'd1;
@@ -465,19 +456,22 @@ module ntb_splitter
   end
 
   // assertions
-  output_no_overflow : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  output_no_overflow : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(advance && skid_valid_q));
 
-  header_closes_open_write : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  header_closes_open_write : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !header_advance || write_open_q);
 
-  beat_aligned : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  beat_aligned : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !tr_valid || (tr_addr[4:0] == 5'd0));
 
-  open_write_ends_beat : assert property (@(posedge clk) disable iff (!rst_n_sync)
-    !(emit_payload && !closes_after) || (segment[7] && (remaining_after == 8'h00)));
+  open_write_ends_beat : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+    !(emit_payload && !closes_after) || (segment.dws[7] && !segment.more_after));
 
-  write_within_block : assert property (@(posedge clk) disable iff (!rst_n_sync)
+  write_within_block : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
     !(payload_advance && continuing) || (write_beats_q < 4'd8));
+
+  emitted_from_dw_0 : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+    (emitted_q & (emitted_q + 8'd1)) == 8'h00);
 
 endmodule

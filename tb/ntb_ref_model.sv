@@ -402,6 +402,14 @@ package ntb_ref_model_pkg;
         fail($sformatf("1-DW MWr at %h has last DW BE %h", addr, dw1[7:4]));
       if (n > 1 && dw1[7:4] == 0)
         fail($sformatf("MWr at %h of %0d DWs has last DW BE 0", addr, n));
+      // PCIe allows partial enables in a write of 3 DWs or more, or of 2 DWs off a QW boundary, only where they
+      // are contiguous with the data between its first and last DW
+      if (n >= 3 || (n == 2 && addr[2])) begin
+        if (!(dw1[3:0] inside {4'b1000, 4'b1100, 4'b1110, 4'b1111}))
+          fail($sformatf("MWr at %h of %0d DWs has first DW BE %b, not contiguous", addr, n, dw1[3:0]));
+        if (!(dw1[7:4] inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+          fail($sformatf("MWr at %h of %0d DWs has last DW BE %b, not contiguous", addr, n, dw1[7:4]));
+      end
     endfunction
 
     function void check_read_header(logic [127:0] hdr);
