@@ -74,10 +74,10 @@ model:
 	model/run.sh
 
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/test
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only design,bench
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/place.def
