@@ -1,0 +1,62 @@
+Own checks seen failing
+=======================
+
+Each check that the project writes was run once on a damaged input and failed there. The damaged inputs were made in a scratch folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damaged input
+     - What it printed
+   * - flow/check_layout.py
+     - a copy of the placed DEF with the window table turned to R90
+     - ``FAIL macro placement: u_window.u_table.u_macro in W`` and ``FAIL macro keep-outs``, then ``2 checks failed``, exit 1
+   * - tools/equiv.sh
+     - a netlist with one AND gate changed to OR
+     - NOT-EQUIVALENT, exit 1
+   * - tools/sim_four_state.sh
+     - a copy of the top with scan_out left undriven
+     - ``control output unknown: ... scan_out xxxxxxxx`` at 196.615 ns, exit 1
+   * - model/run.sh
+     - messages.m with a broken rule, and a PATH without rumur
+     - exit 1, and exit 2
+   * - the reference model's byte-enable rule
+     - the splitter of commit e2b64b0, before the cut rule
+     - ``MWr at 000001f64358c200 of 37 DWs has last DW BE 1100, not contiguous`` in test=traffic
+
+The Murphi models were also run with each rule broken in turn. Every variant fails, as the Specification lists under Protocol models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Model
+     - Failure
+   * - act on a completion wherever its read lies
+     - messages, pipeline
+     - tail moved back over free entries, or passed an entry never written
+   * - no superseded marking
+     - messages
+     - entry freed before its write landed, after the store wraps
+   * - reuse an epoch early
+     - messages
+     - completion for a tag that is not outstanding
+   * - a time-out only frees its tag
+     - messages
+     - completion for a tag that is not outstanding
+   * - no quiet time after a core reset
+     - messages
+     - completion for a tag that is not outstanding
+   * - 8-bit proven frontier
+     - pipeline
+     - liveness
+   * - reorder read data kept across a record write
+     - pipeline
+     - reported record is not the descriptor's own
+   * - no intermediate flush
+     - pipeline
+     - liveness
+   * - replay stops at an open write's reserved header
+     - pipeline
+     - liveness
