@@ -326,7 +326,14 @@ module ntb_store
         open_dwen_q <= {56'd0, entry_dwen};
       end else begin
         open_beats_q <= open_beats_q + 4'd1;
-        open_dwen_q[8 * open_beats_q[2:0] +: 8] <= entry_dwen;
+
+        // Each lane is written through a constant select. A variable part-select here becomes a partly
+        // out-of-range select in the mutation tool's netlist, which Verilator evaluates wrongly.
+        for (int beat = 0; beat < 8; beat++) begin
+          if (open_beats_q[2:0] == 3'(beat)) begin
+            open_dwen_q[8 * beat +: 8] <= entry_dwen;
+          end
+        end
       end
     end
 
