@@ -82,7 +82,8 @@
       "+test=window_errors +seed=17",
       "+test=timeout +seed=18",
       "+test=mixed +seed=19",
-      "+test=mixed +seed=20"
+      "+test=mixed +seed=20",
+      "+test=tags +seed=21"
     ]
   },
   "spec": "doc/spec.rst",

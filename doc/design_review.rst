@@ -76,7 +76,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - high
      - A flush time-out frees the tag in the same epoch and never re-issues the read. The late completion proves later writes through a reused index, or a lone descriptor is never reported.
      - A time-out is handled as a link drop. The epoch advances and the store replays from its tail with a fresh tag. This holds for a superseded read too, whose late completion would otherwise match the next read under its index.
-     - test=timeout. Message model, a time-out that only releases its tag fails.
+     - test=timeout, test=tags. Message model, a time-out that only releases its tag fails.
    * - R14
      - high
      - After core_rst_n alone, completions of reads issued before the reset carry the same epoch and prove new writes.
@@ -91,7 +91,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - high
      - A late completion passes the tail..head check after the store wraps and frees unproven entries.
      - When a completion moves the tail, every outstanding tag it passes is marked superseded, and a superseded tag only releases.
-     - test=reorder. Message model, no supersede marking fails.
+     - test=reorder, test=tags. Message model, no supersede marking fails.
    * - R17
      - medium
      - An asynchronous reset assertion reaches cw_ready and every synchronous reset untimed.

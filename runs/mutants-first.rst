@@ -37,4 +37,22 @@ The RTL now writes each lane through a constant select in a loop, which means th
      - 70%
      - pass
 
-The survivors are early and late flush time-outs, the STATUS.REPLAY bit, a window size that no run selects, a superseded read on a high tag index, an APB error path and the store's mode compare. Each gets a better test. They stay on the pending list until then.
+The survivors were early and late flush time-outs, the STATUS.REPLAY bit, a window size that no run selected, a superseded read on a high tag index, an APB error path and the store's mode compare. The bench then gained a twelfth run, test=tags, which holds one completion on each tag index in turn to time the time-out between 1.0 and 1.0625 times CPL_TIMEOUT, answers every read at 0.94 times it without a time-out, and delivers late completions on every index after the store has wrapped. test=window_errors now runs every WINDOW_SIZE value, test=link_drop reads STATUS during a stalled replay of a full store, and test=core_reset resets the core domain inside APB and table accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught after the new tests
+     - Bar
+     - Result
+   * - all modules
+     - 30 of 30
+     - 85%
+     - pass
+   * - control logic
+     - 18 of 20
+     - 70%
+     - pass
+
+The two control survivors change nothing at the ports. Survivor 96 removes the core reset from the window table's access state, which still reaches idle within the five edges that every core reset lasts, because the register file's request is held low by the same reset. Survivor 108 lets that state return to idle without waiting for the request to fall, and the request falls on that same edge. The mutation tool's proof did not finish on either, so this rests on the argument alone. The twelve runs take 13 s in Verilator, and the sign-off's bench and mutants checks about ten minutes together.

@@ -70,6 +70,7 @@ package ntb_ref_model_pkg;
     bit delivered;
     bit ever_delivered;
     int status = -1;
+    longint position;
   endclass
 
   // a flush read as the partner received it
@@ -126,6 +127,7 @@ package ntb_ref_model_pkg;
     int next_final_desc;
     int entries_since_flush;
     int max_entries_between_flushes;
+    longint entries_appended;
     int writes_first;
     int flushes_seen;
     int replays;
@@ -203,6 +205,7 @@ package ntb_ref_model_pkg;
       next_new_item = 0;
       next_final_desc = 0;
       entries_since_flush = 0;
+      entries_appended = 0;
       low_bound = 0;
       cur_epoch = -1;
       next_report = 0;
@@ -609,6 +612,8 @@ package ntb_ref_model_pkg;
         note_epoch(tag, t);
         tag_owner[tag] = stream.size();
         entries_since_flush = 0;
+        e.position = entries_appended;
+        entries_appended++;
         seq = stream.size();
         stream.push_back(e);
         mark_sent(e);
@@ -636,6 +641,8 @@ package ntb_ref_model_pkg;
         if (entries_since_flush > max_entries_between_flushes)
           max_entries_between_flushes = entries_since_flush;
         writes_first++;
+        e.position = entries_appended;
+        entries_appended += 1 + e.beats;
         seq = stream.size();
         stream.push_back(e);
         mark_sent(e);

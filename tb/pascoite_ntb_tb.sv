@@ -585,9 +585,50 @@ module pascoite_ntb_tb;
     return c;
   endfunction
 
+  // tag indices seen, a completion withheld by index, and completions held until the store has moved on
+  bit index_seen [128];
+  int index_count;
+  int withhold_index = -1;
+  realtime withheld_at = -1;
+  int withheld_epoch;
+  bit late_mode;
+  bit late_wanted [128];
+  int late_limit = 16;
+  int late_round;
+  completion_t late_list[$];
+  longint late_target[$];
+  int late_delivered;
+
   function automatic void partner_schedule(ntb_read read);
     realtime due;
+    int index;
     due = read.recv_time + rtt_min + (rtt_max - rtt_min) * real'(rand32(RNG_PARTNER) % 1000) / 1000.0;
+    index = read.tag % 128;
+    if (!index_seen[index]) begin
+      index_seen[index] = 1;
+      index_count++;
+    end
+    // only a first send is withheld, so that the drop cause does not fall inside a replay already under way
+    if (withhold_index == index && model.stream[read.seq].sends == 1) begin
+      withhold_index = -1;
+      withheld_at = read.recv_time;
+      withheld_epoch = read.tag >> 7;
+      withheld_count++;
+      read.withheld = 1;
+      held.push_back(make_completion(read, due));
+      model.drop_cause($realtime);
+      return;
+    end
+
+    // The late completion is given when the store has taken about 1024 entries more than at its read, with
+    // some entries still held, so that a position kept modulo 1024 would fall between tail and head again.
+    if (late_mode && late_wanted[index] && late_list.size() < late_limit) begin
+      late_wanted[index] = 0;
+      late_list.push_back(make_completion(read, due));
+      late_target.push_back(model.stream[read.seq].position + 1024 + 24 + 40 * (late_round % 3));
+      late_round++;
+      return;
+    end
     if (withhold_next > 0) begin
       withhold_next--;
       withheld_count++;
@@ -641,6 +682,16 @@ module pascoite_ntb_tb;
       else
         cpl_beat++;
     end
+    for (int i = late_list.size() - 1; i >= 0; i--)
+      if (model.entries_appended >= late_target[i]) begin
+        completion_t c;
+        c = late_list[i];
+        c.due = $realtime;
+        queue_completion(c);
+        late_list.delete(i);
+        late_target.delete(i);
+        late_delivered++;
+      end
     if (reverse_pairs && pair_first != null && $realtime - pair_time > 150.0) begin
       queue_completion(make_completion(pair_first, pair_first.recv_time + rtt_min));
       pair_first = null;
@@ -758,7 +809,7 @@ module pascoite_ntb_tb;
   endtask
 
   // resets
-  task automatic core_reset_now();
+  task automatic core_reset_now(int cycles = 0);
     int hold_cycles;
     if (!core_rst_n)
       return;
@@ -772,7 +823,7 @@ module pascoite_ntb_tb;
     tx_sop_forbidden_from = core_cycle;
     if (hold_on_core_reset)
       drop_pending_completions(1);
-    hold_cycles = urange(RNG_TEST, 5, 40);
+    hold_cycles = cycles > 0 ? cycles : urange(RNG_TEST, 5, 40);
     repeat (hold_cycles) @(posedge core_clk);
     #(urange(RNG_TEST, 0, 900) * 1ps);
     core_rst_n = 1;
@@ -859,6 +910,49 @@ module pascoite_ntb_tb;
     #(drive_skew);
     apb_psel = 0;
     apb_penable = 0;
+    apb_lock = 0;
+  endtask
+
+  // Reads go back to back, each setup phase in the cycle after the previous access phase. An access may end
+  // with an error only while the core domain is in reset, and then reads 0.
+  task automatic apb_read_burst(logic [11:0] addr, logic [31:0] expected, int count, output int errors);
+    int waited;
+    while (apb_lock)
+      @(posedge apb_clk);
+    apb_lock = 1;
+    errors = 0;
+    @(posedge apb_clk);
+    #(drive_skew);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = addr;
+    for (int i = 0; i < count; i++) begin
+      @(posedge apb_clk);
+      #(drive_skew);
+      apb_penable = 1;
+      waited = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_pready)
+          break;
+        waited++;
+        if (waited > 400) begin
+          model.fail($sformatf("APB read of %h never completes", addr));
+          break;
+        end
+      end
+      if (apb_pslverr) begin
+        errors++;
+        if (apb_prdata != 0)
+          model.fail($sformatf("APB read of %h ends with an error and data %h", addr, apb_prdata));
+      end
+      else if (apb_prdata != expected)
+        model.fail($sformatf("APB read of %h in a burst reads %h, expected %h", addr, apb_prdata, expected));
+      #(drive_skew);
+      apb_penable = 0;
+      apb_psel = i < count - 1;
+    end
     apb_lock = 0;
   endtask
 
@@ -1397,11 +1491,74 @@ module pascoite_ntb_tb;
     end
   endtask
 
+  // short core resets at random points of register reads back to back and of window table accesses
+  task automatic core_resets_at_register_port();
+    logic [31:0] value;
+    logic [63:0] entry;
+    bit error;
+    bit aborted;
+    int errors;
+    int error_total;
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+    int index;
+    reg_write(REG_CPL_TIMEOUT, 256);
+    for (int t = 0; t < 48; t++) begin
+      if (t % 4 == 3) begin
+        // a core reset during a TABLE_CMD access, then table accesses at once
+        index = urange(RNG_TEST, 16, 127);
+        entry = {rand32(RNG_TEST), rand32(RNG_TEST)};
+        entry[63] = 1;
+        addresses = '{REG_TABLE_INDEX, REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_TABLE_CMD};
+        values = '{32'(index), entry[31:0], entry[63:32], t % 8 == 3 ? 32'h1 : 32'h2};
+        fork
+          for (int i = 0; i < 4; i++)
+            apb_access(1, addresses[i], values[i], value, error, aborted);
+          begin
+            wait_ns(150.0 + urange(RNG_TEST, 0, 120000) / 1000.0);
+            core_reset_now(4 + t % 3);
+          end
+        join
+        wait (core_rst_n);
+        wait_ns(100.0);
+        table_write(index ^ 1, entry);
+        table_read(index ^ 1, entry);
+        if (entry != model.window_table[index ^ 1])
+          model.fail($sformatf("window %0d reads %h after a core reset during a table access, written %h", index ^ 1,
+                               entry, model.window_table[index ^ 1]));
+        table_read(index, entry);
+        if (entry[63])
+          model.fail($sformatf("window %0d reads VALID after a core reset", index));
+      end
+      else begin
+        fork
+          apb_read_burst(REG_CPL_TIMEOUT, 256, 8, errors);
+          begin
+            wait_ns(urange(RNG_TEST, 0, 300000) / 1000.0);
+            core_reset_now(4 + t % 3);
+          end
+        join
+        error_total += errors;
+        wait (core_rst_n);
+        wait_ns(100.0);
+      end
+
+      // once the core domain is out of reset, accesses are served again
+      apb_access(0, REG_CPL_TIMEOUT, 0, value, error, aborted);
+      if (error || value != 256)
+        model.fail($sformatf("APB read after a core reset at the register port: pslverr %0b data %h", error, value));
+    end
+    if (error_total == 0)
+      model.fail("no register read back to back met a core reset");
+  endtask
+
   task automatic test_core_reset();
     rtt_min = 100.0;
     rtt_max = 300.0;
     tx_ready_percent = 85;
     tx_ready_bursty = 1;
+    core_resets_at_register_port();
+    after_core_reset(1);
     hold_on_core_reset = 1;
     check_link_drops = 0;
     background_stop = 0;
@@ -1633,7 +1790,53 @@ module pascoite_ntb_tb;
     end
     hold_on_drop = 0;
     background_stop = 1;
+    wait_idle(40.0, "drops during replay");
+    status_idle("STATUS when idle");
+    drop_with_store_full();
     finish_run();
+  endtask
+
+  task automatic status_idle(string what);
+    logic [31:0] value;
+    wait_ns(50.0);
+    reg_read(REG_STATUS, value);
+    if (value[3:0] != 4'b1001 || value[31:16] != 0 || (model.cur_epoch >= 0 && value[10:8] != model.cur_epoch))
+      model.fail($sformatf("%s reads %h: LINK_UP %0b REPLAY %0b QUIET %0b IDLE %0b epoch %0d entries %0d, expected link up, idle, epoch %0d",
+                           what, value, value[0], value[1], value[2], value[3], value[10:8], value[31:16],
+                           model.cur_epoch));
+  endtask
+
+  // lk_up falls with the store full and lines waiting, then the replay runs with a fast partner
+  task automatic drop_with_store_full();
+    logic [31:0] value;
+    realtime start;
+    rtt_min = 700.0;
+    rtt_max = 700.0;
+    for (int i = 0; i < 70; i++)
+      queue_writes_desc(1);
+    start = $realtime;
+    value = 0;
+    while (value[31:16] < 480 && $realtime - start < 10000.0)
+      reg_read(REG_STATUS, value);
+    if (value[31:16] < 480)
+      model.fail($sformatf("STATUS shows %0d entries held with the partner above the round-trip limit", value[31:16]));
+    set_link(0);
+    link_drops_expected++;
+    wait_ns(150.0);
+
+    // the partner holds lk_tx_ready low, so the replay stays queued
+    rtt_min = 60.0;
+    rtt_max = 60.0;
+    tx_ready_percent = 0;
+    set_link(1);
+    wait_ns(400.0);
+    reg_read(REG_STATUS, value);
+    if (value[3:0] != 4'b0011 || value[31:16] < 400)
+      model.fail($sformatf("STATUS during a stalled replay reads %h: LINK_UP %0b REPLAY %0b QUIET %0b IDLE %0b entries %0d",
+                           value, value[0], value[1], value[2], value[3], value[31:16]));
+    tx_ready_percent = 100;
+    wait_idle(40.0, "replay of a full store");
+    status_idle("STATUS after the replay of a full store");
   endtask
 
   // window misses, limit errors, 300 descriptors, completion error statuses, error register and interrupt
@@ -1679,7 +1882,41 @@ module pascoite_ntb_tb;
     reg_write(REG_WINDOW_SIZE, 20);
     for (int i = 0; i < 60; i++)
       queue_random_desc(10);
+    wait_idle(40.0, "windows of 1 MB");
+    window_size_sweep();
     finish_run();
+  endtask
+
+  // every window size, with one line per index bit, all index bits, a miss and a limited window
+  task automatic window_size_sweep();
+    int indices [12] = '{0, 1, 2, 4, 8, 16, 32, 64, 127, 10, 9, 3};
+    foreach (window_base[w])
+      window_base[w] = {4'h0, 20'(rand32(RNG_TEST)), 24'(rand32(RNG_TEST)) & 24'hFFFFC0};
+    for (int j = 4; j < 8; j++)
+      table_write(1 << j, {1'b1, 15'd0, window_base[j + 8]});
+    table_write(127, {1'b1, 15'd0, window_base[12]});
+    for (int size = 11; size <= 41; size++) begin
+      wait_idle(20.0, "window size sweep");
+      window_log2 = size;
+      model.window_log2 = size;
+      reg_write(REG_WINDOW_SIZE, size);
+      reg_expect(REG_WINDOW_SIZE, model.clamp_log2(size), 32'h3F, "WINDOW_SIZE in the sweep");
+      wait_room();
+      foreach (indices[i]) begin
+        logic [47:0] addr;
+        int s;
+        s = model.clamp_log2(size);
+        addr = {16'(rand32(RNG_TEST)), rand32(RNG_TEST)};
+        for (int b = 0; b < 7; b++)
+          addr[s + b] = indices[i][b];
+        addr = addr & ((48'h1 << (s + 7)) - 48'h1);
+        addr[5:0] = 0;
+        queue_line(addr, i == $size(indices) - 1, BE_FULL, 0, 0, -1);
+      end
+      next_id++;
+      descs_queued++;
+    end
+    wait_idle(20.0, "window size sweep");
   endtask
 
   // flush completion time-outs: a lone descriptor, time-outs under traffic, and late completions after the index moved on
@@ -1721,6 +1958,138 @@ module pascoite_ntb_tb;
     if (value < withheld_count)
       model.fail($sformatf("TIMEOUTS reads %0d after %0d withheld completions", value, withheld_count));
     reg_expect(REG_ERROR_STATUS, 32'h18, 32'h18, "ERROR_STATUS after time-outs and stale completions");
+    finish_run();
+  endtask
+
+  // short descriptors, so that every tag index is in use
+  int long_percent;
+
+  task automatic short_background();
+    while (!background_stop) begin
+      if (chance(RNG_TEST, long_percent))
+        queue_writes_desc(1);
+      else
+        queue_desc(urange(RNG_TEST, 0, 7), urange(RNG_TEST, 0, 1023) * 64, 1, BE_FULL);
+    end
+  endtask
+
+  task automatic set_timeout(int value);
+    cpl_timeout = value;
+    model.cpl_timeout = value;
+    reg_write(REG_CPL_TIMEOUT, value);
+  endtask
+
+  function automatic real timeout_ns();
+    return 16.0 * cpl_timeout * core_period;
+  endfunction
+
+  // every tag index: answered just inside the time-out, late after the store has wrapped, and timed out
+  task automatic test_tags();
+    logic [31:0] value;
+    int swept;
+    int skipped;
+    real ratio_min;
+    real ratio_max;
+    realtime start;
+    tx_ready_percent = 100;
+
+    // completions at 0.94 of the time-out never time out, and every index is taken
+    set_timeout(64);
+    rtt_min = 0.94 * timeout_ns();
+    rtt_max = rtt_min;
+    background_stop = 0;
+    fork
+      short_background();
+    join_none
+    wait_ns(4000.0);
+    background_stop = 1;
+    wait_idle(20.0, "completions near the time-out");
+    reg_expect(REG_TIMEOUTS, 0, 32'hFFFF_FFFF, "TIMEOUTS after completions at 0.94 of the time-out");
+    $display("tag indices in use: %0d", index_count);
+    if (index_count < 32)
+      model.fail($sformatf("only %0d tag indices in use with every flush read outstanding", index_count));
+
+    // late completions of superseded reads on every index
+    set_timeout(512);
+    rtt_min = 400.0;
+    rtt_max = 400.0;
+    long_percent = 10;
+    foreach (late_wanted[i])
+      late_wanted[i] = index_seen[i];
+    late_mode = 1;
+    background_stop = 0;
+    fork
+      short_background();
+    join_none
+    start = $realtime;
+    while ((late_list.size() > 0 || late_delivered < index_count) && $realtime - start < 20000.0)
+      @(posedge core_clk);
+    late_mode = 0;
+    background_stop = 1;
+    $display("late completions of superseded reads: %0d on %0d indices", late_delivered, index_count);
+    if (late_delivered < index_count)
+      model.fail($sformatf("late completions given on %0d of %0d indices", late_delivered, index_count));
+    wait_idle(20.0, "late completions");
+    reg_expect(REG_ERROR_STATUS, 0, 32'hFF, "ERROR_STATUS after late completions");
+    reg_expect(REG_TIMEOUTS, 0, 32'hFFFF_FFFF, "TIMEOUTS after late completions");
+
+    // a time-out on every index, between 1.0 and 1.0625 times the time-out after the read
+    // The epoch change is seen on the first read of the replay, so the upper bound allows 48 core cycles for the
+    // outbound clear and the replay to reach lk_tx. The read itself reaches lk_tx after the block has taken
+    // its time, so the lower bound needs no allowance.
+    set_timeout(36);
+    rtt_min = 340.0;
+    rtt_max = 340.0;
+    long_percent = 0;
+    background_stop = 0;
+    fork
+      short_background();
+    join_none
+    ratio_min = 10.0;
+    ratio_max = 0.0;
+    for (int k = 0; k < 128; k++) begin
+      real elapsed;
+      if (!index_seen[k])
+        continue;
+      withheld_at = -1;
+      withhold_index = k;
+      start = $realtime;
+      while (withheld_at < 0 && $realtime - start < 5000.0)
+        @(posedge core_clk);
+      if (withheld_at < 0) begin
+        withhold_index = -1;
+        skipped++;
+        continue;
+      end
+      while (!(model.cur_epoch != withheld_epoch && model.epoch_change_time > withheld_at)
+             && $realtime - withheld_at < 3.0 * timeout_ns())
+        @(posedge core_clk);
+      elapsed = model.epoch_change_time - withheld_at;
+      if (model.cur_epoch == withheld_epoch || model.epoch_change_time <= withheld_at) begin
+        model.fail($sformatf("no time-out within %0.1f ns of a flush read with tag index %0d and no completion",
+                             3.0 * timeout_ns(), k));
+        continue;
+      end
+      swept++;
+      if (elapsed / timeout_ns() < ratio_min)
+        ratio_min = elapsed / timeout_ns();
+      if (elapsed / timeout_ns() > ratio_max)
+        ratio_max = elapsed / timeout_ns();
+      if (elapsed < timeout_ns() || elapsed > 1.0625 * timeout_ns() + 48.0 * core_period)
+        model.fail($sformatf("time-out of tag index %0d seen %0.1f ns after its read, expected %0.1f to %0.1f ns", k,
+                             elapsed, timeout_ns(), 1.0625 * timeout_ns() + 48.0 * core_period));
+      wait_ns(100.0);
+    end
+    background_stop = 1;
+    $display("time-outs on %0d indices (%0d not reused in time): %0.4f to %0.4f of the time-out until the replay",
+             swept, skipped, ratio_min, ratio_max);
+    if (swept < index_count - index_count / 8)
+      model.fail($sformatf("time-outs seen on %0d of %0d indices", swept, index_count));
+    wait_idle(40.0, "time-outs on every index");
+    held.delete();
+    reg_read(REG_TIMEOUTS, value);
+    if (value != withheld_count)
+      model.fail($sformatf("TIMEOUTS reads %0d after %0d withheld completions", value, withheld_count));
     finish_run();
   endtask
 
@@ -1791,6 +2160,7 @@ module pascoite_ntb_tb;
       "window_errors": test_window_errors();
       "timeout": test_timeout();
       "mixed": test_mixed();
+      "tags": test_tags();
       default: begin
         model.fail($sformatf("unknown test %s", test_name));
         end_run();
