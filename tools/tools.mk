@@ -6,7 +6,21 @@ SYNTHESIS = TMPDIR=/tmp gatesyn tools/synth.tcl
 # clock tree can meet neither hold nor the clock limits.
 LAYOUT_CHECKS_floorplan = power_grid
 LAYOUT_CHECKS_place = placement power_grid clocked timed
-LAYOUT_STAGE = laypnr -threads 8 --no-guess -exit <(printf 'check_run {%s}\nsource %s\n' '$(LAYOUT_CHECKS_$(1))' flow/$(1).tcl)
+LAYOUT_CHECKS_cts = placement power_grid clocked
+LAYOUT_CHECKS_route = placement power_grid clocked routed
+LAYOUT_CHECKS_finish = placement power_grid clocked routed route_violations
+
+# From the clock tree on, both modes are timed at both corners. The fast views of four RVT XOR and XNOR cells have
+# an arc group that the slow ones lack (STA-1122), and the SDC's commands name no scene, which in a mode of two
+# takes the first (STA-1556) and is right for constraints, which belong to the mode. Once the port delays carry a
+# reference pin, the unread link inputs count as unconstrained endpoints, so these stages list endpoints in a
+# report of their own in place of the check 'timed'. The technology LEF's density rules on M5 and the pad layer
+# have no step that the router could keep (DRT-9890); density is left to the GDS and its deck.
+LAYOUT_ALLOW_cts = STA-1122 STA-1556 STA-9764
+LAYOUT_ALLOW_route = $(LAYOUT_ALLOW_cts) DRT-9890
+LAYOUT_ALLOW_finish = $(LAYOUT_ALLOW_route)
+LAYOUT_STAGE = laypnr -threads 8 --no-guess -exit \
+  <(printf 'check_run -allow {%s} {%s}\nsource %s\n' '$(LAYOUT_ALLOW_$(1))' '$(LAYOUT_CHECKS_$(1))' flow/$(1).tcl)
 
 # simulation and equivalence
 SIMULATION = poppy
