@@ -14,13 +14,15 @@ CONFIG := signoff/pascoite_ntb.toml
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 SIGNOFF = signoff
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR) OUTLINE_TCL=$(LAYOUT_DIR)/outline.tcl
 
 # Each stage waits on a digest of its inputs' contents, which is rewritten only when that content changes,
@@ -29,6 +31,14 @@ SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/outline.py flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/tapcells.tcl flow/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc flow/libraries.tcl flow/scenes.tcl flow/modes.tcl \
+  flow/schedule.tcl flow/clock_arrivals.tcl flow/timing_report.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(TIMING_INPUTS) flow/cts.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(TIMING_INPUTS) flow/route.tcl
+FINISH_INPUTS := $(LAYOUT_DIR)/route.odb $(TIMING_INPUTS) flow/finish.tcl
+GDS_INPUTS := $(LAYOUT_DIR)/final.def flow/gds.py
+FINAL_PICTURE_INPUTS := $(LAYOUT_DIR)/final.def flow/libraries.tcl flow/final_picture.tcl
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 
 .SECONDEXPANSION:
@@ -58,14 +68,52 @@ $(LAYOUT_DIR)/place.odb: $(DIGESTS)/PLACE.sha256
 
 $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.odb
 
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(LAYOUT_DIR)/cts.odb: $(DIGESTS)/CTS.sha256
+	$(LAYOUT_ENV) $(call LAYOUT_STAGE,cts) 2>&1 | tee $(LAYOUT_DIR)/cts.log
+
+route: $(LAYOUT_DIR)/route.odb
+
+$(LAYOUT_DIR)/route.odb: $(DIGESTS)/ROUTE.sha256
+	$(LAYOUT_ENV) $(call LAYOUT_STAGE,route) 2>&1 | tee $(LAYOUT_DIR)/route.log
+
+finish: $(LAYOUT_DIR)/final.odb
+
+$(LAYOUT_DIR)/final.odb: $(DIGESTS)/FINISH.sha256
+	$(LAYOUT_ENV) $(call LAYOUT_STAGE,finish) 2>&1 | tee $(LAYOUT_DIR)/finish.log
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_DIR)/final_fast.spef: $(LAYOUT_DIR)/final.odb
+
+# the SRAMs have no drawn layout in the kit and stay abstract
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(DIGESTS)/GDS.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  $(foreach macro,$(MACROS),--black-box $(macro)) --top pascoite_ntb --output $@
+
+final-picture: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(DIGESTS)/FINAL_PICTURE.sha256
+	$(LAYOUT_ENV) $(PICTURE) flow/final_picture.tcl 2>&1 | tee $(LAYOUT_DIR)/final_picture.log
+	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 32 $(LAYOUT_DIR)/final_small.png
+
+# targets that sign-off does not measure: skew schedule, insertion and skew, hold-buffer area and Vt mix
+check-clocks: finish
+	python3 flow/check_clocks.py --arrivals $(LAYOUT_DIR)/final_arrivals.tsv --spec doc/spec.rst
+
+check-cells: finish
+	python3 flow/check_cells.py --def $(LAYOUT_DIR)/final.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --hold-cells $(LAYOUT_DIR)/route_hold_cells.txt
+
 picture: $(LAYOUT_DIR)/place.png
 
 $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
 	$(LAYOUT_ENV) $(PICTURE) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 	convert $(LAYOUT_DIR)/place.png -resize 640x -colors 32 $(LAYOUT_DIR)/place_small.png
 
-# the layout ends at placement until the clock tree and routing stages exist
-layout: place picture
+layout: gds picture final-picture
 
 equiv: place
 	$(EQUIVALENCE) $(LAYOUT_DIR)/place.v $(SYNTH_DIR)/stages
@@ -97,4 +145,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place picture layout equiv model test bench early check ci signoff clean FORCE
+.PHONY: synth floorplan place cts route finish gds final-picture check-clocks check-cells picture layout equiv model test bench early check ci signoff clean FORCE

@@ -21,3 +21,11 @@ foreach macro $macro_masters {
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
+
+# fast corner for hold; the kit ships one FF view twice under two names, and one is read
+set fast_cell_liberty_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend fast_cell_liberty_files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+  }
+}

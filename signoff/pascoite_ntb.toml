@@ -5,6 +5,7 @@ patience = 3
 [files]
 synth = "build/synth/pascoite_ntb.v"
 def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,41 @@
+set flow_dir [file dirname [info script]]
+set layout_dir $::env(LAYOUT_DIR)
+source $flow_dir/libraries.tcl
+source $flow_dir/scenes.tcl
+read_db $layout_dir/route.odb
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+source $flow_dir/schedule.tcl
+source $flow_dir/clock_arrivals.tcl
+source $flow_dir/timing_report.tcl
+
+# Every row is filled, with the flavour of its neighbours. Decap cells, whose metal could break spacing to the wires
+# now routed, are left out.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+detailed_route -check_only -output_drc $layout_dir/final_drc.rpt
+
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+
+# The kit has one set of extraction rules, so both corners' files hold the same parasitics, read for every scene.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $layout_dir/final_$corner.spef
+}
+read_spef $layout_dir/final_slow.spef
+write_timing_report $layout_dir/final_timing.rpt "final, extracted parasitics"
+write_clock_arrivals $layout_dir/final_arrivals.tsv
+set hold_list [open $layout_dir/route_hold_cells.txt]
+set hold_cells [split [string trim [read $hold_list]] "\n"]
+close $hold_list
+write_cell_report $layout_dir/final_cells.rpt $hold_cells
+write_unconstrained $layout_dir/final_unconstrained.rpt
