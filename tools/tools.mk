@@ -25,6 +25,8 @@ LAYOUT_STAGE = laypnr -threads 8 --no-guess -exit \
 # simulation and equivalence
 SIMULATION = poppy
 EQUIVALENCE = tools/equiv.sh
+FOUR_STATE = tools/sim_four_state.sh
+SCAN_SHIFT = tools/scan_shift.sh
 
 tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
