@@ -107,6 +107,15 @@ check-cells: finish
 	python3 flow/check_cells.py --def $(LAYOUT_DIR)/final.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  --hold-cells $(LAYOUT_DIR)/route_hold_cells.txt
 
+scan-shift: finish
+	$(SCAN_SHIFT) $(LAYOUT_DIR)/final.v
+
+four-state:
+	$(FOUR_STATE)
+
+# the project's own checks beside the sign-off command
+own-checks: check-clocks check-cells scan-shift four-state
+
 picture: $(LAYOUT_DIR)/place.png
 
 $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
@@ -138,11 +147,11 @@ ci:
 	.ci/run
 
 signoff: layout
-	$(SIGNOFF) run $(CONFIG)
+	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
 FORCE:
 
-.PHONY: synth floorplan place cts route finish gds final-picture check-clocks check-cells picture layout equiv model test bench early check ci signoff clean FORCE
+.PHONY: synth floorplan place cts route finish gds final-picture check-clocks check-cells scan-shift four-state own-checks picture layout equiv model test bench early check ci signoff clean FORCE
