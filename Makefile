@@ -131,7 +131,7 @@ model:
 	model/run.sh
 
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
