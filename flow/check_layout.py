@@ -350,7 +350,24 @@ def check_chains(design, masters, unswapped_path):
     def reaches_end(net, end_port):
         return any(inst == "PIN" and pin == end_port for inst, pin in design["nets"][net]["connections"])
 
-    # the next net on a chain behind buffers, inverters or the gate in front of scan_out
+    # the port's net behind a run of buffers or inverters, or None
+    def buffered_end(net, end_port):
+        for _ in range(8):
+            if reaches_end(net, end_port):
+                return net
+            following = None
+            for instance, pin in loads.get(net, []):
+                pins = masters[components[instance]["master"]]["pins"]
+                inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+                outputs = [name for name, direction in pins.items() if direction == "OUTPUT" and (instance, name) in pin_net]
+                if len(inputs) == 1 and len(outputs) == 1:
+                    following = pin_net[(instance, outputs[0])]
+            if following is None:
+                return None
+            net = following
+        return None
+
+    # the next net on a chain behind buffers, inverters or the gate in front of scan_out and its port buffer
     def forward(net, end_port):
         frontier = [net]
         for _ in range(8):
@@ -369,6 +386,8 @@ def check_chains(design, masters, unswapped_path):
                         return candidate
                     if len([name for name, direction in pins.items() if direction == "INPUT"]) == 1:
                         following.append(candidate)
+                    elif buffered_end(candidate, end_port) is not None:
+                        return buffered_end(candidate, end_port)
             frontier = following
         return None
 

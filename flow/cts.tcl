@@ -254,6 +254,12 @@ read_modes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 
+# Case analysis hides the test controls' nets from the timer, so it is lifted for the slew repair, as in placement.
+set test_controls [get_ports {scan_en scan_mode scan_in*}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 10
+set_case_analysis 0 $test_controls
+
 # Hold is repaired in both modes at both corners; FF binds, and shift adds the chains' own paths. The margin covers
 # what routing moves, mostly the clock arrivals once the trunks are wired.
 set before [dict create]

@@ -18,7 +18,34 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
-repair_design
+buffer_ports
+
+# Ports under case analysis are left out by buffer_ports, so each whose net still meets logic gets its buffer here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {core_clk link_clk apb_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer_$name -net_name port_$name
+  }
+}
+
+# The timer treats the test controls' nets as constant under case analysis and would leave the scan enable tree
+# unrepaired, so their case analysis is lifted for the repair. Slew keeps a tenth of its limit for routing.
+set test_controls [get_ports {scan_en scan_mode scan_in*}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 10
+set_case_analysis 0 $test_controls
 detailed_placement
 optimize_mirroring
 check_placement -verbose

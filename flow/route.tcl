@@ -60,6 +60,12 @@ foreach entry $skew_schedule {
   }
 }
 
+# slew on the extracted wires, the test controls' nets included, with a little kept for the last routing
+set test_controls [get_ports {scan_en scan_mode scan_in*}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 5
+set_case_analysis 0 $test_controls
+
 # Routed clock trunks move arrivals by some picoseconds, so hold is repaired again on the extracted wires, and the
 # new cells are routed incrementally with the delay cells.
 set hold_list [open $layout_dir/cts_hold_cells.txt]
