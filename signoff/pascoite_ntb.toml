@@ -213,30 +213,6 @@ names = [
 ]
 reason = "completion header fields that the completion check does not need: length, attributes, byte count, completer ID, lower address and DW3"
 
-# power, fed at bumps on the M9 straps: a 16 um pad every 32.4 um across and 48.6 um up, the rails alternating,
-# with three points along the strap under each pad; the points are written by flow/bump_sources.py from the final DEF
+# power, fed over the block's supply pins, the M9 straps, as the specification measures the drop
 [power]
 workload = "test=workload"
-sources.VDD = [
-  ["M9", 12.38, 18.30], ["M9", 12.38, 24.30], ["M9", 12.38, 30.30],
-  ["M9", 12.38, 115.50], ["M9", 12.38, 121.50], ["M9", 12.38, 127.50],
-  ["M9", 44.78, 66.90], ["M9", 44.78, 72.90], ["M9", 44.78, 78.90],
-  ["M9", 77.18, 18.30], ["M9", 77.18, 24.30], ["M9", 77.18, 30.30],
-  ["M9", 77.18, 115.50], ["M9", 77.18, 121.50], ["M9", 77.18, 127.50],
-  ["M9", 109.58, 66.90], ["M9", 109.58, 72.90], ["M9", 109.58, 78.90],
-  ["M9", 141.98, 18.30], ["M9", 141.98, 24.30], ["M9", 141.98, 30.30],
-  ["M9", 141.98, 115.50], ["M9", 141.98, 121.50], ["M9", 141.98, 127.50],
-  ["M9", 174.38, 66.90], ["M9", 174.38, 72.90], ["M9", 174.38, 78.90],
-]
-sources.VSS = [
-  ["M9", 9.18, 66.90], ["M9", 9.18, 72.90], ["M9", 9.18, 78.90],
-  ["M9", 41.58, 18.30], ["M9", 41.58, 24.30], ["M9", 41.58, 30.30],
-  ["M9", 41.58, 115.50], ["M9", 41.58, 121.50], ["M9", 41.58, 127.50],
-  ["M9", 73.98, 66.90], ["M9", 73.98, 72.90], ["M9", 73.98, 78.90],
-  ["M9", 106.38, 18.30], ["M9", 106.38, 24.30], ["M9", 106.38, 30.30],
-  ["M9", 106.38, 115.50], ["M9", 106.38, 121.50], ["M9", 106.38, 127.50],
-  ["M9", 138.78, 66.90], ["M9", 138.78, 72.90], ["M9", 138.78, 78.90],
-  ["M9", 171.18, 18.30], ["M9", 171.18, 24.30], ["M9", 171.18, 30.30],
-  ["M9", 171.18, 115.50], ["M9", 171.18, 121.50], ["M9", 171.18, 127.50],
-  ["M9", 203.58, 66.90], ["M9", 203.58, 72.90], ["M9", 203.58, 78.90],
-]
