@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) with the SDC's 5% derate; before the clock tree they use ideal clocks and placement parasitics. Area is the standard-cell area without taps, fill or macros.
+One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) and hold figures at FF, with the SDC's 5% derate; before the clock tree they use ideal clocks and placement parasitics, after routing the flow's extraction. DRC counts the router's violations. Area is the standard-cell area without taps, fill or macros.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,23 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - not routed
      - 46,715
      - 8,319
+   * - :doc:`first-route` (run 11) and :doc:`signoff-first`
+     - a2ee4f7
+     - GDS, whole sign-off
+     - +40.7 / +107.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 54,917
+     - 9,069
+   * - :doc:`signoff-second` (port buffers, slew repair)
+     - 18bd193
+     - GDS, whole sign-off
+     - +35.6 / +117.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 55,730
+     - 9,135
