@@ -3,6 +3,8 @@ Second whole sign-off run
 
 The second run is on commit 18bd193, after the flow buffered every port and repaired slew behind the held test inputs, and with the IR drop measured from the block's M9 supply pins. Its figures are recorded in runs/signoff.csv.
 
+The run took 47 minutes. Every check passed but IR, which is open, and electrical and record, which failed only on rows of the pending list under which nothing failed any more (the slew and port rows, and the record row). Those rows are removed.
+
 Electrical
 ----------
 
