@@ -207,6 +207,12 @@ Memory write header (4 DW), as sent:
    * - 28:24
      - Type
      - 5'b00000
+   * - 22:20
+     - TC
+     - TC in use (see Traffic class and No Snoop)
+   * - 12
+     - Attr[0], No Snoop
+     - CTRL.NO_SNOOP when the header was built
    * - 9:0
      - Length
      - Payload DWs, 1 to 64
@@ -223,7 +229,7 @@ Memory write header (4 DW), as sent:
      - Address[63:2]
      - Partner address of the first DW; bits 63:48 are 0. DW2 (bits 95:64) holds address[63:32] and DW3 (bits 127:96) address[31:2] with 2'b00 below.
 
-Other header bits are 0. Flush read header: Fmt 3'b001, Type 5'b00000, Length 1, First DW BE 4'hF, Last DW BE 0, address FLUSH_ADDR, and a 10-bit tag: bits 9:8 of the tag in DW0 bit 23 (T9) and bit 19 (T8), bits 7:0 in the Tag field. Tag bits 9:7 hold the link epoch and bits 6:0 the scoreboard index.
+Other header bits are 0. Flush read header: Fmt 3'b001, Type 5'b00000, TC in use, No Snoop 0, Length 1, First DW BE 4'hF, Last DW BE 0, address FLUSH_ADDR, and a 10-bit tag: bits 9:8 of the tag in DW0 bit 23 (T9) and bit 19 (T8), bits 7:0 in the Tag field. Tag bits 9:7 hold the link epoch and bits 6:0 the scoreboard index.
 
 A completion is accepted when DW0 Fmt/Type is Cpl (3'b000, 5'b01010) or CplD (3'b010, 5'b01010), DW2 bits 31:16 equal REQUESTER_ID, and it ends with eop. Its status is DW1 bits 15:13; its tag is {DW0 bit 23, DW0 bit 19, DW2 bits 15:8}.
 
@@ -247,6 +253,15 @@ Every TLP the block sends is held in the replay store (512 entries of 32 bytes; 
 A completion is acted on only when its tag is outstanding in the current epoch, its read lies between the store's oldest unproven entry (tail) and its newest (head), and no later completion has already moved the tail past it. It then frees every entry up to and including its read, and every descriptor whose last write lies before it becomes done. A completion with a status other than successful still proves order; it sets CPL_ERROR and bit 2 of the status of each descriptor that it makes done. Any other completion only releases its tag, and one from an earlier epoch is dropped and counted as stale.
 
 CPL_TIMEOUT must be at least the partner's longest completion time, because the time-out, the reuse of an epoch value and the quiet time after a core reset all rest on it. A flush read that has no completion after CPL_TIMEOUT (the time-out is taken between 1.0 and 1.0625 times the programmed value) is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
+
+Traffic class and No Snoop
+--------------------------
+
+Every TLP carries the TC in use, writes and flush reads alike. PCIe orders TLPs only within one traffic class, so a flush read proves only the writes of its own TC. The block therefore never holds TLPs of two traffic classes in the replay store. A value written to CTRL.TC becomes the TC in use only in a cycle in which the store, its side buffer included, holds no entry and takes none. Until then the block goes on with the previous value, which STATUS.TC_IN_USE shows. Under traffic that never lets the store empty, the new value waits indefinitely. Software that must change the class stops giving descriptors after the current one, waits until STATUS.IDLE is 1 and STATUS.TC_IN_USE equals CTRL.TC, and then resumes.
+
+A memory write carries No Snoop (Attr[0]) when CTRL.NO_SNOOP is 1 in the cycle its header is built. A header is built when its write closes, at or after its last payload beat, so a change takes effect at the next write to close, and the writes of one line or one descriptor can differ. Flush reads never carry No Snoop.
+
+A write held in the store is replayed with the header it was first sent with. A flush read that is issued again after a link drop or a time-out carries the TC in use, which equals the TC of the first issue because the store has held entries since then. A core reset returns CTRL.TC, CTRL.NO_SNOOP and the TC in use to 0.
 
 Link drop and replay
 --------------------
@@ -283,11 +298,11 @@ Every register is 32 bits. Reset values are 0 unless given.
    * - 0x000
      - CTRL
      - RW
-     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE.
+     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE. 2: NO_SNOOP (writes carry Attr[0]). 6:4: TC (traffic class of every TLP, taken as the TC in use once the store is empty).
    * - 0x004
      - STATUS
      - RO
-     - 0: LINK_UP as seen by the core domain. 1: REPLAY (a replay is being queued). 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
+     - 0: LINK_UP as seen by the core domain. 1: REPLAY (a replay is being queued). 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 6:4: TC_IN_USE (traffic class of the TLPs being built). 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
    * - 0x008
      - WINDOW_SIZE
      - RW
@@ -383,5 +398,9 @@ Where requests meet
      - The completion wins.
    * - lk_up falls at any stage of a write
      - The write is either presented whole before the drop, or not at all and then replayed.
+   * - A CTRL write and the build of a header in the same core_clk cycle
+     - The header takes the old values of NO_SNOOP and of the TC in use. A header built in the next cycle takes the new NO_SNOOP.
+   * - A CTRL.TC write while the store holds entries, followed by a link drop or a time-out
+     - The replay resends every header unchanged and the flush reads with the TC in use. The new TC still waits for the store to empty.
    * - A reset of one domain
      - As given under Resets of one domain. The first transfer offered in the first cycle after the port's ready rises is taken.
