@@ -209,10 +209,10 @@ Memory write header (4 DW), as sent:
      - 5'b00000
    * - 22:20
      - TC
-     - TC in use (see Traffic class and No Snoop)
+     - TC in use when the header entered the store (release 1.1, see Traffic class and No Snoop)
    * - 12
      - Attr[0], No Snoop
-     - CTRL.NO_SNOOP when the header was built
+     - CTRL.NO_SNOOP when the header was built (release 1.1)
    * - 9:0
      - Length
      - Payload DWs, 1 to 64
@@ -257,11 +257,15 @@ CPL_TIMEOUT must be at least the partner's longest completion time, because the 
 Traffic class and No Snoop
 --------------------------
 
-Every TLP carries the TC in use, writes and flush reads alike. PCIe orders TLPs only within one traffic class, so a flush read proves only the writes of its own TC. The block therefore never holds TLPs of two traffic classes in the replay store. A value written to CTRL.TC becomes the TC in use only in a cycle in which the store, its side buffer included, holds no entry and takes none. Until then the block goes on with the previous value, which STATUS.TC_IN_USE shows. Under traffic that never lets the store empty, the new value waits indefinitely. Software that must change the class stops giving descriptors after the current one, waits until STATUS.IDLE is 1 and STATUS.TC_IN_USE equals CTRL.TC, and then resumes.
+CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE exist from release 1.1. In release 1.0 they read as 0 and every TLP carries TC 0 and attributes 0.
 
-A memory write carries No Snoop (Attr[0]) when CTRL.NO_SNOOP is 1 in the cycle its header is built. A header is built when its write closes, at or after its last payload beat, so a change takes effect at the next write to close, and the writes of one line or one descriptor can differ. Flush reads never carry No Snoop.
+Every TLP carries the TC in use, writes and flush reads alike. PCIe orders TLPs only within one traffic class, so a flush read proves only the writes of its own class. The block therefore never holds TLPs of two traffic classes in the replay store. A header takes the TC in use in the cycle it enters the store. A value written to CTRL.TC becomes the TC in use in the first cycle in which the store, its side buffer included, holds no entry and takes none. Until then the block goes on with the previous value, which STATUS.TC_IN_USE shows. Under traffic that never lets the store empty, the new value waits indefinitely. Software that must change the class stops giving descriptors after the current one, waits until STATUS.IDLE is 1 and STATUS.TC_IN_USE equals CTRL.TC, and then resumes.
 
-A write held in the store is replayed with the header it was first sent with. A flush read that is issued again after a link drop or a time-out carries the TC in use, which equals the TC of the first issue because the store has held entries since then. A core reset returns CTRL.TC, CTRL.NO_SNOOP and the TC in use to 0.
+A memory write carries No Snoop (Attr[0]) when CTRL.NO_SNOOP is 1 in the cycle its header is built. A header is built when its write closes, at or after its last payload beat. At the ports this means that a write whose first beat is taken on cw after the APB write to CTRL has completed carries the new value, a write presented on lk_tx before that APB write began carries the old one, and writes in between may carry either. In stream order the value changes once for each CTRL write. Flush reads never carry No Snoop.
+
+A write held in the store is replayed with the header it was first sent with, and a flush read that is issued again after a link drop or a time-out keeps the class of its first issue, with a fresh tag. Both equal the TC in use, because the store has held entries since they were built.
+
+A core reset returns CTRL.TC, CTRL.NO_SNOOP and the TC in use to 0. The quiet time after it orders completions only. A posted write of the previous run can still be in flight in the controller, and a write of the new run in another class could pass it. Software therefore writes CTRL.TC with the previous run's class before it sets CTRL.ENABLE, as it writes CPL_TIMEOUT, and changes the class afterwards only through the procedure above, once a descriptor of the new run has been reported.
 
 Link drop and replay
 --------------------
@@ -298,11 +302,11 @@ Every register is 32 bits. Reset values are 0 unless given.
    * - 0x000
      - CTRL
      - RW
-     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE. 2: NO_SNOOP (writes carry Attr[0]). 6:4: TC (traffic class of every TLP, taken as the TC in use once the store is empty).
+     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE. 2: NO_SNOOP (writes carry Attr[0]), from release 1.1. 6:4: TC (traffic class of every TLP, taken as the TC in use once the store is empty), from release 1.1.
    * - 0x004
      - STATUS
      - RO
-     - 0: LINK_UP as seen by the core domain. 1: REPLAY (a replay is being queued). 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 6:4: TC_IN_USE (traffic class of the TLPs being built). 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
+     - 0: LINK_UP as seen by the core domain. 1: REPLAY (a replay is being queued). 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 6:4: TC_IN_USE (traffic class of the TLPs entering the store), from release 1.1. 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
    * - 0x008
      - WINDOW_SIZE
      - RW
@@ -399,7 +403,9 @@ Where requests meet
    * - lk_up falls at any stage of a write
      - The write is either presented whole before the drop, or not at all and then replayed.
    * - A CTRL write and the build of a header in the same core_clk cycle
-     - The header takes the old values of NO_SNOOP and of the TC in use. A header built in the next cycle takes the new NO_SNOOP.
+     - The header takes the old NO_SNOOP. A header built in the next cycle takes the new one.
+   * - The TC in use changes in the cycle a header is built
+     - The header has not entered the store yet and takes the TC in use of the cycle it enters, which is the new one. The TC in use cannot change again while that header is held.
    * - A CTRL.TC write while the store holds entries, followed by a link drop or a time-out
      - The replay resends every header unchanged and the flush reads with the TC in use. The new TC still waits for the store to empty.
    * - A reset of one domain

@@ -171,7 +171,7 @@ Traffic class and No Snoop
 
 The registers hold CTRL.NO_SNOOP, CTRL.TC and the TC in use, all reset by core_rst_n. The TC in use loads CTRL.TC in a cycle in which the store reports itself empty: head equals tail, the side buffer is empty and no entry is written in that cycle. The condition comes from the store's pointers directly. STATUS.IDLE is registered and lags by a cycle, so a flush written into an empty store in that cycle would keep the old class while the next writes took the new one.
 
-The splitter puts CTRL.NO_SNOOP and the TC in use into each write header as it builds it in C4, and the flush unit puts the TC in use into each flush header. The store keeps whole headers, so a replay sends the writes unchanged, and a re-issued flush read keeps the class of its first issue with a fresh tag. Every entry held in the store therefore has the TC in use, and every flush read proves writes of its own class only.
+The splitter puts CTRL.NO_SNOOP into each write header as it builds it in C4. The class is put into a header or flush header by the store in C5, as the entry is taken into the side buffer and the header FIFO, from the TC in use of that cycle. A header built in C4 is not yet in the store, and a one-beat write whose header is built in the cycle the store empties would otherwise carry the old class while its flush read carried the new one. Because a cycle in which the store takes an entry never loads the TC in use, every entry held in the store has the TC in use. The store keeps whole headers, so a replay sends the writes unchanged, and a re-issued flush read keeps the class of its first issue with a fresh tag.
 
 Flush and scoreboard
 --------------------
