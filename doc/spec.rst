@@ -599,7 +599,7 @@ This first estimate left out the internal energy of the SRAMs' clock pins, which
 Protocol models
 ---------------
 
-The message protocol and the core-side pipeline are checked in Murphi before their RTL (model/messages.m and model/pipeline.m, run by model/run.sh). Both check ownership, data, order and deadlock. Each model has three descriptors, two tag indices with two epoch values, and a store of four entries, smaller than its first descriptor. A verifier that runs past five minutes counts as a failure. Cover statements confirm that the cases of interest are reached, and a cover that is never hit also fails the run.
+The message protocol and the core-side pipeline are checked in Murphi before their RTL (model/messages.m and model/pipeline.m, run by model/run.sh). Both check ownership, data, order and deadlock. Each model has three descriptors, two tag indices with two epoch values, two traffic classes, and a store of four entries, smaller than its first descriptor. A verifier that runs past five minutes counts as a failure. Cover statements confirm that the cases of interest are reached, and a cover that is never hit also fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -609,13 +609,13 @@ The message protocol and the core-side pipeline are checked in Murphi before the
      - States
      - Time
    * - messages
-     - writes, intermediate and final flush reads, partner taking TLPs in order and returning completions in any order, link down and up, time-out as a link drop, replay with fresh tags, stale completions across epochs, epoch reuse after retirement, a core reset with its quiet time. Up to three drops. A completion that no state expects is an error.
-     - 71,025
-     - 2 s
+     - writes, intermediate and final flush reads, partner taking the TLPs of one class in order, passing those of the other class, and returning completions in any order, link down and up, time-out as a link drop, replay with fresh tags, stale completions across epochs, epoch reuse after retirement, a class change while the store is empty, a core reset with its quiet time that leaves the previous run's posted writes in the controller. Up to three drops. A completion that no state expects is an error.
+     - 143,322
+     - 5 s
    * - pipeline
-     - C5 with header reservation and the side buffer, flush insertion, tag allocation, K1, K2, K3, the retire loop with the reorder SRAM's read-data rule, replay, time-out in the cycle of a completion, the link side pairing headers with beats. Descriptors use two IDs, so the third reuses the first. Up to two drops.
-     - 12,652
-     - 1 s
+     - C5 with header reservation and the side buffer, flush insertion, tag allocation, K1, K2, K3, the retire loop with the reorder SRAM's read-data rule, replay, time-out in the cycle of a completion, the link side pairing headers with beats. CTRL.TC changes in any cycle, the TC in use loads on an empty store, and the class is taken in C5. The partner holds posted writes and lets a flush read pass those of the other class. Descriptors use two IDs, so the third reuses the first. Up to two drops.
+     - 66,844
+     - 3 s
 
 The checks are these.
 
@@ -627,13 +627,15 @@ The checks are these.
    * - ownership
      - the store holds at most its entries, send lies between tail and head, an outstanding tag that is not superseded lies between tail and head, two live tags never hold one position, the side buffer's entry lies between tail and head, the tail never passes an entry that was not written
    * - data
-     - an entry is freed only after its write landed, a descriptor is reported only after all its writes landed, the reported record is the descriptor's own, every payload beat is paired with its own header
+     - an entry is freed only after its write landed, a descriptor is reported only after all its writes landed, the reported record is the descriptor's own, every payload beat is paired with its own header, a write of the previous run never lands after a write of the new run
    * - order
      - reports follow the descriptor order, each exactly once, and the proven frontier never moves back
    * - deadlock
      - no state without a transition, and from every state all descriptors can still be reported (liveness)
 
 The models leave out the window unit, the splitter's joining rules, completion status, the register file and the crossings' synchronizers, whose delays they replace by arbitrary interleaving. The pipeline model clears the outbound FIFOs at a drop in one step, as the reset handshake does, so the epoch filter on FIFO entries is not exercised there. It leaves the core reset to the message model. The message model ends the quiet time at any point once every completion of the previous run has arrived, which is what the quiet time's length ensures, and does not model the length itself.
+
+The message model gives every TLP the class in use when it is sent and changes the class in one step while the store is empty, so the load rule of the TC in use is checked in the pipeline model only. It has no addresses. A write of the previous run that lands after any write of the new run is an error, because the new run may write the same lines again. The pipeline model takes the header's class in C5. Its constant STAMP_CLASS_IN_C4 set to true takes it instead when C4 builds the header, one cycle before the write's last beat enters C5.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -676,10 +678,19 @@ Each rule below was broken once in a copy of a model, and the model failed as li
    * - the replay stops at an open write's reserved header
      - pipeline
      - the open write's re-sent header finds no payload in the data FIFO and the link side waits for good
+   * - a write header takes its class when C4 builds it (STAMP_CLASS_IN_C4 true)
+     - pipeline
+     - a flush read completes and the store empties. CTRL.TC changes, and the TC in use takes the new class in a cycle in which C4 builds the header of a one-beat write with the old one. The write enters the store with the old class and its flush read with the new one. The partner holds the write and lets the read pass it, and the completion frees the write's entry before the write lands.
+   * - the TC in use starts at 0 after a core reset, with the previous run in class 1
+     - messages
+     - a write of the previous run is still in the controller, a write of the new run in class 0 passes it, and the old write lands after the new one
+   * - the class changes after a core reset before the new run has reported a descriptor
+     - messages
+     - as above, with the new run's writes in the new class
 
-Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. With supersede marking, the range check on completions can only fail on a fault, so it is kept as a guard with an assertion. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. The reorder SRAM's read data is treated as lost after every write. A time-out loses to a completion in the same cycle. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this.
+Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. With supersede marking, the range check on completions can only fail on a fault, so it is kept as a guard with an assertion. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. The reorder SRAM's read data is treated as lost after every write. A time-out loses to a completion in the same cycle. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this. A header takes its class as it enters the store. After a core reset, software writes the previous run's class to CTRL.TC and changes it only once the new run has reported a descriptor, because that descriptor's flush read in the same class follows every posted write of the previous run.
 
-Also shown by the models, with no fault: sending a flush read at side-buffer entry rather than at its store write, and letting the replay start beside a full side buffer, are both safe because K1 and K2 take two cycles and the side buffer drains in one. The intermediate flush's covered descriptor only shortens the time to a report, since a later final flush marks the whole range.
+Also shown by the models, with no fault: sending a flush read at side-buffer entry rather than at its store write, and letting the replay start beside a full side buffer, are both safe because K1 and K2 take two cycles and the side buffer drains in one. The intermediate flush's covered descriptor only shortens the time to a report, since a later final flush marks the whole range. Because the store never holds two classes, no flush read of the checked pipeline model is sent while a posted write of the other class waits in the partner, and the partner's freedom to pass such a write is never used. Loading the TC in use in a cycle in which an entry enters the empty store breaks no data check either. Only a flush read or the first beat of a write can enter an empty store, and neither proves a write of the new class. It would leave a flush read of the old class in the store ahead of writes of the new one, which the Interface document excludes, so the load rule keeps the condition.
 
 Bench cases from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -720,3 +731,6 @@ Bench cases from the counterexamples
    * - lk_up falls between an open write's first payload beat and its header, at each beat.
      - The write is presented whole once, after the replay, with its own payload.
      - test=linkdrop
+   * - The store empties as a flush completes, CTRL.TC is changed, and a descriptor of one line with byte enables in its first beat only (a one-beat write) is offered on cw in each of the cycles around that completion. The partner completes flush reads ahead of posted writes of another class.
+     - The write and its flush read carry the same TC, and the descriptor is reported only after its write has landed.
+     - test=traffic

@@ -11,8 +11,9 @@ const
   EPOCHS: 2;
   MAX_DROPS: 3;
   MAX_RESETS: 1;
-  CHANNEL_DEPTH: 4;
+  CHANNEL_DEPTH: 8;
   COMPLETION_SLOTS: 4;
+  CLASSES: 2;
 
 type
   position_t: 0..POSITIONS - 1;
@@ -23,6 +24,7 @@ type
   sequence_t: 0..MAX_WRITES - 1;
   index_t: 0..TAG_INDICES - 1;
   epoch_t: 0..EPOCHS - 1;
+  class_t: 0..CLASSES - 1;
   kind_t: enum { WRITE, FLUSH };
 
   entry_t: record
@@ -42,6 +44,8 @@ type
     descriptor: descriptor_t;
     sequence: sequence_t;
     tag: tag_t;
+    class: class_t;
+    previous_run: boolean;
   end;
 
   score_t: record
@@ -82,6 +86,7 @@ var
   drops: 0..MAX_DROPS;
   resets: 0..MAX_RESETS;
   quiet: boolean;
+  tc_in_use: class_t;
 
   -- messages in flight
   channel: array [0..CHANNEL_DEPTH - 1] of tlp_t;
@@ -128,7 +133,36 @@ procedure push_channel(t: tlp_t);
 begin
   assert channel_count < CHANNEL_DEPTH "channel overflow";
   channel[channel_count] := t;
+  channel[channel_count].class := tc_in_use;
+  channel[channel_count].previous_run := false;
   channel_count := channel_count + 1;
+end;
+
+procedure remove_channel(k: 0..CHANNEL_DEPTH - 1);
+begin
+  for i: 0..CHANNEL_DEPTH - 2 do
+    if i >= k then
+      channel[i] := channel[i + 1];
+    endif;
+  endfor;
+  undefine channel[CHANNEL_DEPTH - 1];
+  channel_count := channel_count - 1;
+end;
+
+-- reads of the previous run are answered within the quiet time
+procedure keep_posted_writes();
+var
+  k: 0..CHANNEL_DEPTH;
+begin
+  k := 0;
+  while k < channel_count do
+    if channel[k].kind = FLUSH then
+      remove_channel(k);
+    else
+      channel[k].previous_run := true;
+      k := k + 1;
+    endif;
+  endwhile;
 end;
 
 procedure clear_channel();
@@ -323,24 +357,29 @@ end;
 
 -- partner
 
-rule "partner takes a TLP"
-  link_up & channel_count > 0
-==>
-var
-  t: tlp_t;
-begin
-  t := channel[0];
-  for i: 0..CHANNEL_DEPTH - 2 do
-    channel[i] := channel[i + 1];
-  endfor;
-  undefine channel[CHANNEL_DEPTH - 1];
-  channel_count := channel_count - 1;
-  if t.kind = WRITE then
-    landed[t.descriptor][t.sequence] := true;
-  else
-    add_completion(t.tag);
-  endif;
-end;
+-- TLPs of one class stay in order, and a TLP may pass those of another class
+ruleset k: 0..CHANNEL_DEPTH - 1 do
+  rule "partner takes a TLP"
+    link_up & k < channel_count &
+    !exists j: 0..CHANNEL_DEPTH - 1 do j < k & channel[j].class = channel[k].class endexists
+  ==>
+  var
+    t: tlp_t;
+  begin
+    t := channel[k];
+    remove_channel(k);
+    if t.kind = FLUSH then
+      add_completion(t.tag);
+    elsif t.previous_run then
+      cover "a write of the previous run lands after the reset" true;
+      -- the new run may write the same lines again
+      assert !exists d: descriptor_t do exists s: sequence_t do landed[d][s] endexists endexists
+        "a write of the previous run lands after a write of the new run";
+    else
+      landed[t.descriptor][t.sequence] := true;
+    endif;
+  end;
+endruleset;
 
 ruleset k: 0..COMPLETION_SLOTS - 1 do
   rule "completion"
@@ -417,6 +456,16 @@ ruleset i: index_t do
     drop_link();
   end;
 endruleset;
+
+-- software changes CTRL.TC only with the store empty, and after a core reset
+-- only once the new run has reported a descriptor
+rule "class change"
+  occupancy() = 0 & (resets = 0 | reported > 0)
+==>
+begin
+  cover "class change after a core reset" resets > 0;
+  tc_in_use := (tc_in_use + 1) % CLASSES;
+end;
 
 rule "link down"
   link_up & drops < MAX_DROPS
@@ -497,7 +546,11 @@ begin
   endfor;
   replaying := false;
   quiet := true;
-  clear_channel();
+
+  -- posted writes stay in the controller, and software writes the previous
+  -- run's class to CTRL.TC before CTRL.ENABLE, so tc_in_use is kept
+  keep_posted_writes();
+
   for d: descriptor_t do
     for s: sequence_t do
       landed[d][s] := false;
@@ -551,6 +604,7 @@ begin
   drops := 0;
   resets := 0;
   quiet := false;
+  tc_in_use := 0;
   clear_channel();
   remove_all_completions();
   for d: descriptor_t do

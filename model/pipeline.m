@@ -16,6 +16,10 @@ const
   HEADER_DEPTH: 2;
   COMPLETION_SLOTS: 2;
   NONE: 2;
+  CLASSES: 2;
+  -- true takes a write's class where C4 builds its header, a cycle before its
+  -- last beat enters C5. That rule is unsafe, and the checked model keeps false.
+  STAMP_CLASS_IN_C4: false;
 
 type
   position_t: 0..POSITIONS - 1;
@@ -29,6 +33,7 @@ type
   beat_t: 0..1;
   index_t: 0..TAG_INDICES - 1;
   epoch_t: 0..EPOCHS - 1;
+  class_t: 0..CLASSES - 1;
   item_kind_t: enum { PAYLOAD, HEADER, DESC_END };
   entry_kind_t: enum { DATA, RESERVED, WRITE_HEADER, FLUSH };
 
@@ -48,6 +53,7 @@ type
     beat: beat_t;
     beats: 1..2;
     covered: sequence_t;
+    class: class_t;
   end;
 
   side_t: record
@@ -73,6 +79,7 @@ type
     write: write_t;
     beats: 1..2;
     tag: tag_t;
+    class: class_t;
   end;
 
   beat_record_t: record
@@ -105,6 +112,12 @@ var
   final_due: boolean;
   last_ended: sequence_t;
 
+  -- traffic class
+  ctrl_tc: class_t;
+  tc_in_use: class_t;
+  tc_previous: class_t;
+  open_class: class_t;
+
   -- scoreboard and epochs
   score: array [index_t] of score_t;
   epoch: epoch_t;
@@ -134,6 +147,10 @@ var
   link_up: boolean;
   link_down_seen: boolean;
   completions: array [0..COMPLETION_SLOTS - 1] of completion_t;
+
+  -- partner: a posted write waits there until it lands
+  posted: array [write_t] of boolean;
+  posted_class: array [write_t] of class_t;
   landed: array [write_t] of boolean;
 
 -- descriptor 0 (ID 0): write 0 of two beats, write 1 of one beat
@@ -161,6 +178,17 @@ begin
   case 7: i.kind := HEADER; i.write := 2; i.ends := true; i.ordinal := 2;
   endswitch;
   return i;
+end;
+
+function closes_write(n: 0..ITEMS - 1): boolean;
+var
+  next: item_t;
+begin
+  if n + 1 = ITEMS then
+    return false;
+  endif;
+  next := item_at(n + 1);
+  return next.kind = HEADER;
 end;
 
 function writes_of(d: ordinal_t; w: write_t): boolean;
@@ -259,7 +287,7 @@ begin
   header_count := 0;
 end;
 
-procedure send_write_header(w: write_t; n: 1..2);
+procedure send_write_header(w: write_t; n: 1..2; c: class_t);
 var
   h: header_t;
 begin
@@ -267,11 +295,12 @@ begin
   h.write := w;
   h.beats := n;
   undefine h.tag;
+  h.class := c;
   push_header(h);
 end;
 
 -- tag allocation and read at store position p
-procedure send_flush(p: position_t; c: sequence_t);
+procedure send_flush(p: position_t; c: sequence_t; k: class_t);
 var
   h: header_t;
   i: index_t;
@@ -286,6 +315,7 @@ begin
   h.beats := 1;
   h.tag.epoch := epoch;
   h.tag.index := i;
+  h.class := k;
   push_header(h);
 end;
 
@@ -324,6 +354,13 @@ begin
   completions[COMPLETION_SLOTS - 1].valid := false;
 end;
 
+procedure land(w: write_t);
+begin
+  landed[w] := true;
+  posted[w] := false;
+  undefine posted_class[w];
+end;
+
 procedure drop_link();
 begin
   for i: index_t do
@@ -353,6 +390,7 @@ begin
   undefine side.entry.beat;
   side.entry.beats := 1;
   side.entry.covered := last_ended;
+  side.entry.class := tc_in_use;
   head := (head + 1) % POSITIONS;
   since_flush := 0;
 end;
@@ -376,10 +414,14 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
     old_tail: position_t;
     acted_index: 0..NONE;
     payload_parity: 0..2;
+    store_empty: boolean;
+    taken: boolean;
   begin
     record_write := false;
     acted_index := NONE;
     payload_parity := 2;
+    store_empty := head = tail & !side.valid;
+    taken := false;
 
     -- C5: replay read or new entries
     if replaying then
@@ -399,13 +441,13 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
             endif;
           elsif e.kind = WRITE_HEADER then
             if header_count < HEADER_DEPTH then
-              send_write_header(e.write, e.beats);
+              send_write_header(e.write, e.beats, e.class);
               send := (send + 1) % POSITIONS;
             endif;
           else
             if header_count < HEADER_DEPTH & free_index() then
               cover "flush re-issued by a replay" true;
-              send_flush(send, e.covered);
+              send_flush(send, e.covered, e.class);
               send := (send + 1) % POSITIONS;
             endif;
           endif;
@@ -418,12 +460,14 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
       if final_due then
         if !side.valid & occupancy() < STORE_ENTRIES & free_index() & header_count < HEADER_DEPTH then
           insert_flush();
+          taken := true;
           final_due := false;
         endif;
       elsif i.kind = PAYLOAD & i.first & since_flush = FLUSH_INTERVAL then
         if !side.valid & occupancy() < STORE_ENTRIES & free_index() & header_count < HEADER_DEPTH then
           cover "intermediate flush" true;
           insert_flush();
+          taken := true;
         endif;
       elsif offer & i.ordinal < reported + IDS then
         -- the fabric reuses an ID only after its done report
@@ -436,15 +480,22 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
               undefine store[slot(head)].beat;
               undefine store[slot(head)].beats;
               undefine store[slot(head)].covered;
+              undefine store[slot(head)].class;
               head := (head + 1) % POSITIONS;
               store[slot(head)].kind := DATA;
               store[slot(head)].write := i.write;
               store[slot(head)].beat := i.beat;
               undefine store[slot(head)].beats;
               undefine store[slot(head)].covered;
+              undefine store[slot(head)].class;
               payload_parity := head % 2;
               push_data(i.write, i.beat);
               head := (head + 1) % POSITIONS;
+              cover "one-beat write taken in the first cycle of a new class" closes_write(item) & tc_previous != tc_in_use;
+              if STAMP_CLASS_IN_C4 & closes_write(item) then
+                open_class := tc_previous;
+              endif;
+              taken := true;
               if since_flush + 2 <= FLUSH_INTERVAL then
                 since_flush := since_flush + 2;
               else
@@ -459,12 +510,17 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
               store[slot(head)].beat := i.beat;
               undefine store[slot(head)].beats;
               undefine store[slot(head)].covered;
+              undefine store[slot(head)].class;
               payload_parity := head % 2;
               push_data(i.write, i.beat);
               head := (head + 1) % POSITIONS;
               if since_flush < FLUSH_INTERVAL then
                 since_flush := since_flush + 1;
               endif;
+              if STAMP_CLASS_IN_C4 & closes_write(item) then
+                open_class := tc_previous;
+              endif;
+              taken := true;
               item := item + 1;
             endif;
           endif;
@@ -478,7 +534,10 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
             undefine side.entry.beat;
             side.entry.beats := i.beats;
             undefine side.entry.covered;
-            send_write_header(i.write, i.beats);
+            side.entry.class := STAMP_CLASS_IN_C4 ? open_class : tc_in_use;
+            undefine open_class;
+            send_write_header(i.write, i.beats, side.entry.class);
+            taken := true;
             if i.ends then
               record_write := true;
               record_id := i.ordinal % IDS;
@@ -505,7 +564,7 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
     if side.valid & side.position % 2 != payload_parity then
       store[slot(side.position)] := side.entry;
       if side.entry.kind = FLUSH & !replaying then
-        send_flush(side.position, side.entry.covered);
+        send_flush(side.position, side.entry.covered, side.entry.class);
       endif;
       undefine side;
       side.valid := false;
@@ -619,6 +678,13 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
       k1 := completions[pick];
       remove_completion(pick);
     endif;
+
+    -- TC in use load on an empty store
+    tc_previous := tc_in_use;
+    if store_empty & !taken then
+      cover "TC in use takes a new class" tc_in_use != ctrl_tc;
+      tc_in_use := ctrl_tc;
+    endif;
   end;
 endruleset;
 
@@ -635,6 +701,12 @@ begin
   h := header_fifo[0];
   pop_header();
   if h.is_read then
+    -- a read waits only for the posted writes of its own class
+    for w: write_t do
+      if posted[w] & posted_class[w] = h.class then
+        land(w);
+      endif;
+    endfor;
     add_completion(h.tag);
   else
     for b: beat_t do
@@ -643,9 +715,30 @@ begin
         pop_data();
       endif;
     endfor;
-    landed[h.write] := true;
+    if !landed[h.write] then
+      posted[h.write] := true;
+      posted_class[h.write] := h.class;
+    endif;
   endif;
 end;
+
+ruleset w: write_t do
+  rule "partner lands a posted write"
+    posted[w]
+  ==>
+  begin
+    land(w);
+  end;
+endruleset;
+
+ruleset c: class_t do
+  rule "software writes CTRL.TC"
+    ctrl_tc != c
+  ==>
+  begin
+    ctrl_tc := c;
+  end;
+endruleset;
 
 rule "link down"
   link_up & drops < MAX_DROPS & !link_down_seen
@@ -704,6 +797,10 @@ begin
   since_flush := 0;
   final_due := false;
   last_ended := SEQUENCES - 1;
+  ctrl_tc := 0;
+  tc_in_use := 0;
+  tc_previous := 0;
+  undefine open_class;
   for i: index_t do
     release(i);
   endfor;
@@ -736,6 +833,8 @@ begin
     completions[k].valid := false;
   endfor;
   for w: write_t do
+    posted[w] := false;
+    undefine posted_class[w];
     landed[w] := false;
   endfor;
 end;
