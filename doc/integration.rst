@@ -149,7 +149,7 @@ Power
 
 The supply pins are the M9 straps, 1.6 um wide, one VDD and one VSS strap in every 10.8 um, 19 of each net, running the full height of the core. M8 carries the horizontal half of the same mesh, so the chip must not route over the block on M8 or M9 and joins its grid to the M9 straps from above. The block draws about 87.5 mW on the sustained workload at the typical corner (0.7 V), 66.7 mW of it in the SRAMs, which is an estimate (see Estimates).
 
-The block's static drop limit is 3% per rail measured from its own M9 straps, and the block uses 2.1% on VDD and 1.8% on VSS. The chip's drop from its bumps to those straps adds to the block's, so the chip's grid must hold its own share of the supply budget within what is left of it. The densest load is the outbound FIFO column, 25 um inside the east edge, at about 31 uW/um2.
+The block's static drop limit is 3% per rail measured from its own M9 straps. Release 1.0 uses 2.07% on VDD and 1.44% on VSS in its run of record (make signoff on commit 24443da, runs/signoff-closure.rst). The chip's drop from its bumps to those straps adds to the block's, so the chip's grid must hold its own share of the supply budget within what is left of it. The densest load is the outbound FIFO column, 25 um inside the east edge, at about 31 uW/um2.
 
 Orientation and the second engine
 ---------------------------------
@@ -211,4 +211,4 @@ Hand-off views
 Estimates
 ---------
 
-The SRAMs are the kit's abstract models. Their power is the figure of Requirements, section 5 (4.0 mW per 256x128, 2.5 mW per 256x64, 1.5 mW per 128x64 or 64x64) plus the internal energy of their clock pins in the kit's views (1.345 pJ an edge, about 2.85 mW a clock pin at 1.06 GHz), and their timing comes from typical-only Liberty files (0.7 V, 25 C, with a fixed 218 ps access time), which are used unchanged at both the slow and the fast corner. Every figure that rests on them is an estimate: the IR drop, the SRAM paths in the timing reports, hold into and out of the SRAMs, the skew schedule's SRAM offsets, and the power totals. They must be checked again against the foundry's compiled memories before tape-out.
+The SRAMs are the kit's abstract models. Their power is the figure in the Specification's table under IR-drop estimate (4.0 mW per 256x128, 2.5 mW per 256x64, 1.5 mW per 128x64 or 64x64) plus the internal energy of their clock pins in the kit's views (1.345 pJ an edge, about 2.85 mW a clock pin at 1.06 GHz), and their timing comes from typical-only Liberty files (0.7 V, 25 C, with a fixed 218 ps access time), which are used unchanged at both the slow and the fast corner. Every figure that rests on them is an estimate: the IR drop, the SRAM paths in the timing reports, hold into and out of the SRAMs, the skew schedule's SRAM offsets, and the power totals. They must be checked again against the foundry's compiled memories before tape-out.
