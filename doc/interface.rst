@@ -270,7 +270,7 @@ A core reset returns CTRL.TC, CTRL.NO_SNOOP and the TC in use to 0. The quiet ti
 Link drop and replay
 --------------------
 
-When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since it was left.
+When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. After lk_up falls, a TLP of the old epoch can still start on lk_tx (lk_tx_sop and lk_tx_valid set) at any of the next eight rising edges of link_clk, and never later. The eight edges cover the five core_clk and three link_clk cycles (7.7 ns) that the drop takes through the crossings into the core domain and back. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since it was left.
 
 Resets of one domain
 --------------------

@@ -102,6 +102,7 @@ package ntb_ref_model_pkg;
     logic [15:0] requester_id = 0;
     int cpl_timeout = 256;
     real core_period = 0.943;
+    real link_period = 1.0;
 
     // ingress, per generation (a core reset starts a new one)
     int generation;
@@ -144,7 +145,7 @@ package ntb_ref_model_pkg;
     int stale_possible;
     realtime epoch_observed_time;
     realtime cause_times[$];
-    real drop_lag_ns = 24.0;
+    int drop_start_edges = 8;
     int tag_owner [int];
     realtime recent_completions[$];
 
@@ -232,6 +233,22 @@ package ntb_ref_model_pkg;
     function new();
       generation = -1;
       start_generation();
+    endfunction
+
+    // After lk_up falls, up to five core_clk edges pass until the outbound FIFO's run flag falls: the edge that
+    // samples lk_up, the second synchronizer stage, the clear request, the stop of the FIFO's core side and the
+    // flag itself. Three link_clk edges follow (two synchronizer stages and the edge at which the link side stops,
+    // which can still start a TLP), so the last TLP of the old epoch starts at this link_clk edge at the latest.
+    function void set_clocks(real core, real link);
+      core_period = core;
+      link_period = link;
+      drop_start_edges = int'($ceil((5.0 * core + 3.0 * link) / link));
+    endfunction
+
+    // Offer times are those of the edge that first samples a TLP, one after the edge that presents it. A TLP
+    // presented on the nth edge after a cause is sampled at most n + 1 periods after it, to within rounding.
+    function bit within_drop_lag(realtime offered, realtime cause);
+      return offered - cause <= (drop_start_edges + 1) * link_period + 0.0005;
     endfunction
 
     // a drop cause: lk_up fall, link reset or a withheld completion
@@ -479,7 +496,7 @@ package ntb_ref_model_pkg;
 
     // entries before an intermediate flush read
     function bit intermediate_allowed(int entries);
-      return entries >= FLUSH_INTERVAL - 28;
+      return entries >= FLUSH_INTERVAL;
     endfunction
 
     // A descriptor whose last beat sends nothing can end in a marker after its last write, and that write can take
@@ -524,15 +541,15 @@ package ntb_ref_model_pkg;
     endfunction
 
     // Epoch from a flush tag, at the time the read was first offered. Every change uses up a drop cause of its
-    // own. A read of the old epoch can still be offered up to drop_lag_ns after the cause that ends that epoch, so
-    // the first read of an epoch may follow its closing cause, and causes are dropped only once they lie that far
-    // before the epoch's first read.
+    // own. A read of the old epoch can still be offered within the drop lag after the cause that ends that epoch,
+    // so the first read of an epoch may follow its closing cause, and causes are dropped only once they lie that
+    // far before the epoch's first read.
     function void note_epoch(int tag, realtime t);
       int epoch;
       int steps;
       epoch = tag >> 7;
       if (cur_epoch >= 0 && epoch != cur_epoch) begin
-        while (cause_times.size() > 0 && cause_times[0] < epoch_observed_time - drop_lag_ns)
+        while (cause_times.size() > 0 && !within_drop_lag(epoch_observed_time, cause_times[0]))
           void'(cause_times.pop_front());
         if (cause_times.size() == 0)
           fail($sformatf("flush tag epoch changes from %0d to %0d without a link drop or time-out", cur_epoch, epoch));
@@ -629,10 +646,10 @@ package ntb_ref_model_pkg;
       else
         check_write_header(hdr);
 
-      // Replay start after a drop cause. The block can still offer the entry it was about to send up to
-      // drop_lag_ns after the cause, and that entry is not the start of the next replay.
+      // Replay start after a drop cause. The block can still offer the entry it was about to send within the
+      // drop lag after the cause, and that entry is not the start of the next replay.
       if (last_cause_time > last_replay_time && (!is_read || cur_epoch < 0 || (tag >> 7) != cur_epoch)
-          && !(offered - last_cause_time <= drop_lag_ns && expected_next(hdr, data, dwen, is_read))) begin
+          && !(within_drop_lag(offered, last_cause_time) && expected_next(hdr, data, dwen, is_read))) begin
         replay_at = find_replay(hdr, data, dwen, is_read);
         if (replay_at >= 0 && replay_at < stream.size())
           start_replay(replay_at, t);
@@ -700,8 +717,8 @@ package ntb_ref_model_pkg;
         if (e.desc != next_final_desc)
           fail($sformatf("write of descriptor %0d before the final flush read of descriptor %0d", e.desc,
                          next_final_desc));
-        if (entries_since_flush > FLUSH_INTERVAL + 12)
-          fail($sformatf("%0d store entries since the last flush read", entries_since_flush));
+        if (entries_since_flush >= FLUSH_INTERVAL)
+          fail($sformatf("write after %0d store entries with no flush read", entries_since_flush));
         cut_start = item_paddr[next_new_item];
         check_cut(next_new_item + e.count - 1);
         next_new_item += e.count;
@@ -751,6 +768,10 @@ package ntb_ref_model_pkg;
       epoch = r.tag >> 7;
       if (epoch != cur_epoch)
         stale_certain++;
+      // The count at a cause or a replay start has run before a completion of its time step reaches here, and a
+      // completion can still be taken on the link_clk edge after lk_up falls.
+      else if ($realtime - last_cause_time <= link_period || $realtime == last_replay_time)
+        stale_possible++;
       else
         recent_completions.push_back($realtime);
       if (tag_owner.exists(r.tag) && tag_owner[r.tag] == r.seq)

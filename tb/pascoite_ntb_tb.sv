@@ -156,7 +156,7 @@ module pascoite_ntb_tb;
     for (int i = 0; i < 6; i++)
       void'(rand32(i));
     model = new();
-    model.core_period = core_period;
+    model.set_clocks(core_period, link_period);
   end
 
   initial begin : core_clock
@@ -382,6 +382,7 @@ module pascoite_ntb_tb;
   // the first offer of the TLP on lk_tx, which the block must hold until it is taken
   bit tx_offer_held;
   int tx_offer_up_low;
+  int tx_start_latest;
   int tx_offer_core_cycle;
   realtime tx_offer_time;
 
@@ -429,12 +430,13 @@ module pascoite_ntb_tb;
   always @(posedge link_clk) begin
     link_cycle++;
     link_cycles_in_reset = link_rst_n ? 0 : link_cycles_in_reset + 1;
-    lk_up_low_cycles = lk_up ? 0 : lk_up_low_cycles + 1;
+    // lk_up_low_cycles still holds the count of the edge that presented the TLP
     if (lk_tx_valid && lk_tx_sop && !tx_offer_held) begin
       tx_offer_up_low = lk_up_low_cycles;
       tx_offer_core_cycle = core_cycle;
       tx_offer_time = $realtime;
     end
+    lk_up_low_cycles = lk_up ? 0 : lk_up_low_cycles + 1;
     tx_offer_held = link_rst_n && lk_tx_valid && lk_tx_sop && !lk_tx_ready;
     if (!link_rst_n) begin
       if (lk_tx_valid && lk_tx_ready)
@@ -449,8 +451,11 @@ module pascoite_ntb_tb;
           model.fail("lk_tx_sop inside a TLP");
         if (tx_sop_forbidden && tx_offer_core_cycle - tx_sop_forbidden_from > 24)
           model.fail("lk_tx starts a TLP after a core reset before any new line");
-        if (tx_offer_up_low > 24)
-          model.fail("lk_tx starts a TLP while lk_up is 0");
+        if (tx_offer_up_low > tx_start_latest)
+          tx_start_latest = tx_offer_up_low;
+        if (tx_offer_up_low > model.drop_start_edges)
+          model.fail($sformatf("lk_tx starts a TLP on link_clk edge %0d after lk_up fell, later than edge %0d",
+                               tx_offer_up_low, model.drop_start_edges));
         tx_in_tlp = 1;
         tx_hdr = lk_tx_hdr;
         tx_data.delete();
@@ -568,6 +573,8 @@ module pascoite_ntb_tb;
   bit rx_offer_at_release;
   bit stale_at_release;
   bit lk_rx_ready_last;
+  ntb_read cpl_handoff[$];
+  int cpl_handoff_count;
 
   function automatic logic [127:0] completion_header(int tag, int status, bit with_data, logic [15:0] requester);
     logic [31:0] dw0;
@@ -712,7 +719,8 @@ module pascoite_ntb_tb;
         if (cpl_current.read != null) begin
           if (cpl_current.read == watched_read)
             watched_taken_time = $realtime;
-          model.completion_taken(cpl_current.read);
+          cpl_handoff.push_back(cpl_current.read);
+          cpl_handoff_count <= cpl_handoff_count + 1;
           if (cpl_current.hdr[31:29] == 3'b010) begin
             last_cpl_dw0 = cpl_current.data[31:0];
             last_cpl_data = 1;
@@ -747,6 +755,12 @@ module pascoite_ntb_tb;
       lk_rx_data = {8{rx_filler}};
     end
   end
+
+  // A completion reaches the model through a nonblocking update, after every TLP and drop cause of its time
+  // step, so that its stale count does not depend on the order of the processes that one link_clk edge wakes.
+  always @(cpl_handoff_count)
+    while (cpl_handoff.size() > 0)
+      model.completion_taken(cpl_handoff.pop_front());
 
   // a received TLP that the block must drop (not a completion, or another requester)
   task automatic inject_foreign(int kind);
@@ -1108,7 +1122,7 @@ module pascoite_ntb_tb;
     return addr;
   endfunction
 
-  typedef enum int {BE_FULL, BE_RANDOM, BE_SPARSE, BE_ZERO_LINE, BE_RUNS} be_mode_t;
+  typedef enum int {BE_FULL, BE_RANDOM, BE_SPARSE, BE_ZERO_LINE, BE_RUNS, BE_FIRST_BEAT} be_mode_t;
 
   // byte enables of one DW, byte runs only (a DW never holds two separate runs)
   function automatic logic [3:0] random_dw_be();
@@ -1123,6 +1137,7 @@ module pascoite_ntb_tb;
   endfunction
 
   int runs_rotation;
+  int first_beat_rotation;
 
   function automatic logic [63:0] line_be(be_mode_t mode);
     logic [63:0] be;
@@ -1135,6 +1150,12 @@ module pascoite_ntb_tb;
         be = 64'hFF03_FC1F_78FF_EFFF;
         be = (be << (4 * runs_rotation)) | (be >> (64 - 4 * runs_rotation));
         runs_rotation = (runs_rotation + 1) % 16;
+      end
+      // data in the first beat only, ending in an open write of full DWs, of single DWs or of neither
+      BE_FIRST_BEAT: begin
+        logic [31:0] first_beats [4] = '{32'hFFFF_FFFF, 32'h8FFF_FFF0, 32'hEEEE_FF00, 32'h0000_FFFF};
+        be = {32'h0, first_beats[first_beat_rotation]};
+        first_beat_rotation = (first_beat_rotation + 1) % 4;
       end
       default: begin
         if (chance(RNG_DATA, 40))
@@ -1476,6 +1497,7 @@ module pascoite_ntb_tb;
 
     // byte runs through partial DWs
     queue_desc(4, 8192, 16, BE_RUNS);
+    first_beat_last_lines();
 
     // a descriptor larger than the store, then a full one
     queue_desc(2, 0, 64, BE_SPARSE);
@@ -1505,6 +1527,21 @@ module pascoite_ntb_tb;
       queue_writes_desc(chance(RNG_TEST, 50) ? 1 : 4);
     zero_line_after_interval();
     finish_run();
+  endtask
+
+  // Descriptors whose last line has data in its first beat only. Where that beat leaves a write open, the
+  // write's header ends the descriptor, otherwise an end marker does, and one final flush read follows either way.
+  task automatic first_beat_last_lines();
+    int lines;
+    for (int i = 0; i < 8; i++) begin
+      wait_room();
+      lines = i < 4 ? 1 : 3;
+      for (int l = 0; l < lines; l++)
+        queue_line(local_address(6, 8192 * i + 64 * l), l == lines - 1, l == lines - 1 ? BE_FIRST_BEAT : BE_FULL, 0, 0,
+                   -1);
+      next_id++;
+      descs_queued++;
+    end
   endtask
 
   // Lines 128 bytes apart are never joined, so 43 of them make 129 store entries and the intermediate flush read
@@ -1744,6 +1781,11 @@ module pascoite_ntb_tb;
     if (last_read.tag != old_read.tag)
       model.fail($sformatf("slow partner case: the new flush read has tag %h and the one before the reset %h, so the case does not alias",
                            last_read.tag, old_read.tag));
+
+    // every index is free before the reset and after it, so both reads take index 0
+    if (old_read.tag % 128 != 0 || last_read.tag % 128 != 0)
+      model.fail($sformatf("slow partner case: flush reads with tag index %0d before the core reset and %0d after it, expected 0 for both",
+                           old_read.tag % 128, last_read.tag % 128));
     wait_idle(40.0, "slow partner after a core reset");
   endtask
 
@@ -1920,6 +1962,7 @@ module pascoite_ntb_tb;
       set_link(1);
       wait_idle(20.0, "drop at an early stage");
     end
+    queued_writes_at_drop();
 
     // drops during replay under traffic, completions held and delivered after their index was taken again
     hold_on_drop = 1;
@@ -1954,6 +1997,32 @@ module pascoite_ntb_tb;
     status_idle("STATUS when idle");
     drop_with_store_full();
     finish_run();
+  endtask
+
+  // One-DW writes queue up behind a stalled partner, and lk_up falls just after a core_clk edge as the partner
+  // takes beats again, so that a TLP starts on every link_clk edge until the link side stops.
+  task automatic queued_writes_at_drop();
+    int window;
+    int offset;
+    for (int k = 0; k < 8; k++) begin
+      wait_room();
+      tx_ready_percent = 0;
+      window = urange(RNG_TEST, 0, 7);
+      offset = urange(RNG_TEST, 0, 1019) * 64;
+      queue_desc(window, offset, 4, BE_SPARSE);
+      wait_ns(300.0);
+      @(posedge core_clk);
+      #(urange(RNG_TEST, 1, 100) * 1ps);
+      set_link(0);
+      tx_ready_percent = 100;
+      link_drops_expected++;
+      wait_ns(urange(RNG_TEST, 60, 250));
+      set_link(1);
+      wait_idle(20.0, "drop with one-DW writes queued");
+    end
+    if (tx_start_latest < model.drop_start_edges)
+      model.fail($sformatf("bench: no TLP started later than link_clk edge %0d after lk_up fell, so the bound of edge %0d was not reached",
+                           tx_start_latest, model.drop_start_edges));
   endtask
 
   task automatic status_idle(string what);
