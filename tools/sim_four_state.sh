@@ -2,6 +2,7 @@
 # Four-state runs of the bench top in poppy: after reset no control output of the block may be X or Z.
 # Usage: tools/sim_four_state.sh [SEED] [TOP_FILE]
 # SEED is the short traffic run's. TOP_FILE replaces rtl/pascoite_ntb.sv, for the negative check on a damaged copy.
+# DESIGN names another design.json, such as an ECO's patched copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -35,10 +36,11 @@ EOF
 python3 - "$build/files.f" "$top_file" <<'EOF'
 import glob
 import json
+import os
 import sys
 
 out, top_file = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN", "design.json")))
 files = []
 for name in design["files"]:
     if top_file and name.endswith("/pascoite_ntb.sv"):
@@ -46,7 +48,7 @@ for name in design["files"]:
     files.append(name)
 files += sorted(glob.glob("sim/models/*.v"))
 files.append(out.rsplit("/", 1)[0] + "/kit_cells.v")
-files += ["tb/ntb_ref_model.sv", "tb/pascoite_ntb_tb.sv"]
+files += design["bench"]["files"]
 open(out, "w").write("\n".join(files) + "\n")
 EOF
 

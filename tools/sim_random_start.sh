@@ -3,6 +3,7 @@
 # Usage: tools/sim_random_start.sh [STARTS] [RTL_DIR]
 # STARTS lists the seeds of the start values (default "1 2 3"). RTL_DIR replaces rtl/, for the negative check on a
 # damaged copy.
+# DESIGN names another design.json, such as an ECO's patched copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,10 +19,11 @@ sed -n '/^module /,/^endmodule/p' tools/sim_four_state.sh > "$build/kit_cells.v"
 python3 - "$build" "$rtl_dir" <<'EOF'
 import glob
 import json
+import os
 import sys
 
 build, rtl_dir = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN", "design.json")))
 files = [name.replace("rtl/", rtl_dir.rstrip("/") + "/", 1) if rtl_dir else name for name in design["files"]]
 files += sorted(glob.glob("sim/models/*.v")) + [build + "/kit_cells.v"] + design["bench"]["files"]
 open(build + "/files.f", "w").write("\n".join(files) + "\n")
