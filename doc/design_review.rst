@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - low
      - Mutants 96 and 108 of the window table's access state survive every bench run.
      - None needed. Both are proved equal to the design at the ports of the register file and window unit, from reset with every input free.
-     - tests/cases/window_mutants/prove.py, runs/mutants-second.rst.
+     - ``make window-mutants`` (tests/cases/window_mutants/prove.py), an own check under ``make signoff``, and runs/mutants-second.rst.
    * - R26
      - medium
      - test=traffic +seed=42 and test=timeout +seed=45, outside the run list: a descriptor ends with a line whose byte enables are all 0. Its last write closed at that line's first beat with 134 entries since the last flush read, so it took an intermediate flush read, and the end marker that followed gave the final one. The two reads left back to back, and the reference model took the first as the final read and failed the second as a flush read after 0 entries.
@@ -152,6 +152,36 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - test=link_drop +seed=56, outside the run list: lk_up fell during a replay and a write of that replay was offered 2 ns later. The reference model took the write for the start of the next replay at its own next position, which used up the drop cause, and then failed the real second replay, from the tail, as out of order.
      - None in the block. The model no longer counts as a replay start the entry it expects next when that entry is offered within the drop lag (24 ns) of the cause.
      - test=link_drop, and seeds 31 to 60 of ten tests.
+   * - R29
+     - high
+     - CTRL.TC has changed and the store empties as a flush completes. In that cycle C4 builds the header of a one-beat write with the old class, the TC in use loads the new one, and the write's flush read then carries the new class. A partner that lets the read pass the write of the other class completes it first, and the descriptor is reported before its write has landed.
+     - The class is stamped on a header or flush header in C5, as the entry is taken, from the TC in use of that cycle, and the TC in use loads only in a cycle in which the store and its side buffer hold nothing and take nothing. Every entry held then has the TC in use.
+     - Pipeline model, whose STAMP_CLASS_IN_C4 variant fails. RTL assertion class_held_with_entries. test=reorder sends a one-line descriptor one core cycle later in each of 64 steps across the completion that empties the store, with a class change waiting, and every run checks that a flush read carries the class of the writes before it.
+   * - R30
+     - high
+     - The TC in use is 3 and a posted write of class 3 is still in the controller when core_rst_n is asserted. The new run starts in class 0, writes the same line again and proves it with a class-0 flush read, and the old write lands afterwards over the new data.
+     - The quiet time orders completions only. Software writes the previous run's class to CTRL.TC before CTRL.ENABLE, as it writes CPL_TIMEOUT, and changes the class only once the new run has reported a descriptor (Interface, Traffic class and No Snoop).
+     - Message model: both a class of 0 after the reset and a change before the first report fail. test=core_reset checks that both fields and the TC in use read 0 after each reset and that the first TLP after it carries the fields written then.
+   * - R31
+     - medium
+     - The change alters the ordering rules, but neither protocol model had a traffic class, and the partner delivered in order across classes, so the fault of R29 was not reachable in them.
+     - Both models carry two classes and a partner that lets a flush read pass writes of the other class.
+     - make model.
+   * - R32
+     - low
+     - The class of a re-issued flush read was given as the TC in use in the Interface document and as the class of its first issue in the Specification.
+     - Stated once: it keeps the class of its first issue, which equals the TC in use because the store has held entries since.
+     - test=link_drop, a class change waiting through a drop and replay, in which every replayed write repeats its header and every re-issued flush read its first issue apart from the tag.
+   * - R33
+     - low
+     - The change points were given only in internal cycles, so a bench could not predict the No Snoop bit of writes near a CTRL write, nor fail a block that never takes a new class.
+     - The Interface document gives the No Snoop window at the ports (old before the APB write begins, new once the first beat is taken after it completes) and the first cycle that meets the rule for the class.
+     - Every run checks both fields of every TLP against the CTRL values that could be in effect when its header was built.
+   * - R34
+     - low
+     - Neither document marked the new fields, so a bench written from them would fail release 1.0's RTL on read-back.
+     - The fields and header bits are marked as release 1.1's.
+     - The release 1.1 bench run once on release 1.0's RTL, which fails on the new checks (runs/eco1.rst).
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 

@@ -731,6 +731,6 @@ Bench cases from the counterexamples
    * - lk_up falls between an open write's first payload beat and its header, at each beat.
      - The write is presented whole once, after the replay, with its own payload.
      - test=linkdrop
-   * - The store empties as a flush completes, CTRL.TC is changed, and a descriptor of one line with byte enables in its first beat only (a one-beat write) is offered on cw in each of the cycles around that completion. The partner completes flush reads ahead of posted writes of another class.
+   * - The store empties as a flush completes, CTRL.TC is changed, and a descriptor of one line is offered on cw one core cycle later in each of 64 steps across that completion. The partner completes flush reads ahead of posted writes of another class.
      - The write and its flush read carry the same TC, and the descriptor is reported only after its write has landed.
-     - test=traffic
+     - test=reorder
