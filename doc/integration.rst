@@ -178,7 +178,7 @@ Chains stay within one clock domain and invert (SDFH flops with QN only). The fl
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/ from the routed layout of record and checks them against the block's own timing. The last comparison is in runs/handoff-views.rst.
+``make handoff`` writes the views into build/handoff/ from the routed layout of release 1.1 (ECO 1 on release 1.0's database, build/eco1/layout) and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=build/layout`` gives release 1.0's views. The last comparison is in runs/handoff-views.rst.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,13 @@ Hand-off views
    * - Skew schedule
      - this document, Skew schedule as built
      - intended and achieved arrival of each scheduled group at both corners
+
+Releases and changes
+--------------------
+
+Release 1.0 is the layout that ``make`` builds from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database. For the chip, only registers and the header bits of TLPs change. The ports, pins, pin order, outline, power grid, clock ports and every timing model's arcs stay as they were, so release 1.1's LEF equals release 1.0's and its Liberty differs only in figures within the repair's margin.
+
+ECO 1 is an all-layer change. The layout has no spare cells, so the new gates and registers take free sites beside their loads, where fill gives way, and are routed on every layer. Every cell of release 1.0 keeps its place, and gates that the change leaves without a load stay in place, unloaded. A later metal-only change would need spare cells placed before routing and spread over the block, with their inputs tied and kept from optimization, and a change small enough to be made from them and from these unloaded gates. The base layers (every cell and its place, fill included) must then stay as they are, which signoff's frozen check holds with base_layers.
 
 Estimates
 ---------
