@@ -111,8 +111,8 @@ ECO1_CONFIG := signoff/pascoite_ntb_eco1.toml
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO1_SOURCE_INPUTS := design.json $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) eco/apply.py
 ECO1_SYNTH_INPUTS := $(ECO1_SOURCE_INPUTS) tools/synth.tcl constraints/func.sdc
-ECO1_INPUTS := $(ECO1_NETLIST) $(NETLIST) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(TIMING_INPUTS) flow/eco.tcl \
-  flow/eco_patch.py flow/netlist.py
+ECO1_INPUTS := $(ECO1_NETLIST) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(TIMING_INPUTS) flow/eco.tcl \
+  flow/eco_patch.py flow/eco_check.py flow/netlist.py
 ECO1_GDS_INPUTS := $(ECO1_LAYOUT_DIR)/final.def flow/gds.py
 ECO1_PICTURE_INPUTS := $(ECO1_LAYOUT_DIR)/final.def flow/libraries.tcl flow/eco_picture.tcl
 CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -131,14 +131,17 @@ $(ECO1_NETLIST): $(DIGESTS)/ECO1_SYNTH.sha256 $(ECO1_DESIGN)
 	RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
 	  $(SYNTHESIS) $@ 2>&1 | tee $(@D)/synth.log
 
-# the changed cones from the two netlists, then the scripted change on the released database
+# the changed cones from the new netlist and the released layout's, then the scripted change on the released database
 $(ECO1_LAYOUT_DIR)/final.odb: $(DIGESTS)/ECO1.sha256
 	@mkdir -p $(@D)
-	python3 flow/eco_patch.py --old $(NETLIST) --new $(ECO1_NETLIST) --present $(LAYOUT_DIR)/final.v \
+	python3 flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO1_NETLIST) --ignore-port scan_out \
 	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(CELL_LIBERTY),--liberty $(lib)) \
 	  --output $(@D)/patch.json 2>&1 | tee $(@D)/patch.log
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO_START=$(LAYOUT_DIR) \
 	  ECO_PATCH=$(@D)/patch.tcl ECO_PREFIX=eco1 $(call LAYOUT_STAGE,eco) 2>&1 | tee $(@D)/eco.log
+	python3 flow/eco_check.py --netlist $(ECO1_NETLIST) --layout $(@D)/final.v --ignore-port scan_out \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(CELL_LIBERTY),--liberty $(lib)) \
+	  2>&1 | tee $(@D)/eco_check.log
 
 $(ECO1_LAYOUT_DIR)/final.def $(ECO1_LAYOUT_DIR)/final.v $(ECO1_LAYOUT_DIR)/final_slow.spef \
   $(ECO1_LAYOUT_DIR)/final_fast.spef: $(ECO1_LAYOUT_DIR)/final.odb
@@ -274,11 +277,17 @@ check: place
 ci:
 	.ci/run
 
-# both configurations: release 1.0's layout and the ECO's
-signoff: layout eco1
-	status=0; $(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/pascoite_ntb || status=1; \
-	  $(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/pascoite_ntb_eco1 || status=1; \
+# Both configurations, release 1.0's layout and the ECO's, are signed off side by side, since most of each run is
+# one thread's audit of the clocks and constraints. The own checks follow.
+signoff:
+	status=0; $(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco1 || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+signoff-release: layout
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/pascoite_ntb
+
+signoff-eco1: eco1
+	$(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/pascoite_ntb_eco1
 
 # the ECO configuration's front checks on the patched copy, as CI runs them
 test-eco1: $(ECO1_DESIGN)
@@ -291,4 +300,4 @@ FORCE:
 
 .PHONY: synth floorplan place ir-map cts route finish gds final-picture eco1-source eco1-synth eco1 handoff check-clocks check-cells\
   scan-shift four-state random-start window-mutants check-clocks-eco1 check-cells-eco1 scan-shift-eco1 four-state-eco1\
-  random-start-eco1 own-checks test-eco1 picture layout equiv model test bench early check ci signoff clean FORCE
+  random-start-eco1 own-checks test-eco1 signoff-release signoff-eco1 picture layout equiv model test bench early check ci signoff clean FORCE

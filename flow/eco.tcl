@@ -319,17 +319,76 @@ proc buffered_copies {net} {
     set queue [lassign $queue current]
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|HB|INV)} $master]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
+      if {$output eq "NULL"} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
         lappend copies $output
         lappend queue $output
+      } elseif {[regexp {^INV} $master]} {
+        # an inverter pair is a copy too
+        foreach second [$output getITerms] {
+          set pair [$second getInst]
+          if {[$second isInputSignal] && [regexp {^INV} [[$pair getMaster] getName]]} {
+            set paired [[$pair findITerm Y] getNet]
+            if {$paired ne "NULL"} {
+              lappend copies $paired
+              lappend queue $paired
+            }
+          }
+        }
       }
     }
   }
   return $copies
+}
+
+# Each input of a patch cell must still read its intended net, or a copy of it behind buffers.
+proc check_patch_pins {step} {
+  global block patch prefix
+  set wrong {}
+  set merged 0
+  dict for {name cell} [dict get $patch cells] {
+    set inst [$block findInst ${prefix}_[string trim $name _]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    dict for {pin reference} [dict get $cell inputs] {
+      if {[dict exists $reference constant]} {
+        continue
+      }
+      if {[dict exists $reference old]} {
+        set intended [$block findNet [dict get $reference old]]
+      } else {
+        set intended [$block findNet ${prefix}_[string trim [dict get $reference new] _]]
+      }
+      set actual [[$inst findITerm $pin] getNet]
+      if {$actual eq "NULL"} {
+        lappend wrong "[$inst getName]/$pin has no net"
+        continue
+      }
+      # a new buffer that repair took out leaves its net's loads on its input's net
+      if {$intended eq "NULL"} {
+        incr merged
+        continue
+      }
+      if {$actual ni [buffered_copies $intended]} {
+        lappend wrong "[$inst getName]/$pin on [$actual getName], not [$intended getName]"
+      }
+    }
+  }
+  if {[llength $wrong]} {
+    error "$step left [llength $wrong] inputs of the patch on other nets: [join [lrange $wrong 0 4] {; }]"
+  }
+  puts "eco: after $step every input of the patch reads its net or a buffered copy, $merged on nets of removed buffers"
 }
 
 proc driver_point {net} {
@@ -372,6 +431,7 @@ foreach inst $added {
   }
 }
 puts "eco: $moved_inputs inputs of new cells moved to a nearer buffered copy of their net"
+check_patch_pins "placement"
 
 # New registers hang on the clock net of the nearest register of their clock, and join that register's scan chain
 # right after it, on its scan enable.
@@ -506,11 +566,14 @@ foreach inst [$block getInsts] {
 # Repair keeps every cell where it stands and swaps no pins: a pin swap in a first run took an AO332's B1 for its
 # C1, which sign-off's equivalence check failed.
 repair_design -slew_margin 5
+check_patch_pins "repair_design"
 use_flavours {R L}
-repair_timing -hold -hold_margin 3 -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_cell_moves -skip_placing_again
+check_patch_pins "hold repair"
 use_flavours {R L SL}
 # Paths that the change slowed are brought back to the start's margin, which its slowest path kept.
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again
+check_patch_pins "setup repair"
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }

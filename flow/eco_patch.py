@@ -13,6 +13,7 @@ STATE_PREFIXES = ('DFF', 'SDF', 'ICG', 'DHL', 'DLL', 'fakeram', 'fakeregfile')
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 BLOCKS = 64
+SEEDS = 3
 # densities of ones as powers of one half, reached by and-ing or or-ing random words
 DENSITY_STEPS = {0.5: 0, 0.25: 1, 0.125: 2, 0.0625: 3, 0.03125: 4}
 DENSITIES = [0.5, 0.5, 0.25, 0.75, 0.125, 0.875, 0.0625, 0.9375, 0.03125, 0.96875]
@@ -219,22 +220,32 @@ def main():
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--liberty', action='append', default=[])
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--present', required=True, help='netlist of the start layout, whose nets may be reused')
+    parser.add_argument('--ignore-port', action='append', default=[], help='an output that layout adds, such as scan_out')
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
     directions = read_pin_directions(args.lef)
     functions = read_functions(args.liberty)
-    old = Simulation(Netlist(args.old), directions, functions, args.seed)
-    new = Simulation(Netlist(args.new), directions, functions, args.seed)
+    # Three independent sets of patterns: two nets count as equal only where all of them agree.
+    old_netlist = Netlist(args.old)
+    new_netlist = Netlist(args.new)
+    olds = [Simulation(old_netlist, directions, functions, args.seed + n) for n in range(SEEDS)]
+    news = [Simulation(new_netlist, directions, functions, args.seed + n) for n in range(SEEDS)]
+    old = olds[0]
+    new = news[0]
 
-    # nets that the start layout still has: repair and tie insertion removed some of synthesis's
-    present = set(re.findall(r'^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;', Path(args.present).read_text(), re.M))
-    present |= set(old.netlist.inputs) | set(old.netlist.outputs)
+    def old_values(net):
+        return tuple(simulation.net_value(net) for simulation in olds)
+
+    def new_values(net):
+        return tuple(simulation.net_value(net) for simulation in news)
+
+    # The old netlist is the start layout's own, so that every net reused is one that the layout has, with the
+    # function that it has there after repair.
     old_by_value = {}
     for net, value in old.value.items():
-        if not degenerate(value) and net in present:
-            old_by_value.setdefault(value, net)
+        if not degenerate(value):
+            old_by_value.setdefault(old_values(net), net)
     old_states = {state_key(name): name for name, (master, _) in old.netlist.cells.items() if is_state(master)}
 
     # Registers that only the new netlist has, and the nets that they reach. Such a net is new even where random
@@ -250,7 +261,9 @@ def main():
     new_endpoints = new.endpoints()
     changed = []
     for key, net in sorted(new_endpoints.items()):
-        if key in old_endpoints and net not in reached and old.net_value(old_endpoints[key]) == new.net_value(net):
+        if key[0] == 'port' and key[1].split('[')[0] in args.ignore_port:
+            continue
+        if key in old_endpoints and net not in reached and old_values(old_endpoints[key]) == new_values(net):
             continue
         changed.append(key)
     new_keys = {state_key(n) for n, (m, _) in new.netlist.cells.items() if is_state(m)}
@@ -277,15 +290,12 @@ def main():
                 old_net = old.netlist.cells[old_name][1].get(pin)
                 if old_net is None:
                     raise ValueError(f'{old_name} has no net on {pin}')
-                if old_net not in present:
-                    raise ValueError(f'{old_net} of {old_name} is not in the start layout')
                 resolved[net] = {'old': old_net}
             else:
                 resolved[net] = {'new': net}
             return resolved[net]
-        value = new.value[net]
-        if net not in reached and not degenerate(value) and value in old_by_value:
-            resolved[net] = {'old': old_by_value[value]}
+        if net not in reached and not degenerate(new.value[net]) and new_values(net) in old_by_value:
+            resolved[net] = {'old': old_by_value[new_values(net)]}
             return resolved[net]
         resolved[net] = {'new': net}
         if name not in cells:
@@ -304,17 +314,32 @@ def main():
         elif state_key(key[0]) in old_states:
             reconnect.append({'instance': old_states[key[0]], 'pin': key[1], 'net': resolve(new_endpoints[key])})
 
+    # registers by the root of their clock: the port or clock gate behind the tree's buffers and inverters
+    def clock_root(net):
+        while True:
+            source = old.driver.get(net)
+            if source is None or source[0] == 'port':
+                return net
+            master, pins = old.netlist.cells[source[1]]
+            inputs = [n for p, n in pins.items() if not old.is_output(master, p)]
+            if is_state(master) or len(inputs) != 1:
+                return net
+            net = inputs[0]
+
     clock_of = {}
     for name, (master, pins) in old.netlist.cells.items():
         if master.startswith(('DFF', 'SDF')) and 'CLK' in pins:
-            clock_of.setdefault(pins['CLK'], []).append(name)
+            clock_of.setdefault(clock_root(pins['CLK']), []).append(name)
     registers = []
     for name in new_registers:
         master, pins = new.netlist.cells[name]
         clock = resolve(pins['CLK'])
         if 'old' not in clock:
             raise ValueError(f'the clock of {name} is not a net of the start layout')
-        registers.append({'name': name, 'master': master, 'clock_peers': sorted(clock_of.get(clock['old'], [])),
+        peers = sorted(clock_of.get(clock_root(clock['old']), []))
+        if not peers:
+            raise ValueError(f'no register of the start layout shares the clock of {name}')
+        registers.append({'name': name, 'master': master, 'clock_peers': peers,
                           'inputs': {p: resolve(n) for p, n in sorted(pins.items()) if not new.is_output(master, p)},
                           'outputs': {p: n for p, n in sorted(pins.items()) if new.is_output(master, p)}})
 

@@ -46,31 +46,11 @@ module = "ntb_sync_bit"
 reason = "unchanged from release 1.0"
 
 [[mutants.keep]]
-module = "ntb_sync_bus"
-reason = "unchanged from release 1.0"
-
-[[mutants.keep]]
 module = "ntb_reset_sync"
 reason = "unchanged from release 1.0"
 
 [[mutants.keep]]
-module = "ntb_clock_gate"
-reason = "unchanged from release 1.0"
-
-[[mutants.keep]]
 module = "ntb_sram_store"
-reason = "unchanged from release 1.0"
-
-[[mutants.keep]]
-module = "ntb_sram_reorder"
-reason = "unchanged from release 1.0"
-
-[[mutants.keep]]
-module = "ntb_sram_window"
-reason = "unchanged from release 1.0"
-
-[[mutants.keep]]
-module = "ntb_sram_fifo"
 reason = "unchanged from release 1.0"
 
 [[mutants.keep]]
@@ -112,4 +92,3 @@ reason = "unchanged from release 1.0"
 [[mutants.keep]]
 module = "ntb_apb"
 reason = "unchanged from release 1.0"
-
