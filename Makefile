@@ -283,11 +283,14 @@ signoff:
 	status=0; $(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco1 || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as the run of record does
+SIGNOFF_FLAGS ?=
+
 signoff-release: layout
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/pascoite_ntb
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb
 
 signoff-eco1: eco1
-	$(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/pascoite_ntb_eco1
+	$(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_eco1
 
 # the ECO configuration's front checks on the patched copy, as CI runs them
 test-eco1: $(ECO1_DESIGN)
