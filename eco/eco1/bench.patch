@@ -1,5 +1,5 @@
 diff --git a/tb/ntb_ref_model.sv b/tb/ntb_ref_model.sv
-index b1d5667..23ed621 100644
+index b1d5667..37a92c7 100644
 --- a/tb/ntb_ref_model.sv
 +++ b/tb/ntb_ref_model.sv
 @@ -56,6 +56,7 @@ package ntb_ref_model_pkg;
@@ -33,7 +33,15 @@ index b1d5667..23ed621 100644
      int line_count;
      bit line_half;
      logic [47:0] half_addr;
-@@ -159,6 +169,16 @@ package ntb_ref_model_pkg;
+@@ -148,6 +158,7 @@ package ntb_ref_model_pkg;
+     int drop_start_edges = 8;
+     int tag_owner [int];
+     realtime recent_completions[$];
++    int drop_causes;
+ 
+     // partner log of received TLPs
+     int log_seq[$];
+@@ -159,6 +170,16 @@ package ntb_ref_model_pkg;
      realtime latest_error_read_time = -1;
      bit strict_status;
  
@@ -50,7 +58,7 @@ index b1d5667..23ed621 100644
      // reports
      int next_report;
      int reports;
-@@ -203,6 +223,7 @@ package ntb_ref_model_pkg;
+@@ -203,6 +224,7 @@ package ntb_ref_model_pkg;
        item_line.delete();
        item_proven.delete();
        item_sends.delete();
@@ -58,7 +66,13 @@ index b1d5667..23ed621 100644
        stream.delete();
        line_half = 0;
        open_desc = -1;
-@@ -231,8 +252,14 @@ package ntb_ref_model_pkg;
+@@ -226,13 +248,20 @@ package ntb_ref_model_pkg;
+       stale_certain = 0;
+       stale_possible = 0;
+       cause_times.delete();
++      drop_causes = 0;
+       for (int e = 0; e < 8; e++)
+         last_epoch_seen[e] = -1;
      endfunction
  
      function new();
@@ -73,7 +87,15 @@ index b1d5667..23ed621 100644
      endfunction
  
      // After lk_up falls, up to five core_clk edges pass until the outbound FIFO's run flag falls: the edge that
-@@ -269,8 +296,15 @@ package ntb_ref_model_pkg;
+@@ -256,6 +285,7 @@ package ntb_ref_model_pkg;
+       count_recent_completions(t);
+       last_cause_time = t;
+       cause_times.push_back(t);
++      drop_causes++;
+       for (int d = next_report; d < descs.size(); d++)
+         if (!descs[d].reported && !descs[d].dropped)
+           descs[d].replay_allowed = 1;
+@@ -269,8 +299,15 @@ package ntb_ref_model_pkg;
        recent_completions.delete();
      endfunction
  
@@ -90,7 +112,7 @@ index b1d5667..23ed621 100644
        for (int d = next_report; d < descs.size(); d++)
          if (!descs[d].reported && !descs[d].dropped) begin
            descs[d].dropped = 1;
-@@ -330,6 +364,7 @@ package ntb_ref_model_pkg;
+@@ -330,6 +367,7 @@ package ntb_ref_model_pkg;
              item_line.push_back(line_count);
              item_proven.push_back(0);
              item_sends.push_back(0);
@@ -98,7 +120,7 @@ index b1d5667..23ed621 100644
            end
        d.end_item = item_paddr.size();
        if (addr[5])
-@@ -414,7 +449,7 @@ package ntb_ref_model_pkg;
+@@ -414,7 +452,7 @@ package ntb_ref_model_pkg;
        dw1 = hdr[63:32];
        n = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
        addr = longint'({hdr[95:64], hdr[127:98], 2'b00});
@@ -107,7 +129,7 @@ index b1d5667..23ed621 100644
          fail($sformatf("MWr DW0 %h has reserved or attribute bits set", dw0));
        if (dw1[31:16] != requester_id)
          fail($sformatf("MWr requester ID %h, expected %h", dw1[31:16], requester_id));
-@@ -447,8 +482,10 @@ package ntb_ref_model_pkg;
+@@ -447,8 +485,10 @@ package ntb_ref_model_pkg;
        logic [31:0] dw1;
        dw0 = hdr[31:0];
        dw1 = hdr[63:32];
@@ -119,7 +141,7 @@ index b1d5667..23ed621 100644
        if (dw1[31:16] != requester_id)
          fail($sformatf("flush read requester ID %h, expected %h", dw1[31:16], requester_id));
        if (dw1[7:0] != 8'h0F)
-@@ -540,6 +577,131 @@ package ntb_ref_model_pkg;
+@@ -540,6 +580,131 @@ package ntb_ref_model_pkg;
        end
      endfunction
  
@@ -251,7 +273,7 @@ index b1d5667..23ed621 100644
      // Epoch from a flush tag, at the time the read was first offered. Every change uses up a drop cause of its
      // own. A read of the old epoch can still be offered within the drop lag after the cause that ends that epoch,
      // so the first read of an epoch may follow its closing cause, and causes are dropped only once they lie that
-@@ -672,6 +834,7 @@ package ntb_ref_model_pkg;
+@@ -672,6 +837,7 @@ package ntb_ref_model_pkg;
              fail($sformatf("flush read re-issued with its old tag %h", tag));
            e.tag = tag;
            e.delivered = 0;
@@ -259,7 +281,7 @@ index b1d5667..23ed621 100644
            note_epoch(tag, offered);
            tag_owner[tag] = send_ptr;
          end
-@@ -694,6 +857,7 @@ package ntb_ref_model_pkg;
+@@ -694,6 +860,7 @@ package ntb_ref_model_pkg;
          end
          else if (!intermediate_allowed(entries_since_flush) && !finals_move_on(e))
            fail($sformatf("flush read after %0d entries that ends no descriptor", entries_since_flush));
@@ -267,7 +289,7 @@ index b1d5667..23ed621 100644
          note_epoch(tag, offered);
          tag_owner[tag] = stream.size();
          entries_since_flush = 0;
-@@ -719,6 +883,13 @@ package ntb_ref_model_pkg;
+@@ -719,6 +886,13 @@ package ntb_ref_model_pkg;
                           next_final_desc));
          if (entries_since_flush >= FLUSH_INTERVAL)
            fail($sformatf("write after %0d store entries with no flush read", entries_since_flush));
@@ -281,7 +303,7 @@ index b1d5667..23ed621 100644
          cut_start = item_paddr[next_new_item];
          check_cut(next_new_item + e.count - 1);
          next_new_item += e.count;
-@@ -782,6 +953,8 @@ package ntb_ref_model_pkg;
+@@ -782,6 +956,8 @@ package ntb_ref_model_pkg;
          e.delivered = 1;
          e.status = r.status;
        end
@@ -291,7 +313,7 @@ index b1d5667..23ed621 100644
          return;
        for (int i = session_mark[r.session]; i < r.log_index; i++) begin
 diff --git a/tb/pascoite_ntb_tb.sv b/tb/pascoite_ntb_tb.sv
-index 74fc65b..aaa546f 100644
+index 74fc65b..985f636 100644
 --- a/tb/pascoite_ntb_tb.sv
 +++ b/tb/pascoite_ntb_tb.sv
 @@ -116,8 +116,13 @@ module pascoite_ntb_tb;
@@ -376,15 +398,39 @@ index 74fc65b..aaa546f 100644
      if (read != null)
        partner_schedule(read);
      if (!is_write && marks_enabled) begin
-@@ -926,6 +946,7 @@ module pascoite_ntb_tb;
+@@ -923,9 +943,23 @@ module pascoite_ntb_tb;
+   bit apb_lock;
+   int apb_aborts;
+ 
++  // The wait is judged only at the nominal periods, with every domain out of reset from well before the setup
++  // phase to the end of the access.
++  function automatic bit apb_wait_judged(realtime start);
++    if (core_period < 0.933 || core_period > 0.953 || apb_period != 10.0)
++      return 0;
++    if (!core_rst_n || !apb_rst_n || core_reset_time >= 0 && core_reset_time > start - 200.0)
++      return 0;
++    if (core_release_time >= 0 && core_release_time > start - 200.0)
++      return 0;
++    return apb_reset_time < start - 200.0;
++  endfunction
++
    task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata, output bit error, output bit aborted);
      int waited;
 +    ntb_ctrl_version ctrl_written;
++    realtime access_start;
      while (apb_lock)
        @(posedge apb_clk);
      apb_lock = 1;
-@@ -940,6 +961,12 @@ module pascoite_ntb_tb;
+@@ -933,6 +967,7 @@ module pascoite_ntb_tb;
+     error = 0;
+     rdata = 0;
+     @(posedge apb_clk);
++    access_start = $realtime;
+     #(drive_skew);
+     apb_psel = 1;
+     apb_penable = 0;
+@@ -940,6 +975,12 @@ module pascoite_ntb_tb;
      apb_paddr = addr;
      apb_pwdata = wdata;
      @(posedge apb_clk);
@@ -397,16 +443,19 @@ index 74fc65b..aaa546f 100644
      #(drive_skew);
      apb_penable = 1;
      waited = 0;
-@@ -961,6 +988,8 @@ module pascoite_ntb_tb;
+@@ -961,6 +1002,11 @@ module pascoite_ntb_tb;
          break;
        end
      end
 +    if (ctrl_written != null)
 +      model.ctrl_write_end(ctrl_written, $realtime - 2 * apb_period, !error);
++    if (!aborted && waited != 3 && apb_wait_judged(access_start))
++      model.fail($sformatf("APB access to %h completes after %0d wait cycles, 3 expected at the nominal clock periods",
++                           addr, waited));
      #(drive_skew);
      apb_psel = 0;
      apb_penable = 0;
-@@ -1097,10 +1126,27 @@ module pascoite_ntb_tb;
+@@ -1097,10 +1143,27 @@ module pascoite_ntb_tb;
      table_write(10, {1'b0, 15'd0, window_base[10]});
      if (enable) begin
        enable_time = $realtime;
@@ -435,7 +484,30 @@ index 74fc65b..aaa546f 100644
    function automatic void choose_windows();
      for (int w = 0; w < 16; w++) begin
        window_base[w] = {4'h0, 20'(rand32(RNG_TEST)), 24'(rand32(RNG_TEST)) & 24'hFFF000};
-@@ -1391,6 +1437,8 @@ module pascoite_ntb_tb;
+@@ -1347,15 +1410,20 @@ module pascoite_ntb_tb;
+ 
+   task automatic counter_checks();
+     logic [31:0] value;
++    logic [31:0] timeouts;
+     reg_read(REG_LINES, value);
+     if (value != model.lines_taken)
+       model.fail($sformatf("LINES reads %0d, %0d lines taken", value, model.lines_taken));
+     reg_read(REG_WRITES, value);
+     if (value != model.writes_first)
+       model.fail($sformatf("WRITES reads %0d, %0d distinct writes seen on lk_tx", value, model.writes_first));
++    // A drop or a time-out empties the header FIFO (16 entries) of reads already counted, with at most two more on
++    // their way into it, so each can hide 18 issued reads from lk_tx.
++    reg_read(REG_TIMEOUTS, timeouts);
+     reg_read(REG_FLUSHES, value);
+-    if (value < model.flushes_seen)
+-      model.fail($sformatf("FLUSHES reads %0d, %0d flush reads seen on lk_tx", value, model.flushes_seen));
++    if (value < model.flushes_seen || value > model.flushes_seen + 18 * (model.drop_causes + timeouts))
++      model.fail($sformatf("FLUSHES reads %0d, %0d flush reads seen on lk_tx with %0d drops and %0d time-outs", value,
++                           model.flushes_seen, model.drop_causes, timeouts));
+     reg_read(REG_DONE, value);
+     if (value != model.reports)
+       model.fail($sformatf("DONE reads %0d, %0d reports seen", value, model.reports));
+@@ -1391,6 +1459,8 @@ module pascoite_ntb_tb;
    task automatic finish_run();
      wait_idle(60.0, "end of run");
      model.final_check();
@@ -444,7 +516,7 @@ index 74fc65b..aaa546f 100644
      if (check_counters)
        counter_checks();
      end_run();
-@@ -1479,6 +1527,66 @@ module pascoite_ntb_tb;
+@@ -1479,6 +1549,66 @@ module pascoite_ntb_tb;
      finish_run();
    endtask
  
@@ -511,7 +583,7 @@ index 74fc65b..aaa546f 100644
    // descriptors of 1, 4 and 16 writes, random ones, the sparse 64-line descriptor, back-pressure and reordering
    task automatic test_traffic();
      rtt_min = 40.0;
-@@ -1487,6 +1595,12 @@ module pascoite_ntb_tb;
+@@ -1487,6 +1617,12 @@ module pascoite_ntb_tb;
      tx_ready_bursty = 1;
      cw_gaps_enabled = 1;
      cw_gap_percent = 10;
@@ -524,7 +596,7 @@ index 74fc65b..aaa546f 100644
      for (int i = 0; i < 12 * scale / 100; i++) begin
        queue_writes_desc(1);
        queue_writes_desc(4);
-@@ -1503,6 +1617,10 @@ module pascoite_ntb_tb;
+@@ -1503,6 +1639,10 @@ module pascoite_ntb_tb;
      queue_desc(2, 0, 64, BE_SPARSE);
      queue_desc(3, 4096, 1, BE_FULL);
      wait_idle(40.0, "sparse descriptor");
@@ -535,7 +607,52 @@ index 74fc65b..aaa546f 100644
  
      // short descriptors back to back so that records are written while others retire
      tx_ready_percent = 100;
-@@ -1591,9 +1709,63 @@ module pascoite_ntb_tb;
+@@ -1526,9 +1666,44 @@ module pascoite_ntb_tb;
+     for (int i = 0; i < 60 * scale / 100; i++)
+       queue_writes_desc(chance(RNG_TEST, 50) ? 1 : 4);
+     zero_line_after_interval();
++    write_closed_when_link_idle();
+     finish_run();
+   endtask
+ 
++  // The first line of a descriptor is taken while the link side holds TLPs, so its write stays open to be
++  // joined. Once the link side has sent everything, the write must go out with no further line.
++  task automatic write_closed_when_link_idle();
++    int window;
++    int offset;
++    wait_idle(20.0, "before a write closed by an idle link");
++    rtt_min = 100.0;
++    rtt_max = 100.0;
++    tx_ready_percent = 0;
++    tx_ready_bursty = 0;
++    queue_writes_desc(1);
++    while (cw_queue.size() > 0 || cw_offering)
++      core_tick();
++    wait_ns(50.0);
++    wait_room();
++    window = urange(RNG_TEST, 0, 7);
++    offset = urange(RNG_TEST, 0, 255) * 256;
++    queue_line(local_address(window, offset), 0, BE_FULL, 0, 0, -1);
++    while (cw_queue.size() > 0 || cw_offering)
++      core_tick();
++    wait_ns(50.0);
++    if (model.next_new_item == model.item_paddr.size())
++      model.fail("bench: the line taken while the link side was busy was sent at once");
++    tx_ready_percent = 100;
++    wait_ns(400.0);
++    if (model.next_new_item != model.item_paddr.size())
++      model.fail($sformatf("%0d DWs taken on cw are not on lk_tx 400 ns after the link side began to empty, with no line following",
++                           model.item_paddr.size() - model.next_new_item));
++    queue_line(local_address(window, offset + 64), 1, BE_FULL, 0, 0, -1);
++    next_id++;
++    descs_queued++;
++    wait_idle(20.0, "write closed by an idle link");
++  endtask
++
+   // Descriptors whose last line has data in its first beat only. Where that beat leaves a write open, the
+   // write's header ends the descriptor, otherwise an end marker does, and one final flush read follows either way.
+   task automatic first_beat_last_lines();
+@@ -1591,9 +1766,63 @@ module pascoite_ntb_tb;
        queue_random_desc();
      wait_idle(40.0, "late completion");
      reg_expect(REG_ERROR_STATUS, 0, 32'hFF, "ERROR_STATUS after reordered completions");
@@ -599,7 +716,7 @@ index 74fc65b..aaa546f 100644
    // a sustained stream with some core resets at random points
    bit background_stop;
  
-@@ -1628,6 +1800,8 @@ module pascoite_ntb_tb;
+@@ -1628,6 +1857,8 @@ module pascoite_ntb_tb;
      repeat (4) @(posedge apb_clk);
      reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.QUIET after a core reset");
      reg_expect(REG_CPL_TIMEOUT, 256, 32'hFFFF, "CPL_TIMEOUT after a core reset");
@@ -608,7 +725,7 @@ index 74fc65b..aaa546f 100644
      wait_core(idle_cycles);
      if (idle_cycles > 0)
        reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.QUIET before CTRL.ENABLE is set");
-@@ -1716,6 +1890,7 @@ module pascoite_ntb_tb;
+@@ -1716,6 +1947,7 @@ module pascoite_ntb_tb;
      fork
        traffic_background();
      join_none
@@ -616,7 +733,7 @@ index 74fc65b..aaa546f 100644
      for (int r = 0; r < 3; r++) begin
        wait_ns(urange(RNG_TEST, 800, 2500));
        case (r)
-@@ -1730,6 +1905,9 @@ module pascoite_ntb_tb;
+@@ -1730,6 +1962,9 @@ module pascoite_ntb_tb;
            core_reset_now();
          end
        endcase
@@ -626,7 +743,7 @@ index 74fc65b..aaa546f 100644
        // completions of reads issued before the reset arrive in the quiet time
        fork
          after_core_reset(1);
-@@ -1744,6 +1922,9 @@ module pascoite_ntb_tb;
+@@ -1744,6 +1979,9 @@ module pascoite_ntb_tb;
      end
      background_stop = 1;
      wait_idle(40.0, "core resets");
@@ -636,7 +753,7 @@ index 74fc65b..aaa546f 100644
      slow_partner_after_core_reset();
      finish_run();
    endtask
-@@ -1923,6 +2104,7 @@ module pascoite_ntb_tb;
+@@ -1923,6 +2161,7 @@ module pascoite_ntb_tb;
          model.fail($sformatf("window %0d reads %h after apb resets, expected %h or one of %0d interrupted writes", w,
                               entry, shadow_table[w], shadow_possible[w].size()));
      end
@@ -644,15 +761,16 @@ index 74fc65b..aaa546f 100644
      finish_run();
    endtask
  
-@@ -1996,6 +2178,7 @@ module pascoite_ntb_tb;
+@@ -1996,6 +2235,8 @@ module pascoite_ntb_tb;
      wait_idle(40.0, "drops during replay");
      status_idle("STATUS when idle");
      drop_with_store_full();
 +    traffic_class_change_waits();
++    replay_beyond_tags();
      finish_run();
    endtask
  
-@@ -2025,6 +2208,61 @@ module pascoite_ntb_tb;
+@@ -2025,6 +2266,100 @@ module pascoite_ntb_tb;
                             tx_start_latest, model.drop_start_edges));
    endtask
  
@@ -711,10 +829,49 @@ index 74fc65b..aaa546f 100644
 +             model.tc_waits - waits, model.tc_changes - changes);
 +  endtask
 +
++  // Descriptors without data give a store of flush reads only. The partner answers late, so the reads take every
++  // tag, and lines stop once one more read waits in the store. lk_up then falls, and the replay has one read more
++  // than there are tags. That last read has to wait for a tag, and no later read can prove its descriptor.
++  task automatic replay_beyond_tags();
++    int reads;
++    int tags;
++    realtime start;
++    bit saturated;
++    wait_idle(40.0, "before a replay with more flush reads than tags");
++    set_timeout(512);
++    rtt_min = 5000.0;
++    rtt_max = 5000.0;
++    tx_ready_percent = 100;
++    tags = model.flushes_seen;
++    reads = model.flushes_seen;
++    saturated = 0;
++    for (int i = 0; i < 200 && !saturated; i++) begin
++      queue_desc(urange(RNG_TEST, 0, 7), 64 * i, 1, BE_ZERO_LINE);
++      start = $realtime;
++      while ((cw_queue.size() > 0 || cw_offering) && $realtime - start < 200.0)
++        core_tick();
++      start = $realtime;
++      while (model.flushes_seen == reads && $realtime - start < 100.0)
++        core_tick();
++      saturated = model.flushes_seen == reads;
++      reads = model.flushes_seen;
++    end
++    tags = reads - tags;
++    if (!saturated || cw_queue.size() > 0 || cw_offering)
++      model.fail($sformatf("bench: flush reads did not stop at the tag count (%0d reads, lines still queued %0b)", tags,
++                           cw_queue.size() > 0 || cw_offering));
++    set_link(0);
++    link_drops_expected++;
++    wait_ns(100.0);
++    set_link(1);
++    wait_idle(40.0, "replay with more flush reads than tags");
++    $display("replay beyond the tags: %0d tags, %0d flush reads sent after the drop", tags, model.flushes_seen - reads);
++  endtask
++
    task automatic status_idle(string what);
      logic [31:0] value;
      wait_ns(50.0);
-@@ -2033,6 +2271,8 @@ module pascoite_ntb_tb;
+@@ -2033,6 +2368,8 @@ module pascoite_ntb_tb;
        model.fail($sformatf("%s reads %h: LINK_UP %0b REPLAY %0b QUIET %0b IDLE %0b epoch %0d entries %0d, expected link up, idle, epoch %0d",
                             what, value, value[0], value[1], value[2], value[3], value[10:8], value[31:16],
                             model.cur_epoch));
@@ -723,7 +880,7 @@ index 74fc65b..aaa546f 100644
    endtask
  
    // lk_up falls with the store full and lines waiting, then the replay runs with a fast partner
-@@ -2077,7 +2317,8 @@ module pascoite_ntb_tb;
+@@ -2077,7 +2414,8 @@ module pascoite_ntb_tb;
      error_percent = 15;
      tx_ready_percent = 90;
      reg_write(REG_IRQ_MASK, 32'h01);
@@ -733,7 +890,7 @@ index 74fc65b..aaa546f 100644
      if (apb_irq)
        model.fail("apb_irq is 1 with no error");
  
-@@ -2177,12 +2418,23 @@ module pascoite_ntb_tb;
+@@ -2177,12 +2515,23 @@ module pascoite_ntb_tb;
      join_none
      for (int k = 0; k < 5; k++) begin
        wait_ns(urange(RNG_TEST, 500, 1500));
@@ -757,7 +914,7 @@ index 74fc65b..aaa546f 100644
      reg_read(REG_TIMEOUTS, value);
      if (value < withheld_count)
        model.fail($sformatf("TIMEOUTS reads %0d after %0d withheld completions", value, withheld_count));
-@@ -2341,8 +2593,10 @@ module pascoite_ntb_tb;
+@@ -2341,8 +2690,10 @@ module pascoite_ntb_tb;
      cw_gap_percent = 15;
      rx_gap_percent = 20;
      background_stop = 0;
@@ -768,7 +925,7 @@ index 74fc65b..aaa546f 100644
      join_none
      for (int k = 0; k < 10; k++) begin
        int pick;
-@@ -2369,8 +2623,15 @@ module pascoite_ntb_tb;
+@@ -2369,8 +2720,15 @@ module pascoite_ntb_tb;
        else
          tx_ready_percent = urange(RNG_TEST, 50, 100);
      end
