@@ -146,7 +146,9 @@ foreach register [dict get $patch new_registers] {
   if {![regexp {^DFFHQN(x[123])_(ASAP7_75t_\w+)$} [dict get $register master] -> drive flavour]} {
     error "no scan twin for [dict get $register master]"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_$flavour] [dict get $register name]]
+  # the database keeps bit indices of flattened names escaped, as in the start's own registers
+  set name [string map {[ \\[ ] \\]} [dict get $register name]]
+  set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_$flavour] $name]
   dict for {pin reference} [dict get $register inputs] {
     if {$pin ne "CLK"} {
       connect_input $inst $pin $reference
