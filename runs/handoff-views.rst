@@ -1,6 +1,25 @@
 Hand-off views
 ==============
 
+Release 1.1
+-----------
+
+The views of release 1.1 were built by ``make handoff`` in the checkout of its run of record (commit 8ec6869), from the layout of ECO 1 (build/eco1/layout), and ``flow/check_handoff.py`` passed every item::
+
+    PASS lef ports: 1311 signal pins for 1311 ports
+    PASS lef supply VDD: USE POWER, 19 straps on M9 (19 in the DEF)
+    PASS sdc pascoite_ntb_func_ss slack: the slack of each of 58578 endpoints as with the constraints (core_clk setup 21.69 ps)
+    PASS liberty pascoite_ntb_func_ss against routed: 60 port times within 1.0 ps or on the safe side
+         note: model pessimistic at lk_rx_valid setup +1.07 ps
+    PASS liberty pascoite_ntb_shift_ss against routed: 58 port times within 1.0 ps or on the safe side
+         note: model pessimistic at lk_rx_data[0] hold (model only), lk_rx_data[0] setup (model only), lk_rx_sop hold +63.19 ps, lk_rx_valid setup +1.07 ps
+    all checks passed
+
+The LEF written from release 1.0's layout in the same checkout is byte for byte release 1.1's, since the change keeps every pin and the outline. The Liberty models keep release 1.0's arcs, with the figures of the changed layout. The GDS is 100.4 MB, the netlist 22.6 MB, each SPEF 73.0 MB, the Liberty models 2.71 to 2.80 MB and the SDCs 403 to 407 kB.
+
+Release 1.0
+-----------
+
 The views of record were built by ``make handoff`` from the routed layout of commit a75f750, whose DEF, netlist and SPEF are byte for byte those of the closure run (runs/signoff-closure.rst) and whose GDS differs only in the time stamps of its library and cell records, and ``flow/check_handoff.py`` passed every item::
 
     PASS lef ports: 1311 signal pins for 1311 ports

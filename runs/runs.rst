@@ -86,3 +86,33 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 55,328
      - 9,102
+   * - :doc:`eco1`, first routed trial (cones by the synthesized names, repair with cell moves and pin swaps)
+     - before fb50ca1
+     - ECO routed, equivalence FAIL on two store registers
+     - +6.5 / +138.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 55,478
+     - 9,120
+   * - :doc:`eco1`, cones against the released netlist, first whole sign-off of both configurations
+     - bd0e232
+     - ECO routed, sign-off parasitics FAIL on the new registers' 23 nets
+     - +21.1 / +138.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 55,469
+     - 9,120
+   * - :doc:`eco1`, run of record of release 1.1
+     - 8ec6869
+     - ECO routed, GDS, whole sign-off of both configurations PASS, hand-off views
+     - +21.1 / +138.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 55,469
+     - 9,119

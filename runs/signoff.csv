@@ -14,3 +14,18 @@ pascoite_ntb,setup_slack_ns,0.036549
 pascoite_ntb,synth_cells,46745
 pascoite_ntb,timed_endpoints,58670
 pascoite_ntb,wire_length_um,464874
+pascoite_ntb_eco1,bench_link_throughput_pct,88.89
+pascoite_ntb_eco1,bench_write_latency_ns,12.681
+pascoite_ntb_eco1,cell_area_um2,9119.47
+pascoite_ntb_eco1,core_area_um2,30092.3
+pascoite_ntb_eco1,die_area_um2,30857
+pascoite_ntb_eco1,excepted_endpoints,7238
+pascoite_ntb_eco1,exceptions,33
+pascoite_ntb_eco1,hold_slack_ns,0.008396
+pascoite_ntb_eco1,max_delays_ns,16.943
+pascoite_ntb_eco1,period_ns,0.943
+pascoite_ntb_eco1,power_mw,87.4319
+pascoite_ntb_eco1,setup_slack_ns,0.027535
+pascoite_ntb_eco1,synth_cells,47104
+pascoite_ntb_eco1,timed_endpoints,58698
+pascoite_ntb_eco1,wire_length_um,470176
