@@ -211,7 +211,7 @@ Hand-off views
 Releases and changes
 --------------------
 
-Release 1.0 is the layout that ``make`` builds from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database. For the chip, only registers and the header bits of TLPs change. The ports, pins, pin order, outline, power grid, clock ports and every timing model's arcs stay as they were, so release 1.1's LEF equals release 1.0's and its Liberty differs only in figures within the repair's margin.
+Release 1.0 is the layout that ``make`` builds from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database. For the chip, only registers and the header bits of TLPs change. The ports, pins, pin order, outline, power grid and clock ports stay as they were, so release 1.1's LEF equals release 1.0's, and its timing models have the same arcs with figures from the changed layout (runs/handoff-views.rst).
 
 ECO 1 is an all-layer change. The layout has no spare cells, so the new gates and registers take free sites beside their loads, where fill gives way, and are routed on every layer. Every cell of release 1.0 keeps its place, and gates that the change leaves without a load stay in place, unloaded. A later metal-only change would need spare cells placed before routing and spread over the block, with their inputs tied and kept from optimization, and a change small enough to be made from them and from these unloaded gates. The base layers (every cell and its place, fill included) must then stay as they are, which signoff's frozen check holds with base_layers.
 

@@ -290,7 +290,7 @@ Resets of one domain
 Register map
 ------------
 
-Every register is 32 bits. Reset values are 0 unless given.
+Every register is 32 bits. Reset values are 0 unless given, and bits that the table does not list read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
