@@ -71,7 +71,7 @@ Both configurations were signed off side by side in the run of record::
     PASS  mutants      15 of 15 items passed
     PASS  goals        8 of 8 items passed
 
-Both record checks wrote their figures to runs/signoff.csv in that run rather than comparing them (release 1.0's came out as recorded before).
+Both record checks wrote their figures to runs/signoff.csv in that run rather than comparing them (release 1.0's came out as recorded before). ``signoff run signoff/pascoite_ntb_eco1.toml --release`` then ran on the same checkout and build against those figures and ended in ``SIGNOFF PASS pascoite_ntb_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,6 @@ The patched bench was run once on release 1.0's RTL, with the other runs' settin
 Not checked
 -----------
 
-- ``signoff run signoff/pascoite_ntb_eco1.toml --release`` on the checkout of the run of record, with the figures that it recorded: started on that checkout once the figures were recorded, with 24 checks passed and none failed when this record was written; it had not ended, so it is not claimed here.
 - flow/eco_check.py compares the changed layout with the new netlist on random patterns only. The proof is sign-off's equivalence check, which passed.
 - Mutants 11 and 108 of the ECO configuration survive, with reasoning and no proof that no output can show them.
 - The Liberty models of release 1.1 were checked against its own routed timing, not figure by figure against release 1.0's.
