@@ -3,6 +3,7 @@ module ntb_regs
 (
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic reset_seen,
 
   // request from the APB interface, address and data held while reg_req is high
   input  logic reg_req,
@@ -38,6 +39,7 @@ module ntb_regs
   input  logic [EPOCH_BITS-1:0] st_epoch,
   input  logic [STORE_POS_BITS-1:0] st_store_count,
   input  logic [31:0] st_flush_data,
+  input  logic store_empty,
 
   // configuration
   output logic cfg_enable,
@@ -45,6 +47,8 @@ module ntb_regs
   output logic [ADDR_BITS-1:2] cfg_flush_addr,
   output logic [15:0] cfg_requester_id,
   output logic [15:0] cfg_cpl_timeout,
+  output logic cfg_no_snoop,
+  output logic [2:0] cfg_tc_in_use,
 
   // window table access
   output logic tbl_req,
@@ -102,6 +106,9 @@ module ntb_regs
   // registers
   logic ctrl_enable;
   logic ctrl_irq_enable;
+  logic ctrl_no_snoop;
+  logic [2:0] ctrl_traffic_class;
+  logic [2:0] tc_in_use;
   logic [5:0] window_log2;
   logic [31:2] flush_addr_low;
   logic [15:0] flush_addr_high;
@@ -204,6 +211,8 @@ module ntb_regs
     if (!core_rst_n) begin
       ctrl_enable <= 1'b0;
       ctrl_irq_enable <= 1'b0;
+      ctrl_no_snoop <= 1'b0;
+      ctrl_traffic_class <= 3'd0;
       window_log2 <= LOG2_MIN;
       flush_addr_low <= '0;
       flush_addr_high <= '0;
@@ -221,6 +230,8 @@ module ntb_regs
         ADDR_CTRL: begin
           ctrl_enable <= access_wdata[0];
           ctrl_irq_enable <= access_wdata[1];
+          ctrl_no_snoop <= access_wdata[2];
+          ctrl_traffic_class <= access_wdata[6:4];
         end
         ADDR_WINDOW_SIZE: begin
           if (access_wdata[5:0] < LOG2_MIN) begin
@@ -258,6 +269,15 @@ module ntb_regs
         default: begin
         end
       endcase
+    end
+  end
+
+  // traffic class in use, taken over only while the store is empty
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tc_in_use <= 3'd0;
+    end else if (store_empty) begin
+      tc_in_use <= ctrl_traffic_class;
     end
   end
 
@@ -302,10 +322,10 @@ module ntb_regs
     read_value = '0;
     case (access_address)
       ADDR_CTRL: begin
-        read_value = {30'd0, ctrl_irq_enable, ctrl_enable};
+        read_value = {25'd0, ctrl_traffic_class, 1'b0, ctrl_no_snoop, ctrl_irq_enable, ctrl_enable};
       end
       ADDR_STATUS: begin
-        read_value = {6'd0, st_store_count, 5'd0, st_epoch, 4'd0, st_idle, st_quiet, st_replay, st_link_up};
+        read_value = {6'd0, st_store_count, 5'd0, st_epoch, 1'b0, tc_in_use, st_idle, st_quiet, st_replay, st_link_up};
       end
       ADDR_WINDOW_SIZE: begin
         read_value = {26'd0, window_log2};
@@ -376,5 +396,14 @@ module ntb_regs
   assign cfg_flush_addr = {flush_addr_high, flush_addr_low};
   assign cfg_requester_id = requester_id;
   assign cfg_cpl_timeout = cpl_timeout == '0 ? 16'd1 : cpl_timeout;
+  assign cfg_no_snoop = ctrl_no_snoop;
+  assign cfg_tc_in_use = tc_in_use;
+
+  // assertions
+  tc_in_use_changes_when_empty : assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    (tc_in_use == $past(tc_in_use)) || $past(store_empty));
+
+  tc_in_use_from_ctrl : assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    (tc_in_use == $past(tc_in_use)) || (tc_in_use == $past(ctrl_traffic_class)));
 
 endmodule

@@ -6,6 +6,7 @@ module ntb_splitter
   input  logic                    reset_seen,
 
   input  logic [15:0]             cfg_requester_id,
+  input  logic                    cfg_no_snoop,
   input  logic                    link_busy,
 
   input  logic                    tr_valid,
@@ -296,6 +297,7 @@ module ntb_splitter
     header = '0;
     header[31:29] = 3'b011;
     header[28:24] = 5'b00000;
+    header[12] = cfg_no_snoop;
     header[9:0] = {3'b000, write_length};
     header[63:48] = cfg_requester_id;
     header[47:40] = 8'h00;

@@ -18,6 +18,7 @@ module ntb_store
   output logic                      flush_ready,
   input  logic [127:0]              flush_hdr,
   input  logic [DESC_ID_BITS:0]     flush_seq,
+  input  logic [2:0]                cfg_tc_in_use,
 
   input  logic [EPOCH_BITS-1:0]     epoch,
   input  logic                      link_drop,
@@ -49,6 +50,7 @@ module ntb_store
 
   output logic                      st_idle,
   output logic [STORE_POS_BITS-1:0] st_store_count,
+  output logic                      store_empty,
   output logic                      ev_flush
 );
 
@@ -190,6 +192,14 @@ module ntb_store
     return result;
   endfunction
 
+  // traffic class of a header or flush, taken as it enters the store
+  function automatic logic [127:0] with_class(input logic [127:0] header, input logic [2:0] traffic_class);
+    logic [127:0] result;
+    result = header;
+    result[22:20] = traffic_class;
+    return result;
+  endfunction
+
   // occupancy
   assign count = head_q - tail_q;
   assign free = STORE_POS_BITS'(STORE_ENTRIES) - count;
@@ -268,8 +278,8 @@ module ntb_store
   assign payload_pos = head_q + STORE_POS_BITS'(flush_valid) + STORE_POS_BITS'(entry_first);
   assign new_candidate = writable & (flush_valid | (entry_valid & item_header));
   assign new_pos = flush_valid ? head_q[STORE_INDEX_BITS-1:0] : open_pos_q[STORE_INDEX_BITS-1:0];
-  assign new_data = flush_valid ? {entry_meta(64'd0, 4'd0, 1'b1, flush_seq), flush_hdr}
-                                : {entry_meta(open_dwen_q, entry_beats, 1'b0, '0), entry_hdr};
+  assign new_data = flush_valid ? {entry_meta(64'd0, 4'd0, 1'b1, flush_seq), with_class(flush_hdr, cfg_tc_in_use)}
+                                : {entry_meta(open_dwen_q, entry_beats, 1'b0, '0), with_class(entry_hdr, cfg_tc_in_use)};
 
   assign side_drain = side_valid_q & !(payload_candidate & (payload_pos[0] == side_pos_q[0]));
   assign new_direct = new_candidate
@@ -546,11 +556,11 @@ module ntb_store
     end
 
     if (live && flush_valid) begin
-      hw_hdr <= with_tag(flush_hdr, tag);
+      hw_hdr <= with_tag(with_class(flush_hdr, cfg_tc_in_use), tag);
       hw_beats <= 4'd0;
       hw_epoch <= epoch;
     end else if (live && entry_valid && item_header) begin
-      hw_hdr <= entry_hdr;
+      hw_hdr <= with_class(entry_hdr, cfg_tc_in_use);
       hw_beats <= entry_beats;
       hw_epoch <= epoch;
     end else if (replay_active && read_valid_q && read_flush) begin
@@ -579,6 +589,10 @@ module ntb_store
     end
   end
 
+  // The traffic class in use may change only in a cycle in which the store and its side buffer hold nothing and
+  // take nothing, so that every entry held carries the class in use.
+  assign store_empty = (head_q == tail_q) & !side_valid_q & !payload_write & !new_write;
+
   // assertions
   assign prove_offset = prove_pos - tail_q;
   assign send_offset = send_q - tail_q;
@@ -597,6 +611,12 @@ module ntb_store
 
   header_closes_open_write : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
     !(item_take && item_header) || (open_valid_q && (entry_beats == open_beats_q)));
+
+  class_held_with_entries : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
+    (cfg_tc_in_use == $past(cfg_tc_in_use)) || $past(head_q == tail_q));
+
+  open_write_held : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
+    !open_valid_q || (head_q != tail_q));
 
   replay_reads_only_held_entries : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
     !read_issue || (send_offset < count));

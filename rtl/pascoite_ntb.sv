@@ -220,6 +220,9 @@ module pascoite_ntb
   logic [ADDR_BITS-1:2] cfg_flush_addr;
   logic [15:0] cfg_requester_id;
   logic [15:0] cfg_cpl_timeout;
+  logic cfg_no_snoop;
+  logic [2:0] cfg_tc_in_use;
+  logic store_empty;
   logic st_replay;
   logic st_idle;
   logic [STORE_POS_BITS-1:0] st_store_count;
@@ -333,6 +336,7 @@ module pascoite_ntb
     .rst_n_sync(core_reset_n),
     .reset_seen(core_reset_seen),
     .cfg_requester_id(cfg_requester_id),
+    .cfg_no_snoop(cfg_no_snoop),
     .link_busy(link_busy),
     .tr_valid(tr_valid),
     .tr_ready(tr_ready),
@@ -398,6 +402,7 @@ module pascoite_ntb
     .flush_ready(flush_ready),
     .flush_hdr(flush_hdr),
     .flush_seq(flush_seq),
+    .cfg_tc_in_use(cfg_tc_in_use),
     .epoch(epoch),
     .link_drop(link_drop),
     .replay_start(replay_start),
@@ -424,6 +429,7 @@ module pascoite_ntb
     .hw_space(hw_space),
     .st_idle(st_idle),
     .st_store_count(st_store_count),
+    .store_empty(store_empty),
     .ev_flush(ev_flush)
   );
 
@@ -658,6 +664,7 @@ module pascoite_ntb
   ntb_regs u_regs (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .reset_seen(core_reset_seen),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -687,11 +694,14 @@ module pascoite_ntb
     .st_epoch(epoch),
     .st_store_count(st_store_count),
     .st_flush_data(st_flush_data),
+    .store_empty(store_empty),
     .cfg_enable(cfg_enable),
     .cfg_window_log2(cfg_window_log2),
     .cfg_flush_addr(cfg_flush_addr),
     .cfg_requester_id(cfg_requester_id),
     .cfg_cpl_timeout(cfg_cpl_timeout),
+    .cfg_no_snoop(cfg_no_snoop),
+    .cfg_tc_in_use(cfg_tc_in_use),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),
     .tbl_index(tbl_index),

@@ -56,6 +56,7 @@ package ntb_ref_model_pkg;
     bit resent;
     bit replay_allowed;
     int final_seq = -1;
+    bit [1:0] no_snoop_seen;
   endclass
 
   // one TLP of the store stream, in the order the block keeps it
@@ -73,6 +74,14 @@ package ntb_ref_model_pkg;
     int status = -1;
     longint position;
     int entries_before;
+    realtime freed_time = -1;
+  endclass
+
+  // a value written to CTRL, in effect from some time between begin_time and end_time (-1 while in flight)
+  class ntb_ctrl_version;
+    logic [31:0] value;
+    realtime begin_time;
+    realtime end_time = -1;
   endclass
 
   // a flush read as the partner received it
@@ -114,6 +123,7 @@ package ntb_ref_model_pkg;
     int item_line[$];
     bit item_proven[$];
     int item_sends[$];
+    realtime item_time[$];
     int line_count;
     bit line_half;
     logic [47:0] half_addr;
@@ -148,6 +158,7 @@ package ntb_ref_model_pkg;
     int drop_start_edges = 8;
     int tag_owner [int];
     realtime recent_completions[$];
+    int drop_causes;
 
     // partner log of received TLPs
     int log_seq[$];
@@ -158,6 +169,16 @@ package ntb_ref_model_pkg;
     realtime latest_proof_read_time = -1;
     realtime latest_error_read_time = -1;
     bit strict_status;
+
+    // CTRL writes in order, and the oldest of them that a later header may still carry. settle_ns covers a
+    // completion's crossing to K2 with the completion FIFO full.
+    ntb_ctrl_version ctrl_versions[$];
+    int no_snoop_floor;
+    int tc_floor;
+    real settle_ns = 40.0;
+    int no_snoop_mixed;
+    int tc_changes;
+    int tc_waits;
 
     // reports
     int next_report;
@@ -203,6 +224,7 @@ package ntb_ref_model_pkg;
       item_line.delete();
       item_proven.delete();
       item_sends.delete();
+      item_time.delete();
       stream.delete();
       line_half = 0;
       open_desc = -1;
@@ -226,13 +248,20 @@ package ntb_ref_model_pkg;
       stale_certain = 0;
       stale_possible = 0;
       cause_times.delete();
+      drop_causes = 0;
       for (int e = 0; e < 8; e++)
         last_epoch_seen[e] = -1;
     endfunction
 
     function new();
+      ntb_ctrl_version reset_value;
       generation = -1;
       start_generation();
+      reset_value = new();
+      reset_value.value = 0;
+      reset_value.begin_time = 0;
+      reset_value.end_time = 0;
+      ctrl_versions.push_back(reset_value);
     endfunction
 
     // After lk_up falls, up to five core_clk edges pass until the outbound FIFO's run flag falls: the edge that
@@ -256,6 +285,7 @@ package ntb_ref_model_pkg;
       count_recent_completions(t);
       last_cause_time = t;
       cause_times.push_back(t);
+      drop_causes++;
       for (int d = next_report; d < descs.size(); d++)
         if (!descs[d].reported && !descs[d].dropped)
           descs[d].replay_allowed = 1;
@@ -269,8 +299,15 @@ package ntb_ref_model_pkg;
       recent_completions.delete();
     endfunction
 
-    // core reset asserted: every unreported descriptor is dropped
+    // core reset asserted: every unreported descriptor is dropped, and CTRL returns to 0 once the reset has passed
+    // the synchronizer
     function void core_reset(realtime t);
+      ntb_ctrl_version reset_value;
+      reset_value = new();
+      reset_value.value = 0;
+      reset_value.begin_time = t;
+      reset_value.end_time = t + 5 * core_period;
+      ctrl_versions.push_back(reset_value);
       for (int d = next_report; d < descs.size(); d++)
         if (!descs[d].reported && !descs[d].dropped) begin
           descs[d].dropped = 1;
@@ -330,6 +367,7 @@ package ntb_ref_model_pkg;
             item_line.push_back(line_count);
             item_proven.push_back(0);
             item_sends.push_back(0);
+            item_time.push_back(t);
           end
       d.end_item = item_paddr.size();
       if (addr[5])
@@ -414,7 +452,7 @@ package ntb_ref_model_pkg;
       dw1 = hdr[63:32];
       n = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
       addr = longint'({hdr[95:64], hdr[127:98], 2'b00});
-      if ((dw0 & 32'h00FF_FC00) != 0)
+      if ((dw0 & 32'h008F_EC00) != 0)
         fail($sformatf("MWr DW0 %h has reserved or attribute bits set", dw0));
       if (dw1[31:16] != requester_id)
         fail($sformatf("MWr requester ID %h, expected %h", dw1[31:16], requester_id));
@@ -447,8 +485,10 @@ package ntb_ref_model_pkg;
       logic [31:0] dw1;
       dw0 = hdr[31:0];
       dw1 = hdr[63:32];
-      if ((dw0 & 32'h1F77_FFFF) != 32'h0000_0001)
+      if ((dw0 & 32'h1F07_EFFF) != 32'h0000_0001)
         fail($sformatf("flush read DW0 %h", dw0));
+      if (dw0[12])
+        fail($sformatf("flush read DW0 %h carries No Snoop", dw0));
       if (dw1[31:16] != requester_id)
         fail($sformatf("flush read requester ID %h, expected %h", dw1[31:16], requester_id));
       if (dw1[7:0] != 8'h0F)
@@ -538,6 +578,131 @@ package ntb_ref_model_pkg;
         if (item_sends[g] > 1)
           descs[item_desc[g]].resent = 1;
       end
+    endfunction
+
+    function ntb_ctrl_version ctrl_write_begin(logic [31:0] value, realtime t);
+      ntb_ctrl_version written;
+      written = new();
+      written.value = value;
+      written.begin_time = t;
+      ctrl_versions.push_back(written);
+      return written;
+    endfunction
+
+    // a write that ends with an error never reached the register
+    function void ctrl_write_end(ntb_ctrl_version written, realtime t, bit taken);
+      written.end_time = t;
+      if (!taken)
+        foreach (ctrl_versions[k])
+          if (ctrl_versions[k] == written) begin
+            ctrl_versions.delete(k);
+            break;
+          end
+    endfunction
+
+    // CTRL version k can have been in effect at some time from lo to hi, each write taking effect up to lag later
+    function bit ctrl_possible(int k, realtime lo, realtime hi, real lag);
+      if (ctrl_versions[k].begin_time > hi)
+        return 0;
+      if (k + 1 < ctrl_versions.size() && ctrl_versions[k+1].end_time >= 0
+          && ctrl_versions[k+1].end_time + lag < lo)
+        return 0;
+      return 1;
+    endfunction
+
+    function string ctrl_choices(int shift, int width, realtime lo, realtime hi, real lag, int floor);
+      string text;
+      text = "";
+      for (int k = floor; k < ctrl_versions.size(); k++)
+        if (ctrl_possible(k, lo, hi, lag))
+          text = {text, $sformatf(" %0d", (ctrl_versions[k].value >> shift) & ((1 << width) - 1))};
+      return text == "" ? " none" : text;
+    endfunction
+
+    // A header is built in C4, at the earliest two core_clk cycles after its last beat was taken. It is built at
+    // the latest two core_clk cycles (C5 and the write pointer register) and two link_clk cycles (the pointer
+    // synchronizer) before its TLP is first offered on lk_tx.
+    function realtime built_by(realtime offered);
+      return offered - 2 * core_period - 2 * link_period;
+    endfunction
+
+    // No Snoop of a first send: CTRL.NO_SNOOP in some cycle from lo to hi, never older than a value already sent.
+    // A header built in the cycle after a CTRL write takes the new value, so no lag is allowed.
+    function void check_no_snoop(ntb_entry e, realtime lo, realtime hi);
+      bit no_snoop;
+      no_snoop = e.hdr[12];
+      for (int k = no_snoop_floor; k < ctrl_versions.size(); k++)
+        if (ctrl_versions[k].value[2] == no_snoop && ctrl_possible(k, lo, hi, 0)) begin
+          no_snoop_floor = k;
+          return;
+        end
+      fail($sformatf("MWr at %h has No Snoop %0d, but CTRL.NO_SNOOP while its header could be built (%0.1f to %0.1f ns) was%s",
+                     {e.hdr[95:64], e.hdr[127:98], 2'b00}, no_snoop, lo, hi,
+                     ctrl_choices(2, 1, lo, hi, 0, no_snoop_floor)));
+    endfunction
+
+    // TC of a first send, at store position stream.size(). The TC in use loads CTRL.TC only while the store is
+    // empty, so it may change only after the completion of the read before this entry was taken. It must follow
+    // CTRL.TC once that completion has freed the store before this entry's first data came in, that is settle_ns
+    // before. The TC in use lags CTRL.TC by a cycle. first_taken is -1 where no data marks the entry's arrival.
+    function void check_traffic_class(ntb_entry e, realtime first_taken, realtime hi);
+      int tc;
+      int previous_tc;
+      ntb_entry previous;
+      bit may_change;
+      bit must_follow;
+      bit kept;
+      realtime empty_from;
+      realtime latest_effect;
+      string what;
+      tc = int'(e.hdr[22:20]);
+      what = e.is_read ? "flush read" : $sformatf("MWr at %h", {e.hdr[95:64], e.hdr[127:98], 2'b00});
+      previous = stream.size() > 0 ? stream[stream.size()-1] : null;
+      previous_tc = previous != null ? int'(previous.hdr[22:20]) : -1;
+      if (previous == null) begin
+        may_change = 1;
+        must_follow = first_taken >= 0;
+        empty_from = first_taken;
+      end
+      else begin
+        may_change = previous.is_read && previous.freed_time >= 0 && previous.freed_time < hi;
+        must_follow = may_change && first_taken >= 0 && first_taken > previous.freed_time + settle_ns;
+        empty_from = must_follow ? first_taken : previous.freed_time;
+      end
+      if (!may_change && tc != previous_tc) begin
+        if (e.is_read && !previous.is_read)
+          fail($sformatf("flush read carries TC %0d, the writes before it TC %0d", tc, previous_tc));
+        else
+          fail($sformatf("%s has TC %0d while the store still holds entry %0d with TC %0d", what, tc,
+                         stream.size() - 1, previous_tc));
+        return;
+      end
+      kept = !must_follow && tc == previous_tc;
+      for (int k = tc_floor; k < ctrl_versions.size(); k++) begin
+        if (ctrl_versions[k].value[6:4] != tc)
+          continue;
+        if (kept ? ctrl_versions[k].begin_time <= hi : ctrl_possible(k, empty_from, hi, core_period)) begin
+          if (previous != null && tc != previous_tc)
+            tc_changes++;
+          latest_effect = first_taken >= 0 ? first_taken : hi;
+          for (int j = ctrl_versions.size() - 1; j >= 0; j--)
+            if (ctrl_versions[j].end_time >= 0 && ctrl_versions[j].end_time < latest_effect) begin
+              if (ctrl_versions[j].value[6:4] != tc)
+                tc_waits++;
+              break;
+            end
+          tc_floor = k;
+          return;
+        end
+      end
+      if (must_follow)
+        fail($sformatf("%s has TC %0d, but the store was empty at %0.1f ns and CTRL.TC from then to %0.1f ns was%s", what,
+                       tc, previous != null ? previous.freed_time + settle_ns : first_taken, hi,
+                       ctrl_choices(4, 3, empty_from, hi, core_period, tc_floor)));
+      else
+        fail($sformatf("%s has TC %0d, but the TC in use could only be%s%s", what, tc,
+                       previous_tc >= 0 ? $sformatf(" %0d or", previous_tc) : "",
+                       ctrl_choices(4, 3, empty_from, hi, core_period, tc_floor)));
     endfunction
 
     // Epoch from a flush tag, at the time the read was first offered. Every change uses up a drop cause of its
@@ -672,6 +837,7 @@ package ntb_ref_model_pkg;
             fail($sformatf("flush read re-issued with its old tag %h", tag));
           e.tag = tag;
           e.delivered = 0;
+          e.freed_time = -1;
           note_epoch(tag, offered);
           tag_owner[tag] = send_ptr;
         end
@@ -694,6 +860,7 @@ package ntb_ref_model_pkg;
         end
         else if (!intermediate_allowed(entries_since_flush) && !finals_move_on(e))
           fail($sformatf("flush read after %0d entries that ends no descriptor", entries_since_flush));
+        check_traffic_class(e, e.desc >= 0 ? descs[e.desc].close_time : -1, built_by(offered));
         note_epoch(tag, offered);
         tag_owner[tag] = stream.size();
         entries_since_flush = 0;
@@ -719,6 +886,13 @@ package ntb_ref_model_pkg;
                          next_final_desc));
         if (entries_since_flush >= FLUSH_INTERVAL)
           fail($sformatf("write after %0d store entries with no flush read", entries_since_flush));
+        check_no_snoop(e, item_time[next_new_item + e.count - 1] + 2 * core_period, built_by(offered));
+        check_traffic_class(e, item_time[next_new_item], built_by(offered));
+        if (descs[e.desc].no_snoop_seen != 2'b11) begin
+          descs[e.desc].no_snoop_seen[hdr[12]] = 1;
+          if (descs[e.desc].no_snoop_seen == 2'b11)
+            no_snoop_mixed++;
+        end
         cut_start = item_paddr[next_new_item];
         check_cut(next_new_item + e.count - 1);
         next_new_item += e.count;
@@ -782,6 +956,8 @@ package ntb_ref_model_pkg;
         e.delivered = 1;
         e.status = r.status;
       end
+      if (e.tag == r.tag && epoch == cur_epoch && !r.withheld)
+        e.freed_time = $realtime;
       if (!session_mark.exists(r.session))
         return;
       for (int i = session_mark[r.session]; i < r.log_index; i++) begin

@@ -116,8 +116,13 @@ module pascoite_ntb_tb;
   bit four_state;
   int scale = 100;
 
+  // CTRL as the bench writes it; every run sends with a traffic class other than 0 and with No Snoop
+  logic [2:0] ctrl_tc;
+  bit ctrl_no_snoop = 1;
+  bit ctrl_irq;
+
   // random numbers: one generator per process group, so stimulus does not move when another group draws more
-  int unsigned rng_state [6];
+  int unsigned rng_state [7];
 
   function automatic int unsigned rand32(int stream_index);
     int unsigned x;
@@ -143,6 +148,7 @@ module pascoite_ntb_tb;
   localparam int RNG_DATA = 3;
   localparam int RNG_READY = 4;
   localparam int RNG_RECEIVE = 5;
+  localparam int RNG_FIELDS = 6;
 
   // plusargs and clocks
   initial begin
@@ -151,12 +157,13 @@ module pascoite_ntb_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("scale=%d", scale));
     four_state = $test$plusargs("four_state");
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       rng_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       void'(rand32(i));
     model = new();
     model.set_clocks(core_period, link_period);
+    ctrl_tc = 3'(1 + seed % 7);
   end
 
   initial begin : core_clock
@@ -283,10 +290,13 @@ module pascoite_ntb_tb;
   int core_ready_rise_cycle = -1;
   realtime first_ready_after_release = -1;
   bit cw_ready_last;
+  int beats_at_ready_rise;
 
   always @(posedge core_clk) begin
-    if (cw_ready && !cw_ready_last && core_release_time >= 0 && first_ready_after_release < 0)
+    if (cw_ready && !cw_ready_last && core_release_time >= 0 && first_ready_after_release < 0) begin
       first_ready_after_release = $realtime;
+      beats_at_ready_rise += cw_valid;
+    end
     cw_ready_last = cw_ready;
     if (cw_valid && cw_ready) begin
       if (core_generation_pending) begin
@@ -386,10 +396,14 @@ module pascoite_ntb_tb;
   int tx_offer_core_cycle;
   realtime tx_offer_time;
 
+  // the first TLP after a core reset carries the fields written after it
+  bit fields_due;
+
   task automatic tx_new_generation();
     if (tx_in_tlp)
       model.fail("a TLP was still open on lk_tx when new lines were taken after a core reset");
     tx_sop_forbidden = 0;
+    fields_due = 1;
   endtask
 
   function automatic void tlp_done();
@@ -405,6 +419,12 @@ module pascoite_ntb_tb;
       tx_reads++;
     received = tx_live && session_live && tx_session == session;
     read = model.tlp_seen(tx_hdr, tx_data, tx_dwen, received, session, $realtime, tx_offer_time);
+    if (fields_due) begin
+      fields_due = 0;
+      if (tx_hdr[22:20] != ctrl_tc || is_write && tx_hdr[12] != ctrl_no_snoop)
+        model.fail($sformatf("first TLP after a core reset has TC %0d and No Snoop %0d, CTRL was written with TC %0d and NO_SNOOP %0d",
+                             tx_hdr[22:20], tx_hdr[12], ctrl_tc, ctrl_no_snoop));
+    end
     if (read != null)
       partner_schedule(read);
     if (!is_write && marks_enabled) begin
@@ -923,9 +943,23 @@ module pascoite_ntb_tb;
   bit apb_lock;
   int apb_aborts;
 
+  // The wait is judged only at the nominal periods, with every domain out of reset from well before the setup
+  // phase to the end of the access.
+  function automatic bit apb_wait_judged(realtime start);
+    if (core_period < 0.933 || core_period > 0.953 || apb_period != 10.0)
+      return 0;
+    if (!core_rst_n || !apb_rst_n || core_reset_time >= 0 && core_reset_time > start - 200.0)
+      return 0;
+    if (core_release_time >= 0 && core_release_time > start - 200.0)
+      return 0;
+    return apb_reset_time < start - 200.0;
+  endfunction
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
     int waited;
+    ntb_ctrl_version ctrl_written;
+    realtime access_start;
     while (apb_lock)
       @(posedge apb_clk);
     apb_lock = 1;
@@ -933,6 +967,7 @@ module pascoite_ntb_tb;
     error = 0;
     rdata = 0;
     @(posedge apb_clk);
+    access_start = $realtime;
     #(drive_skew);
     apb_psel = 1;
     apb_penable = 0;
@@ -940,6 +975,12 @@ module pascoite_ntb_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     @(posedge apb_clk);
+
+    // A CTRL write takes effect once the request from its setup edge has passed the core side's synchronizer, and
+    // before the acknowledge has passed the two stages back, so at least two apb_clk edges before apb_pready is seen.
+    ctrl_written = null;
+    if (write && addr == REG_CTRL)
+      ctrl_written = model.ctrl_write_begin(wdata, $realtime + core_period);
     #(drive_skew);
     apb_penable = 1;
     waited = 0;
@@ -961,6 +1002,11 @@ module pascoite_ntb_tb;
         break;
       end
     end
+    if (ctrl_written != null)
+      model.ctrl_write_end(ctrl_written, $realtime - 2 * apb_period, !error);
+    if (!aborted && waited != 3 && apb_wait_judged(access_start))
+      model.fail($sformatf("APB access to %h completes after %0d wait cycles, 3 expected at the nominal clock periods",
+                           addr, waited));
     #(drive_skew);
     apb_psel = 0;
     apb_penable = 0;
@@ -1097,9 +1143,26 @@ module pascoite_ntb_tb;
     table_write(10, {1'b0, 15'd0, window_base[10]});
     if (enable) begin
       enable_time = $realtime;
-      reg_write(REG_CTRL, 1);
+      ctrl_write(1);
     end
   endtask
+
+  function automatic logic [31:0] ctrl_word(bit enable);
+    return {25'h0, ctrl_tc, 1'b0, ctrl_no_snoop, ctrl_irq, enable};
+  endfunction
+
+  task automatic ctrl_write(bit enable);
+    reg_write(REG_CTRL, ctrl_word(enable));
+  endtask
+
+  // a traffic class other than 0 and other than the one in CTRL
+  function automatic logic [2:0] other_tc();
+    int tc;
+    tc = urange(RNG_FIELDS, 1, 6);
+    if (tc >= ctrl_tc && ctrl_tc != 0)
+      tc++;
+    return 3'(tc);
+  endfunction
 
   function automatic void choose_windows();
     for (int w = 0; w < 16; w++) begin
@@ -1347,15 +1410,20 @@ module pascoite_ntb_tb;
 
   task automatic counter_checks();
     logic [31:0] value;
+    logic [31:0] timeouts;
     reg_read(REG_LINES, value);
     if (value != model.lines_taken)
       model.fail($sformatf("LINES reads %0d, %0d lines taken", value, model.lines_taken));
     reg_read(REG_WRITES, value);
     if (value != model.writes_first)
       model.fail($sformatf("WRITES reads %0d, %0d distinct writes seen on lk_tx", value, model.writes_first));
+    // A drop or a time-out empties the header FIFO (16 entries) of reads already counted, with at most two more on
+    // their way into it, so each can hide 18 issued reads from lk_tx.
+    reg_read(REG_TIMEOUTS, timeouts);
     reg_read(REG_FLUSHES, value);
-    if (value < model.flushes_seen)
-      model.fail($sformatf("FLUSHES reads %0d, %0d flush reads seen on lk_tx", value, model.flushes_seen));
+    if (value < model.flushes_seen || value > model.flushes_seen + 18 * (model.drop_causes + timeouts))
+      model.fail($sformatf("FLUSHES reads %0d, %0d flush reads seen on lk_tx with %0d drops and %0d time-outs", value,
+                           model.flushes_seen, model.drop_causes, timeouts));
     reg_read(REG_DONE, value);
     if (value != model.reports)
       model.fail($sformatf("DONE reads %0d, %0d reports seen", value, model.reports));
@@ -1391,6 +1459,8 @@ module pascoite_ntb_tb;
   task automatic finish_run();
     wait_idle(60.0, "end of run");
     model.final_check();
+    $display("fields: %0d traffic class changes, %0d TLPs with the old class while a new one waited, %0d descriptors with both No Snoop values",
+             model.tc_changes, model.tc_waits, model.no_snoop_mixed);
     if (check_counters)
       counter_checks();
     end_run();
@@ -1479,6 +1549,66 @@ module pascoite_ntb_tb;
     finish_run();
   endtask
 
+  // CTRL writes at random times under traffic, each read back. No Snoop applies from the next header built, a
+  // new traffic class once the store is empty.
+  bit fields_stop;
+  bit fields_busy;
+
+  task automatic field_changes(int tc_percent, int procedure_percent, int gap_min, int gap_max);
+    fields_busy = 1;
+    while (!fields_stop) begin
+      wait_ns(urange(RNG_FIELDS, gap_min, gap_max));
+      if (fields_stop)
+        break;
+      if (!chance(RNG_FIELDS, tc_percent)) begin
+        ctrl_no_snoop = !ctrl_no_snoop;
+        ctrl_write(1);
+      end
+      else if (chance(RNG_FIELDS, procedure_percent))
+        tc_change_procedure();
+      else begin
+        ctrl_tc = other_tc();
+        ctrl_write(1);
+      end
+      reg_expect(REG_CTRL, ctrl_word(1), 32'h77, "CTRL read back");
+    end
+    fields_busy = 0;
+  endtask
+
+  // software's procedure for a new class: no descriptor after the current one until the store is idle and
+  // STATUS.TC_IN_USE equals CTRL.TC
+  task automatic tc_change_procedure();
+    logic [31:0] value;
+    realtime start;
+    traffic_hold = 1;
+    ctrl_tc = other_tc();
+    ctrl_write(1);
+    start = $realtime;
+    value = 0;
+    while (!(value[3] && value[6:4] == ctrl_tc) && $realtime - start < 20000.0)
+      reg_read(REG_STATUS, value);
+    if (!(value[3] && value[6:4] == ctrl_tc))
+      model.fail($sformatf("STATUS reads %h 20 us after CTRL.TC was written with %0d: IDLE %0b TC_IN_USE %0d", value,
+                           ctrl_tc, value[3], value[6:4]));
+    traffic_hold = 0;
+  endtask
+
+  task automatic stop_field_changes();
+    fields_stop = 1;
+    while (fields_busy)
+      core_tick();
+  endtask
+
+  // once idle, the TC in use is the one in CTRL
+  task automatic tc_in_use_idle(string what);
+    logic [31:0] value;
+    wait_ns(50.0);
+    reg_read(REG_STATUS, value);
+    if (!value[3] || value[6:4] != ctrl_tc)
+      model.fail($sformatf("%s reads %h: IDLE %0b TC_IN_USE %0d, expected idle with CTRL.TC %0d", what, value,
+                           value[3], value[6:4], ctrl_tc));
+  endtask
+
   // descriptors of 1, 4 and 16 writes, random ones, the sparse 64-line descriptor, back-pressure and reordering
   task automatic test_traffic();
     rtt_min = 40.0;
@@ -1487,6 +1617,12 @@ module pascoite_ntb_tb;
     tx_ready_bursty = 1;
     cw_gaps_enabled = 1;
     cw_gap_percent = 10;
+
+    // No Snoop set and cleared while descriptors are under way
+    fields_stop = 0;
+    fork
+      field_changes(0, 0, 60, 400);
+    join_none
     for (int i = 0; i < 12 * scale / 100; i++) begin
       queue_writes_desc(1);
       queue_writes_desc(4);
@@ -1503,6 +1639,10 @@ module pascoite_ntb_tb;
     queue_desc(2, 0, 64, BE_SPARSE);
     queue_desc(3, 4096, 1, BE_FULL);
     wait_idle(40.0, "sparse descriptor");
+    stop_field_changes();
+    $display("descriptors whose writes carry both No Snoop values: %0d", model.no_snoop_mixed);
+    if (model.no_snoop_mixed == 0)
+      model.fail("bench: no descriptor had NO_SNOOP changed between its writes");
 
     // short descriptors back to back so that records are written while others retire
     tx_ready_percent = 100;
@@ -1526,7 +1666,42 @@ module pascoite_ntb_tb;
     for (int i = 0; i < 60 * scale / 100; i++)
       queue_writes_desc(chance(RNG_TEST, 50) ? 1 : 4);
     zero_line_after_interval();
+    write_closed_when_link_idle();
     finish_run();
+  endtask
+
+  // The first line of a descriptor is taken while the link side holds TLPs, so its write stays open to be
+  // joined. Once the link side has sent everything, the write must go out with no further line.
+  task automatic write_closed_when_link_idle();
+    int window;
+    int offset;
+    wait_idle(20.0, "before a write closed by an idle link");
+    rtt_min = 100.0;
+    rtt_max = 100.0;
+    tx_ready_percent = 0;
+    tx_ready_bursty = 0;
+    queue_writes_desc(1);
+    while (cw_queue.size() > 0 || cw_offering)
+      core_tick();
+    wait_ns(50.0);
+    wait_room();
+    window = urange(RNG_TEST, 0, 7);
+    offset = urange(RNG_TEST, 0, 255) * 256;
+    queue_line(local_address(window, offset), 0, BE_FULL, 0, 0, -1);
+    while (cw_queue.size() > 0 || cw_offering)
+      core_tick();
+    wait_ns(50.0);
+    if (model.next_new_item == model.item_paddr.size())
+      model.fail("bench: the line taken while the link side was busy was sent at once");
+    tx_ready_percent = 100;
+    wait_ns(400.0);
+    if (model.next_new_item != model.item_paddr.size())
+      model.fail($sformatf("%0d DWs taken on cw are not on lk_tx 400 ns after the link side began to empty, with no line following",
+                           model.item_paddr.size() - model.next_new_item));
+    queue_line(local_address(window, offset + 64), 1, BE_FULL, 0, 0, -1);
+    next_id++;
+    descs_queued++;
+    wait_idle(20.0, "write closed by an idle link");
   endtask
 
   // Descriptors whose last line has data in its first beat only. Where that beat leaves a write open, the
@@ -1591,7 +1766,61 @@ module pascoite_ntb_tb;
       queue_random_desc();
     wait_idle(40.0, "late completion");
     reg_expect(REG_ERROR_STATUS, 0, 32'hFF, "ERROR_STATUS after reordered completions");
+    tc_change_at_empty_store();
     finish_run();
+  endtask
+
+  // A new traffic class waits while a line's flush read is outstanding. Another descriptor follows at a step of
+  // one core_clk cycle past that read's completion, so that its first entry comes around the cycle in which the
+  // store empties. It is either a line that misses every window, whose flush read enters the store with no
+  // write before it, and a full line, or a line with data in its second beat only, a one-beat write whose header
+  // can be built in the cycle the store empties. Each entry must carry the class of the one before it.
+  task automatic tc_change_at_empty_store();
+    ntb_read read;
+    realtime due;
+    int window;
+    int offset;
+    beat_t beat;
+    logic [31:0] filler;
+    rtt_min = 200.0;
+    rtt_max = 200.0;
+    tx_ready_percent = 100;
+    for (int step = 0; step < 64; step++) begin
+      wait_idle(20.0, "traffic class change at an empty store");
+      wait_ns(100.0);
+      last_read = null;
+      random_line(window, offset);
+      queue_desc(window, offset, 1, BE_FULL);
+      wait (last_read != null);
+      read = last_read;
+      ctrl_tc = other_tc();
+      ctrl_write(1);
+      due = read.recv_time + rtt_min + (step % 32 - 8) * core_period;
+      while ($realtime < due)
+        core_tick();
+      if (step < 32) begin
+        queue_desc(10, offset, 1, BE_FULL);
+        queue_desc(window, (offset + 4096) % 65536, 1, BE_FULL);
+      end
+      else begin
+        for (int half = 0; half < 2; half++) begin
+          filler = rand32(RNG_FIELDS);
+          beat.data = {8{filler}};
+          beat.be = half == 0 ? 32'h0 : '1;
+          beat.addr = local_address(window, (offset + 4096 + 32 * half) % 65536);
+          beat.id = next_id;
+          beat.eod = half == 1;
+          beat.gap = 0;
+          beat.probe = 0;
+          beat.drop_after = -1;
+          cw_queue.push_back(beat);
+        end
+        next_id++;
+        descs_queued++;
+      end
+    end
+    wait_idle(20.0, "traffic class change at an empty store");
+    tc_in_use_idle("STATUS after traffic class changes at an empty store");
   endtask
 
   // a sustained stream with some core resets at random points
@@ -1628,6 +1857,8 @@ module pascoite_ntb_tb;
     repeat (4) @(posedge apb_clk);
     reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.QUIET after a core reset");
     reg_expect(REG_CPL_TIMEOUT, 256, 32'hFFFF, "CPL_TIMEOUT after a core reset");
+    reg_expect(REG_CTRL, 0, 32'h77, "CTRL after a core reset");
+    reg_expect(REG_STATUS, 0, 32'h70, "STATUS.TC_IN_USE after a core reset");
     wait_core(idle_cycles);
     if (idle_cycles > 0)
       reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.QUIET before CTRL.ENABLE is set");
@@ -1716,6 +1947,7 @@ module pascoite_ntb_tb;
     fork
       traffic_background();
     join_none
+    beats_at_ready_rise = 0;
     for (int r = 0; r < 3; r++) begin
       wait_ns(urange(RNG_TEST, 800, 2500));
       case (r)
@@ -1730,6 +1962,9 @@ module pascoite_ntb_tb;
           core_reset_now();
         end
       endcase
+
+      // the reset clears both fields, and the writes after it give another class
+      ctrl_tc = other_tc();
       // completions of reads issued before the reset arrive in the quiet time
       fork
         after_core_reset(1);
@@ -1744,6 +1979,9 @@ module pascoite_ntb_tb;
     end
     background_stop = 1;
     wait_idle(40.0, "core resets");
+    if (beats_at_ready_rise < 3)
+      model.fail($sformatf("bench: a beat was waiting when cw_ready rose after only %0d of 3 core resets under traffic",
+                           beats_at_ready_rise));
     slow_partner_after_core_reset();
     finish_run();
   endtask
@@ -1923,6 +2161,7 @@ module pascoite_ntb_tb;
         model.fail($sformatf("window %0d reads %h after apb resets, expected %h or one of %0d interrupted writes", w,
                              entry, shadow_table[w], shadow_possible[w].size()));
     end
+    reg_expect(REG_CTRL, ctrl_word(1), 32'h77, "CTRL after apb resets");
     finish_run();
   endtask
 
@@ -1996,6 +2235,8 @@ module pascoite_ntb_tb;
     wait_idle(40.0, "drops during replay");
     status_idle("STATUS when idle");
     drop_with_store_full();
+    traffic_class_change_waits();
+    replay_beyond_tags();
     finish_run();
   endtask
 
@@ -2025,6 +2266,100 @@ module pascoite_ntb_tb;
                            tx_start_latest, model.drop_start_edges));
   endtask
 
+  // A CTRL.TC write while the store holds entries. No TLP takes the new class before the store has emptied, a link
+  // drop meanwhile replays every header unchanged, and once the store is idle the new class is in use.
+  task automatic traffic_class_change_waits();
+    logic [31:0] value;
+    logic [2:0] old_tc;
+    int waits;
+    int changes;
+    int replays;
+    rtt_min = 700.0;
+    rtt_max = 700.0;
+    tx_ready_percent = 100;
+    background_stop = 0;
+    fork
+      traffic_background();
+    join_none
+    wait_ns(800.0);
+    old_tc = ctrl_tc;
+    ctrl_tc = other_tc();
+    waits = model.tc_waits;
+    changes = model.tc_changes;
+    replays = model.replays;
+    ctrl_write(1);
+    reg_expect(REG_CTRL, ctrl_word(1), 32'h77, "CTRL with a traffic class change waiting");
+    for (int k = 0; k < 2; k++) begin
+      reg_read(REG_STATUS, value);
+      if (value[31:16] == 0 || value[6:4] != old_tc)
+        model.fail($sformatf("STATUS %s reads %h: TC_IN_USE %0d with %0d entries held, expected TC_IN_USE %0d",
+                             k == 0 ? "with a traffic class change waiting" : "after a link drop during the wait",
+                             value, value[6:4], value[31:16], old_tc));
+      if (k == 0) begin
+        wait_ns(300.0);
+        set_link(0);
+        link_drops_expected++;
+        wait_ns(urange(RNG_FIELDS, 60, 200));
+        set_link(1);
+        wait_ns(1000.0);
+      end
+    end
+    background_stop = 1;
+    wait_idle(40.0, "traffic class change");
+    status_idle("STATUS after a traffic class change");
+    if (model.replays == replays)
+      model.fail("bench: no replay while a traffic class change waited");
+    if (model.tc_waits - waits < 20)
+      model.fail($sformatf("bench: only %0d TLPs went out with the old traffic class while the new one waited",
+                           model.tc_waits - waits));
+    for (int i = 0; i < 8; i++)
+      queue_writes_desc(1);
+    wait_idle(20.0, "traffic after a traffic class change");
+    if (model.tc_changes == changes)
+      model.fail("bench: no TLP took the new traffic class");
+    $display("traffic class change: %0d TLPs with the old class while the new one waited, %0d changes",
+             model.tc_waits - waits, model.tc_changes - changes);
+  endtask
+
+  // Descriptors without data give a store of flush reads only. The partner answers late, so the reads take every
+  // tag, and lines stop once one more read waits in the store. lk_up then falls, and the replay has one read more
+  // than there are tags. That last read has to wait for a tag, and no later read can prove its descriptor.
+  task automatic replay_beyond_tags();
+    int reads;
+    int tags;
+    realtime start;
+    bit saturated;
+    wait_idle(40.0, "before a replay with more flush reads than tags");
+    set_timeout(512);
+    rtt_min = 5000.0;
+    rtt_max = 5000.0;
+    tx_ready_percent = 100;
+    tags = model.flushes_seen;
+    reads = model.flushes_seen;
+    saturated = 0;
+    for (int i = 0; i < 200 && !saturated; i++) begin
+      queue_desc(urange(RNG_TEST, 0, 7), 64 * i, 1, BE_ZERO_LINE);
+      start = $realtime;
+      while ((cw_queue.size() > 0 || cw_offering) && $realtime - start < 200.0)
+        core_tick();
+      start = $realtime;
+      while (model.flushes_seen == reads && $realtime - start < 100.0)
+        core_tick();
+      saturated = model.flushes_seen == reads;
+      reads = model.flushes_seen;
+    end
+    tags = reads - tags;
+    if (!saturated || cw_queue.size() > 0 || cw_offering)
+      model.fail($sformatf("bench: flush reads did not stop at the tag count (%0d reads, lines still queued %0b)", tags,
+                           cw_queue.size() > 0 || cw_offering));
+    set_link(0);
+    link_drops_expected++;
+    wait_ns(100.0);
+    set_link(1);
+    wait_idle(40.0, "replay with more flush reads than tags");
+    $display("replay beyond the tags: %0d tags, %0d flush reads sent after the drop", tags, model.flushes_seen - reads);
+  endtask
+
   task automatic status_idle(string what);
     logic [31:0] value;
     wait_ns(50.0);
@@ -2033,6 +2368,8 @@ module pascoite_ntb_tb;
       model.fail($sformatf("%s reads %h: LINK_UP %0b REPLAY %0b QUIET %0b IDLE %0b epoch %0d entries %0d, expected link up, idle, epoch %0d",
                            what, value, value[0], value[1], value[2], value[3], value[10:8], value[31:16],
                            model.cur_epoch));
+    if (value[6:4] != ctrl_tc)
+      model.fail($sformatf("%s reads TC_IN_USE %0d with the store idle and CTRL.TC %0d", what, value[6:4], ctrl_tc));
   endtask
 
   // lk_up falls with the store full and lines waiting, then the replay runs with a fast partner
@@ -2077,7 +2414,8 @@ module pascoite_ntb_tb;
     error_percent = 15;
     tx_ready_percent = 90;
     reg_write(REG_IRQ_MASK, 32'h01);
-    reg_write(REG_CTRL, 3);
+    ctrl_irq = 1;
+    ctrl_write(1);
     if (apb_irq)
       model.fail("apb_irq is 1 with no error");
 
@@ -2177,12 +2515,23 @@ module pascoite_ntb_tb;
     join_none
     for (int k = 0; k < 5; k++) begin
       wait_ns(urange(RNG_TEST, 500, 1500));
+
+      // a new class waits through the time-out and its replay
+      ctrl_tc = other_tc();
+      ctrl_write(1);
       withhold_next = 1;
       wait_ns(1500.0);
       deliver_held(held.size());
     end
     background_stop = 1;
     wait_idle(40.0, "time-outs under traffic");
+    tc_in_use_idle("STATUS after time-outs with traffic class changes");
+    tc_change_procedure();
+    for (int i = 0; i < 8; i++)
+      queue_writes_desc(1);
+    wait_idle(20.0, "traffic after a traffic class change");
+    if (model.tc_changes == 0)
+      model.fail("bench: no TLP took a new traffic class");
     reg_read(REG_TIMEOUTS, value);
     if (value < withheld_count)
       model.fail($sformatf("TIMEOUTS reads %0d after %0d withheld completions", value, withheld_count));
@@ -2341,8 +2690,10 @@ module pascoite_ntb_tb;
     cw_gap_percent = 15;
     rx_gap_percent = 20;
     background_stop = 0;
+    fields_stop = 0;
     fork
       traffic_background();
+      field_changes(30, 25, 200, 900);
     join_none
     for (int k = 0; k < 10; k++) begin
       int pick;
@@ -2369,8 +2720,15 @@ module pascoite_ntb_tb;
       else
         tx_ready_percent = urange(RNG_TEST, 50, 100);
     end
+    stop_field_changes();
+    tc_change_procedure();
+    for (int i = 0; i < 4; i++)
+      queue_writes_desc(1);
     background_stop = 1;
     wait_idle(40.0, "mixed");
+    tc_in_use_idle("STATUS after mixed traffic");
+    if (model.tc_changes == 0)
+      model.fail("bench: no TLP took a new traffic class");
     if (injected_malformed > 0)
       reg_expect(REG_ERROR_STATUS, 32'h40, 32'h40, "ERROR_STATUS.MALFORMED");
     if (injected_unexpected > 0)
