@@ -10,7 +10,7 @@ LAYOUT_DIR := $(BUILD)/layout
 DIGESTS := $(BUILD)/digests
 NETLIST := $(SYNTH_DIR)/pascoite_ntb.v
 SDC := constraints/func.sdc
-CONFIG := signoff/pascoite_ntb.toml
+CONFIG := signoff/pascoite_ntb_1200.toml
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 STA = sta -no_splash -exit
@@ -100,67 +100,8 @@ $(LAYOUT_DIR)/final.png: $(DIGESTS)/FINAL_PICTURE.sha256
 	$(LAYOUT_ENV) $(PICTURE) flow/final_picture.tcl 2>&1 | tee $(LAYOUT_DIR)/final_picture.log
 	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 32 $(LAYOUT_DIR)/final_small.png
 
-# ECO 1 on release 1.0's routed database. The RTL and bench patches apply to a copy under the build folder, which
-# synthesis reads, and the change is taken from that netlist into the released layout.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_DESIGN := $(ECO1_DIR)/design.json
-ECO1_NETLIST := $(ECO1_DIR)/synth/pascoite_ntb.v
-ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
-ECO1_CONFIG := signoff/pascoite_ntb_eco1.toml
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ECO1_SOURCE_INPUTS := design.json $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) eco/apply.py
-ECO1_SYNTH_INPUTS := $(ECO1_SOURCE_INPUTS) tools/synth.tcl constraints/func.sdc
-ECO1_INPUTS := $(ECO1_NETLIST) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(TIMING_INPUTS) flow/eco.tcl \
-  flow/eco_patch.py flow/eco_check.py flow/netlist.py
-ECO1_GDS_INPUTS := $(ECO1_LAYOUT_DIR)/final.def flow/gds.py
-ECO1_PICTURE_INPUTS := $(ECO1_LAYOUT_DIR)/final.def flow/libraries.tcl flow/eco_picture.tcl
-CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
-
-eco1-source: $(ECO1_DESIGN)
-
-$(ECO1_DESIGN): $(DIGESTS)/ECO1_SOURCE.sha256
-	@mkdir -p $(@D)
-	python3 eco/apply.py $(foreach patch,$(ECO1_PATCHES),--patch $(patch)) --copy $(ECO1_DIR)/source --design $@
-
-eco1-synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): $(DIGESTS)/ECO1_SYNTH.sha256 $(ECO1_DESIGN)
-	@mkdir -p $(@D)
-	RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
-	  $(SYNTHESIS) $@ 2>&1 | tee $(@D)/synth.log
-
-# the changed cones from the new netlist and the released layout's, then the scripted change on the released database
-$(ECO1_LAYOUT_DIR)/final.odb: $(DIGESTS)/ECO1.sha256
-	@mkdir -p $(@D)
-	python3 flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO1_NETLIST) --ignore-port scan_out \
-	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(CELL_LIBERTY),--liberty $(lib)) \
-	  --output $(@D)/patch.json 2>&1 | tee $(@D)/patch.log
-	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) LAYOUT_DIR=$(ECO1_LAYOUT_DIR) ECO_START=$(LAYOUT_DIR) \
-	  ECO_PATCH=$(@D)/patch.tcl ECO_PREFIX=eco1 $(call LAYOUT_STAGE,eco) 2>&1 | tee $(@D)/eco.log
-	python3 flow/eco_check.py --netlist $(ECO1_NETLIST) --layout $(@D)/final.v --ignore-port scan_out \
-	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(CELL_LIBERTY),--liberty $(lib)) \
-	  2>&1 | tee $(@D)/eco_check.log
-
-$(ECO1_LAYOUT_DIR)/final.def $(ECO1_LAYOUT_DIR)/final.v $(ECO1_LAYOUT_DIR)/final_slow.spef \
-  $(ECO1_LAYOUT_DIR)/final_fast.spef: $(ECO1_LAYOUT_DIR)/final.odb
-
-$(ECO1_LAYOUT_DIR)/final.gds: $(DIGESTS)/ECO1_GDS.sha256
-	$(PYTHON_EXE) flow/gds.py --def $(ECO1_LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
-	  $(foreach macro,$(MACROS),--black-box $(macro)) --top pascoite_ntb --output $@
-
-$(ECO1_LAYOUT_DIR)/final.png: $(DIGESTS)/ECO1_PICTURE.sha256
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ECO1_LAYOUT_DIR) $(PICTURE) flow/eco_picture.tcl 2>&1 \
-	  | tee $(ECO1_LAYOUT_DIR)/picture.log
-	convert $(ECO1_LAYOUT_DIR)/final.png -resize 640x -colors 32 $(ECO1_LAYOUT_DIR)/final_small.png
-
-eco1: $(ECO1_LAYOUT_DIR)/final.gds $(ECO1_LAYOUT_DIR)/final.png
-
-# Hand-off views of the routed block, release 1.1's by default. HANDOFF_LAYOUT names another layout folder to take
-# them from, which is only read: HANDOFF_LAYOUT=build/layout gives release 1.0's.
-HANDOFF_LAYOUT ?= $(ECO1_LAYOUT_DIR)
+# Hand-off views of the routed block. HANDOFF_LAYOUT names another layout folder to take them from, which is only read.
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := func_ss func_ff shift_ss shift_ff
 HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -198,8 +139,7 @@ $(HANDOFF_DIR)/pascoite_ntb_%.lib: $(HANDOFF_DIR)/pascoite_ntb_%.sdc $(HANDOFF_L
 	$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(call HANDOFF_STAGE,handoff_liberty) 2>&1 | tee $(HANDOFF_DIR)/$*_liberty.log
 
-# targets that sign-off does not measure: skew schedule, insertion and skew, hold-buffer area and Vt mix, on release
-# 1.0's layout and on the ECO's
+# targets that sign-off does not measure: skew schedule, insertion and skew, hold-buffer area and Vt mix
 check-clocks: finish
 	python3 flow/check_clocks.py --arrivals $(LAYOUT_DIR)/final_arrivals.tsv --spec doc/spec.rst
 
@@ -220,25 +160,8 @@ random-start:
 window-mutants:
 	python3 tests/cases/window_mutants/prove.py $(BUILD)/mutant_proofs
 
-check-clocks-eco1: $(ECO1_LAYOUT_DIR)/final.odb
-	python3 flow/check_clocks.py --arrivals $(ECO1_LAYOUT_DIR)/final_arrivals.tsv --spec doc/spec.rst
-
-check-cells-eco1: $(ECO1_LAYOUT_DIR)/final.odb
-	python3 flow/check_cells.py --def $(ECO1_LAYOUT_DIR)/final.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  --hold-cells $(ECO1_LAYOUT_DIR)/route_hold_cells.txt
-
-scan-shift-eco1: $(ECO1_LAYOUT_DIR)/final.odb
-	SCAN_REPORT=$(ECO1_LAYOUT_DIR)/eco.log SCAN_SHIFT_BUILD=$(ECO1_DIR)/scan_shift $(SCAN_SHIFT) $(ECO1_LAYOUT_DIR)/final.v
-
-four-state-eco1: $(ECO1_DESIGN)
-	DESIGN=$(ECO1_DESIGN) FOUR_STATE_BUILD=$(ECO1_DIR)/four_state $(FOUR_STATE)
-
-random-start-eco1: $(ECO1_DESIGN)
-	DESIGN=$(ECO1_DESIGN) RANDOM_START_BUILD=$(ECO1_DIR)/random_start $(RANDOM_START)
-
-# the project's own checks beside the sign-off command, for both configurations
-own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants check-clocks-eco1 \
-  check-cells-eco1 scan-shift-eco1 four-state-eco1 random-start-eco1
+# the project's own checks beside the sign-off command
+own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants
 
 # drop map of the placed grid, the specification's SRAM powers and the cells' share by area, before routing
 IR_CELL_MW ?= 21
@@ -277,30 +200,21 @@ check: place
 ci:
 	.ci/run
 
-# Both configurations, release 1.0's layout and the ECO's, are signed off side by side, since most of each run is
-# one thread's audit of the clocks and constraints. The own checks follow.
-signoff:
-	status=0; $(MAKE) --no-print-directory -k -j2 signoff-release signoff-eco1 || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
-
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as the run of record does
 SIGNOFF_FLAGS ?=
 
-signoff-release: layout
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
-signoff-eco1: eco1
-	$(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_eco1
-
-# the ECO configuration's front checks on the patched copy, as CI runs them
-test-eco1: $(ECO1_DESIGN)
-	$(SIGNOFF) run $(ECO1_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/signoff/test-eco1
+signoff-run: layout
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_1200
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS) $(ECO1_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
 FORCE:
 
-.PHONY: synth floorplan place ir-map cts route finish gds final-picture eco1-source eco1-synth eco1 handoff check-clocks check-cells\
-  scan-shift four-state random-start window-mutants check-clocks-eco1 check-cells-eco1 scan-shift-eco1 four-state-eco1\
-  random-start-eco1 own-checks test-eco1 signoff-release signoff-eco1 picture layout equiv model test bench early check ci signoff clean FORCE
+.PHONY: synth floorplan place ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift\
+  four-state random-start window-mutants own-checks signoff-run picture layout equiv model test bench early check ci\
+  signoff clean FORCE

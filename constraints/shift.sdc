@@ -3,10 +3,11 @@ set_cmd_units -time ps -capacitance fF
 
 # clocks
 # The tester shifts every chain at 100 MHz on all three clock pins.
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name link_clk -period 10000 [get_ports link_clk]
-create_clock -name apb_clk -period 10000 [get_ports apb_clk]
-set_clock_uncertainty -setup 300 [all_clocks]
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name link_clk -period $shift_period [get_ports link_clk]
+create_clock -name apb_clk -period $shift_period [get_ports apb_clk]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
@@ -35,10 +36,13 @@ source /opt/signoff/sdc.tcl
 # core_clk: cache write and descriptor done, west
 set west_inputs [get_ports {cw_valid cw_data* cw_be* cw_addr* cw_id* cw_eod}]
 set west_outputs [get_ports {cw_ready dd_*}]
+# the functional budgets of 65% of the core period stay in place while shifting
+set core_period 833
+set west_budget [expr {0.65 * $core_period}]
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 613 $west_inputs
+set_input_delay {*}$core_outside -max $west_budget $west_inputs
 set_input_delay {*}$core_outside -min 0 $west_inputs
-set_output_delay {*}$core_outside -max 613 $west_outputs
+set_output_delay {*}$core_outside -max $west_budget $west_outputs
 set_output_delay {*}$core_outside -min 0 $west_outputs
 
 # link_clk: link transmit and receive, east
@@ -102,34 +106,38 @@ foreach port [get_ports scan_out*] {
 }
 
 # core and link crossings
-# The functional crossings stay in place while shifting and keep the bounds of functional mode.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk] 943
+# The functional crossings stay in place while shifting and keep the bounds of functional mode, the faster functional period of the two clocks.
+set link_period 1000
+set apb_period 10000
+set crossing_bound [expr {min($core_period, $link_period)}]
+set register_bound [expr {min($core_period, $apb_period)}]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk] $crossing_bound
 # The synchronizers settle any hold miss, so only the bound above is timed.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 # The link-to-core crossings keep their functional bound too.
-set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk] $crossing_bound
 # The synchronizers settle any hold miss, so only the bound above is timed.
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
 # apb and core crossings
 # The register handshake keeps its functional bound while shifting.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $register_bound
 # The synchronizer settles any hold miss, so only the bound above is timed.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge, read data and interrupt crossings keep their functional bound too.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $register_bound
 # The synchronizers settle any hold miss, so only the bound above is timed.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # asynchronous inputs
 # The tester holds every reset inactive while shifting, and the bypass carries each pin to every register of its domain, so half the shift period bounds that tree.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n apb_rst_n}] 5000
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n apb_rst_n}] [expr {$shift_period / 2}]
 # A held reset has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n apb_rst_n}]
 # lk_up is a level from the PCIe controller with no clock of its own and enters through a two-stage synchronizer.
 # Its input delay on link_clk only gives the bound below a start point.
 set_input_delay -clock link_clk -max 400 [get_ports lk_up]
 set_input_delay -clock link_clk -min 0 [get_ports lk_up]
-set_max_delay -ignore_clock_latency -from [get_ports lk_up] 943
+set_max_delay -ignore_clock_latency -from [get_ports lk_up] $crossing_bound
 # The synchronizer settles any hold miss, so only the bound above is timed.
 set_false_path -hold -from [get_ports lk_up]

@@ -1,3 +1,16 @@
+include = "signoff/pascoite_ntb_1200.limits.toml"
+design = "design.json"
+patience = 3
+
+# build folder of the flow, another one with -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/pascoite_ntb.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
+
 # modes
 [[mode]]
 name = "func"
@@ -34,15 +47,15 @@ load_ff = 4.0
 [[timing.port]]
 name = "cw_*"
 modes = ["shift"]
-input_ns = [0.0, 0.613]
-output_ns = [0.0, 0.613]
+input_ns = [0.0, 0.5415]
+output_ns = [0.0, 0.5415]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
 name = "dd_*"
 modes = ["shift"]
-output_ns = [0.0, 0.613]
+output_ns = [0.0, 0.5415]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
