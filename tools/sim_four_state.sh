@@ -2,7 +2,7 @@
 # Four-state runs of the bench top in poppy: after reset no control output of the block may be X or Z.
 # Usage: tools/sim_four_state.sh [SEED] [TOP_FILE]
 # SEED is the short traffic run's. TOP_FILE replaces rtl/pascoite_ntb.sv, for the negative check on a damaged copy.
-# DESIGN names another design.json, such as an ECO's patched copy.
+# DESIGN names another design.json.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +11,9 @@ top_file=${2:-}
 build=${FOUR_STATE_BUILD:-$root/build/four_state}
 mkdir -p "$build"
 cd "$root"
+
+# the bench's core_clk period, the first clock of design.json
+period=$(python3 -c 'import json, os, sys; print(json.load(open(os.environ.get("DESIGN", "design.json")))["clocks"][0]["period_ns"])')
 
 # functional models of the kit cells that the RTL instantiates, written here because poppy runs the RTL without the kit's
 # timing views
@@ -64,7 +67,7 @@ for index in 0 1 2; do
   status=0
   start=$EPOCHREALTIME
   poppy sim -f "$build/files.f" --top pascoite_ntb_tb --seed "${run_seed:-1}" --timescale 1ns/1ps --threads 1 \
-    --build-threads 1 "${args[@]}" +period_ns=0.943 +four_state > "$log" 2>&1 || status=$?
+    --build-threads 1 "${args[@]}" +period_ns="$period" +four_state > "$log" 2>&1 || status=$?
   seconds=$(awk "BEGIN { printf \"%.1f\", $EPOCHREALTIME - $start }")
 
   last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1 || true)

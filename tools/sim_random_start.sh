@@ -3,7 +3,7 @@
 # Usage: tools/sim_random_start.sh [STARTS] [RTL_DIR]
 # STARTS lists the seeds of the start values (default "1 2 3"). RTL_DIR replaces rtl/, for the negative check on a
 # damaged copy.
-# DESIGN names another design.json, such as an ECO's patched copy.
+# DESIGN names another design.json.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,6 +12,9 @@ rtl_dir=${2:-}
 build=${RANDOM_START_BUILD:-$root/build/random_start}
 mkdir -p "$build"
 cd "$root"
+
+# the bench's core_clk period, the first clock of design.json
+period=$(python3 -c 'import json, os, sys; print(json.load(open(os.environ.get("DESIGN", "design.json")))["clocks"][0]["period_ns"])')
 
 # the kit cells of the RTL, as the four-state run models them
 sed -n '/^module /,/^endmodule/p' tools/sim_four_state.sh > "$build/kit_cells.v"
@@ -42,7 +45,7 @@ for start in $starts; do
     status=0
     total=$((total + 1))
     poppy sim -f "$build/files.f" --top pascoite_ntb_tb --seed "${seed:-1}" --timescale 1ns/1ps --threads 1 \
-      --build-threads 1 --two-state=random:"$start" --two-state-module pascoite_ntb "${args[@]}" +period_ns=0.943 \
+      --build-threads 1 --two-state=random:"$start" --two-state-module pascoite_ntb "${args[@]}" +period_ns="$period" \
       > "$log" 2>&1 || status=$?
     if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
       echo "start $start, $plusargs: FAILED (exit $status), log in $log"
