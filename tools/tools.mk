@@ -23,6 +23,9 @@ LAYOUT_ALLOW_finish = $(LAYOUT_ALLOW_route)
 LAYOUT_STAGE = laypnr -threads 8 --no-guess -exit \
   <(printf 'check_run -allow {%s} {%s}\nsource %s\n' '$(LAYOUT_ALLOW_$(1))' '$(LAYOUT_CHECKS_$(1))' flow/$(1).tcl)
 
+# reports on a saved database, which change no cell or wire
+LAYOUT_REPORT = laypnr -threads 4 -exit
+
 # Hand-off views, one session for each view and corner on the layout that the stages wrote. No check ends these
 # runs, since they change no cell or wire, and --no-guess stops at a net without parasitics or a constraint that
 # matches nothing. A timing model has no place for the exceptions between two clocks (LPN-0006), which bound the
