@@ -178,6 +178,23 @@ $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
 
 layout: gds picture final-picture
 
+# every bound on a crossing or asynchronous input into or out of core_clk, in both modes, against the faster period
+bounds: place
+	$(LAYOUT_ENV) TIMING_DB=$(LAYOUT_DIR)/place.odb BOUNDS_REPORT=$(LAYOUT_DIR)/crossing_bounds.txt \
+	  $(LAYOUT_REPORT) flow/crossing_bounds.tcl 2>&1 | tee $(LAYOUT_DIR)/crossing_bounds.log
+
+# core_clk setup endpoints under ENDPOINT_MARGIN ps at SS, grouped by register group; ENDPOINT_DB and ENDPOINT_SPEF
+# name another database, a routed one with its parasitics
+ENDPOINT_DB ?= $(LAYOUT_DIR)/place.odb
+ENDPOINT_MARGIN ?= 110
+ENDPOINT_DIR := $(BUILD)/endpoints
+endpoints:
+	@mkdir -p $(ENDPOINT_DIR)
+	$(LAYOUT_ENV) LAYOUT_DIR=$(ENDPOINT_DIR) TIMING_DB=$(ENDPOINT_DB) $(if $(ENDPOINT_SPEF),TIMING_SPEF=$(ENDPOINT_SPEF)) \
+	  TIMING_MARGIN=$(ENDPOINT_MARGIN) TIMING_TABLE=$(ENDPOINT_DIR)/endpoints.tsv $(LAYOUT_REPORT) flow/endpoint_table.tcl \
+	  2>&1 | tee $(ENDPOINT_DIR)/endpoints.log
+	python3 flow/endpoint_groups.py $(ENDPOINT_DIR)/endpoints.tsv --below $(ENDPOINT_MARGIN) | tee $(ENDPOINT_DIR)/groups.txt
+
 equiv: place
 	$(EQUIVALENCE) $(LAYOUT_DIR)/place.v $(SYNTH_DIR)/stages
 
@@ -215,6 +232,6 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift\
+.PHONY: synth floorplan place ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift bounds endpoints\
   four-state random-start window-mutants own-checks signoff-run picture layout equiv model test bench early check ci\
   signoff clean FORCE

@@ -131,7 +131,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # asynchronous inputs
 # The tester holds every reset inactive while shifting, and the bypass carries each pin to every register of its domain, so half the shift period bounds that tree.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n apb_rst_n}] [expr {$shift_period / 2}]
+# The core reset keeps the functional bound of an asynchronous input into core_clk, which is the tighter one.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] [expr {min($core_period, $shift_period / 2)}]
+set_max_delay -ignore_clock_latency -from [get_ports {link_rst_n apb_rst_n}] [expr {$shift_period / 2}]
 # A held reset has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n apb_rst_n}]
 # lk_up is a level from the PCIe controller with no clock of its own and enters through a two-stage synchronizer.
