@@ -16,7 +16,7 @@ Clocks
      - Relation
    * - core_clk
      - south, west third
-     - 943 ps
+     - 833 ps (1.2 GHz grade; 943 ps in releases 1.0 and 1.1)
      - 350 ps
      - from the core PLL
    * - link_clk
@@ -37,7 +37,7 @@ Resets
 
 core_rst_n, link_rst_n and apb_rst_n are active low and may be asserted and released at any time, with no order between them. Each must be held for four cycles of its own clock with that clock running. Assertion and release both reach the domain four cycles after the pin changes, and the ports of a domain accept no transfer while it is in reset.
 
-After core_rst_n is released, cw_ready stays low and every completion is dropped until CTRL.ENABLE has been set for one time-out at the value then in CPL_TIMEOUT (about 3.9 us at its reset value). A core reset returns CPL_TIMEOUT to its reset value, so after every core reset the driver must write CPL_TIMEOUT, with a value that covers the partner's longest completion time, before it sets CTRL.ENABLE. A partner slower than the reset value is then covered as well.
+After core_rst_n is released, cw_ready stays low and every completion is dropped until CTRL.ENABLE has been set for one time-out at the value then in CPL_TIMEOUT (3.41 us at its reset value at 1.2 GHz, 3.86 us at 1.06 GHz). A core reset returns CPL_TIMEOUT to its reset value, so after every core reset the driver must write CPL_TIMEOUT, with a value that covers the partner's longest completion time, before it sets CTRL.ENABLE. A partner slower than the reset value is then covered as well.
 
 The domains may leave reset in any order, and each works on its own once out of reset. A driver brings the block up in this order:
 
@@ -61,6 +61,8 @@ The domains may leave reset in any order, and each works on its own once out of 
      - new lines are sent once the link is up, and a replay follows every later drop
 
 A reset of the link or APB domain alone needs no step from the driver. After a core reset alone, steps 2 and 3 are repeated.
+
+CPL_TIMEOUT counts in units of 16 core_clk cycles, which is 13.33 ns in the 1.2 GHz grade and 15.09 ns at 1.06 GHz. Driver writers must compute the value from the chip's core_clk, as the partner's longest completion time divided by the unit and rounded up, and must not carry a value over from a chip of the other grade. For a partner that answers within 14.6 us, the value is at least 1,095 at 1.2 GHz and 968 at 1.06 GHz. The value 968 at 1.2 GHz gives a time-out of 12.9 us, so every flush read to that partner would time out, the link would be dropped and replayed again and again, and no descriptor would be reported.
 
 Skew schedule as built
 ----------------------
@@ -211,6 +213,8 @@ Hand-off views
 Releases and changes
 --------------------
 
+Release 2.0 is the 1.2 GHz grade, built again from release 1.1's function with core_clk at 833 ps. link_clk, apb_clk and scan shift are unchanged. The west port budgets are 65% of the new period (541.5 ps), every crossing into or out of core_clk is bounded by 833 ps, and the time of a CPL_TIMEOUT unit follows the clock (Resets above). Releases 1.0 and 1.1 are built from commit 9099cee, and what follows in this section describes them.
+
 Release 1.0 is the layout that ``make`` builds from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database. For the chip, only registers and the header bits of TLPs change. The ports, pins, pin order, outline, power grid and clock ports stay as they were, so release 1.1's LEF equals release 1.0's, and its timing models have the same arcs with figures from the changed layout (runs/handoff-views.rst).
 
 ECO 1 is an all-layer change. The layout has no spare cells, so the new gates and registers take free sites beside their loads, where fill gives way, and are routed on every layer. Every cell of release 1.0 keeps its place, and gates that the change leaves without a load stay in place, unloaded. A later metal-only change would need spare cells placed before routing and spread over the block, with their inputs tied and kept from optimization, and a change small enough to be made from them and from these unloaded gates. The base layers (every cell and its place, fill included) must then stay as they are, which signoff's frozen check holds with base_layers.
@@ -218,4 +222,4 @@ ECO 1 is an all-layer change. The layout has no spare cells, so the new gates an
 Estimates
 ---------
 
-The SRAMs are the kit's abstract models. Their power is the figure in the Specification's table under IR-drop estimate (4.0 mW per 256x128, 2.5 mW per 256x64, 1.5 mW per 128x64 or 64x64) plus the internal energy of their clock pins in the kit's views (1.345 pJ an edge, about 2.85 mW a clock pin at 1.06 GHz), and their timing comes from typical-only Liberty files (0.7 V, 25 C, with a fixed 218 ps access time), which are used unchanged at both the slow and the fast corner. Every figure that rests on them is an estimate: the IR drop, the SRAM paths in the timing reports, hold into and out of the SRAMs, the skew schedule's SRAM offsets, and the power totals. They must be checked again against the foundry's compiled memories before tape-out.
+The SRAMs are the kit's abstract models. Their power is the figure in the Specification's table under IR-drop estimate, scaled by 943/833 for the 1.2 GHz grade (4.53 mW per 256x128, 2.83 mW per 256x64, 1.70 mW per 128x64 or 64x64; 4.0, 2.5 and 1.5 mW at 1.06 GHz), plus the internal energy of their clock pins in the kit's views (1.345 pJ an edge, about 3.2 mW a clock pin at 1.2 GHz), and their timing comes from typical-only Liberty files (0.7 V, 25 C, with a fixed 218 ps access time), which are used unchanged at both the slow and the fast corner. Every figure that rests on them is an estimate: the IR drop, the SRAM paths in the timing reports, hold into and out of the SRAMs, the skew schedule's SRAM offsets, and the power totals. They must be checked again against the foundry's compiled memories before tape-out.

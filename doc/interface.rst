@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - core_clk
      - in
-     - 943 ps. Clocks the west ports, the registers and the whole write path.
+     - 833 ps in the 1.2 GHz grade (release 2.0), 943 ps in releases 1.0 and 1.1. Clocks the west ports, the registers and the whole write path.
    * - link_clk
      - in
      - 1000 ps, asynchronous to core_clk. Clocks every lk\_ port.
@@ -254,6 +254,26 @@ A completion is acted on only when its tag is outstanding in the current epoch, 
 
 CPL_TIMEOUT must be at least the partner's longest completion time, because the time-out, the reuse of an epoch value and the quiet time after a core reset all rest on it. A flush read that has no completion after CPL_TIMEOUT (the time-out is taken between 1.0 and 1.0625 times the programmed value) is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
 
+CPL_TIMEOUT counts core_clk cycles, so the time that one value gives follows the chip's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - core_clk
+     - Unit of CPL_TIMEOUT (16 cycles)
+     - Time-out at the reset value of 256
+   * - release 2.0
+     - 1.2 GHz (833 ps)
+     - 13.33 ns
+     - 3.41 us
+   * - releases 1.0 and 1.1
+     - 1.06 GHz (943 ps)
+     - 15.09 ns
+     - 3.86 us
+
+The value must be computed for the grade in use. A value written for 1.06 GHz gives 11.7% less time at 1.2 GHz.
+
 Traffic class and No Snoop
 --------------------------
 
@@ -326,7 +346,7 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x018
      - CPL_TIMEOUT
      - RW
-     - 15:0: flush completion time-out in units of 16 core_clk cycles, reset 256 (4096 cycles). 0 acts as 1.
+     - 15:0: flush completion time-out in units of 16 core_clk cycles, reset 256 (4096 cycles). 0 acts as 1. The unit is 13.33 ns at 1.2 GHz and 15.09 ns at 1.06 GHz.
    * - 0x020
      - TABLE_INDEX
      - RW
