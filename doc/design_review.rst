@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +182,26 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - Neither document marked the new fields, so a bench written from them would fail release 1.0's RTL on read-back.
      - The fields and header bits are marked as release 1.1's.
      - The release 1.1 bench run once on release 1.0's RTL, which fails on the new checks (runs/eco1.rst).
+   * - S1
+     - high
+     - The grade's budget table named only the counters and the SRAM reads. The scoreboard's free-index search over 96 tags had +65.2 ps at first placement and lost 17.4 ps to routing at 943 ps, so it is about -42 ps placed and -59 ps routed at 833 ps. The outbound FIFO's space flag and the supersede compare had no recorded figures.
+     - Release 1.1's routed database was timed against the 833 ps constraints first, and every core_clk endpoint group below zero is listed with its cause and remedy. A change to allocation or to K2 goes through the pipeline model before its RTL.
+     - runs/grade-timing.rst (84 endpoints in 15 groups below zero, worst -85.6 ps on the counters, -49.5 ps on the free-index search, -25.2 ps on the supersede compare, +8.8 ps on the space flag). The pipeline model on the changed allocation and K2, and placed timing at SS after each change, are in the records of each RTL change.
+   * - S2
+     - medium
+     - The released outline leaves 175 um2 below 53.5% for release 1.0's netlist. ECO 1's logic and two 350-flop stages (255 um2) give 53.77%, so the 53% target cannot hold in the old outline.
+     - The outline is derived again at the grade's RTL freeze from 53% at 1.4:1, with pin sides and order kept. The die-area goal joins the limits then, not before.
+     - The floorplan and scan check in CI on the frozen netlist, and the die-area goal after RTL freeze.
+   * - S3
+     - high
+     - Both SDC files bounded the core_clk crossings at 943 ps. With writes 833 ps apart, a Gray pointer stepping 0, 1, 2 can show 00010 (pointer 3) at the synchronizer for 70 ps when bit 0 of the first step takes 943 ps and bit 1 of the second 40 ps, and the link side then sends a stale header. Sign-off's crossing check does not judge this bound.
+     - Every crossing and asynchronous input into or out of core_clk is bounded at the faster period of its two clocks in both modes, computed from the period variables. The core reset in shift mode, which had half the shift period (5,000 ps), is bounded at 833 ps as well.
+     - make bounds (flow/crossing_bounds.tcl) in CI on the placed database: the bounds as the timer holds them in func and shift, every one into or out of core_clk at 833 ps, and the worst functional path of each crossing. It fails on a copy of the constraints with 943 ps crossings.
+   * - S4
+     - high
+     - CPL_TIMEOUT counts 16 core_clk cycles, so every time-out, the reset time-out and the quiet time after a core reset shrink by 11.7% (15.09 to 13.33 ns per unit, 3.86 to 3.41 us at reset). A driver that keeps release 1.x's value for a partner answering in 14.6 us times out every flush read and never reports its descriptors.
+     - The unit stays 16 core_clk cycles. The Interface document gives the unit and the reset time-out for each grade (Flush reads and durability, Register map), and the integration notes tell driver writers to program CPL_TIMEOUT for the chip's clock, with this case as the example (Resets).
+     - test=timeout and test=core_reset of the bench at 833 ps, which time the time-out and the quiet time in units of 16 core_clk cycles of the period given.
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 
