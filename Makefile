@@ -42,10 +42,18 @@ FINAL_PICTURE_INPUTS := $(LAYOUT_DIR)/final.def flow/libraries.tcl flow/final_pi
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 
+# The outline is frozen at RTL freeze by setting the core's sites and rows here. Until then both stay empty and the
+# floorplan derives them from the present netlist at the specification's utilization and aspect ratio.
+CORE_SITES :=
+CORE_ROWS :=
+OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
+FLOORPLAN_SETTINGS := $(OUTLINE_FLAGS)
+
 .SECONDEXPANSION:
 $(DIGESTS)/%.sha256: $$($$*_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($(*)_INPUTS) > $@.new
+	@echo 'settings $($(*)_SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(NETLIST)
@@ -59,7 +67,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/floorplan.odb: $(DIGESTS)/FLOORPLAN.sha256
 	@mkdir -p $(LAYOUT_DIR)
 	python3 flow/outline.py --netlist $(NETLIST) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  --utilization 0.53 --aspect 1.4 --core-sites 3801 --core-rows 543 --output $(LAYOUT_DIR)/outline.txt
+	  $(OUTLINE_FLAGS) --output $(LAYOUT_DIR)/outline.txt --settings $(LAYOUT_DIR)/outline_core.txt
 	$(LAYOUT_ENV) $(call LAYOUT_STAGE,floorplan) 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
 
 place: $(LAYOUT_DIR)/place.odb
@@ -195,7 +203,7 @@ early: place
 
 check: place
 	python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floorplan-def $(LAYOUT_DIR)/floorplan.def \
-	  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --flow flow $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --outline $(LAYOUT_DIR)/outline_core.txt --flow flow $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 ci:
 	.ci/run

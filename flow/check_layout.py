@@ -9,7 +9,8 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
-FROZEN_CORE = (205.254, 146.610)
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
 MINIMUM_HALO_UM = (2.0, 1.0)
 MACRO_ORIENTATIONS = {"N", "FN"}
 CHAIN_DOMAINS = ["core_clk"] * 6 + ["link_clk", "apb_clk"]
@@ -158,7 +159,18 @@ def core_box(design, sites):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_floorplan(design, masters, sites):
+# the outline step's sites and rows, derived from the netlist or frozen
+def read_outline(path):
+    outline = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2:
+                outline[words[0]] = float(words[1])
+    return outline
+
+
+def check_floorplan(design, masters, sites, outline):
     dbu = design["dbu"]
     left, bottom, right, top = core_box(design, sites)
     core_area = (right - left) * (top - bottom) / dbu / dbu
@@ -177,8 +189,10 @@ def check_floorplan(design, masters, sites):
            % (100 * utilization, 100 * (used + taps) / core_area, 100 * UTILIZATION))
     width = (right - left) / dbu
     height = (top - bottom) / dbu
-    report("outline", abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
-           "core %.3f x %.3f um, frozen at %.3f x %.3f um" % (width, height, FROZEN_CORE[0], FROZEN_CORE[1]))
+    wanted = (outline["sites"] * SITE_WIDTH, outline["rows"] * ROW_HEIGHT)
+    report("outline", abs(width - wanted[0]) < 0.001 and abs(height - wanted[1]) < 0.001,
+           "core %.3f x %.3f um, %s at %.3f x %.3f um" % (width, height,
+           "frozen" if outline["frozen"] else "derived from the present netlist", wanted[0], wanted[1]))
     aspect = (right - left) / (top - bottom)
     report("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
            "core %.3f x %.3f um, %.3f to 1" % ((right - left) / dbu, (top - bottom) / dbu, aspect))
@@ -470,11 +484,12 @@ def main():
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--scan-report", required=True)
+    parser.add_argument("--outline", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
-    for path in [args.placed, args.floorplan_def] + args.lef:
+    for path in [args.placed, args.floorplan_def, args.outline] + args.lef:
         if not os.path.exists(path):
             print("FAIL inputs: %s is missing" % path)
             return 1
@@ -484,7 +499,7 @@ def main():
         return 1
 
     floorplan = read_def(args.floorplan_def)
-    check_floorplan(floorplan, masters, sites)
+    check_floorplan(floorplan, masters, sites, read_outline(args.outline))
     placed = read_def(args.placed)
     check_macros(placed, masters, sites, grid)
     check_pins(placed)

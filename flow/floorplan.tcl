@@ -12,11 +12,15 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# outline fixed at RTL freeze
-# 3801 sites by 543 rows gave 53% utilization at 1.4:1 for the frozen netlist, and a later netlist keeps it.
-set core_width [expr {3801 * 0.054}]
-set core_height [expr {543 * 0.270}]
-set core_margin 1.080
+# Sites and rows of the core come from the outline step: derived from the netlist at 53% and 1.4:1 until the
+# outline is frozen at RTL freeze, and the frozen values after it.
+set layout_dir $::env(LAYOUT_DIR)
+set handle [open $layout_dir/outline_core.txt]
+set outline [read $handle]
+close $handle
+set core_width [expr {[dict get $outline sites] * 0.054}]
+set core_height [expr {[dict get $outline rows] * 0.270}]
+set core_margin [dict get $outline margin]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -30,7 +34,6 @@ source $flow_dir/scan_swap.tcl
 source $flow_dir/tapcells.tcl
 source $flow_dir/pdn.tcl
 
-set layout_dir $::env(LAYOUT_DIR)
 write_db $layout_dir/floorplan.odb
 write_def $layout_dir/floorplan.def
 write_verilog $layout_dir/floorplan.v

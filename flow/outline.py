@@ -46,9 +46,10 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.4)
     parser.add_argument("--margin", type=float, default=1.08)
-    parser.add_argument("--core-sites", type=int, required=True)
-    parser.add_argument("--core-rows", type=int, required=True)
+    parser.add_argument("--core-sites", type=int)
+    parser.add_argument("--core-rows", type=int)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--settings", required=True)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -70,19 +71,32 @@ def main():
     if missing:
         sys.exit("no LEF size for: " + " ".join(sorted(missing)))
 
-    # outline the netlist would get at the target, against the frozen one
+    # outline at the target, and the frozen one once both dimensions are given
     core_area = (cell_area + macro_area) / args.utilization
     rows = round(math.sqrt(core_area / args.aspect) / ROW_HEIGHT)
     sites = round(rows * ROW_HEIGHT * args.aspect / SITE_WIDTH)
-    width = args.core_sites * SITE_WIDTH
-    height = args.core_rows * ROW_HEIGHT
+    if (args.core_sites is None) != (args.core_rows is None):
+        sys.exit("an outline is frozen by both --core-sites and --core-rows")
+    frozen = args.core_sites is not None
+    if frozen:
+        core_sites, core_rows = args.core_sites, args.core_rows
+    else:
+        core_sites, core_rows = sites, rows
+    width = core_sites * SITE_WIDTH
+    height = core_rows * ROW_HEIGHT
+    die_width = width + 2 * args.margin
+    die_height = height + 2 * args.margin
     utilization = (cell_area + macro_area) / (width * height)
 
     with open(args.output, "w") as out:
         out.write("cells %.1f um2, macros %.1f um2\n" % (cell_area, macro_area))
-        out.write("frozen core %.3f x %.3f um (%d sites, %d rows), utilization %.2f%%\n"
-                  % (width, height, args.core_sites, args.core_rows, 100 * utilization))
+        out.write("%s core %.3f x %.3f um (%d sites, %d rows, %.3f to 1), utilization %.2f%%\n"
+                  % ("frozen" if frozen else "derived", width, height, core_sites, core_rows, width / height,
+                     100 * utilization))
+        out.write("die %.3f x %.3f um, %.1f um2\n" % (die_width, die_height, die_width * die_height))
         out.write("at %.0f%% this netlist would give %d sites by %d rows\n" % (100 * args.utilization, sites, rows))
+    with open(args.settings, "w") as out:
+        out.write("sites %d\nrows %d\nmargin %.3f\nfrozen %d\n" % (core_sites, core_rows, args.margin, frozen))
     print(open(args.output).read(), end="")
 
 
