@@ -24,7 +24,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+# Detailed routing waits for setup within 2% of the shortest period at global route. A first pass over known misses
+# of the RTL may give a lower floor in ps, which its run record states.
+ROUTE_SETUP_FLOOR ?=
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+  ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
 
 # Each stage waits on a digest of its inputs' contents, which is rewritten only when that content changes,
 # so a touched or regenerated file with the same content reruns nothing.
@@ -48,6 +52,7 @@ CORE_SITES :=
 CORE_ROWS :=
 OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
 FLOORPLAN_SETTINGS := $(OUTLINE_FLAGS)
+ROUTE_SETTINGS := $(ROUTE_SETUP_FLOOR)
 
 .SECONDEXPANSION:
 $(DIGESTS)/%.sha256: $$($$*_INPUTS) FORCE

@@ -23,10 +23,16 @@ global_route -congestion_report_file $layout_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 write_timing_report $layout_dir/route_global_timing.rpt "global route, estimated parasitics"
 
-# Detailed routing starts only with setup within 2% of the shortest period at global route.
+# Detailed routing starts only with setup within 2% of the shortest period at global route. A first pass over
+# known misses of the RTL sets its own floor in ROUTE_SETUP_FLOOR (ps).
+set periods [lmap clock [all_clocks] {get_property $clock period}]
+set floor [expr {-0.02 * [tcl::mathfunc::min {*}$periods]}]
+if {[info exists ::env(ROUTE_SETUP_FLOOR)] && $::env(ROUTE_SETUP_FLOOR) ne ""} {
+  set floor $::env(ROUTE_SETUP_FLOOR)
+}
 set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-if {$worst < -19} {
-  error "setup misses by $worst ps at global route, see route_global_timing.rpt"
+if {$worst < $floor} {
+  error "setup misses by $worst ps at global route, below $floor ps, see route_global_timing.rpt"
 }
 
 # The kit's LEF has no antenna rules and no diode cell, so there is no antenna repair here.
