@@ -10,6 +10,7 @@ LAYOUT_CHECKS_cts = placement power_grid clocked
 LAYOUT_CHECKS_route = placement power_grid clocked routed
 LAYOUT_CHECKS_finish = placement power_grid clocked routed route_violations
 LAYOUT_CHECKS_ir_map = power_grid
+LAYOUT_CHECKS_schedule_paths =
 
 # From the clock tree on, both modes are timed at both corners. The fast views of four RVT XOR and XNOR cells have
 # an arc group that the slow ones lack (STA-1122), and the SDC's commands name no scene, which in a mode of two
@@ -20,6 +21,7 @@ LAYOUT_CHECKS_ir_map = power_grid
 LAYOUT_ALLOW_cts = STA-1122 STA-1556 STA-9764
 LAYOUT_ALLOW_route = $(LAYOUT_ALLOW_cts) DRT-9890
 LAYOUT_ALLOW_finish = $(LAYOUT_ALLOW_route)
+LAYOUT_ALLOW_schedule_paths = STA-1122 STA-1556
 LAYOUT_STAGE = laypnr -threads 8 --no-guess -exit \
   <(printf 'check_run -allow {%s} {%s}\nsource %s\n' '$(LAYOUT_ALLOW_$(1))' '$(LAYOUT_CHECKS_$(1))' flow/$(1).tcl)
 
