@@ -234,7 +234,29 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core is 205.254 x 146.610 um (3,801 sites by 543 rows, 1.400:1), inside a 1.08 um margin, so the die is 207.414 x 148.770 um (30,857 um2). The outline was fixed at RTL freeze from the synthesized, scan-swapped area of 8,319.4 um2 of cells and 7,617.6 um2 of macros, at 53% and 1.4:1, and is one of the specification's limits since then. The floorplan takes these dimensions as they stand, so a later netlist cannot move the outline. The floorplan stage reports the utilization that the frozen outline gives the present netlist. The first estimate of the size is under Sizes and margins.
+The outline is a rectangle of 1.4:1 (width to height) in which the synthesized, scan-swapped standard cells and the macros fill 53% of the core, inside a 1.08 um margin. It is fixed at RTL freeze by setting the core's sites and rows once in the Makefile (CORE_SITES and CORE_ROWS), and the floorplan and the floorplan check then take it as it stands. Until then the floorplan derives it from the present netlist, rounded to whole rows and sites, and reports it with the utilization in build/layout/outline.txt. The pin sides and order and the macro arrangement are given relative to the core, so they keep their places in any outline. The first estimate of the size is under Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Cells, macros (um2)
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Utilization
+   * - release 1.x, frozen at commit 17ed62d
+     - 8,319.4, 7,617.6
+     - 205.254 x 146.610 (3,801 sites, 543 rows)
+     - 207.414 x 148.770
+     - 30,857
+     - 52.96%
+   * - release 2.0, derived from the netlist of commit 386a355 (not frozen)
+     - 8,320.6, 7,617.6
+     - 205.254 x 146.610 (3,801 sites, 543 rows)
+     - 207.414 x 148.770
+     - 30,857
+     - 52.96%
 
 ::
 
@@ -398,6 +420,8 @@ Skew schedule
 
 Offsets are relative to the leaf mean of the clock at each corner. Each scheduled pin is judged on its own against the offset of its corner, within 15 ps. A script compares the achieved arrivals with this table and reports the hold-buffer area against 10% of the standard-cell area.
 
+Each offset is set from the slack into and out of its pin or group at zero offset (make schedule-paths, on the placed database with ideal clocks). A clock made later by an offset adds it to the setup slack of the paths into the pin and takes it from the paths out of it, so the offset that balances the two is half their difference. At FF an early pin shortens the hold of the paths out of it and lengthens that of the paths into it, and a late one does the reverse. The hold cost below is the change in hold delay cells that the offset brings against zero offset, at a 10 ps margin and about 14 ps a cell (negative where the offset saves cells).
+
 .. list-table::
    :header-rows: 1
 
@@ -407,56 +431,113 @@ Offsets are relative to the leaf mean of the clock at each corner. Each schedule
      - Offset at SS
      - Offset at FF
      - Reason
+     - Hold cost at FF
    * - window table clock
      - core_clk
      - 1 SRAM clk
-     - -60 ps
-     - -40 ps
-     - more of the cycle after the table read for the base add and the limit compare
+     - -30 ps
+     - -20 ps
+     - setup balances at -11 ps, and 13 ps or more ahead at FF clears the hold of its 73 inputs
+     - 63 cells saved
    * - replay store clocks
      - core_clk
      - 4 SRAM clk
      - -60 ps
      - -40 ps
-     - the read crosses four wide macros and a bank select
+     - setup needs no offset (about 400 ps on both sides), but each macro's 138 inputs miss hold by up to 5 ps at FF at zero offset, and the read side keeps over 200 ps of hold
+     - 59 to 134 cells saved per macro
    * - reorder buffer clock
      - core_clk
      - 1 SRAM clk
      - 0 ps
      - 0 ps
-     - the loop has about 200 ps of slack to the address setup, and a late clock would cost insertion delay and hold buffers on 74 inputs
+     - setup would balance 96 ps late, which needs no offset with 273 ps on the address side and would cost hold cells on its inputs
+     - none (331 cells at the balancing offset)
    * - retire head, done vector, read-valid flag
      - core_clk
-     - about 270 flops
+     - 265 flops
      - 0 ps
      - 0 ps
-     - the loop starts and ends on the head register, so skew cannot help it
+     - the loop starts and ends on the head register, so skew cannot help it, and the group has 142 ps in and 182 ps out
+     - none
    * - west port registers (cw\_ inputs, cw_ready, dd\_ outputs)
      - core_clk
      - about 420 flops
      - 0 ps
      - 0 ps
-     - port budgets count from the leaf mean, and registers on port paths must lie within 30 ps of it, so the 302 ps left to an output is spent on clock-to-output and wire alone
+     - port budgets count from the leaf mean, and registers on port paths must lie within 30 ps of it, so the 266.5 ps left to an output is spent on clock-to-output and wire alone
+     - none
    * - outbound FIFO write clocks
      - core_clk
      - 4 SRAM wclk
      - 0 ps
      - 0 ps
-     - short paths from the C5 registers
+     - only paths into the pin, with 417 ps or more from the C5 registers
+     - none
    * - outbound FIFO read clocks
      - link_clk
      - 4 SRAM rclk
      - 0 ps
      - 0 ps
-     - short paths to the link registers
+     - 365 ps or more on both sides, and the balancing offset, about 150 ps late, would cost hold cells on the read address
+     - none (about 40 cells per macro at the balancing offset)
    * - east port registers
      - link_clk
      - about 800 flops
      - 0 ps
      - 0 ps
      - the east budgets leave 520 to 570 ps inside the block
+     - none
 
-The SS offsets are set by setup. At FF the same paths have more than 300 ps of slack, so the FF offset follows from the structure that builds the SS one. Each early SRAM pin hangs on a chain of its own from a root buffer beside the port, built of the same buffers as the register tree, and both scale together between corners. The register tree's insertion delay at FF is about 0.66 times that at SS, so a pin 60 ps ahead of the leaf mean at SS lies about 40 ps ahead at FF. An early clock at an SRAM moves hold margin from the SRAM's inputs to its outputs, where the 218 ps from clock to read data covers it, so the smaller FF offset costs no hold buffers.
+The slack at zero offset, from the placement of commit 386a355 at 833 ps (ideal clocks and placement parasitics, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or group
+     - Setup in (SS)
+     - Setup out (SS)
+     - Balancing offset
+     - Hold in (FF)
+     - Hold out (FF)
+   * - window table clk
+     - 110.2
+     - 88.2
+     - -11.0
+     - -2.4
+     - 203.3
+   * - store clk (4 macros)
+     - 385.2 to 438.8
+     - 401.7 to 413.5
+     - -18.6 to +13.5
+     - -5.0 to +2.8
+     - 204.5 to 214.0
+   * - reorder buffer clk
+     - 273.3
+     - 466.2
+     - +96.5
+     - -0.3
+     - 202.0
+   * - retire head, done vector, read-valid flag
+     - 142.6
+     - 182.7 (235.2 inside the group)
+     - +20.1
+     - 19.1
+     - -0.3
+   * - outbound FIFO wclk (4 macros)
+     - 417.7 to 444.6
+     - none
+     - none
+     - 5.6 to 9.0
+     - none
+   * - outbound FIFO rclk (4 macros)
+     - 365.6 to 380.4
+     - 670.4 to 685.5
+     - +149.5 to +159.9
+     - -5.9 to +20.2
+     - 190.9 to 199.9
+
+The SS offsets are set this way. At FF the same paths have far more setup slack, so the FF offset follows from the structure that builds the SS one. Each early SRAM pin hangs on a chain of its own from a root buffer beside the port, built of the same buffers as the register tree, and both scale together between corners. The register tree's insertion delay at FF is about 0.66 times that at SS, so a pin 30 ps ahead of the leaf mean at SS lies about 20 ps ahead at FF, and one 60 ps ahead about 40 ps. An early clock at an SRAM moves hold margin from the SRAM's inputs to its outputs, where about 200 ps from clock to read data at FF covers it.
 
 The chains are built after the register tree, trimmed with delay cells once routed, and trimmed last by flavour on the routed wires. The three flavours of a buffer share one footprint, and an RVT buffer slows down more from FF to SS than an SLVT one, so changing the flavour of chain buffers moves the SS offset against the FF one without new wires.
 

@@ -1,7 +1,7 @@
 # skew schedule: group as the specification names it, clock, instances, clock pin, offset from the leaf mean at SS
 # and at FF (ps)
 set skew_schedule {
-  {{window table clock} core_clk {^u_window\.u_table\.u_macro$} clk -60 -40}
+  {{window table clock} core_clk {^u_window\.u_table\.u_macro$} clk -30 -20}
   {{replay store clocks} core_clk {^u_store\.u_\w+\.u_macro$} clk -60 -40}
   {{reorder buffer clock} core_clk {^u_reorder\.u_records\.u_macro$} clk 0 0}
   {{retire head, done vector, read-valid flag} core_clk {^u_reorder\.(head_q|done_q|retire_q)(\\?\[|\$|$)} CLK 0 0}
