@@ -183,9 +183,13 @@ ir-map: place
 	python3 flow/ir_table.py --voltages VDD=$(LAYOUT_DIR)/ir_VDD.csv --voltages VSS=$(LAYOUT_DIR)/ir_VSS.csv \
 	  | tee $(LAYOUT_DIR)/ir_map.txt
 
-# setup and hold into and out of each scheduled pin and group at zero offset, from which the schedule is set
+# setup and hold into and out of each scheduled pin and group at zero offset, from which the schedule is set, on the
+# placed database and on the routed one
 schedule-paths: place
 	$(LAYOUT_ENV) $(call LAYOUT_STAGE,schedule_paths) 2>&1 | tee $(LAYOUT_DIR)/schedule_paths.log
+
+schedule-paths-final: finish
+	$(LAYOUT_ENV) SCHEDULE_DB=final $(call LAYOUT_STAGE,schedule_paths) 2>&1 | tee $(LAYOUT_DIR)/schedule_paths_final.log
 
 picture: $(LAYOUT_DIR)/place.png
 
@@ -232,6 +236,6 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place schedule-paths ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift\
+.PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift\
   four-state random-start window-mutants own-checks signoff-run picture layout equiv model test bench early check ci\
   signoff clean FORCE

@@ -405,7 +405,7 @@ The kit has three threshold flavours of every cell. SLVT is the fastest and leak
      - the most delay for the area, and the least leakage
    * - buffers of the data ports
      - SLVT
-     - the west port's 330 ps inside the block
+     - the west port's 266.5 ps inside the block after the setup uncertainty
    * - buffers of the held test inputs
      - RVT
      - no timing in functional operation
@@ -536,6 +536,8 @@ The slack at zero offset, from the placement of commit 386a355 at 833 ps (ideal 
      - +149.5 to +159.9
      - -5.9 to +20.2
      - 190.9 to 199.9
+
+The routed layout of commit ac488fe gives the same figures taken back to zero offset by the offsets it achieved (make schedule-paths-final). Routing cost the table's read side about 50 ps and its address side nothing, so on that layout the table balances at -52 ps, with 35.3 ps out and 139.4 ps in at zero offset (63.1 and 111.6 ps at its -27.8 ps). The store clocks balance at -31 to +6 ps with more than 378 ps on both sides, and their inputs miss hold at FF by 12 to 17 ps at zero offset, so the written offset saves 143 to 244 cells per macro. The reorder buffer's inputs keep 139 ps and the retire group 91 ps in, 98 ps out and 121 ps inside it. The offsets are set again from the routed paths of the frozen RTL.
 
 The SS offsets are set this way. At FF the same paths have far more setup slack, so the FF offset follows from the structure that builds the SS one. Each early SRAM pin hangs on a chain of its own from a root buffer beside the port, built of the same buffers as the register tree, and both scale together between corners. The register tree's insertion delay at FF is about 0.66 times that at SS, so a pin 30 ps ahead of the leaf mean at SS lies about 20 ps ahead at FF, and one 60 ps ahead about 40 ps. An early clock at an SRAM moves hold margin from the SRAM's inputs to its outputs, where about 200 ps from clock to read data at FF covers it.
 

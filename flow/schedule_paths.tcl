@@ -2,14 +2,51 @@ set flow_dir [file dirname [info script]]
 set layout_dir $::env(LAYOUT_DIR)
 source $flow_dir/libraries.tcl
 source $flow_dir/scenes.tcl
-read_db $layout_dir/place.odb
+
+# The placed database is timed with ideal clocks, so each scheduled pin and group sits at zero offset. The routed
+# one (SCHEDULE_DB=final) is timed with its tree and extracted wires, and each slack is taken back to zero offset by
+# the offset achieved at its corner.
+set routed [expr {[info exists ::env(SCHEDULE_DB)] && $::env(SCHEDULE_DB) eq "final"}]
+if {$routed} {
+  read_db $layout_dir/final.odb
+  set ::clock_tree_built 1
+} else {
+  read_db $layout_dir/place.odb
+}
 source $flow_dir/modes.tcl
 source $platform/setRC.tcl
 source $flow_dir/schedule.tcl
+source $flow_dir/clock_arrivals.tcl
 set block [ord::get_db_block]
+if {$routed} {
+  read_spef $layout_dir/final_slow.spef
+  set means [dict create]
+  foreach clock {core_clk link_clk} {
+    foreach scene {slow fast} {
+      dict set means $clock $scene [leaf_mean $clock $scene]
+    }
+  }
+} else {
+  estimate_parasitics -placement
+}
 
-# Before the tree every clock is ideal, so each scheduled pin and group sits at zero offset here.
-estimate_parasitics -placement
+# offset achieved by pins from the leaf mean at one corner, zero before the tree
+proc achieved {pins clock scene} {
+  global routed means
+  if {!$routed} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_latency $pin $scene $clock] - [dict get $means $clock $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# a slack or list of slacks moved by an amount
+proc shifted {slacks amount} {
+  return [lmap slack $slacks {expr {$slack eq "" ? "" : $slack + $amount}}]
+}
 
 # data pins of each SRAM clock pin, by the kit's views
 set clock_pin_data {
@@ -128,14 +165,19 @@ proc value {slack} {
   return [format %.1f $slack]
 }
 
-set out [open $layout_dir/schedule_paths.rpt w]
-puts $out "skew schedule at zero offset, ideal clocks and placement parasitics (ps)"
-puts $out "setup at SS into and out of each scheduled pin or group, the offset that balances them and the written SS"
-puts $out "offset; hold at FF into and out of it, the written FF offset, and the hold delay cells that the written and"
-puts $out "the balancing offset (at $ff_scale of it at FF) would add to those of zero offset, under a $hold_margin ps margin"
+set out [open $layout_dir/schedule_paths[expr {$routed ? "_final" : ""}].rpt w]
+if {$routed} {
+  puts $out "skew schedule at zero offset, from the routed database's tree and extracted wires (ps)"
+} else {
+  puts $out "skew schedule at zero offset, ideal clocks and placement parasitics (ps)"
+}
+puts $out "setup at SS into and out of each scheduled pin or group, the offset that balances them, the written SS offset"
+puts $out "and the one achieved; hold at FF into and out of it, the written and achieved FF offsets, and the hold delay"
+puts $out "cells that the written and the balancing offset (at $ff_scale of it at FF) would add to those of zero offset,"
+puts $out "under a $hold_margin ps margin"
 puts $out ""
-puts $out [format "%-44s %8s %8s %8s %8s %7s %8s %8s %7s %7s %9s" \
-  pin setup_in setup_out internal balance ss hold_in hold_out ff cells balanced]
+puts $out [format "%-44s %8s %8s %8s %8s %7s %7s %8s %8s %7s %7s %7s %9s" \
+  pin setup_in setup_out internal balance ss at_ss hold_in hold_out ff at_ff cells balanced]
 foreach entry $skew_schedule {
   lassign $entry group clock pattern pin_name offset_ss offset_ff
   set members {}
@@ -151,19 +193,33 @@ foreach entry $skew_schedule {
     set cells [get_cells $members]
     lassign [group_slacks $cells slow max] setup_in setup_out internal
     lassign [group_slacks $cells fast min] hold_in hold_out hold_internal hold_in_paths hold_out_paths
-    set rows [list [list "$group ([llength $members] flops)" $setup_in $setup_out $internal $hold_in $hold_out \
-      $hold_in_paths $hold_out_paths]]
+    set clock_pins [lmap cell $members {get_pins [string map {\\ ""} $cell]/CLK}]
+    set achieved_ss [achieved $clock_pins $clock slow]
+    set achieved_ff [achieved $clock_pins $clock fast]
+    set rows [list [list "$group ([llength $members] flops)" $achieved_ss $achieved_ff $setup_in $setup_out $internal \
+      $hold_in $hold_out $hold_in_paths $hold_out_paths]]
   } else {
     set rows {}
     foreach inst $members {
       set name [string map {\\ ""} $inst]
       lassign [pin_slacks $name $pin_name slow max] setup_in setup_out
       lassign [pin_slacks $name $pin_name fast min] hold_in hold_out hold_in_paths hold_out_paths
-      lappend rows [list $name/$pin_name $setup_in $setup_out "" $hold_in $hold_out $hold_in_paths $hold_out_paths]
+      set achieved_ss [achieved [get_pins $name/$pin_name] $clock slow]
+      set achieved_ff [achieved [get_pins $name/$pin_name] $clock fast]
+      lappend rows [list $name/$pin_name $achieved_ss $achieved_ff $setup_in $setup_out "" $hold_in $hold_out \
+        $hold_in_paths $hold_out_paths]
     }
   }
   foreach row $rows {
-    lassign $row label setup_in setup_out internal hold_in hold_out hold_in_paths hold_out_paths
+    lassign $row label achieved_ss achieved_ff setup_in setup_out internal hold_in hold_out hold_in_paths hold_out_paths
+
+    # back to zero offset: a later clock adds to setup into the pin and to hold out of it
+    set setup_in [shifted $setup_in [expr {-$achieved_ss}]]
+    set setup_out [shifted $setup_out $achieved_ss]
+    set hold_in [shifted $hold_in $achieved_ff]
+    set hold_out [shifted $hold_out [expr {-$achieved_ff}]]
+    set hold_in_paths [shifted $hold_in_paths $achieved_ff]
+    set hold_out_paths [shifted $hold_out_paths [expr {-$achieved_ff}]]
     set balance "-"
     if {$setup_in ne "" && $setup_out ne ""} {
       set balance [format %.1f [expr {($setup_out - $setup_in) / 2.0}]]
@@ -172,9 +228,9 @@ foreach entry $skew_schedule {
     if {$balance ne "-"} {
       set balance_cells [hold_cells $hold_in_paths $hold_out_paths [expr {$ff_scale * $balance}]]
     }
-    puts $out [format "%-44s %8s %8s %8s %8s %7d %8s %8s %7d %7d %9s" $label [value $setup_in] [value $setup_out] \
-      [value $internal] $balance $offset_ss [value $hold_in] [value $hold_out] $offset_ff \
-      [hold_cells $hold_in_paths $hold_out_paths $offset_ff] $balance_cells]
+    puts $out [format "%-44s %8s %8s %8s %8s %7d %7.1f %8s %8s %7d %7.1f %7d %9s" $label [value $setup_in] \
+      [value $setup_out] [value $internal] $balance $offset_ss $achieved_ss [value $hold_in] [value $hold_out] \
+      $offset_ff $achieved_ff [hold_cells $hold_in_paths $hold_out_paths $offset_ff] $balance_cells]
   }
 }
 puts $out ""
