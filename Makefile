@@ -24,7 +24,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+# Detailed routing waits for setup within 2% of the shortest period at global route. A first pass over known misses
+# of the RTL may give a lower floor in ps, which its run record states.
+ROUTE_SETUP_FLOOR ?=
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+  ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
 
 # Each stage waits on a digest of its inputs' contents, which is rewritten only when that content changes,
 # so a touched or regenerated file with the same content reruns nothing.
@@ -42,10 +46,19 @@ FINAL_PICTURE_INPUTS := $(LAYOUT_DIR)/final.def flow/libraries.tcl flow/final_pi
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 
+# The outline is frozen at RTL freeze by setting the core's sites and rows here. Until then both stay empty and the
+# floorplan derives them from the present netlist at the specification's utilization and aspect ratio.
+CORE_SITES :=
+CORE_ROWS :=
+OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
+FLOORPLAN_SETTINGS := $(OUTLINE_FLAGS)
+ROUTE_SETTINGS := $(ROUTE_SETUP_FLOOR)
+
 .SECONDEXPANSION:
 $(DIGESTS)/%.sha256: $$($$*_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $($(*)_INPUTS) > $@.new
+	@echo 'settings $($(*)_SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(NETLIST)
@@ -59,7 +72,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/floorplan.odb: $(DIGESTS)/FLOORPLAN.sha256
 	@mkdir -p $(LAYOUT_DIR)
 	python3 flow/outline.py --netlist $(NETLIST) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  --utilization 0.53 --aspect 1.4 --core-sites 3801 --core-rows 543 --output $(LAYOUT_DIR)/outline.txt
+	  $(OUTLINE_FLAGS) --output $(LAYOUT_DIR)/outline.txt --settings $(LAYOUT_DIR)/outline_core.txt
 	$(LAYOUT_ENV) $(call LAYOUT_STAGE,floorplan) 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
 
 place: $(LAYOUT_DIR)/place.odb
@@ -170,6 +183,14 @@ ir-map: place
 	python3 flow/ir_table.py --voltages VDD=$(LAYOUT_DIR)/ir_VDD.csv --voltages VSS=$(LAYOUT_DIR)/ir_VSS.csv \
 	  | tee $(LAYOUT_DIR)/ir_map.txt
 
+# setup and hold into and out of each scheduled pin and group at zero offset, from which the schedule is set, on the
+# placed database and on the routed one
+schedule-paths: place
+	$(LAYOUT_ENV) $(call LAYOUT_STAGE,schedule_paths) 2>&1 | tee $(LAYOUT_DIR)/schedule_paths.log
+
+schedule-paths-final: finish
+	$(LAYOUT_ENV) SCHEDULE_DB=final $(call LAYOUT_STAGE,schedule_paths) 2>&1 | tee $(LAYOUT_DIR)/schedule_paths_final.log
+
 picture: $(LAYOUT_DIR)/place.png
 
 $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
@@ -212,7 +233,7 @@ early: place
 
 check: place
 	python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floorplan-def $(LAYOUT_DIR)/floorplan.def \
-	  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --flow flow $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --outline $(LAYOUT_DIR)/outline_core.txt --flow flow $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 ci:
 	.ci/run
@@ -232,6 +253,7 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift bounds endpoints\
+.PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
+  check-clocks check-cells scan-shift bounds endpoints\
   four-state random-start window-mutants own-checks signoff-run picture layout equiv model test bench early check ci\
   signoff clean FORCE
