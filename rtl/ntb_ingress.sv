@@ -16,6 +16,7 @@ module ntb_ingress
 
   input  logic                    cfg_enable,
   input  logic                    ingress_hold,
+  input  logic [5:0]              cfg_window_log2,
 
   output logic                    in_valid,
   input  logic                    in_ready,
@@ -25,12 +26,16 @@ module ntb_ingress
   output logic [DESC_ID_BITS-1:0] in_id,
   output logic                    in_eod,
   output logic                    in_second,
+  output logic [6:0]              in_index,
 
   output logic                    ev_line,
   output logic                    ev_id_sequence
 );
 
   localparam int BEAT_BITS = 256 + 32 + ADDR_BITS + DESC_ID_BITS + 1;
+  localparam int LOG2_MIN = 12;
+  localparam int LOG2_MAX = 40;
+  localparam int LOG2_VALUES = LOG2_MAX - LOG2_MIN + 1;
 
   typedef logic [BEAT_BITS-1:0] beat_t;
 
@@ -42,6 +47,7 @@ module ntb_ingress
   beat_t                   slot0_q;
   beat_t                   slot1_q;
   logic [1:0]              count_q;
+  logic                    head_in_port_q;
   logic [1:0]              count_next;
   logic                    pop;
   logic                    push;
@@ -52,6 +58,9 @@ module ntb_ingress
   logic [DESC_ID_BITS-1:0] popped_id_q;
   logic                    popped_eod_q;
   logic                    popped_second_q;
+  logic [LOG2_VALUES-1:0]  window_select_q;
+  logic [6:0]              port_index;
+  logic [6:0]              slot_index;
 
   // port registers
   // Nothing but a register may follow a cw_ pin, so the beat and cw_valid are taken unqualified and the
@@ -94,8 +103,10 @@ module ntb_ingress
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       count_q <= 2'd0;
+      head_in_port_q <= 1'b1;
     end else begin
       count_q <= count_next;
+      head_in_port_q <= (count_next == 2'd0);
     end
   end
 
@@ -130,6 +141,31 @@ module ntb_ingress
   assign {in_data, in_be, in_addr, in_id, in_eod} = out_beat;
   assign in_second = in_addr[5];
 
+  // window index
+  // The index is formed from the port register and from the buffer head side by side and then selected by a
+  // copy of count_q = 0 of its own. The count selects the 350 bits of the beat, and through that select it took
+  // a buffer tree to the table's address pins.
+  // cfg_window_log2 is quasi-static, so the shift by it is replaced by a registered one-hot select.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LOG2_VALUES; k++) begin
+      window_select_q[k] <= (cfg_window_log2 == 6'(LOG2_MIN + k));
+    end
+  end
+
+  function automatic logic [6:0] index_of(input beat_t beat, input logic [LOG2_VALUES-1:0] select);
+    logic [ADDR_BITS-1:0] address;
+    logic [6:0]           index;
+    address = beat[DESC_ID_BITS + 1 +: ADDR_BITS];
+    for (int j = 0; j < 7; j++) begin
+      index[j] = |(select & address[LOG2_MIN + j +: LOG2_VALUES]);
+    end
+    return index;
+  endfunction
+
+  assign port_index = index_of(port_q, window_select_q);
+  assign slot_index = index_of(slot0_q, window_select_q);
+  assign in_index = head_in_port_q ? port_index : slot_index;
+
   // descriptor id sequence
   // The check runs a cycle behind the handshake, off registered copies, to keep it out of the ready path.
   always_ff @(posedge clk) begin
@@ -163,6 +199,9 @@ module ntb_ingress
   // assertions
   skid_no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
     !(push && !pop && (count_q == 2'd2)));
+
+  index_select_follows_count : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
+    head_in_port_q == (count_q == 2'd0));
 
   eod_on_second_beat : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
     !(in_valid && in_eod) || in_second);

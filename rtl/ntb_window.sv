@@ -15,6 +15,7 @@ module ntb_window
   input  logic [DESC_ID_BITS-1:0] in_id,
   input  logic                    in_eod,
   input  logic                    in_second,
+  input  logic [6:0]              in_index,
 
   output logic                    tr_valid,
   input  logic                    tr_ready,
@@ -36,9 +37,6 @@ module ntb_window
   output logic [63:0]             tbl_rdata
 );
 
-  localparam int LOG2_MIN = 12;
-  localparam int LOG2_MAX = 40;
-  localparam int LOG2_VALUES = LOG2_MAX - LOG2_MIN + 1;
   localparam int BEAT_BITS = 256 + 32 + ADDR_BITS + DESC_ID_BITS + 2;
 
   typedef enum logic [1:0] {
@@ -47,9 +45,7 @@ module ntb_window
     TABLE_RELEASE
   } table_state_t;
 
-  logic [LOG2_VALUES-1:0]  window_select_q;
   logic [ADDR_BITS-1:6]    offset_mask_q;
-  logic [6:0]              window_index;
   logic [ADDR_BITS-1:6]    line_offset;
   logic                    lookup_request;
   logic                    lookup_fire;
@@ -85,20 +81,11 @@ module ntb_window
   logic                    miss;
   logic                    limit;
 
-  // window size decode
-  // cfg_window_log2 is quasi-static, so the shift by it is replaced by a registered one-hot select and mask.
+  // window offset mask
+  // cfg_window_log2 is quasi-static, so the mask by it is registered. The ingress forms the window index.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LOG2_VALUES; k++) begin
-      window_select_q[k] <= (cfg_window_log2 == 6'(LOG2_MIN + k));
-    end
     for (int b = 6; b < ADDR_BITS; b++) begin
       offset_mask_q[b] <= (6'(b) < cfg_window_log2);
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      window_index[j] = |(window_select_q & in_addr[LOG2_MIN + j +: LOG2_VALUES]);
     end
   end
 
@@ -116,7 +103,7 @@ module ntb_window
     .clk     (clk),
     .ce_in   (lookup_request | table_fire),
     .we_in   (table_fire & tbl_write),
-    .addr_in (table_fire ? tbl_index : window_index),
+    .addr_in (table_fire ? tbl_index : in_index),
     .wd_in   (tbl_wdata),
     .rd_out  (table_entry)
   );
@@ -193,7 +180,7 @@ module ntb_window
     if (lookup_fire) begin
       lookup_offset_q <= line_offset;
       lookup_offset_small_q <= (line_offset[ADDR_BITS-1:27] == '0);
-      lookup_index_q <= window_index;
+      lookup_index_q <= in_index;
     end
   end
 

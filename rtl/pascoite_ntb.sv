@@ -78,6 +78,7 @@ module pascoite_ntb
   logic [255:0] in_data;
   logic [31:0] in_be;
   logic [ADDR_BITS-1:0] in_addr;
+  logic [6:0] in_index;
   logic [DESC_ID_BITS-1:0] in_id;
   logic in_eod;
   logic in_second;
@@ -287,6 +288,7 @@ module pascoite_ntb
     .cw_eod(cw_eod),
     .cfg_enable(cfg_enable),
     .ingress_hold(ingress_hold),
+    .cfg_window_log2(cfg_window_log2),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -295,6 +297,7 @@ module pascoite_ntb
     .in_id(in_id),
     .in_eod(in_eod),
     .in_second(in_second),
+    .in_index(in_index),
     .ev_line(ev_line),
     .ev_id_sequence(ev_id_sequence)
   );
@@ -312,6 +315,7 @@ module pascoite_ntb
     .in_id(in_id),
     .in_eod(in_eod),
     .in_second(in_second),
+    .in_index(in_index),
     .tr_valid(tr_valid),
     .tr_ready(tr_ready),
     .tr_data(tr_data),
