@@ -38,6 +38,7 @@ module ntb_window
 );
 
   localparam int BEAT_BITS = 256 + 32 + ADDR_BITS + DESC_ID_BITS + 2;
+  localparam int OFFSET_TOP = 40;
 
   typedef enum logic [1:0] {
     TABLE_IDLE,
@@ -45,8 +46,8 @@ module ntb_window
     TABLE_RELEASE
   } table_state_t;
 
-  logic [ADDR_BITS-1:6]    offset_mask_q;
-  logic [ADDR_BITS-1:6]    line_offset;
+  logic [OFFSET_TOP-1:6]   offset_mask_q;
+  logic [OFFSET_TOP-1:6]   line_offset;
   logic                    lookup_request;
   logic                    lookup_fire;
   logic                    table_fire;
@@ -59,37 +60,44 @@ module ntb_window
   logic                    lookup_valid_q;
   logic                    lookup_fresh_q;
   logic [BEAT_BITS-1:0]    lookup_beat_q;
-  logic [ADDR_BITS-1:6]    lookup_offset_q;
+  logic [OFFSET_TOP-1:6]   lookup_offset_q;
   logic                    lookup_offset_small_q;
   logic [6:0]              lookup_index_q;
-  logic                    fresh_entry_valid;
   logic                    lookup_move;
 
-  logic [255:0]            lookup_data;
-  logic [31:0]             lookup_be;
-  logic [ADDR_BITS-1:0]    lookup_addr;
-  logic [DESC_ID_BITS-1:0] lookup_id;
-  logic                    lookup_eod;
-  logic                    lookup_second;
-
-  logic [ADDR_BITS-1:6]    fresh_partner;
   logic                    fresh_limit_ok;
-  logic [ADDR_BITS-1:6]    line_partner_q;
+  logic                    fresh_miss;
+  logic                    fresh_limit;
+  logic [ADDR_BITS-1:6]    line_base_q;
   logic                    line_miss_q;
   logic                    line_limit_q;
-  logic [ADDR_BITS-1:6]    partner;
-  logic                    miss;
-  logic                    limit;
+
+  logic                    read_valid_q;
+  logic [BEAT_BITS-1:0]    read_beat_q;
+  logic [OFFSET_TOP-1:6]   read_offset_q;
+  logic [ADDR_BITS-1:6]    read_base_q;
+  logic                    read_miss_q;
+  logic                    read_limit_q;
+  logic                    read_move;
+  logic [ADDR_BITS-1:6]    read_partner;
+
+  logic [255:0]            read_data;
+  logic [31:0]             read_be;
+  logic [ADDR_BITS-1:0]    read_addr;
+  logic [DESC_ID_BITS-1:0] read_id;
+  logic                    read_eod;
+  logic                    read_second;
 
   // window offset mask
-  // cfg_window_log2 is quasi-static, so the mask by it is registered. The ingress forms the window index.
+  // cfg_window_log2 is quasi-static, so the mask by it is registered. The ingress forms the window index. The
+  // register file holds the window at 2^40 or below, so no offset bit lies above bit 39.
   always_ff @(posedge clk) begin
-    for (int b = 6; b < ADDR_BITS; b++) begin
+    for (int b = 6; b < OFFSET_TOP; b++) begin
       offset_mask_q[b] <= (6'(b) < cfg_window_log2);
     end
   end
 
-  assign line_offset = in_addr[ADDR_BITS-1:6] & offset_mask_q;
+  assign line_offset = in_addr[OFFSET_TOP-1:6] & offset_mask_q;
 
   // table port
   // The table is read for every first beat on offer, whether or not it moves on, so that no ready reaches the
@@ -156,7 +164,7 @@ module ntb_window
   end
 
   // c2 lookup stage
-  assign lookup_move = lookup_valid_q & (!tr_valid | tr_ready);
+  assign lookup_move = lookup_valid_q & (!read_valid_q | read_move);
   assign in_ready = (!lookup_valid_q | lookup_move) & !(table_fire & lookup_request);
 
   always_ff @(posedge clk) begin
@@ -179,39 +187,61 @@ module ntb_window
     end
     if (lookup_fire) begin
       lookup_offset_q <= line_offset;
-      lookup_offset_small_q <= (line_offset[ADDR_BITS-1:27] == '0);
+      lookup_offset_small_q <= (line_offset[OFFSET_TOP-1:27] == '0);
       lookup_index_q <= in_index;
     end
   end
 
-  assign {lookup_data, lookup_be, lookup_addr, lookup_id, lookup_eod, lookup_second} = lookup_beat_q;
-
-  // c3 base add and limit check
-  // The table data is valid only in the cycle after the read, so the result is kept for the second beat
-  // and for a first beat that has to wait. No table write can fall between the read and this cycle, so the
-  // valid bit read here belongs to the same entry.
-  assign fresh_entry_valid = entry_valid_q[lookup_index_q];
-  assign fresh_partner = table_entry[ADDR_BITS-1:6] + lookup_offset_q;
+  // c3a table data register and limit check
+  // The table's read data goes straight into the read stage, so the access and the 48-bit add fall in cycles of
+  // their own. The data is valid only in the cycle after the read, so the line's base and flags are also kept
+  // for the second beat and for a first beat that has to wait. No table write can fall between the read and
+  // this cycle, so the valid bit read here belongs to the same entry.
   assign fresh_limit_ok = (table_entry[62:48] == '0)
                         | (lookup_offset_small_q & (lookup_offset_q[26:12] < table_entry[62:48]));
+  assign fresh_miss = !entry_valid_q[lookup_index_q];
+  assign fresh_limit = !fresh_miss & !fresh_limit_ok;
 
   always_ff @(posedge clk) begin
     if (lookup_fresh_q) begin
-      line_partner_q <= fresh_partner;
-      line_miss_q <= !fresh_entry_valid;
-      line_limit_q <= fresh_entry_valid & !fresh_limit_ok;
+      line_base_q <= table_entry[ADDR_BITS-1:6];
+      line_miss_q <= fresh_miss;
+      line_limit_q <= fresh_limit;
     end
   end
 
-  assign partner = lookup_fresh_q ? fresh_partner : line_partner_q;
-  assign miss = lookup_fresh_q ? !fresh_entry_valid : line_miss_q;
-  assign limit = lookup_fresh_q ? (fresh_entry_valid & !fresh_limit_ok) : line_limit_q;
+  assign read_move = read_valid_q & (!tr_valid | tr_ready);
 
-  // translated beat
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      read_valid_q <= 1'b0;
+    end else if (lookup_move) begin
+      read_valid_q <= 1'b1;
+    end else if (read_move) begin
+      read_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_move) begin
+      read_beat_q <= lookup_beat_q;
+      read_offset_q <= lookup_offset_q;
+      read_base_q <= lookup_fresh_q ? table_entry[ADDR_BITS-1:6] : line_base_q;
+      read_miss_q <= lookup_fresh_q ? fresh_miss : line_miss_q;
+      read_limit_q <= lookup_fresh_q ? fresh_limit : line_limit_q;
+    end
+  end
+
+  assign {read_data, read_be, read_addr, read_id, read_eod, read_second} = read_beat_q;
+
+  // c3b base add into the translated beat
+  // The register file holds the window at 2^40 or below, so the base's upper byte only takes the carry.
+  assign read_partner = read_base_q + (ADDR_BITS - 6)'(read_offset_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       tr_valid <= 1'b0;
-    end else if (lookup_move) begin
+    end else if (read_move) begin
       tr_valid <= 1'b1;
     end else if (tr_ready) begin
       tr_valid <= 1'b0;
@@ -219,16 +249,16 @@ module ntb_window
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_move) begin
-      tr_data <= lookup_data;
-      tr_be <= lookup_be;
-      tr_local_addr <= lookup_addr;
-      tr_addr <= {partner, lookup_addr[5:0]};
-      tr_id <= lookup_id;
-      tr_eod <= lookup_eod;
-      tr_second <= lookup_second;
-      tr_miss <= miss;
-      tr_limit <= limit;
+    if (read_move) begin
+      tr_data <= read_data;
+      tr_be <= read_be;
+      tr_local_addr <= read_addr;
+      tr_addr <= {read_partner, read_addr[5:0]};
+      tr_id <= read_id;
+      tr_eod <= read_eod;
+      tr_second <= read_second;
+      tr_miss <= read_miss_q;
+      tr_limit <= read_limit_q;
     end
   end
 
