@@ -112,13 +112,19 @@ module ntb_store
   logic                      item_take;
 
   // store writes
-  logic                      payload_candidate;
+  logic                      payload_offered;
+  logic [5:0]                placement_first;
+  logic [5:0]                placement_next;
+  logic [STORE_POS_BITS-1:0] head_after_flush;
+  logic [STORE_POS_BITS-1:0] head_after_both;
   logic                      payload_write;
   logic [STORE_POS_BITS-1:0] payload_pos;
   logic                      new_candidate;
   logic                      new_write;
   logic [STORE_INDEX_BITS-1:0] new_pos;
   logic [255:0]              new_data;
+  logic [255:0]              entry_form;
+  logic [255:0]              flush_form;
   logic                      side_drain;
   logic                      new_direct;
   logic                      new_to_side;
@@ -273,18 +279,55 @@ module ntb_store
   // write placement
   // The pairs are assigned from registered state alone, as if every candidate were taken, so that the wide
   // address and data selects settle early. Acceptance only gates the write enables. A payload beat that
-  // cannot go with the pending flush is no candidate, so the side buffer can always drain.
-  assign payload_candidate = writable & entry_valid & item_payload & (!flush_valid | fits_with_flush);
-  assign payload_pos = head_q + STORE_POS_BITS'(flush_valid) + STORE_POS_BITS'(entry_first);
+  // cannot go with the pending flush is no candidate, so the side buffer can always drain. entry_first comes
+  // from the splitter's output register and sets the payload's pair, so the placement is formed for both of
+  // its values and entry_first only picks one.
+  function automatic logic [5:0] placement(input logic first,
+                                           input logic head_parity,
+                                           input logic flush,
+                                           input logic payload,
+                                           input logic side_valid,
+                                           input logic side_parity,
+                                           input logic other,
+                                           input logic other_parity);
+    logic after_flush_parity;
+    logic drain_after_flush;
+    logic direct_after_item;
+    logic fits;
+    logic candidate;
+    logic parity;
+    logic drain;
+    logic direct;
+    after_flush_parity = head_parity ^ 1'b1 ^ first;
+    drain_after_flush = side_valid & (after_flush_parity != side_parity);
+    direct_after_item = (after_flush_parity != head_parity) & !(drain_after_flush & (side_parity == head_parity));
+    fits = direct_after_item | !side_valid | drain_after_flush;
+    candidate = payload & (!flush | fits);
+    parity = head_parity ^ flush ^ first;
+    drain = side_valid & !(candidate & (parity == side_parity));
+    direct = other & !(candidate & (parity == other_parity)) & !(drain & (side_parity == other_parity));
+    return {direct & other_parity, direct & !other_parity,
+            drain & side_parity, drain & !side_parity,
+            candidate & parity, candidate & !parity};
+  endfunction
+
+  assign payload_offered = writable & entry_valid & item_payload;
   assign new_candidate = writable & (flush_valid | (entry_valid & item_header));
   assign new_pos = flush_valid ? head_q[STORE_INDEX_BITS-1:0] : open_pos_q[STORE_INDEX_BITS-1:0];
-  assign new_data = flush_valid ? {entry_meta(64'd0, 4'd0, 1'b1, flush_seq), with_class(flush_hdr, cfg_tc_in_use)}
-                                : {entry_meta(open_dwen_q, entry_beats, 1'b0, '0), with_class(entry_hdr, cfg_tc_in_use)};
+  assign new_data = flush_valid ? flush_form : entry_form;
 
-  assign side_drain = side_valid_q & !(payload_candidate & (payload_pos[0] == side_pos_q[0]));
-  assign new_direct = new_candidate
-                    & !(payload_candidate & (payload_pos[0] == new_pos[0]))
-                    & !(side_drain & (side_pos_q[0] == new_pos[0]));
+  assign placement_first = placement(1'b1, head_q[0], flush_valid, payload_offered, side_valid_q, side_pos_q[0],
+                                     new_candidate, new_pos[0]);
+  assign placement_next = placement(1'b0, head_q[0], flush_valid, payload_offered, side_valid_q, side_pos_q[0],
+                                    new_candidate, new_pos[0]);
+  assign {pair_new, pair_side, pair_payload} = entry_first ? placement_first : placement_next;
+  assign side_drain = |pair_side;
+  assign new_direct = |pair_new;
+
+  // head plus the flush and the reserved header ahead of the payload
+  assign head_after_flush = flush_valid ? head_q + STORE_POS_BITS'(1) : head_q;
+  assign head_after_both = flush_valid ? head_q + STORE_POS_BITS'(2) : head_q + STORE_POS_BITS'(1);
+  assign payload_pos = entry_first ? head_after_both : head_after_flush;
 
   assign payload_write = item_take & item_payload;
   assign new_write = flush_take | (item_take & item_header);
@@ -332,7 +375,7 @@ module ntb_store
   always_ff @(posedge clk) begin
     if (payload_write) begin
       if (entry_first) begin
-        open_pos_q <= payload_pos - 1'b1;
+        open_pos_q <= head_after_flush;
         open_beats_q <= 4'd1;
         open_dwen_q <= {56'd0, entry_dwen};
       end else begin
@@ -357,9 +400,6 @@ module ntb_store
   // macro pair selection, pair 0 holds even entries and pair 1 odd ones
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      pair_payload[k] = payload_candidate & (payload_pos[0] == 1'(k));
-      pair_side[k] = side_drain & (side_pos_q[0] == 1'(k));
-      pair_new[k] = new_direct & (new_pos[0] == 1'(k));
       pair_read[k] = read_issue & (send_q[0] == 1'(k));
       pair_write[k] = (pair_payload[k] & payload_write) | pair_side[k] | (pair_new[k] & new_write);
     end
@@ -375,19 +415,37 @@ module ntb_store
     end
   end
 
+  // A pair that takes neither the side buffer nor a new header or flush, and has no replay read, is addressed
+  // and loaded for the payload beat, and it is accessed only where the beat goes. The address and data
+  // registers therefore load in every cycle, and no acceptance or hold reaches them. A header entry differs
+  // from its data in the class and the upper half alone, so entry_data reaches the data through one select.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (pair_payload[k]) begin
-        memory_address_q[k] <= payload_pos[STORE_INDEX_BITS-1:1];
-        memory_data_q[k] <= entry_data;
-      end else if (pair_side[k]) begin
+      if (pair_side[k]) begin
         memory_address_q[k] <= side_pos_q[STORE_INDEX_BITS-1:1];
-        memory_data_q[k] <= side_data_q;
       end else if (pair_new[k]) begin
         memory_address_q[k] <= new_pos[STORE_INDEX_BITS-1:1];
-        memory_data_q[k] <= new_data;
       end else if (pair_read[k]) begin
         memory_address_q[k] <= send_q[STORE_INDEX_BITS-1:1];
+      end else begin
+        memory_address_q[k] <= payload_pos[STORE_INDEX_BITS-1:1];
+      end
+    end
+  end
+
+  assign entry_form = item_header ? {entry_meta(open_dwen_q, entry_beats, 1'b0, '0),
+                                     entry_data[127:23], cfg_tc_in_use, entry_data[19:0]}
+                                  : entry_data;
+  assign flush_form = {entry_meta(64'd0, 4'd0, 1'b1, flush_seq), with_class(flush_hdr, cfg_tc_in_use)};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (pair_side[k]) begin
+        memory_data_q[k] <= side_data_q;
+      end else if (pair_new[k] && flush_valid) begin
+        memory_data_q[k] <= flush_form;
+      end else begin
+        memory_data_q[k] <= entry_form;
       end
     end
   end
@@ -555,23 +613,19 @@ module ntb_store
       dw_epoch <= epoch;
     end
 
-    if (live && flush_valid) begin
+    // The header push register follows the read data while a replay read is in the read register and the
+    // flush or entry otherwise, so no acceptance and no mode decode reach its select.
+    if (read_valid_q) begin
+      hw_hdr <= read_data_q[META_FLUSH] ? with_tag(read_data_q[127:0], tag) : read_data_q[127:0];
+      hw_beats <= read_data_q[META_FLUSH] ? 4'd0 : read_data_q[META_BEATS +: 4];
+    end else if (flush_valid) begin
       hw_hdr <= with_tag(with_class(flush_hdr, cfg_tc_in_use), tag);
       hw_beats <= 4'd0;
-      hw_epoch <= epoch;
-    end else if (live && entry_valid && item_header) begin
+    end else begin
       hw_hdr <= with_class(entry_hdr, cfg_tc_in_use);
       hw_beats <= entry_beats;
-      hw_epoch <= epoch;
-    end else if (replay_active && read_valid_q && read_flush) begin
-      hw_hdr <= with_tag(read_data_q[127:0], tag);
-      hw_beats <= 4'd0;
-      hw_epoch <= epoch;
-    end else if (replay_active && read_valid_q && read_header) begin
-      hw_hdr <= read_data_q[127:0];
-      hw_beats <= read_data_q[META_BEATS +: 4];
-      hw_epoch <= epoch;
     end
+    hw_epoch <= epoch;
   end
 
   // pointers and status
