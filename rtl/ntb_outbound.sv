@@ -18,8 +18,10 @@ module ntb_outbound
   input  logic [127:0] hw_hdr,
   input  logic [3:0] hw_beats,
   input  logic [EPOCH_BITS-1:0] hw_epoch,
-  output logic [6:0] dw_space,
-  output logic [4:0] hw_space,
+  output logic dw_room,
+  output logic dw_replay_room,
+  output logic hw_room,
+  output logic hw_replay_room,
   output logic link_busy,
   input  logic [EPOCH_BITS-1:0] epoch,
   input  logic fifo_clear_req,
@@ -48,6 +50,11 @@ module ntb_outbound
   localparam int HEADER_INDEX_BITS = $clog2(HEADER_FIFO_DEPTH);
   localparam int HEADER_PTR_BITS = HEADER_INDEX_BITS + 1;
   localparam int BUFFER_SLOTS = 3;
+
+  // A push reaches the free count about three cycles after the store decides it, so the store pushes only while
+  // four entries are free. Replay reads are issued with three more, one for each read in flight.
+  localparam int PUSH_ROOM = 4;
+  localparam int READ_ROOM = PUSH_ROOM + 3;
 
   // link side state, a Gray sequence 00 01 11 10 00, read by the core side through a synchronizer
   localparam logic [1:0] LINK_IDLE = 2'b00;
@@ -116,12 +123,13 @@ module ntb_outbound
   logic [DATA_PTR_BITS-1:0] data_write_ptr_next;
   logic [DATA_PTR_BITS-1:0] data_read_gray_core;
   logic [DATA_PTR_BITS-1:0] data_read_ptr_core;
-  logic [DATA_PTR_BITS-1:0] data_used_next;
+  logic [DATA_PTR_BITS-1:0] data_used;
   logic [HEADER_PTR_BITS-1:0] header_write_ptr;
   logic [HEADER_PTR_BITS-1:0] header_write_ptr_next;
   logic [HEADER_PTR_BITS-1:0] header_read_gray_core;
   logic [HEADER_PTR_BITS-1:0] header_read_ptr_core;
   logic [HEADER_PTR_BITS-1:0] header_used_next;
+  logic [HEADER_PTR_BITS-1:0] header_used;
   logic run_next;
 
   // link side
@@ -251,22 +259,35 @@ module ntb_outbound
     header_read_ptr_core <= header_to_binary(header_read_gray_core);
   end
 
-  // free entries, exact for writes and late for reads
-  assign data_used_next = data_write_ptr_next - data_read_ptr_core;
+  // occupancy, exact for writes and late for reads
+  // The space flags are registered, so that no compare of a free count reaches the store's accept logic. Each
+  // compare is made on the registered pointers, and this cycle's write selects between two bounds.
   assign header_used_next = header_write_ptr_next - header_read_ptr_core;
+  assign data_used = data_write_ptr - data_read_ptr_core;
+  assign header_used = header_write_ptr - header_read_ptr_core;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      dw_space <= '0;
-      hw_space <= '0;
+      dw_room <= 1'b0;
+      dw_replay_room <= 1'b0;
+      hw_room <= 1'b0;
+      hw_replay_room <= 1'b0;
       link_busy <= 1'b0;
     end else if (run_next) begin
-      dw_space <= 7'(DATA_FIFO_DEPTH) - data_used_next;
-      hw_space <= 5'(HEADER_FIFO_DEPTH) - header_used_next;
+      dw_room <= data_write ? (data_used < DATA_PTR_BITS'(DATA_FIFO_DEPTH - PUSH_ROOM))
+                            : (data_used <= DATA_PTR_BITS'(DATA_FIFO_DEPTH - PUSH_ROOM));
+      dw_replay_room <= data_write ? (data_used < DATA_PTR_BITS'(DATA_FIFO_DEPTH - READ_ROOM))
+                                   : (data_used <= DATA_PTR_BITS'(DATA_FIFO_DEPTH - READ_ROOM));
+      hw_room <= header_write ? (header_used < HEADER_PTR_BITS'(HEADER_FIFO_DEPTH - PUSH_ROOM))
+                              : (header_used <= HEADER_PTR_BITS'(HEADER_FIFO_DEPTH - PUSH_ROOM));
+      hw_replay_room <= header_write ? (header_used < HEADER_PTR_BITS'(HEADER_FIFO_DEPTH - READ_ROOM))
+                                     : (header_used <= HEADER_PTR_BITS'(HEADER_FIFO_DEPTH - READ_ROOM));
       link_busy <= header_used_next != '0;
     end else begin
-      dw_space <= '0;
-      hw_space <= '0;
+      dw_room <= 1'b0;
+      dw_replay_room <= 1'b0;
+      hw_room <= 1'b0;
+      hw_replay_room <= 1'b0;
       link_busy <= 1'b0;
     end
   end

@@ -41,12 +41,14 @@ module ntb_store
   output logic [255:0]              dw_data,
   output logic [7:0]                dw_dwen,
   output logic [EPOCH_BITS-1:0]     dw_epoch,
-  input  logic [6:0]                dw_space,
+  input  logic                      dw_room,
+  input  logic                      dw_replay_room,
   output logic                      hw_valid,
   output logic [127:0]              hw_hdr,
   output logic [3:0]                hw_beats,
   output logic [EPOCH_BITS-1:0]     hw_epoch,
-  input  logic [4:0]                hw_space,
+  input  logic                      hw_room,
+  input  logic                      hw_replay_room,
 
   output logic                      st_idle,
   output logic [STORE_POS_BITS-1:0] st_store_count,
@@ -55,11 +57,6 @@ module ntb_store
 );
 
   localparam int SEQ_BITS = DESC_ID_BITS + 1;
-
-  // A push reaches the outbound free count about three cycles after it is decided, so the store pushes only
-  // while four entries are free. Replay reads are issued with three more, one for each read in flight.
-  localparam int SPACE_MARGIN = 4;
-  localparam int READ_MARGIN = SPACE_MARGIN + 3;
 
   // upper half of a header or flush entry
   localparam int META_DWEN = 128;
@@ -99,8 +96,6 @@ module ntb_store
   logic [1:0]                item_alloc;
   logic                      item_fits;
   logic                      item_fits_after_flush;
-  logic                      dw_room;
-  logic                      hw_room;
   logic                      item_room;
   logic                      flush_room;
   logic                      flush_ok;
@@ -230,8 +225,6 @@ module ntb_store
   assign item_header = (entry_kind == ENTRY_HEADER);
   assign item_alloc = !item_payload ? 2'd0 : entry_first ? 2'd2 : 2'd1;
 
-  assign dw_room = (dw_space >= 7'(SPACE_MARGIN));
-  assign hw_room = (hw_space >= 5'(SPACE_MARGIN));
   assign item_room = !live | (item_payload ? dw_room : item_header ? hw_room : 1'b1);
   assign flush_room = !live | (hw_room & alloc_ready);
   assign flush_ok = writable & room_q[1] & flush_room;
@@ -491,7 +484,7 @@ module ntb_store
   // Reads run from the tail to the head in order. An entry that cannot be pushed when it arrives cancels the
   // reads behind it, and the send pointer goes back to it.
   assign replay_active = (mode_q == MODE_REPLAY) & !link_drop;
-  assign read_room = (dw_space >= 7'(READ_MARGIN)) & (hw_space >= 5'(READ_MARGIN)) & alloc_ready;
+  assign read_room = dw_replay_room & hw_replay_room & alloc_ready;
   assign read_issue = replay_active & !side_valid_q & (send_q != head_q) & read_room & !read_stall;
 
   // replay read classification

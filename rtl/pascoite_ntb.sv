@@ -157,12 +157,14 @@ module pascoite_ntb
   logic [255:0] dw_data;
   logic [7:0] dw_dwen;
   logic [EPOCH_BITS-1:0] dw_epoch;
-  logic [6:0] dw_space;
+  logic dw_room;
+  logic dw_replay_room;
   logic hw_valid;
   logic [127:0] hw_hdr;
   logic [3:0] hw_beats;
   logic [EPOCH_BITS-1:0] hw_epoch;
-  logic [4:0] hw_space;
+  logic hw_room;
+  logic hw_replay_room;
   logic link_busy;
 
   // outbound read side
@@ -425,12 +427,14 @@ module pascoite_ntb
     .dw_data(dw_data),
     .dw_dwen(dw_dwen),
     .dw_epoch(dw_epoch),
-    .dw_space(dw_space),
+    .dw_room(dw_room),
+    .dw_replay_room(dw_replay_room),
     .hw_valid(hw_valid),
     .hw_hdr(hw_hdr),
     .hw_beats(hw_beats),
     .hw_epoch(hw_epoch),
-    .hw_space(hw_space),
+    .hw_room(hw_room),
+    .hw_replay_room(hw_replay_room),
     .st_idle(st_idle),
     .st_store_count(st_store_count),
     .store_empty(store_empty),
@@ -543,8 +547,10 @@ module pascoite_ntb
     .hw_hdr(hw_hdr),
     .hw_beats(hw_beats),
     .hw_epoch(hw_epoch),
-    .dw_space(dw_space),
-    .hw_space(hw_space),
+    .dw_room(dw_room),
+    .dw_replay_room(dw_replay_room),
+    .hw_room(hw_room),
+    .hw_replay_room(hw_replay_room),
     .link_busy(link_busy),
     .epoch(epoch),
     .fifo_clear_req(fifo_clear_req),
