@@ -78,11 +78,11 @@ Units and pipeline
      - Storage
    * - ntb_ingress
      - core
-     - port register, two-entry skid buffer, beat pairing, ID sequence check
+     - port register, two-entry skid buffer, beat pairing, window index, ID sequence check
      - flops
    * - ntb_window
      - core
-     - table read, 48-bit base add, limit compare, table access from the registers
+     - table read, read stage, 48-bit base add, limit compare, table access from the registers
      - fakeram7_128x64, valid vector in flops
    * - ntb_splitter
      - core
@@ -129,7 +129,7 @@ Units and pipeline
      - APB slave, four-phase handshake, register file, counters, interrupt
      - flops
 
-A line passes five core stages.
+A line passes five core stages in six cycles, because C3 takes two.
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +141,13 @@ A line passes five core stages.
      - port register, skid buffer, beat pairing
      - cw_ready low when the skid buffer cannot take two more beats
    * - C2
-     - window index select, table read (SRAM clock early, see Clock trees)
+     - window index select, table read
      - a table access from the registers takes a cycle without a lookup
-   * - C3
-     - 48-bit base add, limit compare, error flags of the line
+   * - C3a
+     - table data, limit compare and miss flag of the line into the read stage
+     - none
+   * - C3b
+     - 48-bit base add into the translated beat
      - none
    * - C4
      - join or close the write, header build, reorder record write on the descriptor's last line
@@ -152,6 +155,14 @@ A line passes five core stages.
    * - C5
      - payload beat into the data FIFO and the store, header or flush into the side buffer, header into the header FIFO
      - store space, data or header FIFO space, a free flush tag, a replay
+
+Three paths of the write side are arranged for the 833 ps cycle.
+
+- The table's address comes from the port register or from the skid buffer's head. The ingress forms the window index from both and selects it with a register of its own that equals count = 0, because the count also selects the 350 bits of the beat and its fan-out would otherwise lie between the count and the table.
+- The table's 240 ps access and the 48-bit add fall in separate cycles (C3a and C3b). The line's base and flags are kept for its second beat and for a first beat that waits, since the read data is valid only in the cycle after the read. The offset has no bit above bit 39, because the window is at most 2^40 bytes.
+- The first-beat flag of the entry from the splitter decides the payload's position and with it the pair of every write in C5. The store forms its placement for both values of the flag, and the flag only picks one. The macros' address and data registers load in every cycle, with the payload as the default, because a macro is enabled only where an entry or a replay read goes.
+
+The outbound FIFO gives the store four registered flags in place of free counts, room for a push and room for a replay read, each for data and for headers. A flag is formed from the pointers at the edge at which a free count would be registered. A push needs four free entries, because it reaches the flags about three cycles after the store decides it, and a replay read needs three more, one for each read in flight.
 
 The completion path has three stages. K1 takes one entry from the completion FIFO. K2 reads the scoreboard entry of its tag and decides (see Flush and scoreboard). K3 sets the done bits of the reorder buffer. The retire loop runs beside them.
 
@@ -494,7 +505,7 @@ Completions arrive at most one per link_clk cycle and K1 takes one per core_clk 
 Latency
 ~~~~~~~
 
-The budget is 10 core_clk plus 6 link_clk cycles, 15.43 ns. An isolated line in an idle block takes the following cycles.
+The budget is 10 core_clk plus 6 link_clk cycles, 15.43 ns at 943 ps and 14.33 ns at 833 ps. An isolated line in an idle block takes the following cycles.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +514,8 @@ The budget is 10 core_clk plus 6 link_clk cycles, 15.43 ns. An isolated line in 
      - Cycles
    * - first beat into C1, second beat one cycle later
      - 1 core
-   * - C2 to C5 of the second beat, header written with it
-     - 5 core
+   * - C2 to C5 of the second beat, C3 in two cycles, header written with it
+     - 6 core
    * - header FIFO write pointer registered and Gray-coded
      - 2 core
    * - two synchronizer stages, phase included
@@ -516,9 +527,9 @@ The budget is 10 core_clk plus 6 link_clk cycles, 15.43 ns. An isolated line in 
    * - second beat taken
      - 1 link
    * - total
-     - 8 core + 6 link = 13.54 ns
+     - 9 core + 6 link, 14.49 ns at 943 ps and 13.50 ns at 833 ps
 
-The reserve is about 1.9 ns. write_latency_ns is measured on every line that enters an idle block, from the core_clk edge that takes its first beat to the link_clk edge that takes its last data beat, over at least 16 phases of link_clk against core_clk.
+The reserve is about 0.9 ns at 943 ps and 0.8 ns at 833 ps. write_latency_ns is measured on every line that enters an idle block, from the core_clk edge that takes its first beat to the link_clk edge that takes its last data beat, over at least 16 phases of link_clk against core_clk.
 
 West port
 ~~~~~~~~~
