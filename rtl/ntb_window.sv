@@ -65,19 +65,19 @@ module ntb_window
   logic [6:0]              lookup_index_q;
   logic                    lookup_move;
 
-  logic                    fresh_limit_ok;
   logic                    fresh_miss;
-  logic                    fresh_limit;
   logic [ADDR_BITS-1:6]    line_base_q;
+  logic [14:0]             line_limit_q;
   logic                    line_miss_q;
-  logic                    line_limit_q;
 
   logic                    read_valid_q;
   logic [BEAT_BITS-1:0]    read_beat_q;
   logic [OFFSET_TOP-1:6]   read_offset_q;
+  logic                    read_offset_small_q;
   logic [ADDR_BITS-1:6]    read_base_q;
+  logic [14:0]             read_limit_q;
   logic                    read_miss_q;
-  logic                    read_limit_q;
+  logic                    read_limit_ok;
   logic                    read_move;
   logic [ADDR_BITS-1:6]    read_partner;
 
@@ -192,21 +192,18 @@ module ntb_window
     end
   end
 
-  // c3a table data register and limit check
-  // The table's read data goes straight into the read stage, so the access and the 48-bit add fall in cycles of
-  // their own. The data is valid only in the cycle after the read, so the line's base and flags are also kept
-  // for the second beat and for a first beat that has to wait. No table write can fall between the read and
-  // this cycle, so the valid bit read here belongs to the same entry.
-  assign fresh_limit_ok = (table_entry[62:48] == '0)
-                        | (lookup_offset_small_q & (lookup_offset_q[26:12] < table_entry[62:48]));
+  // c3a table data register
+  // The table's read data goes straight into the read stage, so the access falls in a cycle of its own and the
+  // add and the limit compare in the next. The data is valid only in the cycle after the read, so the line's
+  // base, limit and miss flag are also kept for the second beat and for a first beat that has to wait. No
+  // table write can fall between the read and this cycle, so the valid bit read here belongs to the same entry.
   assign fresh_miss = !entry_valid_q[lookup_index_q];
-  assign fresh_limit = !fresh_miss & !fresh_limit_ok;
 
   always_ff @(posedge clk) begin
     if (lookup_fresh_q) begin
       line_base_q <= table_entry[ADDR_BITS-1:6];
+      line_limit_q <= table_entry[62:48];
       line_miss_q <= fresh_miss;
-      line_limit_q <= fresh_limit;
     end
   end
 
@@ -226,17 +223,19 @@ module ntb_window
     if (lookup_move) begin
       read_beat_q <= lookup_beat_q;
       read_offset_q <= lookup_offset_q;
+      read_offset_small_q <= lookup_offset_small_q;
       read_base_q <= lookup_fresh_q ? table_entry[ADDR_BITS-1:6] : line_base_q;
+      read_limit_q <= lookup_fresh_q ? table_entry[62:48] : line_limit_q;
       read_miss_q <= lookup_fresh_q ? fresh_miss : line_miss_q;
-      read_limit_q <= lookup_fresh_q ? fresh_limit : line_limit_q;
     end
   end
 
   assign {read_data, read_be, read_addr, read_id, read_eod, read_second} = read_beat_q;
 
-  // c3b base add into the translated beat
+  // c3b base add and limit compare into the translated beat
   // The register file holds the window at 2^40 or below, so the base's upper byte only takes the carry.
   assign read_partner = read_base_q + (ADDR_BITS - 6)'(read_offset_q);
+  assign read_limit_ok = (read_limit_q == '0) | (read_offset_small_q & (read_offset_q[26:12] < read_limit_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -258,7 +257,7 @@ module ntb_window
       tr_eod <= read_eod;
       tr_second <= read_second;
       tr_miss <= read_miss_q;
-      tr_limit <= read_limit_q;
+      tr_limit <= !read_miss_q & !read_limit_ok;
     end
   end
 
