@@ -208,12 +208,13 @@ module ntb_store
   // free entries for the next cycle
   // The flags come from the occupancy of the cycle before, less the three entries that this cycle can take,
   // so the pointer subtraction stays out of the accept logic. The store gives up three of its entries for this.
+  // Each flag compares the occupancy with its bound, so only one subtraction lies before it.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       room_q <= 3'b000;
     end else begin
       for (int k = 1; k <= 3; k++) begin
-        room_q[k] <= (free >= STORE_POS_BITS'(k + 3));
+        room_q[k] <= (count <= STORE_POS_BITS'(STORE_ENTRIES - k - 3));
       end
     end
   end
