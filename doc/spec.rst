@@ -144,10 +144,10 @@ A line passes five core stages in six cycles, because C3 takes two.
      - window index select, table read
      - a table access from the registers takes a cycle without a lookup
    * - C3a
-     - table data, limit compare and miss flag of the line into the read stage
+     - table data and miss flag of the line into the read stage
      - none
    * - C3b
-     - 48-bit base add into the translated beat
+     - 48-bit base add and limit compare into the translated beat
      - none
    * - C4
      - join or close the write, header build, reorder record write on the descriptor's last line
@@ -159,7 +159,7 @@ A line passes five core stages in six cycles, because C3 takes two.
 Three paths of the write side are arranged for the 833 ps cycle.
 
 - The table's address comes from the port register or from the skid buffer's head. The ingress forms the window index from both and selects it with a register of its own that equals count = 0, because the count also selects the 350 bits of the beat and its fan-out would otherwise lie between the count and the table.
-- The table's 240 ps access and the 48-bit add fall in separate cycles (C3a and C3b). The line's base and flags are kept for its second beat and for a first beat that waits, since the read data is valid only in the cycle after the read. The offset has no bit above bit 39, because the window is at most 2^40 bytes.
+- The table's 240 ps access falls in a cycle of its own (C3a), and the 48-bit add and the limit compare in the next (C3b). The line's base, limit and miss flag are kept for its second beat and for a first beat that waits, since the read data is valid only in the cycle after the read. The offset has no bit above bit 39, because the window is at most 2^40 bytes.
 - The first-beat flag of the entry from the splitter decides the payload's position and with it the pair of every write in C5. The store forms its placement for both values of the flag, and the flag only picks one. The macros' address and data registers load in every cycle, with the payload as the default, because a macro is enabled only where an entry or a replay read goes.
 
 The outbound FIFO gives the store four registered flags in place of free counts, room for a push and room for a replay read, each for data and for headers. A flag is formed from the pointers at the edge at which a free count would be registered. A push needs four free entries, because it reaches the flags about three cycles after the store decides it, and a replay read needs three more, one for each read in flight.
