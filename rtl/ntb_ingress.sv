@@ -142,10 +142,10 @@ module ntb_ingress
   assign in_second = in_addr[5];
 
   // window index
-  // The index is formed from the port register and from the buffer head side by side and then selected by a
-  // copy of count_q = 0 of its own. The count selects the 350 bits of the beat, and through that select it took
-  // a buffer tree to the table's address pins.
-  // cfg_window_log2 is quasi-static, so the shift by it is replaced by a registered one-hot select.
+  // The index is formed from the port register and from the buffer head side by side and selected by a copy of
+  // count_q = 0 of its own, because the count also selects the 350 bits of the beat and its buffer tree would
+  // otherwise lie before the table's address pins. cfg_window_log2 is quasi-static, so the shift by it is
+  // replaced by a registered one-hot select.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LOG2_VALUES; k++) begin
       window_select_q[k] <= (cfg_window_log2 == 6'(LOG2_MIN + k));
