@@ -49,7 +49,7 @@ main_q[13] is the entry's first-beat flag. It set the payload's position parity,
 
 At placement the data bits themselves were worst, through the same select and hold (main_q[120] to memory_data_q[0][98], +59.8 ps, 7 levels).
 
-The placement is now formed for both values of the flag from registered state, and the flag picks one. The address and data registers load in every cycle with the payload beat as the default, because a macro is enabled only where an entry or a replay read goes, so no hold and no acceptance reaches them. A header entry differs from its data only in the class and the upper half, so the entry's data meets one select. Two paths of the same module had the same kind of cause and the same remedy: the open write's header position (flush_valid to open_pos_q, +102.0 ps, 16 levels) is now head plus the pending flush without the add and subtract, and the header push register (mode_q to hw_hdr, +101.2 ps, 13 levels) takes the read data while a replay read is held and the flush or entry otherwise. The room flags compared the store size less the occupancy, two subtractions in a row (tail_q to room_q, +54.1 ps in one placement, 17 levels), and now compare the occupancy with each bound.
+The placement is now formed for both values of the flag from registered state, and the flag picks one. The address and data registers load in every cycle with the payload beat as the default, because a macro is enabled only where an entry or a replay read goes, so no hold and no acceptance reaches them. A header entry differs from its data only in the class and the upper half, so the entry's data meets one select. Further paths of the store had causes of the same kind. The open write's header position (flush_valid to open_pos_q, +102.0 ps, 16 levels) is now head plus the pending flush, without the add and subtract. The header push register (mode_q to hw_hdr, +101.2 ps, 13 levels) takes the read data while a replay read is held and the flush or entry otherwise. The room flags compared the store size less the occupancy, two subtractions in a row (tail_q to room_q, +54.1 ps in one placement, 17 levels), and now compare the occupancy with each bound.
 
 Window table
 ------------
@@ -127,7 +127,7 @@ Placement at 833 ps with the final RTL (commit 7ef4fc2), ideal clocks. The SRAM 
      - +437.2
      - +379.6
 
-The window table's address side now binds (+126 ps with its clock at the leaf mean), and its read side has about +400 ps, so its offset can lie anywhere from about -200 ps to +40 ps. The store's write and read sides each have about +380 ps at the mean. Neither SRAM group needs an early clock any more, and an offset of 0 suits both.
+With its clock at the leaf mean the window table has +126 ps on its address side, which now binds, and +401 ps on its read side, so every offset from about -25 ps to +300 ps leaves both sides +100 ps or more. The store's write and read sides each have about +380 ps at the mean. Neither SRAM group needs an early clock any more, and an offset of 0 suits both.
 
 The port register path into the table (+126 ps) is set by the index logic over 29 window sizes and the register access select, in RVT cells that placement chose for leakage. The flop-to-flop paths of the read stage (+80 and +92 ps) and the splitter's byte-enable segments (tr_be to write_last_be_q, +100 ps, unchanged RTL) come out of synthesis as ripple structures in RVT and LVT, because synthesis with ideal clocks saw slack on them. Placement does no setup repair, so these settle between +80 and +110 ps in every run here, and the same groups moved by up to 50 ps between runs in which their own RTL had not changed.
 
@@ -147,6 +147,8 @@ The port register path into the table (+126 ps) is set by the index logic over 2
      - 14,761
      - 14,906
 
+The cells grow by 176 um2 after the scan swap (8,320.6 to 8,496.4 um2), most of it the window's read stage. In the outline frozen for release 1.x the utilization moves from 52.96% to 53.55%, past the floorplan check's 53.5%. The outline is derived again from 53% at release 2.0's RTL freeze, and at 53% this netlist gives 3,822 sites by 546 rows.
+
 The locked bench passes before and after. The workload's write latency grows by one core cycle and the throughput is unchanged.
 
 .. list-table::
@@ -161,6 +163,8 @@ The locked bench passes before and after. The workload's write latency grows by 
    * - link_throughput_pct (at least 88.88)
      - 88.89
      - 88.89
+
+The run with mutants and coverage (``signoff run signoff/pascoite_ntb_1200.toml --only design,bench,mutants,coverage``, 19 minutes) passed. The bench passed 17 of 17 items and coverage 3 of 3. The whole-design draw caught 30 of 30 mutants (two more proved equivalent and one set aside), among them mutants of the new window index and its select register. The control draw caught 18 of 20, and the survivors are 96 and 108 of the window table's access state, as in every run since release 1.0. The lines left uncovered in the changed modules are the outbound FIFO's reset handshake and the splitter's saturating line count, none of them changed here. The four-state runs and the 36 runs from random starts pass with the new assertion on the index select.
 
 Not checked
 -----------
