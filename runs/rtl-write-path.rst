@@ -82,7 +82,7 @@ The store compared the outbound free counts with its push and replay-read bounds
 Results
 -------
 
-Placement at 833 ps with the final RTL (commit 7ef4fc2), ideal clocks. The SRAM paths are given with the SRAM clock at the leaf mean and, where it matters, 60 ps early.
+Placement at 833 ps with the final RTL (commit 652e07b), ideal clocks. The SRAM paths are given with the SRAM clock at the leaf mean and, where it matters, 60 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The port register path into the table (+126 ps) is set by the index logic over 2
 
    * - Synthesis at 833 ps
      - Before (b9c99b6)
-     - After (7ef4fc2)
+     - After (652e07b)
    * - cells
      - 46,893
      - 48,062
@@ -156,7 +156,7 @@ The locked bench passes before and after. The workload's write latency grows by 
 
    * - Figure
      - Before (b9c99b6)
-     - After (7ef4fc2)
+     - After (652e07b)
    * - write_latency_ns (bound 14.33)
      - 12.154
      - 12.993
