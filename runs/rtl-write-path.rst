@@ -164,7 +164,7 @@ The locked bench passes before and after. The workload's write latency grows by 
      - 88.89
      - 88.89
 
-The run with mutants and coverage (``signoff run signoff/pascoite_ntb_1200.toml --only design,bench,mutants,coverage``, 19 minutes) passed. The bench passed 17 of 17 items and coverage 3 of 3. The whole-design draw caught 30 of 30 mutants (two more proved equivalent and one set aside), among them mutants of the new window index and its select register. The control draw caught 18 of 20, and the survivors are 96 and 108 of the window table's access state, as in every run since release 1.0. The lines left uncovered in the changed modules are the outbound FIFO's reset handshake and the splitter's saturating line count, none of them changed here. The four-state runs and the 36 runs from random starts pass with the new assertion on the index select. ``make window-mutants`` still proves survivors 96 and 108 equal at the ports of the register file and window unit (411 s and 329 s, longer than before because the window unit now holds the read stage), and its control copy comes out different.
+The run with mutants and coverage (``signoff run signoff/pascoite_ntb_1200.toml --only design,bench,mutants,coverage``, 19 minutes) passed. The bench passed 17 of 17 items and coverage 3 of 3. The whole-design draw caught 30 of 30 mutants (two more proved equivalent and one set aside), among them mutants of the new window index and its select register. The control draw caught 18 of 20, and the survivors are 96 and 108 of the window table's access state, the same two as in the second mutants run. The lines left uncovered in the changed modules are the outbound FIFO's reset handshake and the splitter's saturating line count, none of them changed here. The four-state runs and the 36 runs from random starts pass with the new assertion on the index select. ``make window-mutants`` still proves survivors 96 and 108 equal at the ports of the register file and window unit (411 s and 329 s, against 315 s and 340 s before the read stage), and its control copy comes out different.
 
 Not checked
 -----------
