@@ -15,6 +15,7 @@ module ntb_window
   input  logic [DESC_ID_BITS-1:0] in_id,
   input  logic                    in_eod,
   input  logic                    in_second,
+  input  logic [6:0]              in_index,
 
   output logic                    tr_valid,
   input  logic                    tr_ready,
@@ -36,10 +37,8 @@ module ntb_window
   output logic [63:0]             tbl_rdata
 );
 
-  localparam int LOG2_MIN = 12;
-  localparam int LOG2_MAX = 40;
-  localparam int LOG2_VALUES = LOG2_MAX - LOG2_MIN + 1;
   localparam int BEAT_BITS = 256 + 32 + ADDR_BITS + DESC_ID_BITS + 2;
+  localparam int OFFSET_TOP = 40;
 
   typedef enum logic [1:0] {
     TABLE_IDLE,
@@ -47,10 +46,8 @@ module ntb_window
     TABLE_RELEASE
   } table_state_t;
 
-  logic [LOG2_VALUES-1:0]  window_select_q;
-  logic [ADDR_BITS-1:6]    offset_mask_q;
-  logic [6:0]              window_index;
-  logic [ADDR_BITS-1:6]    line_offset;
+  logic [OFFSET_TOP-1:6]   offset_mask_q;
+  logic [OFFSET_TOP-1:6]   line_offset;
   logic                    lookup_request;
   logic                    lookup_fire;
   logic                    table_fire;
@@ -63,46 +60,44 @@ module ntb_window
   logic                    lookup_valid_q;
   logic                    lookup_fresh_q;
   logic [BEAT_BITS-1:0]    lookup_beat_q;
-  logic [ADDR_BITS-1:6]    lookup_offset_q;
+  logic [OFFSET_TOP-1:6]   lookup_offset_q;
   logic                    lookup_offset_small_q;
   logic [6:0]              lookup_index_q;
-  logic                    fresh_entry_valid;
   logic                    lookup_move;
 
-  logic [255:0]            lookup_data;
-  logic [31:0]             lookup_be;
-  logic [ADDR_BITS-1:0]    lookup_addr;
-  logic [DESC_ID_BITS-1:0] lookup_id;
-  logic                    lookup_eod;
-  logic                    lookup_second;
-
-  logic [ADDR_BITS-1:6]    fresh_partner;
-  logic                    fresh_limit_ok;
-  logic [ADDR_BITS-1:6]    line_partner_q;
+  logic                    fresh_miss;
+  logic [ADDR_BITS-1:6]    line_base_q;
+  logic [14:0]             line_limit_q;
   logic                    line_miss_q;
-  logic                    line_limit_q;
-  logic [ADDR_BITS-1:6]    partner;
-  logic                    miss;
-  logic                    limit;
 
-  // window size decode
-  // cfg_window_log2 is quasi-static, so the shift by it is replaced by a registered one-hot select and mask.
+  logic                    read_valid_q;
+  logic [BEAT_BITS-1:0]    read_beat_q;
+  logic [OFFSET_TOP-1:6]   read_offset_q;
+  logic                    read_offset_small_q;
+  logic [ADDR_BITS-1:6]    read_base_q;
+  logic [14:0]             read_limit_q;
+  logic                    read_miss_q;
+  logic                    read_limit_ok;
+  logic                    read_move;
+  logic [ADDR_BITS-1:6]    read_partner;
+
+  logic [255:0]            read_data;
+  logic [31:0]             read_be;
+  logic [ADDR_BITS-1:0]    read_addr;
+  logic [DESC_ID_BITS-1:0] read_id;
+  logic                    read_eod;
+  logic                    read_second;
+
+  // window offset mask
+  // cfg_window_log2 is quasi-static, so the mask by it is registered. The ingress forms the window index. The
+  // register file holds the window at 2^40 or below, so no offset bit lies above bit 39.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LOG2_VALUES; k++) begin
-      window_select_q[k] <= (cfg_window_log2 == 6'(LOG2_MIN + k));
-    end
-    for (int b = 6; b < ADDR_BITS; b++) begin
+    for (int b = 6; b < OFFSET_TOP; b++) begin
       offset_mask_q[b] <= (6'(b) < cfg_window_log2);
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      window_index[j] = |(window_select_q & in_addr[LOG2_MIN + j +: LOG2_VALUES]);
-    end
-  end
-
-  assign line_offset = in_addr[ADDR_BITS-1:6] & offset_mask_q;
+  assign line_offset = in_addr[OFFSET_TOP-1:6] & offset_mask_q;
 
   // table port
   // The table is read for every first beat on offer, whether or not it moves on, so that no ready reaches the
@@ -116,7 +111,7 @@ module ntb_window
     .clk     (clk),
     .ce_in   (lookup_request | table_fire),
     .we_in   (table_fire & tbl_write),
-    .addr_in (table_fire ? tbl_index : window_index),
+    .addr_in (table_fire ? tbl_index : in_index),
     .wd_in   (tbl_wdata),
     .rd_out  (table_entry)
   );
@@ -169,7 +164,7 @@ module ntb_window
   end
 
   // c2 lookup stage
-  assign lookup_move = lookup_valid_q & (!tr_valid | tr_ready);
+  assign lookup_move = lookup_valid_q & (!read_valid_q | read_move);
   assign in_ready = (!lookup_valid_q | lookup_move) & !(table_fire & lookup_request);
 
   always_ff @(posedge clk) begin
@@ -192,39 +187,60 @@ module ntb_window
     end
     if (lookup_fire) begin
       lookup_offset_q <= line_offset;
-      lookup_offset_small_q <= (line_offset[ADDR_BITS-1:27] == '0);
-      lookup_index_q <= window_index;
+      lookup_offset_small_q <= (line_offset[OFFSET_TOP-1:27] == '0);
+      lookup_index_q <= in_index;
     end
   end
 
-  assign {lookup_data, lookup_be, lookup_addr, lookup_id, lookup_eod, lookup_second} = lookup_beat_q;
-
-  // c3 base add and limit check
-  // The table data is valid only in the cycle after the read, so the result is kept for the second beat
-  // and for a first beat that has to wait. No table write can fall between the read and this cycle, so the
-  // valid bit read here belongs to the same entry.
-  assign fresh_entry_valid = entry_valid_q[lookup_index_q];
-  assign fresh_partner = table_entry[ADDR_BITS-1:6] + lookup_offset_q;
-  assign fresh_limit_ok = (table_entry[62:48] == '0)
-                        | (lookup_offset_small_q & (lookup_offset_q[26:12] < table_entry[62:48]));
+  // c3a table data register
+  // The table's read data goes straight into the read stage, so the access falls in a cycle of its own and the
+  // add and the limit compare in the next. The data is valid only in the cycle after the read, so the line's
+  // base, limit and miss flag are also kept for the second beat and for a first beat that has to wait. No
+  // table write can fall between the read and this cycle, so the valid bit read here belongs to the same entry.
+  assign fresh_miss = !entry_valid_q[lookup_index_q];
 
   always_ff @(posedge clk) begin
     if (lookup_fresh_q) begin
-      line_partner_q <= fresh_partner;
-      line_miss_q <= !fresh_entry_valid;
-      line_limit_q <= fresh_entry_valid & !fresh_limit_ok;
+      line_base_q <= table_entry[ADDR_BITS-1:6];
+      line_limit_q <= table_entry[62:48];
+      line_miss_q <= fresh_miss;
     end
   end
 
-  assign partner = lookup_fresh_q ? fresh_partner : line_partner_q;
-  assign miss = lookup_fresh_q ? !fresh_entry_valid : line_miss_q;
-  assign limit = lookup_fresh_q ? (fresh_entry_valid & !fresh_limit_ok) : line_limit_q;
+  assign read_move = read_valid_q & (!tr_valid | tr_ready);
 
-  // translated beat
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      read_valid_q <= 1'b0;
+    end else if (lookup_move) begin
+      read_valid_q <= 1'b1;
+    end else if (read_move) begin
+      read_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_move) begin
+      read_beat_q <= lookup_beat_q;
+      read_offset_q <= lookup_offset_q;
+      read_offset_small_q <= lookup_offset_small_q;
+      read_base_q <= lookup_fresh_q ? table_entry[ADDR_BITS-1:6] : line_base_q;
+      read_limit_q <= lookup_fresh_q ? table_entry[62:48] : line_limit_q;
+      read_miss_q <= lookup_fresh_q ? fresh_miss : line_miss_q;
+    end
+  end
+
+  assign {read_data, read_be, read_addr, read_id, read_eod, read_second} = read_beat_q;
+
+  // c3b base add and limit compare into the translated beat
+  // The register file holds the window at 2^40 or below, so the base's upper byte only takes the carry.
+  assign read_partner = read_base_q + (ADDR_BITS - 6)'(read_offset_q);
+  assign read_limit_ok = (read_limit_q == '0) | (read_offset_small_q & (read_offset_q[26:12] < read_limit_q));
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       tr_valid <= 1'b0;
-    end else if (lookup_move) begin
+    end else if (read_move) begin
       tr_valid <= 1'b1;
     end else if (tr_ready) begin
       tr_valid <= 1'b0;
@@ -232,16 +248,16 @@ module ntb_window
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_move) begin
-      tr_data <= lookup_data;
-      tr_be <= lookup_be;
-      tr_local_addr <= lookup_addr;
-      tr_addr <= {partner, lookup_addr[5:0]};
-      tr_id <= lookup_id;
-      tr_eod <= lookup_eod;
-      tr_second <= lookup_second;
-      tr_miss <= miss;
-      tr_limit <= limit;
+    if (read_move) begin
+      tr_data <= read_data;
+      tr_be <= read_be;
+      tr_local_addr <= read_addr;
+      tr_addr <= {read_partner, read_addr[5:0]};
+      tr_id <= read_id;
+      tr_eod <= read_eod;
+      tr_second <= read_second;
+      tr_miss <= read_miss_q;
+      tr_limit <= !read_miss_q & !read_limit_ok;
     end
   end
 
