@@ -3,7 +3,7 @@ Specification
 
 pascoite_ntb is the mirror-write engine of one non-transparent-bridge link of the storage interconnect chip. It takes dirty 64 B cache lines on its west edge, translates each into the partner controller's aperture, and sends them as PCIe posted writes through the transaction layer of a Gen5 x8 controller on its east edge. After the last write of a descriptor it sends a 1-DW flush read. PCIe ordering does not let the read pass the writes before it, so its completion proves that they have landed, and only then is the descriptor reported done on the west edge. Every TLP stays in a replay store until a flush covering it completes, so a link that goes down and returns loses nothing.
 
-The block is flat, in ASAP7, at 1.06 GHz. It has ten SRAMs and about 48,000 standard-cell instances. What is seen at the ports and registers is defined in the Interface document. This specification covers the internal design, its floorplan and clocking, and the derivation of its sizes. The targets are those of Requirements, section 5.
+The block is flat, in ASAP7, with core_clk at 1.2 GHz (833 ps) in release 2.0. Releases 1.0 and 1.1 ran core_clk at 1.06 GHz (943 ps), and the figures of this specification that still come from them say so. It has ten SRAMs and about 48,000 standard-cell instances. What is seen at the ports and registers is defined in the Interface document. This specification covers the internal design, its floorplan and clocking, and the derivation of its sizes. The targets are those of Requirements, section 5.
 
 Normal operation
 ----------------
@@ -25,7 +25,7 @@ Clocks, resets and modes
      - Source
      - Contents
    * - core_clk
-     - 943 ps
+     - 833 ps
      - core PLL
      - ingress, window, splitter, replay store, flush, scoreboard, reorder buffer, registers, write side of the outbound FIFOs, read side of the completion FIFO
    * - link_clk
@@ -37,7 +37,7 @@ Clocks, resets and modes
      - management domain, asynchronous
      - APB interface
 
-Setup uncertainty is 3% of each period (28.3, 30 and 300 ps) and hold uncertainty 8 ps.
+Setup uncertainty is 3% of each period (25.0, 30 and 300 ps) and hold uncertainty 8 ps.
 
 Each domain has one reset synchronizer (ntb_reset_sync). The pin clears two flops asynchronously, and two further flops without a reset follow them, so both assertion and release reach the domain on a clock edge. The fourth flop drives every synchronous reset of the domain and gates the domain's ready outputs. The first two flops (DFFASRHQNx1) are the only asynchronously reset registers, and they have no scan twin. Every other control register is reset synchronously, so it maps to a scan flop. Datapath registers have no reset. A domain therefore enters reset and leaves it four cycles after its pin changes. In scan_mode the synchronizer output is the pin itself through a multiplexer, so that shifting never pulses a reset.
 
@@ -387,7 +387,7 @@ Standard-cell rails are M1 and M2 followpins. M5 (vertical) and M6 (horizontal) 
      - about 21 mW on about 14,000 um2 (1.5 uW/um2)
      - rails, M5 and M6 every 10.8 um, M7 every 21.6 um, M8 and M9 every 10.8 um
 
-A macro's power is the specification's figure plus the internal energy of its clock pins in the kit's SRAM views (1.345 pJ an edge, 2.85 mW a clock pin at 1.06 GHz). The outbound FIFO has two clock pins, so its column is the densest load of the block, at twenty times the density of the standard-cell area. The current enters at the M9 straps and runs down via stacks at the M8 and M9 crossings, along M8 to the M7 straps, and along M6 to the macros' M5 straps. With M8 and M9 at 10.8 um, no point of the core is more than 5.4 um from a strap of each net on either layer. At the former 32.4 um pitch the current ran up to 16 um on M8 and then along thin M6 and M5, and the drop reached 5.0% at the FIFO column. The wide M5 straps cut the last step from the M6 crossing to the macro's pins by a factor of 3.4.
+A macro's power is the specification's figure plus the internal energy of its clock pins in the kit's SRAM views (1.345 pJ an edge, 3.23 mW a clock pin at 1.2 GHz and 2.85 mW at 1.06 GHz). The outbound FIFO has two clock pins, so its column is the densest load of the block, at twenty times the density of the standard-cell area. The current enters at the M9 straps and runs down via stacks at the M8 and M9 crossings, along M8 to the M7 straps, and along M6 to the macros' M5 straps. With M8 and M9 at 10.8 um, no point of the core is more than 5.4 um from a strap of each net on either layer. At the former 32.4 um pitch the current ran up to 16 um on M8 and then along thin M6 and M5, and the drop reached 5.0% at the FIFO column. The wide M5 straps cut the last step from the M6 crossing to the macro's pins by a factor of 3.4.
 
 The sheet resistances are 0.463, 0.380 and 0.401 ohm per square on M5, M6 and M7 (the kit's layer RC figures). The kit's technology LEF gives none for M8 and M9. The flow takes them from the kit's extraction rules (Extraction Rules for OpenRCX in the ASAP7 platform, Metal 8 and Metal 9 resistance tables), 8.4 and 8.9 mohm/um for a 0.04 um wire, that is 0.336 and 0.356 ohm per square. The sign-off drop takes 0.401 ohm per square for both, as for M7, which is the higher value, so the figures reported for the limit rest on it. The static drop limit is 3% per rail of the supply at the power analysis corner, measured from the M9 straps. The chip's own drop to those straps adds to it.
 
@@ -617,7 +617,7 @@ The reserve is about 0.9 ns at 943 ps and 0.8 ns at 833 ps. write_latency_ns is 
 West port
 ~~~~~~~~~
 
-The west input and output delays are 613 ps each, which leaves 330 ps of the 943 ps cycle inside the block, and 302 ps after the setup uncertainty. An input needs only a short wire and the setup of its port register, and the capture clock's insertion delay adds to its margin. An output needs the clock's arrival, the register's clock-to-output (about 55 ps at SS) and about 25 ps of wire, so the clock of cw_ready and the dd\_ registers must arrive by about 220 ps. Every cw\_ input therefore goes straight into a register within a few microns of its pin, every west output comes straight from a register, and the port registers hang on an early branch of the tree (see Skew schedule). The fan-out of the 350 input bits to the table and the store starts one cycle later, from those registers.
+The west input and output delays are 65% of the period, 541.5 ps each, which leaves 291.5 ps of the 833 ps cycle inside the block, and 266.5 ps after the setup uncertainty (613, 330 and 302 ps at 943 ps). An input needs only a short wire and the setup of its port register, and the capture clock's insertion delay adds to its margin. An output needs the clock's arrival, the register's clock-to-output (about 55 ps at SS) and about 25 ps of wire, so the clock of cw_ready and the dd\_ registers must arrive by about 186 ps. Every cw\_ input therefore goes straight into a register within a few microns of its pin, every west output comes straight from a register, and the port registers hang on an early branch of the tree (see Skew schedule). The fan-out of the 350 input bits to the table and the store starts one cycle later, from those registers.
 
 The minimum input delay is 0, so each input needs hold delay roughly equal to its register's clock arrival at FF. With the port registers near 80 ps at FF, about four hold buffers on each of the 510 registered west and east inputs (the unread completion data has no register) come to about 2,000 cells and 150 um2 (estimate), about 2% of the standard-cell area against the specification's 10% limit.
 
@@ -688,7 +688,7 @@ IR-drop estimate
      - about 40
      - about 63 mA at 0.63 V
 
-This first estimate left out the internal energy of the SRAMs' clock pins, which the kit's SRAM views add to the specification's figures (about 2.85 mW a clock pin), so the macros draw about 65 mW rather than 26. The grid under Power grid is sized for the full figure. The static IR-drop run uses the SRAM figures above, the views' clock energy and the workload run's activity for the cells.
+In the 1.2 GHz grade the SRAM figures are scaled by 943/833 to 4.53, 2.83, 1.70 and 1.70 mW, which adds 3.4 mW to the macros. This first estimate left out the internal energy of the SRAMs' clock pins, which the kit's SRAM views add to the specification's figures (about 2.85 mW a clock pin), so the macros draw about 65 mW rather than 26. The grid under Power grid is sized for the full figure. The static IR-drop run uses the SRAM figures above, the views' clock energy and the workload run's activity for the cells.
 
 Protocol models
 ---------------
