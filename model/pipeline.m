@@ -20,6 +20,12 @@ const
   -- true takes a write's class where C4 builds its header, a cycle before its
   -- last beat enters C5. That rule is unsafe, and the checked model keeps false.
   STAMP_CLASS_IN_C4: false;
+  -- true leaves the candidate taken in a cycle out of the next search.  false
+  -- searches the valid vector alone, which still shows that candidate free.
+  CANDIDATE_EXCLUDES_TAKEN: true;
+  -- true lets K2 act only on a read between tail and head.  false trusts the
+  -- superseded bit read in K1, which lags the marking by two cycles.
+  K2_CHECKS_RANGE: true;
 
 type
   position_t: 0..POSITIONS - 1;
@@ -92,6 +98,15 @@ type
     tag: tag_t;
   end;
 
+  -- a completion in K1 with its scoreboard entry as read in that cycle
+  lookup_t: record
+    valid: boolean;
+    tag: tag_t;
+    known: boolean;
+    superseded: boolean;
+    position: position_t;
+  end;
+
   prove_t: record
     valid: boolean;
     covered: sequence_t;
@@ -120,6 +135,9 @@ var
 
   -- scoreboard and epochs
   score: array [index_t] of score_t;
+  marks: array [index_t] of boolean;
+  candidate: index_t;
+  candidate_ready: boolean;
   epoch: epoch_t;
   epoch_current: boolean;
   retiring: array [epoch_t] of boolean;
@@ -127,7 +145,7 @@ var
   drops: 0..MAX_DROPS;
 
   -- completion pipeline
-  k1: completion_t;
+  k1: lookup_t;
   prove: prove_t;
 
   -- reorder buffer
@@ -223,17 +241,7 @@ end;
 
 function free_index(): boolean;
 begin
-  return exists i: index_t do !score[i].valid endexists;
-end;
-
-function first_free(): index_t;
-begin
-  for i: index_t do
-    if !score[i].valid then
-      return i;
-    endif;
-  endfor;
-  error "no free tag index";
+  return candidate_ready;
 end;
 
 procedure release(i: index_t);
@@ -300,12 +308,15 @@ begin
 end;
 
 -- tag allocation and read at store position p
-procedure send_flush(p: position_t; c: sequence_t; k: class_t);
+procedure send_flush(p: position_t; c: sequence_t; k: class_t; var taken: boolean);
 var
   h: header_t;
   i: index_t;
 begin
-  i := first_free();
+  assert candidate_ready "flush read without a tag";
+  i := candidate;
+  assert !score[i].valid "tag index allocated while outstanding";
+  taken := true;
   score[i].valid := true;
   score[i].superseded := false;
   score[i].position := p;
@@ -416,7 +427,19 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
     payload_parity: 0..2;
     store_empty: boolean;
     taken: boolean;
+    start: array [index_t] of score_t;
+    new_marks: array [index_t] of boolean;
+    allocated: boolean;
+    released: 0..NONE;
+    found: boolean;
   begin
+    -- registers as they stand at the start of the cycle
+    start := score;
+    allocated := false;
+    released := NONE;
+    for j: index_t do
+      new_marks[j] := false;
+    endfor;
     record_write := false;
     acted_index := NONE;
     payload_parity := 2;
@@ -447,7 +470,7 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
           else
             if header_count < HEADER_DEPTH & free_index() then
               cover "flush re-issued by a replay" true;
-              send_flush(send, e.covered, e.class);
+              send_flush(send, e.covered, e.class, allocated);
               send := (send + 1) % POSITIONS;
             endif;
           endif;
@@ -564,7 +587,7 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
     if side.valid & side.position % 2 != payload_parity then
       store[slot(side.position)] := side.entry;
       if side.entry.kind = FLUSH & !replaying then
-        send_flush(side.position, side.entry.covered, side.entry.class);
+        send_flush(side.position, side.entry.covered, side.entry.class, allocated);
       endif;
       undefine side;
       side.valid := false;
@@ -611,25 +634,27 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
     undefine prove;
     prove.valid := false;
 
-    -- K2: scoreboard action
+    -- K2: scoreboard action on the entry as K1 read it
     if k1.valid then
       t := k1.tag;
       if !epoch_current | t.epoch != epoch then
         cover "stale completion dropped" true;
       else
-        assert score[t.index].valid "completion for a tag that is not outstanding";
+        assert k1.known "completion for a tag that is not outstanding";
         acted_index := t.index;
-        if score[t.index].superseded then
+        released := t.index;
+        if k1.superseded then
           cover "superseded completion" true;
           release(t.index);
-        elsif in_range(score[t.index].position) then
-          p := score[t.index].position;
+        elsif !K2_CHECKS_RANGE | in_range(k1.position) then
+          p := k1.position;
           old_tail := tail;
           tail := (p + 1) % POSITIONS;
+          -- marks reach the superseded bits at the end of the next cycle
           for j: index_t do
-            if j != t.index & score[j].valid then
-              if distance(old_tail, score[j].position) < distance(old_tail, tail) then
-                score[j].superseded := true;
+            if j != t.index & start[j].valid then
+              if distance(old_tail, start[j].position) < distance(old_tail, tail) then
+                new_marks[j] := true;
               endif;
             endif;
           endfor;
@@ -649,7 +674,9 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
           prove.covered := score[t.index].covered;
           release(t.index);
         else
-          error "outstanding tag outside tail..head that is not superseded";
+          cover "read behind the tail before its mark lands" !score[t.index].superseded;
+          assert score[t.index].superseded | marks[t.index] "outstanding tag outside tail..head that is neither superseded nor marked";
+          release(t.index);
         endif;
       endif;
     endif;
@@ -673,10 +700,43 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
       epoch_current := true;
     endif;
 
-    -- K1: completion FIFO head
+    -- K1: completion FIFO head and its entry as it stands at the start of the
+    -- cycle, less a release by K2 in this cycle
     if pick != NONE then
-      k1 := completions[pick];
+      k1.valid := true;
+      k1.tag := completions[pick].tag;
+      k1.known := start[k1.tag.index].valid & released != k1.tag.index;
+      if k1.known then
+        k1.superseded := start[k1.tag.index].superseded;
+        k1.position := start[k1.tag.index].position;
+      else
+        undefine k1.superseded;
+        undefine k1.position;
+      endif;
       remove_completion(pick);
+    endif;
+
+    -- superseded bits from the marks of the cycle before, unless the entry was
+    -- released or allocated since
+    for j: index_t do
+      if marks[j] & start[j].valid & score[j].valid then
+        score[j].superseded := true;
+      endif;
+    endfor;
+    marks := new_marks;
+
+    -- next candidate: lowest free index of the valid vector at the start of the
+    -- cycle, without the candidate if it was taken
+    found := false;
+    for j: index_t do
+      if !found & !start[j].valid & !(CANDIDATE_EXCLUDES_TAKEN & allocated & j = candidate) then
+        found := true;
+        candidate := j;
+      endif;
+    endfor;
+    candidate_ready := found;
+    if !found then
+      undefine candidate;
     endif;
 
     -- TC in use load on an empty store
@@ -803,7 +863,10 @@ begin
   undefine open_class;
   for i: index_t do
     release(i);
+    marks[i] := false;
   endfor;
+  candidate := 0;
+  candidate_ready := true;
   epoch := 0;
   epoch_current := true;
   for e: epoch_t do
@@ -848,10 +911,18 @@ invariant "replay read lies between tail and head"
 invariant "side buffer entry lies between tail and head"
   side.valid -> in_range(side.position);
 
-invariant "an outstanding tag that is not superseded lies between tail and head"
+invariant "an outstanding tag that is neither superseded nor marked lies between tail and head"
   forall i: index_t do
-    score[i].valid & !score[i].superseded -> in_range(score[i].position)
+    score[i].valid & !score[i].superseded & !marks[i] -> in_range(score[i].position)
   endforall;
+
+invariant "the candidate is free"
+  candidate_ready -> !score[candidate].valid;
+
+invariant "two outstanding tags never hold one position"
+  forall i: index_t do forall j: index_t do
+    i != j & score[i].valid & score[j].valid -> score[i].position != score[j].position
+  endforall endforall;
 
 liveness "every descriptor is reported"
   reported = DESCRIPTORS;
