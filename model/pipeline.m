@@ -23,9 +23,9 @@ const
   -- true leaves the candidate taken in a cycle out of the next search.  false
   -- searches the valid vector alone, which still shows that candidate free.
   CANDIDATE_EXCLUDES_TAKEN: true;
-  -- true lets K2 act only on a read between tail and head.  false trusts the
-  -- superseded bit read in K1, which lags the marking by two cycles.
-  K2_CHECKS_RANGE: true;
+  -- true lets K2 act only on a read that the tail has not passed.  false trusts
+  -- the superseded bit read in K1, which lags the marking by two cycles.
+  K2_CHECKS_TAIL: true;
 
 type
   position_t: 0..POSITIONS - 1;
@@ -237,6 +237,13 @@ end;
 function in_range(p: position_t): boolean;
 begin
   return distance(tail, p) < distance(tail, head);
+end;
+
+-- A read always lies before the head, so K2 compares it with the tail alone.
+-- A read up to one store length behind the tail is behind it.
+function behind_tail(p: position_t): boolean;
+begin
+  return distance(tail, p) >= STORE_ENTRIES;
 end;
 
 function free_index(): boolean;
@@ -646,7 +653,8 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
         if k1.superseded then
           cover "superseded completion" true;
           release(t.index);
-        elsif !K2_CHECKS_RANGE | in_range(k1.position) then
+        elsif !K2_CHECKS_TAIL | !behind_tail(k1.position) then
+          assert !K2_CHECKS_TAIL | in_range(k1.position) "a read not behind the tail lies at or past the head";
           p := k1.position;
           old_tail := tail;
           tail := (p + 1) % POSITIONS;
