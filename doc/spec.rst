@@ -153,7 +153,7 @@ A line passes five core stages.
      - payload beat into the data FIFO and the store, header or flush into the side buffer, header into the header FIFO
      - store space, data or header FIFO space, a free flush tag, a replay
 
-The completion path has three stages. K1 takes one entry from the completion FIFO. K2 reads the scoreboard entry of its tag and decides (see Flush and scoreboard). K3 sets the done bits of the reorder buffer. The retire loop runs beside them.
+The completion path has three stages. K1 takes one entry from the completion FIFO and reads the scoreboard entry of its tag. K2 decides (see Flush and scoreboard). K3 sets the done bits of the reorder buffer. The retire loop runs beside them.
 
 Replay store
 ------------
@@ -178,9 +178,11 @@ Flush and scoreboard
 
 The flush unit inserts a final flush read after each descriptor's last write. It also inserts an intermediate flush read between two writes once N = 128 entries have been written since the last flush read, so that a descriptor larger than the store still frees entries. The intermediate flush is decided when a write closes. A descriptor's end normally comes with its last write. Where the descriptor's last beat sends nothing (its byte enables are all 0, or its line is errored) and no write is open at that beat, the end reaches the flush unit as a marker after the last write, and the final flush follows the marker. A descriptor all of whose lines were errored ends in the same way. If the count reached N with that last write, an intermediate flush read is inserted after it and the final one follows with no entry between them. The extra read costs one link cycle and a tag, at most once every N entries. Every flush, intermediate or final, records the last descriptor that ended before it. A flush read is sent to the header FIFO in the cycle its entry leaves the side buffer for the store.
 
-Each scoreboard entry holds a valid bit, a superseded bit, the store position of the read, the covered descriptor's sequence number and the age of the tag. A tag is {epoch[2:0], index[6:0]}. A free index is allocated from the valid vector as it stands at the start of the cycle, so an index released in a cycle is not reused in that cycle.
+Each scoreboard entry holds a valid bit, a superseded bit, the store position of the read, the covered descriptor's sequence number and the age of the tag. A tag is {epoch[2:0], index[6:0]}.
 
-K2 handles a completion as follows.
+The index for the next flush read is offered from a register with a ready flag, so the store's accept logic sees no search. In each cycle the next offer is the lowest free index of the valid vector as it stands at the start of the cycle, leaving out the offered index when a flush read takes it in that cycle. The valid vector does not show that allocation until the next cycle, so without this the same index would be offered twice. An index released in a cycle is therefore offered from the second cycle after, and with every index free the offer is index 0. The search has two levels: each group of eight indices finds its lowest free index, and the lowest group with a free index is selected. The offer is also held as a one-hot group and member, so that leaving it out of the search and writing its entry need no decode.
+
+K1 reads the valid and superseded bits, the position and the sequence number of the entry that the completion's tag names, and registers the index also as a one-hot group and member. A release of that entry by K2 in the same cycle clears the valid bit as read. K2 handles the completion from these registers as follows.
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +193,14 @@ K2 handles a completion as follows.
      - Dropped and counted as stale.
    * - index not outstanding
      - Dropped, UNEXPECTED set.
-   * - tag superseded
+   * - tag superseded when K1 read it
      - Tag released, nothing else.
-   * - read between tail and head
-     - Tail moves to the read's position plus one. Every other outstanding tag whose read lies between the old and the new tail is marked superseded. The covered descriptor goes to K3. The tag is released.
-   * - read outside tail and head, not superseded
-     - Tag released. This case cannot occur while supersede marking works, and an assertion guards it.
+   * - read not behind the tail
+     - Tail moves to the read's position plus one. Every other outstanding tag whose read lies before the proven one is marked superseded at the end of the next cycle. The covered descriptor goes to K3. The tag is released.
+   * - read behind the tail, not superseded when K1 read it
+     - Tag released. The tail passed the read in one of the two cycles before, and its mark had not reached the entry when K1 read it.
+
+A read always lies before the head, so K2 compares its position with the tail alone. The read is behind the tail when their 10-bit difference is negative, which holds for a read up to 512 positions behind it. The marks lag the proof by a cycle so that the position compares of all entries take a whole cycle, and the tail check stands in for them until they land, so it is part of the rule and not only a guard. In the two cycles before a read's mark lands, the tail can move at most to the head of the cycle before, which lies within 512 positions of the tail that the read was not behind. An assertion checks that every proof lies between tail and head.
 
 K3 sets the done bit of every descriptor from the proven frontier up to the covered one, with a 256-bit range mask, and moves the frontier. The frontier and the covered descriptor are 9-bit sequence numbers (the ID and a wrap bit). With 256 descriptors open and none proven, the newest ID equals the frontier's ID, and an 8-bit range would mark nothing.
 
@@ -207,7 +211,9 @@ Retire loop
 
 The reorder SRAM holds one 64-bit record per ID: status bits 1:0 (window miss, limit), the line count and the address of the first line. It is written when the descriptor's last line passes C4. The done, completion-error and replayed bits are kept in 256-bit flop vectors.
 
-In every cycle without a record write the SRAM is read at the next head, so the record of the head is ready when its done bit arrives. The loop retires the head when its done bit is set, the read data is valid, and no record write takes the SRAM in that cycle. It then registers dd_valid, dd_id, dd_status and dd_info, clears the done bit and advances the head. The loop path runs from the head register through the 256:1 select of the done bit, the increment and the select of the next head into the head register and the SRAM's address pins. It is exactly one cycle.
+In every cycle without a record write the SRAM is read at the next head, so the record of the head is ready when its done bit arrives. The loop retires the head when its done bit is set, the read data is valid, and no record write takes the SRAM in that cycle. It then registers dd_valid, dd_id, dd_status and dd_info, clears the done bit and advances the head. It is exactly one cycle.
+
+The head's done bit is held in a register beside the done vector, and the ID after the head in another. In each cycle the register takes the done bit of the ID after the head when the head retires, and otherwise keeps its own, each with the proof of that cycle. The 256:1 select of the done bit therefore runs from the second register and lies outside the loop, which runs from the head's done bit through the retire decision into the head, the SRAM's enable and the register itself. An assertion checks that the register equals the head's bit of the done vector.
 
 A write cycle leaves the SRAM's read data undefined, so a record write clears the read-valid flag. The head record is read again in the next cycle without a write, and the loop retires nothing until then.
 
@@ -221,7 +227,7 @@ A drop is seen by the core domain when lk_up falls, when link_rst_n is asserted 
 3. The outbound FIFOs are cleared through the reset handshake. On a time-out the link is up, so the link side finishes the TLP it is presenting first. The link side also drops any FIFO entry whose epoch is not the current one.
 4. Send is set to tail.
 
-The epoch counter moves to the next value when that value has been out of use for CPL_TIMEOUT. With eight values this is at once in practice. Until then no epoch is current and every completion is dropped as stale. When the link is up, an epoch is current and the side buffer is empty, the replay reads the store from send to head, one entry per cycle. Payload and header entries are sent unchanged. A flush entry is sent with a fresh tag and its covered descriptor. The reserved position of a write whose header has not been built yet is skipped, and its payload beats are re-sent, so that its header finds them in the data FIFO when it follows after the replay. When send reaches head, C5 and the ingress resume. A descriptor some of whose writes were sent again reports bit 3 of its status.
+The epoch counter moves to the next value when that value has been out of use for CPL_TIMEOUT. With eight values this is at once in practice. Until then no epoch is current and every completion is dropped as stale. When the link is up, an epoch is current and the side buffer is empty, the replay reads the store from send to head, one entry per cycle. Payload and header entries are sent unchanged. A flush entry is sent with a fresh tag and its covered descriptor. The reserved position of a write whose header has not been built yet is skipped, and its payload beats are re-sent, so that its header finds them in the data FIFO when it follows after the replay. When send reaches head, C5 and the ingress resume. A descriptor some of whose writes were sent again reports bit 3 of its status. The scoreboard names these descriptors in the cycle after the replay starts, from the first one not proven to the last one whose header or end has entered the store. The reorder buffer compares each half of the first and last ID with every value of a half in the next cycle and sets the replayed bits of the IDs in range that are not done one cycle later. No proof can arrive in between, because the replay has not sent a flush read yet.
 
 Scan and clock gating
 ---------------------
@@ -613,9 +619,9 @@ The message protocol and the core-side pipeline are checked in Murphi before the
      - 143,322
      - 5 s
    * - pipeline
-     - C5 with header reservation and the side buffer, flush insertion, tag allocation, K1, K2, K3, the retire loop with the reorder SRAM's read-data rule, replay, time-out in the cycle of a completion, the link side pairing headers with beats. CTRL.TC changes in any cycle, the TC in use loads on an empty store, and the class is taken in C5. The partner holds posted writes and lets a flush read pass those of the other class. Descriptors use two IDs, so the third reuses the first. Up to two drops.
-     - 66,844
-     - 3 s
+     - C5 with header reservation and the side buffer, flush insertion, tag allocation from the registered offer, K1 with its read of the entry, K2 with supersede marks that land a cycle later, K3, the retire loop with the reorder SRAM's read-data rule, replay, time-out in the cycle of a completion, the link side pairing headers with beats. CTRL.TC changes in any cycle, the TC in use loads on an empty store, and the class is taken in C5. The partner holds posted writes and lets a flush read pass those of the other class. Descriptors use two IDs, so the third reuses the first. Up to two drops.
+     - 88,948
+     - 4 s
 
 The checks are these.
 
@@ -625,7 +631,7 @@ The checks are these.
    * - Property
      - Check
    * - ownership
-     - the store holds at most its entries, send lies between tail and head, an outstanding tag that is not superseded lies between tail and head, two live tags never hold one position, the side buffer's entry lies between tail and head, the tail never passes an entry that was not written
+     - the store holds at most its entries, send lies between tail and head, an outstanding tag that is neither superseded nor marked lies between tail and head, two live tags never hold one position, the offered tag index is free, the side buffer's entry lies between tail and head, the tail never passes an entry that was not written
    * - data
      - an entry is freed only after its write landed, a descriptor is reported only after all its writes landed, the reported record is the descriptor's own, every payload beat is paired with its own header, a write of the previous run never lands after a write of the new run
    * - order
@@ -681,6 +687,12 @@ Each rule below was broken once in a copy of a model, and the model failed as li
    * - a write header takes its class when C4 builds it (STAMP_CLASS_IN_C4 true)
      - pipeline
      - a flush read completes and the store empties. CTRL.TC changes, and the TC in use takes the new class in a cycle in which C4 builds the header of a one-beat write with the old one. The write enters the store with the old class and its flush read with the new one. The partner holds the write and lets the read pass it, and the completion frees the write's entry before the write lands.
+   * - the next offer searched from the valid vector alone, keeping the index taken in that cycle
+     - pipeline
+     - a flush read takes index 0, the valid vector at the start of the cycle still shows it free, and index 0 is offered again while outstanding
+   * - K2 acts on the superseded bit as K1 read it, without the tail check
+     - pipeline
+     - flush reads at positions 6 and 7. The completion of 7 acts and marks 6 while the completion of 6 is in K1 and reads its superseded bit as 0. In the next cycle it acts and moves the tail back from 0 to 7, over entries that were never written
    * - the TC in use starts at 0 after a core reset, with the previous run in class 1
      - messages
      - a write of the previous run is still in the controller, a write of the new run in class 0 passes it, and the old write lands after the new one
@@ -688,7 +700,7 @@ Each rule below was broken once in a copy of a model, and the model failed as li
      - messages
      - as above, with the new run's writes in the new class
 
-Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. With supersede marking, the range check on completions can only fail on a fault, so it is kept as a guard with an assertion. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. The reorder SRAM's read data is treated as lost after every write. A time-out loses to a completion in the same cycle. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this. A header takes its class as it enters the store. After a core reset, software writes the previous run's class to CTRL.TC and changes it only once the new run has reported a descriptor, because that descriptor's flush read in the same class follows every posted write of the previous run.
+Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. Because supersede marks land a cycle after the proof, the tail check on completions is part of the rule, and an assertion checks that every proof lies between tail and head. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. The reorder SRAM's read data is treated as lost after every write. A time-out loses to a completion in the same cycle. The tag offer is registered and leaves out the index taken in its cycle. K2 acts on the entry as K1 read it, and the tail check covers a supersede mark that has not landed yet. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this. A header takes its class as it enters the store. After a core reset, software writes the previous run's class to CTRL.TC and changes it only once the new run has reported a descriptor, because that descriptor's flush read in the same class follows every posted write of the previous run.
 
 Also shown by the models, with no fault: sending a flush read at side-buffer entry rather than at its store write, and letting the replay start beside a full side buffer, are both safe because K1 and K2 take two cycles and the side buffer drains in one. The intermediate flush's covered descriptor only shortens the time to a report, since a later final flush marks the whole range. Because the store never holds two classes, no flush read of the checked pipeline model is sent while a posted write of the other class waits in the partner, and the partner's freedom to pass such a write is never used. Loading the TC in use in a cycle in which an entry enters the empty store breaks no data check either. Only a flush read or the first beat of a write can enter an empty store, and neither proves a write of the new class. It would leave a flush read of the old class in the store ahead of writes of the new one, which the Interface document excludes, so the load rule keeps the condition.
 
