@@ -223,6 +223,15 @@ A drop is seen by the core domain when lk_up falls, when link_rst_n is asserted 
 
 The epoch counter moves to the next value when that value has been out of use for CPL_TIMEOUT. With eight values this is at once in practice. Until then no epoch is current and every completion is dropped as stale. When the link is up, an epoch is current and the side buffer is empty, the replay reads the store from send to head, one entry per cycle. Payload and header entries are sent unchanged. A flush entry is sent with a fresh tag and its covered descriptor. The reserved position of a write whose header has not been built yet is skipped, and its payload beats are re-sent, so that its header finds them in the data FIFO when it follows after the replay. When send reaches head, C5 and the ingress resume. A descriptor some of whose writes were sent again reports bit 3 of its status.
 
+Registers and counters
+----------------------
+
+The register file lies in the core domain. An APB access reaches it as a four-phase request whose address and data are held while the request is high. The core side takes them in the cycle the synchronized request is seen and decodes the access in the next cycle, in which a write takes effect and the read data is registered. That data is held until the acknowledge has crossed back.
+
+The seven counters (LINES to LINK_DROPS) are 32 bits wide, count at most one event per cycle, wrap modulo 2^32 and are cleared only by a core reset. A read returns the value that the counter holds at the start of the decode cycle, which counts every event up to the cycle before. An event in the decode cycle itself counts toward the next read.
+
+Each counter steps in eight 4-bit segments, so that no carry runs through more than four bits. Segment 0 steps on every event. A registered flag says that segment 0 is all ones. It is written on every event, set when the segment steps to all ones and cleared otherwise, so it always equals the AND of the segment's bits. Segment 1 steps on an event while that flag is set. Each segment k from 2 up has a second flag that says segments 1 to k-1 are all ones. It is registered from the counter in every cycle and so lags by one cycle, and the segment steps on an event while both flags are set. The lag matters only in the cycle after segment 0 has wrapped, the only cycle in which segments 1 and up can differ from the cycle before. Segment 0 is zero then and its flag clear, so no segment from 1 up steps in that cycle. Assertions check both rules. The carry into a segment is thus the event and registered flags alone. No carry is ever pending, so the counter holds its exact value in every cycle, a read in any cycle returns what a single 32-bit adder would give, and the read takes no extra cycle.
+
 Scan and clock gating
 ---------------------
 
