@@ -18,6 +18,7 @@
     "rtl/ntb_scoreboard.sv",
     "rtl/ntb_epoch.sv",
     "rtl/ntb_reorder.sv",
+    "rtl/ntb_crossing_reset.sv",
     "rtl/ntb_outbound.sv",
     "rtl/ntb_cpl_fifo.sv",
     "rtl/ntb_link_tx.sv",

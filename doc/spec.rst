@@ -57,6 +57,15 @@ Every crossing is an asynchronous FIFO with Gray pointers through two-stage sync
 
 There are two modes. In ``func`` the three clocks run at their periods. In ``shift`` all three clock pins run at 100 MHz from the tester with scan_en and scan_mode at 1. Both modes close on one layout.
 
+Reset handshake
+~~~~~~~~~~~~~~~
+
+Both crossing FIFOs are reset through one module, ntb_crossing_reset. Its core side runs the states STOP, CLEAR, HOLD, START and RUN and sends one level, core_run, which is high in START and RUN. Its link side returns a 2-bit state (IDLE 00, STOPPED 01, RUN 11, STOPPING 10) that changes one bit at a time. Both cross through two-stage synchronizers.
+
+A core reset, a link state other than RUN, or a clear request from the epoch unit (outbound FIFOs only) sends the core side to STOP, which drops core_run. The link side stops at core_run low, clears its pointers and reports STOPPED. The outbound link side first finishes the TLP it is presenting in STOPPING and clears its pointers in IDLE once the framer is idle. The completion FIFO's link side has nothing to finish and goes from RUN straight to STOPPED, clearing its write pointer as it leaves RUN. A link reset returns the link side to IDLE, and the core side leaves RUN when it sees that.
+
+When the core side sees STOPPED it clears its own pointers, passes CLEAR and waits in HOLD while a clear request is held. It then enters START and raises core_run a cycle later, so its cleared pointers reach the link side first. The link side enters RUN on core_run, and the core side enters RUN when it sees that. The core side writes or reads entries only in RUN, and the link side starts a transfer only in RUN. The core side's pointers also clear while the link side is in IDLE, which moves no entry and clears its own pointers there, so both sides' pointers are known before the first reset ends.
+
 Quiet time after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -124,6 +133,10 @@ Units and pipeline
      - link to core
      - completion FIFO
      - flops, 8 entries
+   * - ntb_crossing_reset
+     - core and link
+     - reset handshake of each crossing FIFO
+     - flops
    * - ntb_apb, ntb_regs
      - apb, core
      - APB slave, four-phase handshake, register file, counters, interrupt

@@ -31,19 +31,6 @@ module ntb_cpl_fifo
   localparam int INDEX_BITS = $clog2(CPL_FIFO_DEPTH);
   localparam int PTR_BITS = INDEX_BITS + 1;
 
-  // link side state, a Gray sequence 00 01 11 01, read by the core side through a synchronizer
-  localparam logic [1:0] LINK_IDLE = 2'b00;
-  localparam logic [1:0] LINK_STOPPED = 2'b01;
-  localparam logic [1:0] LINK_RUN = 2'b11;
-
-  typedef enum logic [2:0] {
-    CORE_STOP,
-    CORE_CLEAR,
-    CORE_HOLD,
-    CORE_START,
-    CORE_RUN
-  } core_state_t;
-
   function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] binary);
     return binary ^ (binary >> 1);
   endfunction
@@ -58,9 +45,7 @@ module ntb_cpl_fifo
   endfunction
 
   // crossing registers
-  logic core_run;
   logic [PTR_BITS-1:0] read_gray;
-  logic [1:0] link_state;
   logic [PTR_BITS-1:0] write_gray;
 
   // entries, written on link_clk and read on core_clk
@@ -70,19 +55,35 @@ module ntb_cpl_fifo
   logic [2:0] entry_status [CPL_FIFO_DEPTH];
   logic [31:0] entry_dw0 [CPL_FIFO_DEPTH];
 
-  // link side
-  logic core_run_link;
+  // reset handshake
+  logic clear_pointers;
+  logic core_running;
   logic link_clear;
+
+  ntb_crossing_reset #(
+    .LINK_FINISH(1'b0)
+  ) u_crossing_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .link_clk(link_clk),
+    .link_rst_n(link_rst_n),
+    .clear_req(1'b0),
+    .clear_pointers(clear_pointers),
+    .core_running(core_running),
+    .core_running_next(),
+    .core_hold_next(),
+    .link_idle(1'b1),
+    .link_clear(link_clear),
+    .link_running(write_run),
+    .link_reading(),
+    .link_starting()
+  );
+
+  // link side
   logic push;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] write_ptr_next;
   logic [PTR_BITS-1:0] read_gray_link;
-
-  ntb_sync_bit u_core_run_sync (
-    .clk(link_clk),
-    .async_in(core_run),
-    .sync_out(core_run_link)
-  );
 
   ntb_sync_bus #(
     .WIDTH(PTR_BITS)
@@ -92,33 +93,6 @@ module ntb_cpl_fifo
     .sync_out(read_gray_link)
   );
 
-  always_ff @(posedge link_clk) begin
-    if (!link_rst_n) begin
-      link_state <= LINK_IDLE;
-    end else begin
-      case (link_state)
-        LINK_RUN: begin
-          if (!core_run_link) begin
-            link_state <= LINK_STOPPED;
-          end
-        end
-        LINK_STOPPED: begin
-          if (core_run_link) begin
-            link_state <= LINK_RUN;
-          end
-        end
-        default: begin
-          if (!core_run_link) begin
-            link_state <= LINK_STOPPED;
-          end
-        end
-      endcase
-    end
-  end
-
-  // the write pointer is cleared only when the core side has stopped reading
-  assign link_clear = link_state != LINK_STOPPED && !core_run_link;
-  assign write_run = link_state == LINK_RUN;
   assign push = write_valid && write_run;
   assign write_ptr_next = link_clear ? '0 : write_ptr + PTR_BITS'(push);
 
@@ -160,23 +134,11 @@ module ntb_cpl_fifo
   end
 
   // core side
-  core_state_t core_state;
-  core_state_t core_state_next;
-  logic [1:0] link_state_core;
   logic [PTR_BITS-1:0] write_gray_core;
-  logic clear_pointers;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS-1:0] read_ptr_next;
   logic head_valid;
   logic load;
-
-  ntb_sync_bus #(
-    .WIDTH(2)
-  ) u_link_state_sync (
-    .clk(core_clk),
-    .async_in(link_state),
-    .sync_out(link_state_core)
-  );
 
   ntb_sync_bus #(
     .WIDTH(PTR_BITS)
@@ -186,58 +148,8 @@ module ntb_cpl_fifo
     .sync_out(write_gray_core)
   );
 
-  always_comb begin
-    core_state_next = core_state;
-    case (core_state)
-      CORE_STOP: begin
-        if (link_state_core == LINK_STOPPED) begin
-          core_state_next = CORE_CLEAR;
-        end
-      end
-      CORE_CLEAR: begin
-        core_state_next = CORE_HOLD;
-      end
-      CORE_HOLD: begin
-        if (link_state_core == LINK_STOPPED) begin
-          core_state_next = CORE_START;
-        end else begin
-          core_state_next = CORE_STOP;
-        end
-      end
-      CORE_START: begin
-        if (link_state_core == LINK_RUN) begin
-          core_state_next = CORE_RUN;
-        end else if (link_state_core != LINK_STOPPED) begin
-          core_state_next = CORE_STOP;
-        end
-      end
-      CORE_RUN: begin
-        if (link_state_core != LINK_RUN) begin
-          core_state_next = CORE_STOP;
-        end
-      end
-      default: begin
-        core_state_next = CORE_STOP;
-      end
-    endcase
-  end
-
-  // The read pointer also clears while the link side is idle, which writes nothing and clears its own pointer
-  // there, so it is known before the first reset ends.
-  assign clear_pointers = core_state == CORE_STOP && (link_state_core == LINK_STOPPED || link_state_core == LINK_IDLE);
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      core_state <= CORE_STOP;
-      core_run <= 1'b0;
-    end else begin
-      core_state <= core_state_next;
-      core_run <= core_state == CORE_START || core_state == CORE_RUN;
-    end
-  end
-
   // output register
-  assign head_valid = core_state == CORE_RUN && read_gray != write_gray_core;
+  assign head_valid = core_running && read_gray != write_gray_core;
   assign load = head_valid && (!cq_valid || cq_ready);
   assign read_ptr_next = clear_pointers ? '0 : read_ptr + PTR_BITS'(load);
 
@@ -247,7 +159,7 @@ module ntb_cpl_fifo
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || core_state != CORE_RUN) begin
+    if (!core_rst_n || !core_running) begin
       cq_valid <= 1'b0;
     end else if (load) begin
       cq_valid <= 1'b1;

@@ -49,20 +49,6 @@ module ntb_outbound
   localparam int HEADER_PTR_BITS = HEADER_INDEX_BITS + 1;
   localparam int BUFFER_SLOTS = 3;
 
-  // link side state, a Gray sequence 00 01 11 10 00, read by the core side through a synchronizer
-  localparam logic [1:0] LINK_IDLE = 2'b00;
-  localparam logic [1:0] LINK_STOPPED = 2'b01;
-  localparam logic [1:0] LINK_RUN = 2'b11;
-  localparam logic [1:0] LINK_STOPPING = 2'b10;
-
-  typedef enum logic [2:0] {
-    CORE_STOP,
-    CORE_CLEAR,
-    CORE_HOLD,
-    CORE_START,
-    CORE_RUN
-  } core_state_t;
-
   function automatic logic [DATA_PTR_BITS-1:0] data_to_gray(input logic [DATA_PTR_BITS-1:0] binary);
     return binary ^ (binary >> 1);
   endfunction
@@ -90,11 +76,9 @@ module ntb_outbound
   endfunction
 
   // crossing registers
-  logic core_run;
   logic [EPOCH_BITS-1:0] session_epoch;
   logic [DATA_PTR_BITS-1:0] data_write_gray;
   logic [HEADER_PTR_BITS-1:0] header_write_gray;
-  logic [1:0] link_state;
   logic [DATA_PTR_BITS-1:0] data_read_gray;
   logic [HEADER_PTR_BITS-1:0] header_read_gray;
 
@@ -106,10 +90,9 @@ module ntb_outbound
   logic [EPOCH_BITS-1:0] header_epoch [HEADER_FIFO_DEPTH];
 
   // core side state
-  core_state_t core_state;
-  core_state_t core_state_next;
-  logic [1:0] link_state_core;
   logic clear_pointers;
+  logic core_running;
+  logic core_hold_next;
   logic data_write;
   logic header_write;
   logic [DATA_PTR_BITS-1:0] data_write_ptr;
@@ -125,8 +108,8 @@ module ntb_outbound
   logic run_next;
 
   // link side
-  logic core_run_link;
   logic link_clear;
+  logic link_starting;
   logic reading;
   logic [DATA_PTR_BITS-1:0] data_write_gray_link;
   logic [DATA_PTR_BITS-1:0] data_write_ptr_link;
@@ -150,14 +133,6 @@ module ntb_outbound
   logic [EPOCH_BITS-1:0] buffer_epoch [BUFFER_SLOTS];
 
   ntb_sync_bus #(
-    .WIDTH(2)
-  ) u_link_state_sync (
-    .clk(core_clk),
-    .async_in(link_state),
-    .sync_out(link_state_core)
-  );
-
-  ntb_sync_bus #(
     .WIDTH(DATA_PTR_BITS)
   ) u_data_read_sync (
     .clk(core_clk),
@@ -173,59 +148,32 @@ module ntb_outbound
     .sync_out(header_read_gray_core)
   );
 
-  // core side handshake
-  always_comb begin
-    core_state_next = core_state;
-    case (core_state)
-      CORE_STOP: begin
-        if (link_state_core == LINK_STOPPED) begin
-          core_state_next = CORE_CLEAR;
-        end
-      end
-      CORE_CLEAR: begin
-        core_state_next = CORE_HOLD;
-      end
-      CORE_HOLD: begin
-        if (link_state_core != LINK_STOPPED) begin
-          core_state_next = CORE_STOP;
-        end else if (!fifo_clear_req) begin
-          core_state_next = CORE_START;
-        end
-      end
-      CORE_START: begin
-        if (link_state_core == LINK_RUN) begin
-          core_state_next = CORE_RUN;
-        end else if (link_state_core != LINK_STOPPED) begin
-          core_state_next = CORE_STOP;
-        end
-      end
-      CORE_RUN: begin
-        if (fifo_clear_req || link_state_core != LINK_RUN) begin
-          core_state_next = CORE_STOP;
-        end
-      end
-      default: begin
-        core_state_next = CORE_STOP;
-      end
-    endcase
-  end
+  // reset handshake, with the link side finishing a started TLP before it stops
+  ntb_crossing_reset #(
+    .LINK_FINISH(1'b1)
+  ) u_crossing_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .link_clk(link_clk),
+    .link_rst_n(link_rst_n),
+    .clear_req(fifo_clear_req),
+    .clear_pointers(clear_pointers),
+    .core_running(core_running),
+    .core_running_next(run_next),
+    .core_hold_next(core_hold_next),
+    .link_idle(tx_idle),
+    .link_clear(link_clear),
+    .link_running(tx_run),
+    .link_reading(reading),
+    .link_starting(link_starting)
+  );
 
-  // The pointers also clear while the link side is idle, which reads nothing and clears its own on leaving, so
-  // they are known before the first reset ends.
-  assign clear_pointers = core_state == CORE_STOP && (link_state_core == LINK_STOPPED || link_state_core == LINK_IDLE);
-  assign run_next = core_state_next == CORE_RUN;
-
-  // core_run rises a cycle after START, so the cleared write pointers reach the link side first
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_state <= CORE_STOP;
-      core_run <= 1'b0;
       fifo_clear_ack <= 1'b0;
       link_side_ready <= 1'b0;
     end else begin
-      core_state <= core_state_next;
-      core_run <= core_state == CORE_START || core_state == CORE_RUN;
-      fifo_clear_ack <= core_state_next == CORE_HOLD && fifo_clear_req;
+      fifo_clear_ack <= core_hold_next && fifo_clear_req;
       link_side_ready <= run_next;
     end
   end
@@ -237,8 +185,8 @@ module ntb_outbound
   end
 
   // write pointers, cleared only through the handshake so a core reset alone leaves them in step
-  assign data_write = dw_valid && core_state == CORE_RUN;
-  assign header_write = hw_valid && core_state == CORE_RUN;
+  assign data_write = dw_valid && core_running;
+  assign header_write = hw_valid && core_running;
   assign data_write_ptr_next = clear_pointers ? '0 : data_write_ptr + DATA_PTR_BITS'(data_write);
   assign header_write_ptr_next = clear_pointers ? '0 : header_write_ptr + HEADER_PTR_BITS'(header_write);
 
@@ -335,12 +283,6 @@ module ntb_outbound
     assign header_epoch[entry] = entry_epoch;
   end
 
-  ntb_sync_bit u_core_run_sync (
-    .clk(link_clk),
-    .async_in(core_run),
-    .sync_out(core_run_link)
-  );
-
   ntb_sync_bus #(
     .WIDTH(DATA_PTR_BITS)
   ) u_data_write_sync (
@@ -357,45 +299,11 @@ module ntb_outbound
     .sync_out(header_write_gray_link)
   );
 
-  // a started TLP is finished before the link side stops
-  always_ff @(posedge link_clk) begin
-    if (!link_rst_n) begin
-      link_state <= LINK_IDLE;
-    end else begin
-      case (link_state)
-        LINK_IDLE: begin
-          if (!core_run_link) begin
-            link_state <= LINK_STOPPED;
-          end
-        end
-        LINK_STOPPED: begin
-          if (core_run_link) begin
-            link_state <= LINK_RUN;
-          end
-        end
-        LINK_RUN: begin
-          if (!core_run_link) begin
-            link_state <= LINK_STOPPING;
-          end
-        end
-        default: begin
-          if (tx_idle) begin
-            link_state <= LINK_IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  assign link_clear = link_state == LINK_IDLE && !core_run_link;
-  assign reading = link_state == LINK_RUN || link_state == LINK_STOPPING;
-  assign tx_run = link_state == LINK_RUN;
-
   // the session epoch is held by the core side while core_run is high
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
       tx_epoch <= '0;
-    end else if (link_state == LINK_STOPPED && core_run_link) begin
+    end else if (link_starting) begin
       tx_epoch <= session_epoch;
     end
   end

@@ -114,7 +114,7 @@ reason = "Gray pointers of the outbound data and header FIFOs and of the complet
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_outbound.core_run", "u_outbound.link_state", "u_cpl_fifo.core_run", "u_cpl_fifo.link_state"]
+from = ["u_outbound.u_crossing_reset.core_run", "u_outbound.u_crossing_reset.link_state", "u_cpl_fifo.u_crossing_reset.core_run", "u_cpl_fifo.u_crossing_reset.link_state"]
 reason = "levels of the reset handshake that clears each crossing FIFO on both sides as one unit"
 
 [[crossing]]
