@@ -24,6 +24,7 @@
     "rtl/ntb_link_tx.sv",
     "rtl/ntb_link_rx.sv",
     "rtl/ntb_apb.sv",
+    "rtl/ntb_counter.sv",
     "rtl/ntb_regs.sv",
     "rtl/pascoite_ntb.sv"
   ],

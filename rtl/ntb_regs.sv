@@ -83,9 +83,6 @@ module ntb_regs
   localparam logic [11:0] ADDR_LINK_DROPS = 12'h058;
 
   localparam int COUNTERS = 7;
-  localparam int SEGMENTS = 8;
-  localparam int SEGMENT_BITS = 4;
-  localparam logic [SEGMENT_BITS-1:0] SEGMENT_SHORT = {{(SEGMENT_BITS-1){1'b1}}, 1'b0};
   localparam logic [5:0] LOG2_MIN = 6'd12;
   localparam logic [5:0] LOG2_MAX = 6'd40;
 
@@ -309,54 +306,14 @@ module ntb_regs
   // counters, in register order from LINES
   assign counter_event = {ev_link_drop, ev_timeout, ev_stale, ev_done, ev_flush, ev_write, ev_line};
 
-  // A counter steps in eight 4-bit segments, so that no carry runs through more than four bits. Segment 0 steps on
-  // every event and the others on the carry out of segment 0, gated by a flag for each that says the segments
-  // between are all ones. The carry into a segment is thus the event and registered flags alone, and the value is
-  // exact in every cycle.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic [SEGMENTS-1:0] step;
-    logic low_full;
-
-    assign step[0] = counter_event[index];
-    assign step[1] = counter_event[index] && low_full;
-
-    // The upper flags are registered a cycle late. One is stale only in the cycle after segment 0 has wrapped,
-    // and low_full is clear in that cycle, so no segment steps on a stale flag.
-    for (genvar part = 2; part < SEGMENTS; part++) begin : g_upper
-      logic upper_full;
-
-      assign step[part] = counter_event[index] && low_full && upper_full;
-
-      always_ff @(posedge core_clk) begin
-        if (!core_rst_n) begin
-          upper_full <= 1'b0;
-        end else begin
-          upper_full <= &counter[index][SEGMENT_BITS*part-1:SEGMENT_BITS];
-        end
-      end
-
-      upper_full_exact : assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
-        !low_full || upper_full == &counter[index][SEGMENT_BITS*part-1:SEGMENT_BITS]);
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        counter[index] <= '0;
-        low_full <= 1'b0;
-      end else begin
-        for (int part = 0; part < SEGMENTS; part++) begin
-          if (step[part]) begin
-            counter[index][SEGMENT_BITS*part +: SEGMENT_BITS] <= counter[index][SEGMENT_BITS*part +: SEGMENT_BITS] + 1'b1;
-          end
-        end
-        if (counter_event[index]) begin
-          low_full <= counter[index][SEGMENT_BITS-1:0] == SEGMENT_SHORT;
-        end
-      end
-    end
-
-    low_full_exact : assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
-      low_full == &counter[index][SEGMENT_BITS-1:0]);
+    ntb_counter u_counter (
+      .clk(core_clk),
+      .rst_n_sync(core_rst_n),
+      .reset_seen(reset_seen),
+      .count(counter_event[index]),
+      .value(counter[index])
+    );
   end
 
   // read data
