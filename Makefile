@@ -160,8 +160,12 @@ random-start:
 window-mutants:
 	python3 tests/cases/window_mutants/prove.py $(BUILD)/mutant_proofs
 
+# the segmented counter against a plain 32-bit counter, and two damaged copies that must fail
+counter-proof:
+	python3 tests/cases/counter_segments/prove.py $(BUILD)/counter_proof
+
 # the project's own checks beside the sign-off command
-own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants
+own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants counter-proof
 
 # drop map of the placed grid, the specification's SRAM powers and the cells' share by area, before routing
 IR_CELL_MW ?= 21
@@ -216,5 +220,5 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place ir-map cts route finish gds final-picture handoff check-clocks check-cells scan-shift\
-  four-state random-start window-mutants own-checks signoff-run picture layout equiv model test bench early check ci\
-  signoff clean FORCE
+  four-state random-start window-mutants counter-proof own-checks signoff-run picture layout equiv model test bench early\
+  check ci signoff clean FORCE

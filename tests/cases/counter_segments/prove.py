@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# usage: tests/cases/counter_segments/prove.py [build folder], default build/counter_proof
+
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+CASE = pathlib.Path(__file__).resolve().parent
+BUILD = pathlib.Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT / "build" / "counter_proof"
+JOB = CASE / "counter_segments.sby"
+COUNTER = "rtl/ntb_counter.sv"
+
+
+def replace_once(text, old, new):
+    if text.count(old) != 1:
+        sys.exit(f"damaged copy: expected one match of {old!r}")
+    return text.replace(old, new)
+
+
+def damaged(source):
+    # segments 2 to 7 step on every carry out of segment 0, without their own flag
+    upper = replace_once(source, "assign step[part] = count && low_full && upper_full;",
+                         "assign step[part] = count && low_full;")
+
+    # the flag of segment 0 is set as the segment wraps, one count after it is all ones
+    low = replace_once(source, "low_full <= value[SEGMENT_BITS-1:0] == SEGMENT_SHORT;",
+                       "low_full <= &value[SEGMENT_BITS-1:0];")
+
+    return {"upper_flag_removed": upper, "low_flag_late": low}
+
+
+def prove(name, job):
+    work = BUILD / name
+    start = time.monotonic()
+    with open(BUILD / f"{name}.log", "w") as log:
+        subprocess.run(["sby", "-f", "-d", str(work), str(job)], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.monotonic() - start
+    status = work / "status"
+    result = status.read_text().split()[0] if status.exists() else "ERROR"
+    failed = [line.split("Assert failed in ")[-1].strip() for line in open(BUILD / f"{name}.log")
+              if "Assert failed in " in line]
+    return result, seconds, sorted(set(failed))
+
+
+def main():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    job = JOB.read_text()
+    runs = {"good": (JOB, "PASS")}
+    for name, text in damaged((ROOT / COUNTER).read_text()).items():
+        copy = BUILD / f"ntb_counter_{name}.sv"
+        copy.write_text(text)
+        damaged_job = BUILD / f"{name}.sby"
+        damaged_job.write_text(replace_once(job, f"ntb_counter.sv {COUNTER}", f"ntb_counter.sv {copy}"))
+        runs[name] = (damaged_job, "FAIL")
+
+    wrong = False
+    for name, (job_file, want) in runs.items():
+        result, seconds, failed = prove(name, job_file)
+        where = f", failed {' '.join(failed)}" if failed else ""
+        print(f"{name}: {result} in {seconds:.1f} s (expected {want}){where}, log in {BUILD}/{name}.log")
+        wrong |= result != want
+    sys.exit(1 if wrong else 0)
+
+
+if __name__ == "__main__":
+    main()
