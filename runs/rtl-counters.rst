@@ -1,7 +1,7 @@
 Statistics counters at 833 ps
 =============================
 
-Release 1.1's routed database, timed against the 833 ps constraints at SS with 5% OCV, failed worst on the seven statistics counters of the register file. 30 of their endpoints were negative, down to -85.6 ps, on paths of 20 to 25 cells. The counters were changed in the RTL (commit 6990e55), and the two crossing FIFOs' reset handshake was made one module in the same series (commit 9e550d5).
+Release 1.1's routed database, timed against the 833 ps constraints at SS with 5% OCV, failed worst on the seven statistics counters of the register file. 30 of their endpoints were negative, down to -85.6 ps, on paths of 20 to 25 cells. The counters were changed in the RTL (commit 6990e55), and the two crossing FIFOs' reset handshake was made one module in the same series (commit 9e550d5). A counter was then made a module of its own, ntb_counter (commit a26524f), so that its RTL could be proved.
 
 Cause
 -----
@@ -111,7 +111,38 @@ Both columns are ``make place`` at 833 ps (SS, ideal clocks, placement parasitic
 
 The block's worst endpoints lie outside the register file in both runs. They move between placements of different netlists (the epoch unit's tick counter went from +66.3 to +43.7 ps, the scoreboard's search from +50.4 to +46.5 ps) and are the subject of other changes.
 
-A k-induction proof (sby with yices, depth 4) on the counters' RTL text, beside a plain 32-bit counter for each, shows that both hold the same value in every cycle after a reset. The proof fails when the first flag is left out of a higher segment's carry, or when the flag is set one step late. ``make equiv`` proves the placed netlist equal to the RTL. The bench passes every run (``signoff run signoff/pascoite_ntb_1200.toml --only design,bench``), with a write latency of 12.154 ns and 88.89% link throughput. ``signoff run signoff/pascoite_ntb_1200.toml --only design,bench,mutants,coverage`` on commit 9e550d5 passes all four checks: 30 of 30 mutants caught over all modules (one more proved equivalent, one set aside), 18 of 20 in control logic, and 99.5% of lines and 98.7% of branches covered. The two control survivors are the window table's (ntb_window.sv lines 127 and 148), which ``make window-mutants`` proves equal at the ports. No mutant of this draw lies in the counters.
+``make equiv`` proves the placed netlist equal to the RTL. The bench passes every run (``signoff run signoff/pascoite_ntb_1200.toml --only design,bench``), with a write latency of 12.154 ns and 88.89% link throughput. ``signoff run signoff/pascoite_ntb_1200.toml --only design,bench,mutants,coverage`` on commit 9e550d5 passes all four checks: 30 of 30 mutants caught over all modules (one more proved equivalent, one set aside), 18 of 20 in control logic, and 99.5% of lines and 98.7% of branches covered. The two control survivors are the window table's (ntb_window.sv lines 127 and 148), which ``make window-mutants`` proves equal at the ports. No mutant of this draw lies in the counters.
+
+Proof of the counter
+--------------------
+
+No bench run reaches the carries into the upper segments (segment 7 first steps at the 2^24th event) or the wrap at 2^32. ``make counter-proof`` (tests/cases/counter_segments) therefore places rtl/ntb_counter.sv beside a plain 32-bit counter on the same count and reset, and proves by k-induction (sby, smtbmc with Yices) that both hold the same value in every cycle after the first reset. The counter's own assertions on its two kinds of flag are proved with it. The induction closes at depth 2, so the proof holds in every reachable state. The script also writes two damaged copies of the counter into build/counter_proof and fails unless the RTL gives PASS and each copy gives FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+     - Time
+     - First failing assertion
+   * - rtl/ntb_counter.sv
+     - PASS
+     - 1.3 s
+     - none
+   * - upper_flag_removed (segments 2 to 7 step without their flag)
+     - FAIL
+     - 1.2 s
+     - value_exact, at the 16th count after reset
+   * - low_flag_late (the flag of segment 0 is set as the segment wraps)
+     - FAIL
+     - 1.2 s
+     - low_full_exact, at the 15th count after reset
+
+An upper flag registered one cycle later still is not a fault, so it is not among the damaged copies. The segments that the flag covers change only when segment 0 wraps, 16 counts apart, and the proof passes on such a copy as well.
+
+Moving the counter into a module changed no logic. The register file of commit a26524f was proved equal at every port to that of commit e783c9d, from an all-zero start with every input free, the core reset included (sby with abc pdr on a miter, 46 s). Synthesis gives the same 46,644 cells, 13,941 registers and 14,767.8 um2, and ``make equiv`` proves the placed netlist of commit a26524f equal to the RTL (38 s). The bench passes all 17 items on commit a26524f (``signoff run signoff/pascoite_ntb_1200.toml --only design,bench --out build/signoff/bench``), with a write latency of 12.154 ns and 88.89% link throughput. The counters' registers are now u_regs.g_counter[N].u_counter.value, low_full and g_upper[K].upper_full, and no file of the sign-off configuration, flow/ or tools/ names them.
+
+Placed again at 833 ps, the same netlist gives other slacks. The worst counter endpoint is now a late flag at +86.4 ps, against +245.3 ps before, and the block's core_clk WNS is +10.4 ps (u_cpl_fifo.cq_tag to u_scoreboard.lookup_pos_q) against +43.7 ps. The flag's path is the one named under Fix, the core reset through its select and three buffers into a chain of six OR5 cells that synthesis builds for the 24-bit AND and its synchronous reset. The chain is the same in both netlists, so the 159 ps lie in placement and sizing. Counter bits have +226.9 ps, against +259.2 ps.
 
 Reset handshake
 ---------------
@@ -123,4 +154,4 @@ Each FIFO was compared with its RTL before the change by structural equivalence 
 Not checked
 -----------
 
-No clock tree, routing or extraction was run, so the routed slack of the counters at 833 ps is not measured, nor hold. The crossing check of the sign-off command needs a layout and was not run; only the register names were checked. The proof harness and the structural comparison of the FIFOs ran outside the repository.
+No clock tree, routing or extraction was run, so the routed slack of the counters at 833 ps is not measured, nor hold. The crossing check of the sign-off command needs a layout and was not run; only the register names were checked. The structural comparison of the FIFOs and the proof that the register file kept its logic through the move ran outside the repository. The late flag's +86.4 ps misses the placed aim of +150 ps, and no routing was run on it.

@@ -116,3 +116,13 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 55,469
      - 9,119
+   * - :doc:`rtl-counters` (a counter as a module of its own, proved)
+     - a26524f
+     - placement
+     - +10.4 / +115.3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 46,644
+     - 8,331
