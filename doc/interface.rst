@@ -408,5 +408,7 @@ Where requests meet
      - The header has not entered the store yet and takes the TC in use of the cycle it enters, which is the new one. The TC in use cannot change again while that header is held.
    * - A CTRL.TC write while the store holds entries, followed by a link drop or a time-out
      - The replay resends every header unchanged and the flush reads with the TC in use. The new TC still waits for the store to empty.
+   * - A counter read and an event of that counter in the same core_clk cycle
+     - The core domain decodes a read in the cycle after it sees the synchronized request, and the read returns the value that the counter holds at the start of that cycle. It counts every event up to the cycle before, and an event in the decode cycle itself counts toward the next read. The value is exact in every cycle, also when the event carries into the upper bits or wraps the counter at 2^32, and the read takes no extra cycle.
    * - A reset of one domain
      - As given under Resets of one domain. The first transfer offered in the first cycle after the port's ready rises is taken.
