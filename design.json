@@ -18,11 +18,13 @@
     "rtl/ntb_scoreboard.sv",
     "rtl/ntb_epoch.sv",
     "rtl/ntb_reorder.sv",
+    "rtl/ntb_crossing_reset.sv",
     "rtl/ntb_outbound.sv",
     "rtl/ntb_cpl_fifo.sv",
     "rtl/ntb_link_tx.sv",
     "rtl/ntb_link_rx.sv",
     "rtl/ntb_apb.sv",
+    "rtl/ntb_counter.sv",
     "rtl/ntb_regs.sv",
     "rtl/pascoite_ntb.sv"
   ],

@@ -307,13 +307,13 @@ module ntb_regs
   assign counter_event = {ev_link_drop, ev_timeout, ev_stale, ev_done, ev_flush, ev_write, ev_line};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        counter[index] <= '0;
-      end else if (counter_event[index]) begin
-        counter[index] <= counter[index] + 32'd1;
-      end
-    end
+    ntb_counter u_counter (
+      .clk(core_clk),
+      .rst_n_sync(core_rst_n),
+      .reset_seen(reset_seen),
+      .count(counter_event[index]),
+      .value(counter[index])
+    );
   end
 
   // read data
