@@ -116,7 +116,7 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 55,469
      - 9,119
-   * - :doc:`first-pass-flow` (core_clk 833 ps, outline derived from the netlist, window table clock at -30 ps)
+   * - :doc:`flow-folded-rtl` (core_clk 833 ps, release 1.1's function before the RTL changes, outline derived from the netlist, window table clock at -30 ps)
      - ac488fe
      - GDS, sign-off slack and electrical
      - +45.1 / +87.1

@@ -1,5 +1,5 @@
-First pass of the flow at 833 ps
-================================
+The flow at 833 ps on the folded RTL
+====================================
 
 The whole flow ran at core_clk 833 ps on the RTL of release 1.1's function, from an empty build folder, with ``make layout`` on commit ac488fe: synthesis, floorplan, placement, clock trees with the skew schedule, routing, finish, GDS and both pictures. The outline was derived from the netlist (Specification, Outline) and came out as release 1.x's, 3,801 sites by 543 rows, a 207.414 x 148.770 um die (30,857 um2) at 52.96%. The window table's clock moved to -30 ps at SS and -20 ps at FF from the placed paths (Specification, Skew schedule). The route stage's setup gate stayed at its default, 2% of the period (-16.7 ps), and was not reached.
 
