@@ -476,7 +476,7 @@ Each offset is set from the slack into and out of its pin or group at zero offse
      - 1 SRAM clk
      - -30 ps
      - -20 ps
-     - setup balances at -11 ps, and 13 ps or more ahead at FF clears the hold of its 73 inputs
+     - with the read stage the table has 186 ps on its address side and 410 ps on its read side, so setup needs no offset, and 13 ps or more ahead at FF clears the hold of its 73 inputs
      - 63 cells saved
    * - replay store clocks
      - core_clk
@@ -497,7 +497,7 @@ Each offset is set from the slack into and out of its pin or group at zero offse
      - 265 flops
      - 0 ps
      - 0 ps
-     - the loop starts and ends on the head register, so skew cannot help it, and the group has 142 ps in and 182 ps out
+     - the loop starts and ends on the head register, so skew cannot help it, and the group has 173 ps in and 83 ps out at placement
      - none
    * - west port registers (cw\_ inputs, cw_ready, dd\_ outputs)
      - core_clk
@@ -528,7 +528,7 @@ Each offset is set from the slack into and out of its pin or group at zero offse
      - the east budgets leave 520 to 570 ps inside the block
      - none
 
-The slack at zero offset, from the placement of commit 386a355 at 833 ps (ideal clocks and placement parasitics, in ps):
+The slack at zero offset, from the placement of the frozen RTL (commit d65c948) at 833 ps (ideal clocks and placement parasitics, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -540,41 +540,43 @@ The slack at zero offset, from the placement of commit 386a355 at 833 ps (ideal 
      - Hold in (FF)
      - Hold out (FF)
    * - window table clk
-     - 110.2
-     - 88.2
-     - -11.0
-     - -2.4
+     - 185.8
+     - 409.6
+     - +111.9
+     - -2.9
      - 203.3
    * - store clk (4 macros)
-     - 385.2 to 438.8
-     - 401.7 to 413.5
-     - -18.6 to +13.5
-     - -5.0 to +2.8
-     - 204.5 to 214.0
+     - 436.1 to 481.7
+     - 367.3 to 392.7
+     - -55.8 to -27.6
+     - -5.7 to +4.0
+     - 209.1 to 219.0
    * - reorder buffer clk
-     - 273.3
-     - 466.2
-     - +96.5
-     - -0.3
-     - 202.0
+     - 409.9
+     - 479.5
+     - +34.8
+     - -0.2
+     - 196.1
    * - retire head, done vector, read-valid flag
-     - 142.6
-     - 182.7 (235.2 inside the group)
-     - +20.1
-     - 19.1
-     - -0.3
+     - 172.7
+     - 83.3 (172.5 inside the group)
+     - -44.7
+     - 15.7
+     - 9.7
    * - outbound FIFO wclk (4 macros)
-     - 417.7 to 444.6
+     - 256.0 to 385.6
      - none
      - none
-     - 5.6 to 9.0
+     - -1.4 to +13.3
      - none
    * - outbound FIFO rclk (4 macros)
-     - 365.6 to 380.4
-     - 670.4 to 685.5
-     - +149.5 to +159.9
-     - -5.9 to +20.2
-     - 190.9 to 199.9
+     - 407.0 to 490.2
+     - 683.5 to 686.1
+     - +97.9 to +139.6
+     - 3.8 to 11.4
+     - 190.7 to 191.4
+
+The offsets written above keep their values for the frozen RTL. At the window table the balancing offset is now late, since the read stage moved the base add out of the read's cycle, and it would cost about 370 hold cells against 62 saved at the written offset. The retire group balances early, but the loop starts and ends in the group, and its 83 ps out lead to the done report's registers beside it.
 
 The routed layout of commit ac488fe gives the same figures taken back to zero offset by the offsets it achieved (make schedule-paths-final). Routing cost the table's read side about 50 ps and its address side nothing, so on that layout the table balances at -52 ps, with 35.3 ps out and 139.4 ps in at zero offset (63.1 and 111.6 ps at its -27.8 ps). The store clocks balance at -31 to +6 ps with more than 378 ps on both sides, and their inputs miss hold at FF by 12 to 17 ps at zero offset, so the written offset saves 143 to 244 cells per macro. The reorder buffer's inputs keep 139 ps and the retire group 91 ps in, 98 ps out and 121 ps inside it. The offsets are set again from the routed paths of the frozen RTL.
 
