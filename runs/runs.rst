@@ -116,6 +116,26 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 55,469
      - 9,119
+   * - :doc:`grade-timing` (release 1.1's routed database, rebuilt byte for byte, timed at 833 ps)
+     - 03f5b74
+     - timing only
+     - -85.6 / +138.0
+     - -1,667.2
+     - not judged
+     - 0
+     - 0
+     - 55,469
+     - 9,119
+   * - :doc:`grade-timing` (folded RTL synthesized and placed at 833 ps)
+     - 5e4a4cf
+     - placement
+     - +50.4 / +139.2
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 46,893
+     - 8,321
    * - :doc:`flow-folded-rtl` (core_clk 833 ps, release 1.1's function before the RTL changes, outline derived from the netlist, window table clock at -30 ps)
      - ac488fe
      - GDS, sign-off slack and electrical
@@ -136,3 +156,13 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - not routed
      - 46,644
      - 8,331
+   * - :doc:`rtl-freeze` (scoreboard, write path and counters merged; outline frozen at 3,836 sites by 548 rows)
+     - 912fb63
+     - placement
+     - +7.7 / +125.6
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 47,971
+     - 8,604
