@@ -178,8 +178,12 @@ window-mutants:
 counter-proof:
 	python3 tests/cases/counter_segments/prove.py $(BUILD)/counter_proof
 
+# the scoreboard's two-level free search and the half-ID replay mark, proved equal to the forms they replace
+free-search-proof:
+	python3 tests/cases/free_search/prove.py $(BUILD)/free_search
+
 # the project's own checks beside the sign-off command
-own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants counter-proof
+own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants counter-proof free-search-proof
 
 # drop map of the placed grid, the specification's SRAM powers and the cells' share by area, before routing
 IR_CELL_MW ?= 21
@@ -259,5 +263,5 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
-  check-clocks check-cells scan-shift bounds endpoints four-state random-start window-mutants counter-proof own-checks\
+  check-clocks check-cells scan-shift bounds endpoints four-state random-start window-mutants counter-proof free-search-proof own-checks\
   signoff-run picture layout equiv model test bench early check ci signoff clean FORCE
