@@ -235,11 +235,11 @@ Retire loop
 
 The reorder SRAM holds one 64-bit record per ID: status bits 1:0 (window miss, limit), the line count and the address of the first line. It is written when the descriptor's last line passes C4. The done, completion-error and replayed bits are kept in 256-bit flop vectors.
 
-In every cycle without a record write the SRAM is read at the next head, so the record of the head is ready when its done bit arrives. The loop retires the head when its done bit is set, the read data is valid, and no record write takes the SRAM in that cycle. It then registers dd_valid, dd_id, dd_status and dd_info, clears the done bit and advances the head. It is exactly one cycle.
+The loop retires the head in a cycle in which its done bit is set and no record write takes the SRAM's single port. In that cycle it reads the head's record, clears the done bit and advances the head, and the record's read data with the head's ID and flags is registered into dd_valid, dd_id, dd_status and dd_info over the next two cycles. The loop itself is exactly one cycle, and a record written in one cycle can retire in the next.
 
 The head's done bit is held in a register beside the done vector, and the ID after the head in another. In each cycle the register takes the done bit of the ID after the head when the head retires, and otherwise keeps its own, each with the proof of that cycle. The 256:1 select of the done bit therefore runs from the second register and lies outside the loop, which runs from the head's done bit through the retire decision into the head, the SRAM's enable and the register itself. An assertion checks that the register equals the head's bit of the done vector.
 
-A write cycle leaves the SRAM's read data undefined, so a record write clears the read-valid flag. The head record is read again in the next cycle without a write, and the loop retires nothing until then.
+The record is read only in the retire cycle, so no read-valid flag is kept. A record write in the same cycle holds the head, and the head retires in the next cycle without a write.
 
 Link drop and replay
 --------------------
@@ -494,10 +494,10 @@ Each offset is set from the slack into and out of its pin or group at zero offse
      - none (331 cells at the balancing offset)
    * - retire head, done vector, read-valid flag
      - core_clk
-     - 265 flops
+     - 274 flops
      - 0 ps
      - 0 ps
-     - the loop starts and ends on the head register, so skew cannot help it, and the group has 173 ps in and 83 ps out at placement
+     - the group keeps its name from release 1.x and holds the head, the head's done and next registers and the done vector. The loop starts and ends on the head's done register, so skew cannot help it, and the group has 173 ps in and 83 ps out at placement
      - none
    * - west port registers (cw\_ inputs, cw_ready, dd\_ outputs)
      - core_clk
@@ -757,7 +757,7 @@ The checks are these.
    * - deadlock
      - no state without a transition, and from every state all descriptors can still be reported (liveness)
 
-The models leave out the window unit, the splitter's joining rules, completion status, the register file and the crossings' synchronizers, whose delays they replace by arbitrary interleaving. The pipeline model clears the outbound FIFOs at a drop in one step, as the reset handshake does, so the epoch filter on FIFO entries is not exercised there. It leaves the core reset to the message model. The message model ends the quiet time at any point once every completion of the previous run has arrived, which is what the quiet time's length ensures, and does not model the length itself.
+The pipeline model keeps the reorder SRAM's earlier read-data rule, in which the SRAM is read at the next head in every cycle without a record write and a write clears a read-valid flag. The RTL reads the record in the retire cycle and keeps no flag, so after a record write it may retire one cycle earlier than the model. The retire condition is otherwise the same, and the order and ownership that the model checks do not depend on that cycle. The models leave out the window unit, the splitter's joining rules, completion status, the register file and the crossings' synchronizers, whose delays they replace by arbitrary interleaving. The pipeline model clears the outbound FIFOs at a drop in one step, as the reset handshake does, so the epoch filter on FIFO entries is not exercised there. It leaves the core reset to the message model. The message model ends the quiet time at any point once every completion of the previous run has arrived, which is what the quiet time's length ensures, and does not model the length itself.
 
 The message model gives every TLP the class in use when it is sent and changes the class in one step while the store is empty, so the load rule of the TC in use is checked in the pipeline model only. It has no addresses. A write of the previous run that lands after any write of the new run is an error, because the new run may write the same lines again. The pipeline model takes the header's class in C5. Its constant STAMP_CLASS_IN_C4 set to true takes it instead when C4 builds the header, one cycle before the write's last beat enters C5.
 
