@@ -864,3 +864,9 @@ Bench cases from the counterexamples
    * - The store empties as a flush completes, CTRL.TC is changed, and a descriptor of one line is offered on cw one core cycle later in each of 64 steps across that completion. The partner completes flush reads ahead of posted writes of another class.
      - The write and its flush read carry the same TC, and the descriptor is reported only after its write has landed.
      - test=reorder
+   * - Two flush reads in consecutive cycles, the second's offer searched in the cycle the first takes the offered index.
+     - The two reads carry different tags. An offer that does not leave out the taken index fails test=traffic and test=link_drop (tests/cases/offer_reuse).
+     - test=traffic, test=link_drop
+   * - A completion whose read the tail passed in the cycle before, read by K1 before its supersede mark lands.
+     - It only releases its tag, and the tail does not move back. K2 without the tail compare fails seven runs (tests/cases/tail_check).
+     - test=traffic, test=reorder, test=timeout, test=mixed
