@@ -28,7 +28,15 @@ def damaged(source):
     low = replace_once(source, "low_full <= value[SEGMENT_BITS-1:0] == SEGMENT_SHORT;",
                        "low_full <= &value[SEGMENT_BITS-1:0];")
 
-    return {"upper_flag_removed": upper, "low_flag_late": low}
+    # the two forms of the bench's surviving counter mutants: the upper steps' carry term inverted, and an upper
+    # flag held at its reset value
+    inverted = replace_once(source, "assign step[part] = count && low_full && upper_full;",
+                            "assign step[part] = !(count && low_full) && upper_full;")
+    held = replace_once(source, "upper_full <= &value[SEGMENT_BITS*part-1:SEGMENT_BITS];",
+                        "upper_full <= 1'b0;")
+
+    return {"upper_flag_removed": upper, "low_flag_late": low, "upper_step_inverted": inverted,
+            "upper_flag_held": held}
 
 
 def prove(name, job):
@@ -39,8 +47,8 @@ def prove(name, job):
     seconds = time.monotonic() - start
     status = work / "status"
     result = status.read_text().split()[0] if status.exists() else "ERROR"
-    failed = [line.split("Assert failed in ")[-1].strip() for line in open(BUILD / f"{name}.log")
-              if "Assert failed in " in line]
+    lines = open(BUILD / f"{name}.log").read().splitlines()
+    failed = [line.split("Assert failed in ")[-1].strip() for line in lines if "Assert failed in " in line]
     return result, seconds, sorted(set(failed))
 
 
@@ -52,7 +60,14 @@ def main():
         copy = BUILD / f"ntb_counter_{name}.sv"
         copy.write_text(text)
         damaged_job = BUILD / f"{name}.sby"
-        damaged_job.write_text(replace_once(job, f"ntb_counter.sv {COUNTER}", f"ntb_counter.sv {copy}"))
+        # A damaged copy is searched for a counterexample by bounded model checking past the first carry into
+        # segment 2 (256 counts), which the induction's base case does not reach. ABC's bmc3 gets there in seconds,
+        # where smtbmc takes over ten minutes.
+        damaged_text = replace_once(job, f"ntb_counter.sv {COUNTER}", f"ntb_counter.sv {copy}")
+        damaged_text = replace_once(damaged_text, "mode prove", "mode bmc")
+        damaged_text = replace_once(damaged_text, "depth 24", "depth 280")
+        damaged_text = replace_once(damaged_text, "smtbmc yices", "abc bmc3")
+        damaged_job.write_text(damaged_text)
         runs[name] = (damaged_job, "FAIL")
 
     wrong = False
