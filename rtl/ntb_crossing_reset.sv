@@ -23,6 +23,8 @@ module ntb_crossing_reset #(
 
   // Link side state, read by the core side through a synchronizer. The sequence is 00 01 11 10 00 where the link
   // side finishes its transfer before it stops (LINK_FINISH), else 00 01 11 01, so one bit changes at a time.
+  // A link reset goes from 11 to 00 at once. Read for a cycle as 01 or 10, that step still ends in STOP, as 00 does,
+  // at most two cycles later, and a pass through CLEAR there moves no entry.
   localparam logic [1:0] LINK_IDLE = 2'b00;
   localparam logic [1:0] LINK_STOPPED = 2'b01;
   localparam logic [1:0] LINK_RUN = 2'b11;
@@ -36,6 +38,12 @@ module ntb_crossing_reset #(
     CORE_RUN
   } core_state_t;
 
+  // Each level of core_run is held for SETTLE_CYCLES, and the core side acts on the link state only after that.
+  // A link state older than the link side's answer to the last change would otherwise start or stop the core
+  // side on a level that the link side has already left. The answer takes at most four link_clk and three
+  // core_clk cycles (6.5 ns at 1.2 GHz).
+  localparam int SETTLE_CYCLES = 12;
+
   // crossing registers
   logic core_run;
   logic [1:0] link_state;
@@ -44,6 +52,9 @@ module ntb_crossing_reset #(
   core_state_t core_state;
   core_state_t core_state_next;
   logic [1:0] link_state_core;
+  logic run_change;
+  logic [3:0] settle_count;
+  logic settled;
 
   ntb_sync_bus #(
     .WIDTH(2)
@@ -53,11 +64,15 @@ module ntb_crossing_reset #(
     .sync_out(link_state_core)
   );
 
+  // core_run follows the state a cycle later
+  assign run_change = core_run != (core_state == CORE_START || core_state == CORE_RUN);
+  assign settled = settle_count == '0 && !run_change;
+
   always_comb begin
     core_state_next = core_state;
     case (core_state)
       CORE_STOP: begin
-        if (link_state_core == LINK_STOPPED) begin
+        if (settled && link_state_core == LINK_STOPPED) begin
           core_state_next = CORE_CLEAR;
         end
       end
@@ -72,7 +87,9 @@ module ntb_crossing_reset #(
         end
       end
       CORE_START: begin
-        if (link_state_core == LINK_RUN) begin
+        if (!settled) begin
+          core_state_next = CORE_START;
+        end else if (link_state_core == LINK_RUN) begin
           core_state_next = CORE_RUN;
         end else if (link_state_core != LINK_STOPPED) begin
           core_state_next = CORE_STOP;
@@ -94,9 +111,15 @@ module ntb_crossing_reset #(
     if (!core_rst_n) begin
       core_state <= CORE_STOP;
       core_run <= 1'b0;
+      settle_count <= 4'(SETTLE_CYCLES);
     end else begin
       core_state <= core_state_next;
       core_run <= core_state == CORE_START || core_state == CORE_RUN;
+      if (run_change) begin
+        settle_count <= 4'(SETTLE_CYCLES);
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 1'b1;
+      end
     end
   end
 
