@@ -41,6 +41,7 @@ SIMULATION = poppy
 EQUIVALENCE = tools/equiv.sh
 FOUR_STATE = tools/sim_four_state.sh
 RANDOM_START = tools/sim_random_start.sh
+RESET_PAIRS = tools/sim_reset_pairs.sh
 SCAN_SHIFT = tools/scan_shift.sh
 
 tools-present:
