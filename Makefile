@@ -170,6 +170,10 @@ four-state:
 random-start:
 	$(RANDOM_START)
 
+# both crossing FIFOs' reset handshakes under single and paired resets, on the RTL and on a damaged copy that must fail
+reset-pairs:
+	$(RESET_PAIRS) --damaged
+
 # the window table's two surviving mutants, proved equal at the ports
 window-mutants:
 	python3 tests/cases/window_mutants/prove.py $(BUILD)/mutant_proofs
@@ -183,7 +187,8 @@ free-search-proof:
 	python3 tests/cases/free_search/prove.py $(BUILD)/free_search
 
 # the project's own checks beside the sign-off command
-own-checks: check-clocks check-cells scan-shift four-state random-start window-mutants counter-proof free-search-proof
+own-checks: check-clocks check-cells scan-shift four-state random-start reset-pairs window-mutants counter-proof \
+  free-search-proof
 
 # drop map of the placed grid, the specification's SRAM powers and the cells' share by area, before routing
 IR_CELL_MW ?= 21
@@ -263,5 +268,5 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
-  check-clocks check-cells scan-shift bounds endpoints four-state random-start window-mutants counter-proof free-search-proof own-checks\
+  check-clocks check-cells scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
   signoff-run picture layout equiv model test bench early check ci signoff clean FORCE
