@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake, made the same way. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,36 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - CPL_TIMEOUT counts 16 core_clk cycles, so every time-out, the reset time-out and the quiet time after a core reset shrink by 11.7% (15.09 to 13.33 ns per unit, 3.86 to 3.41 us at reset). A driver that keeps release 1.x's value for a partner answering in 14.6 us times out every flush read and never reports its descriptors.
      - The unit stays 16 core_clk cycles. The Interface document gives the unit and the reset time-out for each grade (Flush reads and durability, Register map), and the integration notes tell driver writers to program CPL_TIMEOUT for the chip's clock, with this case as the example (Resets).
      - test=timeout and test=core_reset of the bench at 833 ps, which time the time-out and the quiet time in units of 16 core_clk cycles of the period given.
+   * - T1
+     - low
+     - The skew schedule's retire group matched head_q, done_q and retire_q only. The changed loop starts and ends on head_done_q and reads head_next_q, so those 9 flops fell outside the group and would not follow an offset written for it.
+     - The group's pattern names head_next_q and head_done_q as well (274 flops), and its row in the schedule table says which registers it holds.
+     - make schedule-paths on the frozen RTL's placement, and the schedule check of make own-checks on the routed layout.
+   * - T2
+     - low
+     - The Specification still read the head's record at the next head in every cycle and kept a read-valid flag that a record write cleared. The changed RTL reads the record in the retire cycle and keeps no flag, so a record written in one cycle retires in the next, which the text said could not happen.
+     - The Retire loop section describes the read as the RTL makes it. Protocol models says that the pipeline model keeps the earlier rule, which retires one cycle later after a record write, and why order and ownership do not depend on it.
+     - test=reorder and test=traffic of the bench, with the assertion that the head's done register equals the head's bit of the done vector.
+   * - T3
+     - low
+     - The pipeline model's two counterexamples of the change, a registered offer that does not leave out the index taken in its cycle and K2 without its tail compare, had no bench case, so nothing showed that the bench catches either.
+     - Each is a damaged copy of the RTL that the bench must fail.
+     - tests/cases/offer_reuse (fails test=traffic +seed=11 and test=link_drop +seed=16) and tests/cases/tail_check (fails 7 of 12 runs), each run with the random-start script.
+   * - T4
+     - low
+     - The proof that the two-level free search and the half-ID replay mark equal the forms they replace ran only by hand, so a later change to either could break it unseen.
+     - The proof is one of the own checks.
+     - make free-search-proof, under make signoff.
+   * - T5
+     - medium
+     - Two resets a few nanoseconds apart, the second a link reset shorter than the four link_clk cycles that the Interface document asks for, such as link_rst_n low for 5.0 ns, high for 3.86 ns and low for 0.97 ns, at 18 of 100 phase offsets across the 5 ns beat of the two clocks. The core side entered RUN on a link state that answered an earlier level of core_run, both sides then restarted every 5 ns, and 7,560 completions taken on lk_rx after both resets had ended were dropped. Release 1.x's two copies of the handshake behave the same. Resets of the length that the Interface document asks for pass in every case tried.
+     - Each level of core_run is held for 12 core_clk cycles, and the core side leaves STOP or START only after that, so the link state it acts on answers its present level (Specification, Reset handshake).
+     - tests/cases/reset_pairs (make reset-pairs, in CI and among the own checks): 9,000 single and paired resets of either domain through both FIFOs, at 11 gaps and 100 phases. It fails on a copy without the wait in 861 cases, all of them ending in a short link reset.
+   * - T6
+     - low
+     - The Specification said that the link side's state changes one bit at a time. A link reset takes it from RUN (11) to IDLE (00) at once, across a two-stage bus synchronizer.
+     - The Specification names the exception and shows that a read of that step as STOPPED or STOPPING for one cycle still ends in STOP.
+     - Specification, Reset handshake. No test reaches a misread synchronizer value.
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 
