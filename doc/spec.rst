@@ -177,7 +177,7 @@ Three paths of the write side are arranged for the 833 ps cycle.
 - The table's 240 ps access falls in a cycle of its own (C3a), and the 48-bit add and the limit compare in the next (C3b). The line's base, limit and miss flag are kept for its second beat and for a first beat that waits, since the read data is valid only in the cycle after the read. The offset has no bit above bit 39, because the window is at most 2^40 bytes.
 - The first-beat flag of the entry from the splitter decides the payload's position and with it the pair of every write in C5. The store forms its placement for both values of the flag, and the flag only picks one. The macros' address and data registers load in every cycle, with the payload as the default, because a macro is enabled only where an entry or a replay read goes.
 
-The outbound FIFO gives the store four registered flags in place of free counts, room for a push and room for a replay read, each for data and for headers. A flag is formed from the pointers at the edge at which a free count would be registered. A push needs four free entries, because it reaches the flags about three cycles after the store decides it, and a replay read needs three more, one for each read in flight.
+The outbound FIFO gives the store four registered flags in place of free counts, room for a push and room for a replay read, each for data and for headers. A flag is formed from the pointers at the edge at which a free count would be registered. A push needs four free entries, because it reaches the flags two cycles after the store decides it, which leaves two entries to spare, and a replay read needs three more, one for each read in flight.
 
 The completion path has three stages. K1 takes one entry from the completion FIFO and reads the scoreboard entry of its tag. K2 decides (see Flush and scoreboard). K3 sets the done bits of the reorder buffer. The retire loop runs beside them.
 

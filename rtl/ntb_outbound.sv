@@ -51,8 +51,8 @@ module ntb_outbound
   localparam int HEADER_PTR_BITS = HEADER_INDEX_BITS + 1;
   localparam int BUFFER_SLOTS = 3;
 
-  // A push reaches the free count about three cycles after the store decides it, so the store pushes only while
-  // four entries are free. Replay reads are issued with three more, one for each read in flight.
+  // A push reaches the room flags two cycles after the store decides it, so the store pushes only while four
+  // entries are free, two of them to spare. Replay reads are issued with three more, one for each read in flight.
   localparam int PUSH_ROOM = 4;
   localparam int READ_ROOM = PUSH_ROOM + 3;
 
