@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake, made the same way. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake, and T7 and T8 from the review of the write-path change, made the same way. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +232,16 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - The Specification said that the link side's state changes one bit at a time. A link reset takes it from RUN (11) to IDLE (00) at once, across a two-stage bus synchronizer.
      - The Specification names the exception and shows that a read of that step as STOPPED or STOPPING for one cycle still ends in STOP.
      - Specification, Reset handshake. No test reaches a misread synchronizer value.
+   * - T7
+     - low
+     - The window table's clock offset (-30 ps at SS, -20 ps at FF) and its reason in the skew schedule came from release 1.x's paths, in which setup balanced at -11 ps. With the read stage the address side binds at +126.3 ps placed at the clocks' mean, so at -30 ps it keeps +96.3 ps, below the +100 ps that the write path's record aims at.
+     - The offsets were derived again from the frozen RTL's placement at zero offset (186 ps on the address side, 410 ps on the read side), which needs no offset for setup. The offset stays, because 13 ps or more ahead at FF clears the hold of the table's 73 inputs and saves 63 hold cells, and the schedule table gives that reason.
+     - make schedule-paths on the frozen RTL's placement, and the schedule check of make own-checks (window table clock at -27.8 ps at SS and -21.1 ps at FF on the first full pass).
+   * - T8
+     - low
+     - The Specification and the outbound FIFO's comment said that a push reaches the room flags about three cycles after the store decides it. It takes two, so the worst occupancy is 62 of 64 entries and the bound of four free entries has two to spare, not one.
+     - Both say two cycles. The bound is unchanged.
+     - The review's trace of the flags against the free counts that they replace, for every occupancy from 0 to 64 with and without a push. No test is known to reach 62 entries.
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 
