@@ -60,11 +60,11 @@ There are two modes. In ``func`` the three clocks run at their periods. In ``shi
 Reset handshake
 ~~~~~~~~~~~~~~~
 
-Both crossing FIFOs are reset through one module, ntb_crossing_reset. Its core side runs the states STOP, CLEAR, HOLD, START and RUN and sends one level, core_run, which is high in START and RUN. Its link side returns a 2-bit state (IDLE 00, STOPPED 01, RUN 11, STOPPING 10) that changes one bit at a time, except at a link reset, which takes RUN to IDLE at once. Both cross through two-stage synchronizers. Read for a cycle as STOPPED or STOPPING, that step still ends in STOP on the core side, at most two cycles later, and a pass through CLEAR there moves no entry.
+Both crossing FIFOs are reset through one module, ntb_crossing_reset. Its core side runs the states STOP, CLEAR, HOLD, START and RUN and sends one level, core_run, which is high in START and RUN. Its link side returns a 2-bit state (IDLE 00, STOPPED 01, RUN 11, STOPPING 10) that changes one bit at a time, except at a link reset, which takes RUN to IDLE at once. Both cross through two-stage synchronizers. Read for a cycle as STOPPED or STOPPING, that step still ends in STOP on the core side, at most two cycles after the wait below ends, and a pass through CLEAR there moves no entry.
 
 A core reset, a link state other than RUN, or a clear request from the epoch unit (outbound FIFOs only) sends the core side to STOP, which drops core_run. The link side stops at core_run low, clears its pointers and reports STOPPED. The outbound link side first finishes the TLP it is presenting in STOPPING and clears its pointers in IDLE once the framer is idle. The completion FIFO's link side has nothing to finish and goes from RUN straight to STOPPED, clearing its write pointer as it leaves RUN. A link reset returns the link side to IDLE, and the core side leaves RUN when it sees that.
 
-Each level of core_run is held for at least 12 core_clk cycles (10.0 ns at 1.2 GHz), and the core side leaves STOP for CLEAR, or START for RUN or STOP, only once core_run has held its level that long. The link side's answer to a change of core_run reaches the core side within four link_clk and three core_clk cycles (6.5 ns at 1.2 GHz, 6.8 ns at 1.06 GHz), so the state that the core side then acts on answers its present level. Without the wait, a link reset shorter than the four link_clk cycles that a reset must be held, a few nanoseconds after another reset, can leave a link state that answers an earlier level. The core side then enters RUN on a stale RUN and stops again, the link side restarts and clears its pointers in step with it, and at the 6:5 ratio of the two clocks the pattern repeats every 5 ns for as long as the clocks keep their phase. Completions taken on lk_rx in that time are dropped.
+Each level of core_run is held for at least 12 core_clk cycles (10.0 ns at 1.2 GHz), except that a core reset drops it at once, and the core side leaves STOP for CLEAR, or START for RUN or STOP, only once core_run has held its level that long. The link side's answer to a change of core_run reaches the core side within four link_clk and three core_clk cycles (6.5 ns at 1.2 GHz, 6.8 ns at 1.06 GHz), so the state that the core side then acts on answers its present level. Without the wait, a link reset shorter than the four link_clk cycles that a reset must be held, a few nanoseconds after another reset, can leave a link state that answers an earlier level. The core side then enters RUN on a stale RUN and stops again, the link side restarts and clears its pointers in step with it, and at the 6:5 ratio of the two clocks the pattern repeats every 5 ns for as long as the clocks keep their phase. Completions taken on lk_rx in that time are dropped.
 
 When the core side sees STOPPED it clears its own pointers, passes CLEAR and waits in HOLD while a clear request is held. It then enters START and raises core_run a cycle later, so its cleared pointers reach the link side first. The link side enters RUN on core_run, and the core side enters RUN when it sees that. The core side writes or reads entries only in RUN, and the link side starts a transfer only in RUN. The core side's pointers also clear while the link side is in IDLE, which moves no entry and clears its own pointers there, so both sides' pointers are known before the first reset ends.
 

@@ -24,7 +24,7 @@ module ntb_crossing_reset #(
   // Link side state, read by the core side through a synchronizer. The sequence is 00 01 11 10 00 where the link
   // side finishes its transfer before it stops (LINK_FINISH), else 00 01 11 01, so one bit changes at a time.
   // A link reset goes from 11 to 00 at once. Read for a cycle as 01 or 10, that step still ends in STOP, as 00 does,
-  // at most two cycles later, and a pass through CLEAR there moves no entry.
+  // at most two cycles after the settle wait, and a pass through CLEAR there moves no entry.
   localparam logic [1:0] LINK_IDLE = 2'b00;
   localparam logic [1:0] LINK_STOPPED = 2'b01;
   localparam logic [1:0] LINK_RUN = 2'b11;
@@ -38,10 +38,10 @@ module ntb_crossing_reset #(
     CORE_RUN
   } core_state_t;
 
-  // Each level of core_run is held for SETTLE_CYCLES, and the core side acts on the link state only after that.
-  // A link state older than the link side's answer to the last change would otherwise start or stop the core
-  // side on a level that the link side has already left. The answer takes at most four link_clk and three
-  // core_clk cycles (6.5 ns at 1.2 GHz).
+  // Each level of core_run is held for SETTLE_CYCLES, unless a core reset drops it, and the core side acts on the
+  // link state only after that. A link state older than the link side's answer to the last change would otherwise
+  // start or stop the core side on a level that the link side has already left. The answer takes at most four
+  // link_clk and three core_clk cycles (6.5 ns at 1.2 GHz).
   localparam int SETTLE_CYCLES = 12;
 
   // crossing registers
