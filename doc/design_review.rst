@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake, and T7 and T8 from the review of the write-path change, made the same way. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,24 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - The Specification and the outbound FIFO's comment said that a push reaches the room flags about three cycles after the store decides it. It takes two, so the worst occupancy is 62 of 64 entries and the bound of four free entries has two to spare, not one.
      - Both say two cycles. The bound is unchanged.
      - The review's trace of the flags against the free counts that they replace, for every occupancy from 0 to 64 with and without a push. No test is known to reach 62 entries.
+   * - T9
+     - medium
+     - The locked bench passes 17 of 17 runs both on the changed handshake and on a copy with the handshake before the change, so no test in the repository showed the fault or its fix.
+     - A case of its own drives both FIFOs through single and paired resets, with the handshake before the change as its damaged copy.
+     - tests/cases/reset_pairs (make reset-pairs, in CI): 0 of 9,000 cases fail on the RTL, 861 on the damaged copy.
+   * - T10
+     - low
+     - The Specification and the module's comment said that a link reset read for a cycle as STOPPED or STOPPING ends in STOP at most two cycles later. With the core side in START while core_run settles, STOP comes about eight core_clk cycles later. The link side waits in IDLE meanwhile and nothing moves.
+     - Both say that STOP comes at most two cycles after the wait ends.
+     - Specification, Reset handshake. The review's unbounded proofs that no side clears its pointers under a running reader and that the link side never enters RUN with uncleared pointers, at clock ratios from 1.0 to 1.2 and at slower link clocks, passed in a scratch folder and are not part of the repository.
+   * - T11
+     - low
+     - The Specification said that each level of core_run is held for at least 12 core_clk cycles. A core reset in the cycle in which core_run rises drops it after one cycle.
+     - The Specification and the comment say that a core reset drops core_run at once. STOP then counts its 12 cycles from the drop, so the link state it acts on still answers the present level.
+     - tests/cases/reset_pairs, core then link and link then core pairs at 100 phases.
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
+
+The reviews of the RTL changes also worked cases that found no fault, in scratch folders that are not part of the repository. For the write path they were table writes one cycle before, in and after the lookup of the same entry, limit and base-add boundaries, long stalls, and a bounded comparison of the store before and after the change to step 10. For the counters they were reads crossing from apb_clk in the cycle of an event, over more than 4,096 events and every wrap, and a proof of the register file's ports against those before the change. For the shared handshake they were a proof of the module against both copies that it replaced, under free clocks and resets, and the proofs and sweeps named in T10.
 
 The protocol models and the derivations of the Specification changed three further rules after these reviews. The proven frontier carries a wrap bit, an epoch value is entered only after its retirement time (both under Protocol models), and the flush round-trip limit for full rate is 260 ns rather than about 300 ns (under Sizes and margins).
