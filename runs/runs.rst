@@ -166,3 +166,23 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - not routed
      - 47,971
      - 8,604
+   * - :doc:`first-pass` (frozen RTL, whole flow and sign-off, SIGNOFF PASS)
+     - 62fc0f4
+     - GDS, sign-off
+     - +41.2 / +88.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 57,102
+     - 9,479
+   * - :doc:`reset-handshake` (core_run held 12 cycles in the crossing FIFOs' reset handshake, whole flow and sign-off)
+     - 90683d6
+     - GDS, sign-off
+     - +40.9 / +114.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 56,483
+     - 9,386
