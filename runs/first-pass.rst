@@ -115,7 +115,7 @@ Four mutants survive the bench. Number 12 of the whole-design draw inverts the c
 Run times
 ---------
 
-On this machine with 8 threads for each layout stage: synthesis under a minute, floorplan and placement 15 s, the clock trees with their repair 8 minutes, routing 2 minutes, finish and GDS 1 minute. The sign-off command took 38 minutes, most of it in the bench, mutants and the timing audits of both modes, and the own checks about 15 minutes.
+On this machine with 8 threads for each layout stage: synthesis under a minute, floorplan and placement 15 s, the clock trees with their repair 8 minutes, routing 2 minutes, finish and GDS 1 minute. The sign-off command took 38 minutes, most of it in the bench, mutants and the timing audits of both modes, and the own checks about 11 minutes.
 
 What was not run
 ----------------
