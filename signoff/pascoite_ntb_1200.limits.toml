@@ -1,5 +1,5 @@
 # the 1.2 GHz speed grade: core_clk and the west port budgets scale with the period, the rest is as in release 1.0;
-# the outline joins at the grade's RTL freeze
+# the outline is the one fixed at the grade's RTL freeze
 kind = "block"
 kit = "asap7"
 cells = 96000
@@ -90,3 +90,10 @@ min = 88.88
 [[goal]]
 figure = "bench_write_latency_ns"
 max = 14.33
+
+# outline fixed at the grade's RTL freeze: 53% starting utilization at 1.4:1 gives a 207.144 x 147.960 um core
+# and a 209.304 x 150.120 um die
+[[goal]]
+figure = "die_area_um2"
+min = 31413
+max = 31428
