@@ -35,9 +35,10 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_
 SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/outline.py flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/tapcells.tcl flow/pdn.tcl
-PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+  flow/spare_cells.tcl flow/report.tcl
 TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc flow/libraries.tcl flow/scenes.tcl flow/modes.tcl \
-  flow/schedule.tcl flow/clock_arrivals.tcl flow/timing_report.tcl
+  flow/schedule.tcl flow/clock_arrivals.tcl flow/timing_report.tcl flow/spare_cells.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(TIMING_INPUTS) flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(TIMING_INPUTS) flow/route.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/route.odb $(TIMING_INPUTS) flow/finish.tcl
@@ -187,7 +188,7 @@ free-search-proof:
 	python3 tests/cases/free_search/prove.py $(BUILD)/free_search
 
 # the project's own checks beside the sign-off command
-own-checks: check-clocks check-cells scan-shift four-state random-start reset-pairs window-mutants counter-proof \
+own-checks: check-clocks check-cells check-spares scan-shift four-state random-start reset-pairs window-mutants counter-proof \
   free-search-proof
 
 # drop map of the placed grid, the specification's SRAM powers and the cells' share by area, before routing
@@ -245,9 +246,16 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/place.def
 
+CHECK_LAYOUT = python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floorplan-def $(LAYOUT_DIR)/floorplan.def \
+  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --outline $(LAYOUT_DIR)/outline_core.txt --flow flow \
+  --spares $(LAYOUT_DIR)/spares.txt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
 check: place
-	python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floorplan-def $(LAYOUT_DIR)/floorplan.def \
-	  --scan-report $(LAYOUT_DIR)/scan_unswapped.txt --outline $(LAYOUT_DIR)/outline_core.txt --flow flow $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	$(CHECK_LAYOUT)
+
+# the placed layout's checks again, with the spares of the tree stage and of the routed layout
+check-spares: finish
+	$(CHECK_LAYOUT) --stage-def cts=$(LAYOUT_DIR)/cts.def --stage-def final=$(LAYOUT_DIR)/final.def
 
 ci:
 	.ci/run
@@ -268,5 +276,5 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
-  check-clocks check-cells scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
+  check-clocks check-cells check-spares scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
   signoff-run picture layout equiv model test bench early check ci signoff clean FORCE

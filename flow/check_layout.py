@@ -18,6 +18,16 @@ CHAIN_BALANCE = 1.02
 SIGNAL_TOP_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 
+# one spare group: instance suffix, cell function, tie net of its inputs
+SPARE_GROUP = [
+    ("inv0", "INVx2", "low"), ("inv1", "INVx2", "low"), ("inv2", "INVx2", "low"), ("inv3", "INVx2", "low"),
+    ("buf0", "BUFx2", "low"), ("buf1", "BUFx2", "low"), ("nand0", "NAND2x1", "high"), ("nand1", "NAND2x1", "high"),
+    ("nor0", "NOR2x1", "low"), ("nor1", "NOR2x1", "low"), ("aoi0", "AOI22x1", "high"), ("oai0", "OAI22x1", "low"),
+    ("xor0", "XOR2x2", "low"), ("tielo", "TIELOx1", None), ("flop0", "SDFHx1", "low"), ("flop1", "SDFHx1", "low"),
+    ("tiehi", "TIEHIx1", None),
+]
+SPARE_NAME = re.compile(r"^(spare_g\d+)_([a-z]+\d?)$")
+
 # port sides by name, with the layer direction that each side uses
 SIDES = [
     (r"^(cw_|dd_)", "west"),
@@ -320,6 +330,112 @@ def check_layers(design, flow_dir):
            "; ".join(faults[:10]) if faults else "signals on M1 to M7, M8 and M9 carry power only")
 
 
+def net_index(design, masters):
+    components = design["components"]
+    drivers = {}
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                continue
+            pin_net[(instance, pin)] = net_name
+            if masters[components[instance]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers[net_name] = (instance, pin)
+    return drivers, pin_net
+
+
+# An unused spare flop is exempt from the chains: a spare by name whose clock pin is on a net that a tie cell drives.
+def unused_spare_flops(design, masters):
+    drivers, pin_net = net_index(design, masters)
+    unused = set()
+    for name, component in design["components"].items():
+        if not SPARE_NAME.match(name) or "SI" not in masters[component["master"]]["pins"]:
+            continue
+        net = pin_net.get((name, "CLK"))
+        driver = drivers.get(net)
+        if driver and design["components"][driver[0]]["master"].startswith("TIELO"):
+            unused.add(name)
+    return unused
+
+
+def read_spare_list(path):
+    groups = []
+    with open(path) as listing:
+        for line in listing:
+            words = line.split()
+            if words and re.match(r"^spare_g\d+$", words[0]):
+                groups.append(words[0])
+    return groups
+
+
+def check_spares(design, masters, spare_list_path, stage):
+    components = design["components"]
+    if not os.path.exists(spare_list_path):
+        report("spare cells", False, "no spare list at %s" % spare_list_path)
+        return
+    groups = read_spare_list(spare_list_path)
+    drivers, pin_net = net_index(design, masters)
+    faults = []
+    if not groups:
+        faults.append("the spare list names no group")
+    found = {name for name in components if SPARE_NAME.match(name)}
+    expected = set()
+    area = 0.0
+    for group in groups:
+        for suffix, function, level in SPARE_GROUP:
+            name = "%s_%s" % (group, suffix)
+            expected.add(name)
+            if name not in components:
+                faults.append("%s is missing" % name)
+                continue
+            master = components[name]["master"]
+            if not master.startswith(function + "_ASAP7_75t_"):
+                faults.append("%s is %s" % (name, master))
+            if components[name]["placed"] is None:
+                faults.append("%s is not placed" % name)
+            size = masters[master]["size"]
+            area += size[0] * size[1]
+            for pin, direction in masters[master]["pins"].items():
+                net = pin_net.get((name, pin))
+                if direction == "INPUT":
+                    wanted = "%s_%s" % (group, level)
+                    if net != wanted:
+                        faults.append("%s/%s is on %s, not %s" % (name, pin, net, wanted))
+                    elif not components[drivers[net][0]]["master"].startswith("TIE"):
+                        faults.append("%s/%s is on %s, which no tie cell drives" % (name, pin, net))
+                elif direction == "OUTPUT" and level is not None and net is not None:
+                    faults.append("%s/%s drives %s" % (name, pin, net))
+                elif direction == "OUTPUT" and level is None:
+                    outside = [inst for inst, _ in design["nets"].get(net, {"connections": []})["connections"]
+                               if inst == "PIN" or not inst.startswith(group + "_")]
+                    if net is None or outside:
+                        faults.append("%s/%s does not tie its own group alone" % (name, pin))
+    for name in sorted(found - expected):
+        faults.append("%s is a spare that the list does not name" % name)
+    report("spare cells", not faults, "; ".join(faults[:10]) if faults else
+           "%s: %d groups, %d cells, %.1f um2, every input on its group's tie net, every output open, flops clocked by "
+           "a tie cell" % (stage, len(groups), len(expected), area))
+
+
+def check_utilization(design, masters, sites, stage):
+    dbu = design["dbu"]
+    left, bottom, right, top = core_box(design, sites)
+    core_area = (right - left) * (top - bottom) / dbu / dbu
+    used = 0.0
+    spares = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"].startswith(("CORE WELLTAP", "CORE SPACER", "ENDCAP")):
+            continue
+        area = master["size"][0] * master["size"][1]
+        used += area
+        if SPARE_NAME.match(name):
+            spares += area
+    report("utilization with spares", used > 0,
+           "%s: %.2f%% of the core with the spares, %.2f%% without them (%.1f um2 of spares)"
+           % (stage, 100 * used / core_area, 100 * (used - spares) / core_area, spares))
+
+
 def check_chains(design, masters, unswapped_path):
     components = design["components"]
     drivers = {}
@@ -461,7 +577,8 @@ def check_chains(design, masters, unswapped_path):
                 faults.append("%s on chains %d and %d" % (instance, seen[instance], index))
             seen[instance] = index
         lengths.setdefault(domain, []).append(len(chain))
-    missing = scan_flops - set(seen)
+    spare_flops = unused_spare_flops(design, masters)
+    missing = scan_flops - set(seen) - spare_flops
     if missing:
         faults.append("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
     off_chain = registers - scan_flops
@@ -474,9 +591,9 @@ def check_chains(design, masters, unswapped_path):
             faults.append("%s chains unbalanced: %s" % (domain, counts))
     detail = ", ".join("%s %s" % (domain, "/".join(str(count) for count in counts)) for domain, counts in lengths.items())
     report("scan chains", not faults, "; ".join(faults[:10]) if faults else
-           "%d flops on 8 chains (%s), %d synchronizer first stages and %d reset flops off them"
+           "%d flops on 8 chains (%s), %d synchronizer first stages, %d reset flops and %d unused spare flops off them"
            % (len(seen), detail, len(first_stages & off_chain),
-              sum(1 for name in off_chain if components[name]["master"].startswith("DFFASRHQN"))))
+              sum(1 for name in off_chain if components[name]["master"].startswith("DFFASRHQN")), len(spare_flops)))
 
 
 def main():
@@ -487,6 +604,9 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", required=True, help="the placement's list of spare groups")
+    parser.add_argument("--stage-def", action="append", default=[], metavar="STAGE=DEF",
+                        help="a later stage's DEF, whose spares are checked too")
     args = parser.parse_args()
 
     for path in [args.placed, args.floorplan_def, args.outline] + args.lef:
@@ -505,6 +625,16 @@ def main():
     check_pins(placed)
     check_layers(placed, args.flow)
     check_chains(placed, masters, args.scan_report)
+    check_spares(placed, masters, args.spares, "place")
+    check_utilization(placed, masters, sites, "place")
+    for entry in args.stage_def:
+        stage, path = entry.split("=", 1)
+        if not os.path.exists(path):
+            report("spare cells", False, "%s: %s is missing" % (stage, path))
+            continue
+        later = read_def(path)
+        check_spares(later, masters, args.spares, stage)
+        check_utilization(later, masters, sites, stage)
 
     print("%d checks failed" % len(failures) if failures else "all checks passed")
     return 1 if failures else 0

@@ -12,6 +12,8 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 source $flow_dir/schedule.tcl
 source $flow_dir/clock_arrivals.tcl
 source $flow_dir/timing_report.tcl
+source $flow_dir/spare_cells.tcl
+protect_spares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -289,6 +291,7 @@ estimate_parasitics -placement
 set hold_list [open $layout_dir/cts_hold_cells.txt w]
 puts $hold_list [join $hold_cells "\n"]
 close $hold_list
+check_spares cts
 write_db $layout_dir/cts.odb
 write_def $layout_dir/cts.def
 write_verilog $layout_dir/cts.v

@@ -10,6 +10,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 source $flow_dir/schedule.tcl
 source $flow_dir/clock_arrivals.tcl
 source $flow_dir/timing_report.tcl
+source $flow_dir/spare_cells.tcl
+protect_spares
 set block [ord::get_db_block]
 
 # last trim of the scheduled pins, by flavour alone on the routed wires
@@ -43,6 +45,7 @@ check_placement -verbose
 global_connect
 detailed_route -check_only -output_drc $layout_dir/final_drc.rpt
 
+check_spares finish
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v

@@ -19,6 +19,9 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
+# spare groups for later metal-only changes, fixed in place before repair and the clock tree
+source $flow_dir/spares.tcl
+
 estimate_parasitics -placement
 
 # port buffers in SLVT for the west port's short budget
@@ -54,6 +57,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+check_spares place
 write_db $layout_dir/place.odb
 write_def $layout_dir/place.def
 write_verilog $layout_dir/place.v

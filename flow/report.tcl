@@ -33,7 +33,41 @@ report_design_area >> $report_file
 set unconstrained_file [file join $layout_dir place_unconstrained.rpt]
 check_setup -verbose -unconstrained_endpoints -no_clock > $unconstrained_file
 set listing [open $unconstrained_file]
-set findings [string trim [read $listing]]
+set sections {}
+foreach line [split [read $listing] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[string match Warning:* $line] || $sections eq ""} {
+    lappend sections [list $line {}]
+  } else {
+    lset sections end 1 [concat [lindex $sections end 1] [list [string trim $line]]]
+  }
+}
+close $listing
+
+# The unused spare flops' clock pins are exempt, each by its name and a clock pin on a tie-low net, and listed apart.
+source $flow_dir/spare_cells.tcl
+set findings {}
+set exempt {}
+foreach section $sections {
+  lassign $section heading items
+  set kept {}
+  foreach item $items {
+    if {[string match "*unclocked register*" $heading] && [regexp {^(.+)/CLK$} $item -> inst_name] \
+      && [unused_spare_flop $inst_name]} {
+      lappend exempt $item
+    } else {
+      lappend kept $item
+    }
+  }
+  if {$kept ne "" || $items eq ""} {
+    lappend findings $heading {*}$kept
+  }
+}
+set listing [open [file join $layout_dir place_spare_clocks.rpt] w]
+puts $listing "[llength $exempt] unused spare flop clock pins on tie-low nets"
+puts $listing [join $exempt "\n"]
 close $listing
 if {$findings ne ""} {
   error "unconstrained endpoints or unclocked registers, see $unconstrained_file"

@@ -13,6 +13,8 @@ use_flavours {R L SL}
 source $flow_dir/schedule.tcl
 source $flow_dir/clock_arrivals.tcl
 source $flow_dir/timing_report.tcl
+source $flow_dir/spare_cells.tcl
+protect_spares
 
 # signals on M2 to M7, the clock trunks from M5 up; M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -102,6 +104,7 @@ puts $hold_list [join $hold_cells "\n"]
 close $hold_list
 
 # the database first: extraction drops the router's patches
+check_spares route
 write_db $layout_dir/route.odb
 write_def $layout_dir/route.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
