@@ -153,8 +153,9 @@ var
   done: array [id_t] of boolean;
   proven: sequence_t;
   retire_head: sequence_t;
-  read_valid: boolean;
-  read_data: record_value_t;
+  retire_q: boolean;
+  record_out: record_value_t;
+  record_written: boolean;
   reported: 0..DESCRIPTORS;
 
   -- outbound FIFOs and link
@@ -425,7 +426,6 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
     record_id: id_t;
     record_data: ordinal_t;
     retire: boolean;
-    next_head: sequence_t;
     e: entry_t;
     t: tag_t;
     p: position_t;
@@ -600,33 +600,37 @@ ruleset offer: boolean; pick: 0..NONE; timeout: 0..NONE do
       side.valid := false;
     endif;
 
-    -- retire loop: the record write wins the reorder SRAM
-    retire := done[retire_head % IDS] & read_valid & !record_write;
+    -- done report from the record read in the retire cycle before
+    -- The SRAM holds its read data through idle cycles, but nothing takes it
+    -- then, so the model leaves it undefined.
+    if retire_q then
+      assert record_out = reported "reported record is not the descriptor's own";
+      reported := reported + 1;
+      retire_q := false;
+      undefine record_out;
+    endif;
+
+    -- retire loop: a record write takes the single port and holds the head
+    retire := done[retire_head % IDS] & !record_write;
     if retire then
-      assert read_data = reported "reported record is not the descriptor's own";
+      cover "a descriptor retires in the cycle after a record write" record_written;
       for w: write_t do
         if writes_of(reported, w) then
           assert landed[w] "descriptor reported before its writes landed";
         endif;
       endfor;
       done[retire_head % IDS] := false;
+      record_out := records[retire_head % IDS];
+      retire_q := true;
       retire_head := (retire_head + 1) % SEQUENCES;
-      reported := reported + 1;
     endif;
-    next_head := retire_head;
 
-    -- reorder SRAM: a write cycle leaves the read data undefined
+    -- reorder SRAM: the read data of a write cycle is undefined
     if record_write then
       records[record_id] := record_data;
-      read_valid := false;
-      undefine read_data;
-    elsif reported < DESCRIPTORS then
-      read_data := records[next_head % IDS];
-      read_valid := true;
-    else
-      read_valid := false;
-      undefine read_data;
+      undefine record_out;
     endif;
+    record_written := record_write;
 
     -- K3: done bits from the proven frontier up to the covered descriptor
     if prove.valid then
@@ -893,8 +897,9 @@ begin
   endfor;
   proven := SEQUENCES - 1;
   retire_head := 0;
-  read_valid := false;
-  undefine read_data;
+  retire_q := false;
+  undefine record_out;
+  record_written := false;
   reported := 0;
   clear_fifos();
   link_up := true;
