@@ -737,11 +737,11 @@ The message protocol and the core-side pipeline are checked in Murphi before the
    * - messages
      - writes, intermediate and final flush reads, partner taking the TLPs of one class in order, passing those of the other class, and returning completions in any order, link down and up, time-out as a link drop, replay with fresh tags, stale completions across epochs, epoch reuse after retirement, a class change while the store is empty, a core reset with its quiet time that leaves the previous run's posted writes in the controller. Up to three drops. A completion that no state expects is an error.
      - 143,322
-     - 5 s
+     - 3 s
    * - pipeline
-     - C5 with header reservation and the side buffer, flush insertion, tag allocation from the registered offer, K1 with its read of the entry, K2 with supersede marks that land a cycle later, K3, the retire loop with the reorder SRAM's read-data rule, replay, time-out in the cycle of a completion, the link side pairing headers with beats. CTRL.TC changes in any cycle, the TC in use loads on an empty store, and the class is taken in C5. The partner holds posted writes and lets a flush read pass those of the other class. Descriptors use two IDs, so the third reuses the first. Up to two drops.
-     - 88,948
-     - 4 s
+     - C5 with header reservation and the side buffer, flush insertion, tag allocation from the registered offer, K1 with its read of the entry, K2 with supersede marks that land a cycle later, K3, the retire loop with its record read in the retire cycle and the report a cycle later, replay, time-out in the cycle of a completion, the link side pairing headers with beats. CTRL.TC changes in any cycle, the TC in use loads on an empty store, and the class is taken in C5. The partner holds posted writes and lets a flush read pass those of the other class. Descriptors use two IDs, so the third reuses the first. Up to two drops.
+     - 102,500
+     - 3 s
 
 The checks are these.
 
@@ -759,7 +759,7 @@ The checks are these.
    * - deadlock
      - no state without a transition, and from every state all descriptors can still be reported (liveness)
 
-The pipeline model keeps the reorder SRAM's earlier read-data rule, in which the SRAM is read at the next head in every cycle without a record write and a write clears a read-valid flag. The RTL reads the record in the retire cycle and keeps no flag, so after a record write it may retire one cycle earlier than the model. The retire condition is otherwise the same, and the order and ownership that the model checks do not depend on that cycle. The models leave out the window unit, the splitter's joining rules, completion status, the register file and the crossings' synchronizers, whose delays they replace by arbitrary interleaving. The pipeline model clears the outbound FIFOs at a drop in one step, as the reset handshake does, so the epoch filter on FIFO entries is not exercised there. It leaves the core reset to the message model. The message model ends the quiet time at any point once every completion of the previous run has arrived, which is what the quiet time's length ensures, and does not model the length itself.
+The pipeline model reads the reorder SRAM as the RTL does. In a cycle in which the head's done bit is set and no record is written, the head retires and its record is read, and the report takes the read data in the next cycle. A record write takes the single port, so the head waits for that cycle, and the read data after a write cycle is undefined, as in the SRAM's simulation model. A retire in the cycle after a record write reads the array with that write in it, and its cover statement is hit. No record is read in the cycle after its own write, because a descriptor becomes done only through a flush read that enters the store after its record is written. A copy of the model whose SRAM returns the previous record in that cycle passes with the same states, so the SRAM's behaviour there is not checked. The model writes a record in the cycle in which the descriptor's end enters the store, and the splitter writes it in that cycle or earlier. It leaves out the read data of idle cycles, which nothing takes, and the ingress and splitter stages between a report and the reuse of its ID, so a reused ID may reach C5 in the cycle in which its report is asserted. The models leave out the window unit, the splitter's joining rules, completion status, the register file and the crossings' synchronizers, whose delays they replace by arbitrary interleaving. The pipeline model clears the outbound FIFOs at a drop in one step, as the reset handshake does, so the epoch filter on FIFO entries is not exercised there. It leaves the core reset to the message model. The message model ends the quiet time at any point once every completion of the previous run has arrived, which is what the quiet time's length ensures, and does not model the length itself.
 
 The message model gives every TLP the class in use when it is sent and changes the class in one step while the store is empty, so the load rule of the TC in use is checked in the pipeline model only. It has no addresses. A write of the previous run that lands after any write of the new run is an error, because the new run may write the same lines again. The pipeline model takes the header's class in C5. Its constant STAMP_CLASS_IN_C4 set to true takes it instead when C4 builds the header, one cycle before the write's last beat enters C5.
 
@@ -795,9 +795,12 @@ Each rule below was broken once in a copy of a model, and the model failed as li
    * - 8-bit frontier and covered descriptor
      - pipeline
      - both IDs open, the second descriptor's flush completes first, the range from the frontier to it is empty, and the first descriptor is never reported
-   * - read data kept over a reorder SRAM write
+   * - a retire in the cycle of a record write
      - pipeline
-     - a descriptor retires in the cycle after a record write and reports an undefined record
+     - the first descriptor is proven, and in the next cycle the second descriptor's end writes its record while the first retires. The write takes the SRAM, and the report reads undefined data (read of undefined value in record_out)
+   * - the report takes the read data two cycles after the retire
+     - pipeline
+     - the first descriptor retires, the second descriptor's end writes its record in the next cycle, and the report then reads undefined data (read of undefined value in record_out)
    * - no intermediate flush
      - pipeline
      - the first descriptor fills the store without a flush in it and nothing progresses
@@ -820,7 +823,7 @@ Each rule below was broken once in a copy of a model, and the model failed as li
      - messages
      - as above, with the new run's writes in the new class
 
-Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. Because supersede marks land a cycle after the proof, the tail check on completions is part of the rule, and an assertion checks that every proof lies between tail and head. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. The reorder SRAM's read data is treated as lost after every write. A time-out loses to a completion in the same cycle. The tag offer is registered and leaves out the index taken in its cycle. K2 acts on the entry as K1 read it, and the tail check covers a supersede mark that has not landed yet. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this. A header takes its class as it enters the store. After a core reset, software writes the previous run's class to CTRL.TC and changes it only once the new run has reported a descriptor, because that descriptor's flush read in the same class follows every posted write of the previous run.
+Writing the models required these decisions, all reflected above. Every flush, intermediate or final, carries the last descriptor that ended before it, and done bits are set as a range from the frontier. The frontier is a 9-bit sequence number. Because supersede marks land a cycle after the proof, the tail check on completions is part of the rule, and an assertion checks that every proof lies between tail and head. The epoch counter enters a value only after its retirement time, and no completion is matched while no epoch is current. A flush read is sent when it leaves the side buffer. The replay waits for an empty side buffer, re-sends an open write's payload and skips its reserved header. A record write holds the head for its cycle, and the SRAM's read data is treated as undefined after it. A time-out loses to a completion in the same cycle. The tag offer is registered and leaves out the index taken in its cycle. K2 acts on the entry as K1 read it, and the tail check covers a supersede mark that has not landed yet. The fabric must reuse an ID only after its report, as the Interface document states. The pipeline model reported a wrong record when its input did not keep to this. A header takes its class as it enters the store. After a core reset, software writes the previous run's class to CTRL.TC and changes it only once the new run has reported a descriptor, because that descriptor's flush read in the same class follows every posted write of the previous run.
 
 Also shown by the models, with no fault: sending a flush read at side-buffer entry rather than at its store write, and letting the replay start beside a full side buffer, are both safe because K1 and K2 take two cycles and the side buffer drains in one. The intermediate flush's covered descriptor only shortens the time to a report, since a later final flush marks the whole range. Because the store never holds two classes, no flush read of the checked pipeline model is sent while a posted write of the other class waits in the partner, and the partner's freedom to pass such a write is never used. Loading the TC in use in a cycle in which an entry enters the empty store breaks no data check either. Only a flush read or the first beat of a write can enter an empty store, and neither proves a write of the new class. It would leave a flush read of the old class in the store ahead of writes of the new one, which the Interface document excludes, so the load rule keeps the condition.
 
