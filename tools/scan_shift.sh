@@ -29,10 +29,31 @@ for chain in 0 1 2 3 4 5 6 7; do
   total=$((total + length))
 done
 scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL) ' "$netlist" || true)
-if [ "$scan_flops" -ne "$total" ]; then
-  echo "scan shift: the netlist has $scan_flops scan flops, the chains in $report hold $total" >&2
+
+# Unused spare flops stay off the chains: a spare by name whose clock pin is on a net that a tie-low cell drives.
+spare_flops=$(python3 - "$netlist" <<'EOF_SPARES'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+cells = re.findall(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+tie_low = set()
+for master, name, pins in cells:
+    if master.startswith("TIELO"):
+        tie_low.update(re.findall(r"\.L\((\S+?)\)", pins))
+count = 0
+for master, name, pins in cells:
+    clock = re.search(r"\.CLK\((\S+?)\)", pins)
+    if re.match(r"^SDF[HL]x", master) and re.match(r"^spare_g\d+_flop\d$", name) and clock and clock.group(1) in tie_low:
+        count += 1
+print(count)
+EOF_SPARES
+)
+if [ "$((scan_flops - spare_flops))" -ne "$total" ]; then
+  echo "scan shift: the netlist has $scan_flops scan flops, $spare_flops of them unused spares, the chains in $report hold $total" >&2
   exit 1
 fi
+echo "scan shift: $total flops on the chains, $spare_flops unused spare flops off them"
 
 # The kit's cell models exist for the RVT flavour only, so each flavour gets a renamed copy. Flops get a clock to
 # output delay of 50 ps in the copy, so that the shift does not depend on the order of zero-delay events in the clock

@@ -50,3 +50,6 @@ tools-present:
 	done
 
 .PHONY: tools-present
+
+# the placement report's and the stage count's spare exemptions, each on a damaged copy of the placed database
+SPARE_FAULT_RUN = laypnr -threads 4 -exit tests/cases/spare_faults/report_faults.tcl
