@@ -212,7 +212,15 @@ $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
 	$(LAYOUT_ENV) $(PICTURE) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 	convert $(LAYOUT_DIR)/place.png -resize 640x -colors 32 $(LAYOUT_DIR)/place_small.png
 
-layout: gds picture final-picture
+# the placed layout with the spare groups highlighted
+SPARE_PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/spare_picture.tcl
+spare-picture: $(LAYOUT_DIR)/spares.png
+
+$(LAYOUT_DIR)/spares.png: $(DIGESTS)/SPARE_PICTURE.sha256
+	$(LAYOUT_ENV) $(PICTURE) flow/spare_picture.tcl 2>&1 | tee $(LAYOUT_DIR)/spare_picture.log
+	convert $(LAYOUT_DIR)/spares.png -resize 640x -colors 32 $(LAYOUT_DIR)/spares_small.png
+
+layout: gds picture spare-picture final-picture
 
 # every bound on a crossing or asynchronous input into or out of core_clk, in both modes, against the faster period
 bounds: place
@@ -253,6 +261,19 @@ CHECK_LAYOUT = python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floo
 check: place
 	$(CHECK_LAYOUT)
 
+# the spare exemptions of the layout check, the scan shift's count, the placement report and the stage count, each
+# failing on a damaged copy of the placed layout
+spare-faults: place
+	@mkdir -p $(BUILD)/spare_faults
+	python3 tests/cases/spare_faults/faults.py --layout $(LAYOUT_DIR) --work $(BUILD)/spare_faults \
+	  --check-layout $(CHECK_LAYOUT)
+	for fault in tied_register floating_spare_clock removed_spare; do \
+	  mkdir -p $(BUILD)/spare_faults/$$fault && cp $(LAYOUT_DIR)/spares.txt $(BUILD)/spare_faults/$$fault/ && \
+	  $(LAYOUT_ENV) LAYOUT_DIR=$(BUILD)/spare_faults/$$fault PLACED_DB=$(LAYOUT_DIR)/place.odb SPARE_FAULT=$$fault \
+	    $(SPARE_FAULT_RUN) > $(BUILD)/spare_faults/$$fault.log 2>&1 || { tail -n 5 $(BUILD)/spare_faults/$$fault.log; exit 1; }; \
+	  grep '^damage:\|^the check fails' $(BUILD)/spare_faults/$$fault.log; \
+	done
+
 # the placed layout's checks again, with the spares of the tree stage and of the routed layout
 check-spares: finish
 	$(CHECK_LAYOUT) --stage-def cts=$(LAYOUT_DIR)/cts.def --stage-def final=$(LAYOUT_DIR)/final.def
@@ -276,5 +297,5 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
-  check-clocks check-cells check-spares scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
-  signoff-run picture layout equiv model test bench early check ci signoff clean FORCE
+  check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
+  signoff-run picture spare-picture layout equiv model test bench early check ci signoff clean FORCE
