@@ -212,6 +212,10 @@ $(LAYOUT_DIR)/place.png: $(DIGESTS)/PICTURE.sha256
 	$(LAYOUT_ENV) $(PICTURE) flow/picture.tcl 2>&1 | tee $(LAYOUT_DIR)/picture.log
 	convert $(LAYOUT_DIR)/place.png -resize 640x -colors 32 $(LAYOUT_DIR)/place_small.png
 
+# the Specification's table of spare groups, from the placement's list
+spare-table: place
+	python3 flow/spare_table.py $(LAYOUT_DIR)/spares.txt --output doc/spare_groups.rst
+
 # the placed layout with the spare groups highlighted
 SPARE_PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/spare_picture.tcl
 spare-picture: $(LAYOUT_DIR)/spares.png
@@ -298,4 +302,4 @@ FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
-  signoff-run picture spare-picture layout equiv model test bench early check ci signoff clean FORCE
+  signoff-run picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE

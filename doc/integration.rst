@@ -219,6 +219,20 @@ Release 1.0 is the layout that ``make`` builds from the frozen RTL. Release 1.1 
 
 ECO 1 is an all-layer change. The layout has no spare cells, so the new gates and registers take free sites beside their loads, where fill gives way, and are routed on every layer. Every cell of release 1.0 keeps its place, and gates that the change leaves without a load stay in place, unloaded. A later metal-only change would need spare cells placed before routing and spread over the block, with their inputs tied and kept from optimization, and a change small enough to be made from them and from these unloaded gates. The base layers (every cell and its place, fill included) must then stay as they are, which signoff's frozen check holds with base_layers.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cell groups for changes made in metal and vias alone. Each group holds 4 INVx2, 2 BUFx2, 2 NAND2x1, 2 NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2, 2 SDFHx1 and a tie-high and a tie-low cell, all RVT, named spare_gNN_CELL. The Specification (Floorplan and clocking, Spare cells) lists every group with its location. Every input is tied to its group's net spare_gNN_low or spare_gNN_high and every output is open. The spare flops' clock pins are on spare_gNN_low, so the chip's unclocked-register check lists them (two a group) and should expect exactly these.
+
+A metal-only change keeps every cell, its place and its flavour, the fill and the taps, and changes only the wires and vias from M1 up. It takes spares as follows:
+
+- A spare gate is freed by cutting the wire from each used input to its tie net, and the new connections are routed to its inputs and its open output. Inputs that the change does not use stay tied.
+- A spare flop takes its clock from the nearest core_clk leaf net (or the leaf net of its domain), in place of spare_gNN_low. The flops have no reset pin, as none of the block's chained registers has one, so a register that needs a reset gets it through a spare NOR2 or AOI22 in front of D from its domain's synchronized reset, as the RTL's registers do.
+- A spare flop that joins the logic joins the nearest chain of its clock domain: SI from the QN of the flop before it on that chain, its QN to the SI of the next, and SE from the nearest scan_en net. The core_clk chains hold 2,101 or 2,102 flops, so each has room for about 40 more within 2% of the others.
+- The spare inverters and buffers also serve a metal-only setup fix (a buffered copy of a loaded net) or a hold fix (a buffer pair in front of an input).
+
+The base layers allow no new or resized cell and no change of flavour, because the threshold flavour is an implant layer. After a change the block is extracted and timed again at both corners and in both modes, and its views are written again.
+
 Estimates
 ---------
 

@@ -451,6 +451,51 @@ The kit has three threshold flavours of every cell. SLVT is the fastest and leak
      - RVT
      - no timing in functional operation
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cell groups are placed so that a later functional change can be made in metal and vias alone. Each group is one row stretch of 7.398 um (1.997 um2) with these RVT cells, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Instances
+     - Inputs tied
+   * - 4 INVx2, 2 BUFx2
+     - inv0 to inv3, buf0, buf1
+     - low
+   * - 2 NAND2x1
+     - nand0, nand1
+     - high
+   * - 2 NOR2x1
+     - nor0, nor1
+     - low
+   * - AOI22x1, OAI22x1, XOR2x2
+     - aoi0, oai0, xor0
+     - high, low, low
+   * - TIELOx1
+     - tielo
+     - drives spare_gNN_low
+   * - 2 SDFHx1
+     - flop0, flop1
+     - CLK, D, SI and SE low
+   * - TIEHIx1
+     - tiehi
+     - drives spare_gNN_high
+
+Instances are named spare_gNN_CELL. Every input is tied through its own group's tie cells and every output is open, so no spare lies on a scan chain or a clock tree. The spare flops are scan flops, so that a register added by a change can join a chain. The kit's xp gates are not used, because the flow bars them for pin access.
+
+The flow places one group for about every 1,000 standard cells present at insertion, which is after the second global placement and before port buffering, design repair and the clock tree. Eight groups go in pairs at the centres of the register file, the scoreboard, the splitter and the ingress registers behind the west port, and the rest on the regular grid over the standard-cell area whose points clear the keep-outs, of the grids with enough points and at most three to spare the squarest. No group lies in a macro's halo, in the west port column (west of the window table) or in the east port column (east of the outbound FIFO column's halo). Each group takes the free row stretch nearest its point, clear of taps and two group widths from the next group, and is fixed there before detailed placement moves the other cells out of its way.
+
+The spare gates and tie nets are dont_touch, set by their names at every stage, so repair, buffer removal and resizing keep them. The spare flops are left free, because a dont_touch flop stops the tree builder. Every stage counts the spares against the placement's list and stops if one is missing or rewired. The starting utilization of 53% is that of the frozen netlist, and the spares come on top of it like the taps. The layout check reports the utilization with and without them, and the hold-buffer and SLVT shares are reported both ways.
+
+An unused spare flop is an unclocked register with no timing check, and the constraints hold no exception for it. The placement report's unclocked-register check, the layout check's list of registers off the chains and the scan shift's flop count exempt exactly the flops named spare_gNN_flopN whose clock pin is on a net that a tie-low cell drives, and fail on any other register (tests/cases/spare_faults).
+
+With the frozen netlist the placement counted 52,343 standard cells at insertion and placed 53 groups, 45 on a 10 x 8 grid at 16.43 x 18.50 um and 8 beside the four units: 901 cells, 106 of them flops, and 105.9 um2, which raise the placed utilization from 54.42% to 54.76% of the core. The groups and their lower left corners:
+
+.. include:: spare_groups.rst
+
 Clock trees
 ~~~~~~~~~~~
 

@@ -6,6 +6,7 @@ import sys
 HOLD_AREA_SHARE = 0.10
 SLVT_SHARE = 0.25
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE_NAME = re.compile(r"^spare_g\d+_[a-z]+\d?$")
 
 failures = []
 
@@ -72,10 +73,10 @@ def main():
     if not hold_names:
         sys.exit("no hold cells listed in %s" % args.hold_cells)
 
-    # standard cells: no macros, fill, decap or taps
-    cells = 0
-    cell_area = 0.0
-    flavours = {"R": 0, "L": 0, "SL": 0}
+    # standard cells: no macros, fill, decap or taps; spares counted apart
+    counts = {"all": 0, "spares": 0}
+    areas = {"all": 0.0, "spares": 0.0}
+    flavours = {"all": {"R": 0, "L": 0, "SL": 0}, "spares": {"R": 0, "L": 0, "SL": 0}}
     hold_area = 0.0
     hold_found = 0
     unknown = set()
@@ -87,27 +88,37 @@ def main():
         kind = master["class"]
         if kind.startswith("BLOCK") or kind in ("CORE SPACER", "CORE WELLTAP") or master_name.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
-        cells += 1
-        cell_area += master["area"]
+        groups = ["all", "spares"] if SPARE_NAME.match(name) else ["all"]
         flavour = FLAVOUR.search(master_name)
-        if flavour:
-            flavours[flavour.group(1)] += 1
+        for group in groups:
+            counts[group] += 1
+            areas[group] += master["area"]
+            if flavour:
+                flavours[group][flavour.group(1)] += 1
         if name.replace("\\", "") in hold_names or name in hold_names:
             hold_found += 1
             hold_area += master["area"]
     if unknown:
         sys.exit("masters without LEF: " + " ".join(sorted(unknown)))
 
+    cells = counts["all"]
+    cell_area = areas["all"]
+    active_cells = cells - counts["spares"]
+    active_area = cell_area - areas["spares"]
+    slvt = flavours["all"]["SL"]
+    active_slvt = slvt - flavours["spares"]["SL"]
     report("hold cells present", hold_found == len(hold_names),
            "%d of the %d listed hold cells are in the layout" % (hold_found, len(hold_names)))
     share = hold_area / cell_area
-    report("hold buffer area", share <= HOLD_AREA_SHARE,
-           "%.1f um2 in %d cells, %.2f%% of %.1f um2 of standard cells, limit %.0f%%"
-           % (hold_area, hold_found, 100 * share, cell_area, 100 * HOLD_AREA_SHARE))
-    slvt = flavours["SL"] / cells
-    report("SLVT share", slvt <= SLVT_SHARE,
-           "%d of %d cells (%.1f%%), limit %.0f%%; LVT %d, RVT %d"
-           % (flavours["SL"], cells, 100 * slvt, 100 * SLVT_SHARE, flavours["L"], flavours["R"]))
+    report("hold buffer area", max(share, hold_area / active_area) <= HOLD_AREA_SHARE,
+           "%.1f um2 in %d cells, %.2f%% of %.1f um2 of standard cells with the spares, %.2f%% of %.1f um2 without "
+           "them, limit %.0f%%" % (hold_area, hold_found, 100 * share, cell_area, 100 * hold_area / active_area,
+                                   active_area, 100 * HOLD_AREA_SHARE))
+    report("SLVT share", max(slvt / cells, active_slvt / active_cells) <= SLVT_SHARE,
+           "%d of %d cells (%.1f%%) with the spares, %d of %d (%.1f%%) without them, limit %.0f%%; LVT %d, RVT %d, "
+           "spares %d cells, %.1f um2" % (slvt, cells, 100 * slvt / cells, active_slvt, active_cells,
+                                          100 * active_slvt / active_cells, 100 * SLVT_SHARE, flavours["all"]["L"],
+                                          flavours["all"]["R"], counts["spares"], areas["spares"]))
 
     if failures:
         print("%d failed" % len(failures))
