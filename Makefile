@@ -119,24 +119,34 @@ HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := func_ss func_ff shift_ss shift_ff
 HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR)
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/pascoite_ntb,.gds .lef .v _ss.spef _ff.spef) \
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/pascoite_ntb,.gds .lef .v _ss.spef _ff.spef _schedule.rst) \
   $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/pascoite_ntb_$(view).sdc $(HANDOFF_DIR)/pascoite_ntb_$(view).lib)
-HANDOFF_SDC_INPUTS := $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final_slow.spef $(HANDOFF_LAYOUT)/final_fast.spef \
-  constraints/func.sdc constraints/shift.sdc flow/libraries.tcl flow/handoff_corner.tcl flow/handoff_sdc.tcl
+HANDOFF_STAMP := $(HANDOFF_DIR)/layout.txt
+HANDOFF_TIMER_INPUTS := $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final_slow.spef \
+  $(HANDOFF_LAYOUT)/final_fast.spef flow/libraries.tcl flow/handoff_corner.tcl
+HANDOFF_SDC_INPUTS := $(HANDOFF_TIMER_INPUTS) constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl
 
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_ENV) python3 flow/check_handoff.py --handoff $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) --sta '$(STA)' --jobs 4
 
+# Names, sizes and times of the layout's files, rewritten only when they change, so that views taken from another
+# layout folder are written again even where its files are older.
+$(HANDOFF_STAMP): FORCE
+	@mkdir -p $(@D)
+	@stat -L -c '%n %s %Y' $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.def final.v final.gds final_slow.spef \
+	  final_fast.spef final_arrivals.tsv) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # the SRAMs have no drawn layout in the kit and stay abstract in the GDS
-$(HANDOFF_DIR)/pascoite_ntb.gds: $(HANDOFF_LAYOUT)/final.gds
-$(HANDOFF_DIR)/pascoite_ntb.v: $(HANDOFF_LAYOUT)/final.v
-$(HANDOFF_DIR)/pascoite_ntb_ss.spef: $(HANDOFF_LAYOUT)/final_slow.spef
-$(HANDOFF_DIR)/pascoite_ntb_ff.spef: $(HANDOFF_LAYOUT)/final_fast.spef
+$(HANDOFF_DIR)/pascoite_ntb.gds: $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_STAMP)
+$(HANDOFF_DIR)/pascoite_ntb.v: $(HANDOFF_LAYOUT)/final.v $(HANDOFF_STAMP)
+$(HANDOFF_DIR)/pascoite_ntb_ss.spef: $(HANDOFF_LAYOUT)/final_slow.spef $(HANDOFF_STAMP)
+$(HANDOFF_DIR)/pascoite_ntb_ff.spef: $(HANDOFF_LAYOUT)/final_fast.spef $(HANDOFF_STAMP)
 $(addprefix $(HANDOFF_DIR)/pascoite_ntb,.gds .v _ss.spef _ff.spef):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/pascoite_ntb.lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl
+$(HANDOFF_DIR)/pascoite_ntb.lef: $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) $(call HANDOFF_STAGE,handoff_lef) 2>&1 | tee $(HANDOFF_DIR)/lef.log
 
@@ -152,6 +162,16 @@ $(HANDOFF_DIR)/pascoite_ntb_%.lib: $(HANDOFF_DIR)/pascoite_ntb_%.sdc $(HANDOFF_L
   flow/handoff_liberty.tcl
 	$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(call HANDOFF_STAGE,handoff_liberty) 2>&1 | tee $(HANDOFF_DIR)/$*_liberty.log
+
+# The skew schedule as built: the specification's offsets and reasons, with the arrivals measured at each corner in a
+# session of its own.
+$(HANDOFF_DIR)/work/schedule_%.tsv: $(HANDOFF_TIMER_INPUTS) constraints/func.sdc flow/schedule.tcl flow/handoff_schedule.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(STA) flow/handoff_schedule.tcl 2>&1 | tee $(HANDOFF_DIR)/$*_schedule.log
+
+$(HANDOFF_DIR)/pascoite_ntb_schedule.rst: $(HANDOFF_DIR)/work/schedule_ss.tsv $(HANDOFF_DIR)/work/schedule_ff.tsv \
+  doc/spec.rst flow/handoff_schedule.py
+	python3 flow/handoff_schedule.py --spec doc/spec.rst --arrivals $(wordlist 1,2,$^) --output $@
 
 # targets that sign-off does not measure: skew schedule, insertion and skew, hold-buffer area and Vt mix
 check-clocks: finish

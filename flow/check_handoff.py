@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import csv
 import os
 import re
 import subprocess
@@ -25,6 +26,13 @@ MODEL_TOLERANCE_PS = 1.0
 # arcs listed in the record, a few from each interface
 LISTED_PORTS = ["cw_valid", "cw_data[0]", "cw_ready", "dd_valid", "lk_rx_valid", "lk_tx_ready", "lk_tx_valid",
                 "lk_rx_ready", "apb_psel", "apb_prdata[0]"]
+
+# The schedule's arrivals come from the hand-off timer with one corner loaded, and those of the layout's own report
+# from the router's timer with both corners; the two agree to a few hundredths of a ps.
+SCHEDULE_TOLERANCE_PS = 15.0
+PORT_TOLERANCE_PS = 30.0
+ARRIVAL_AGREEMENT_PS = 0.5
+LAYOUT_SCENES = {"ss": "slow", "ff": "fast"}
 
 ABSOLUTE_PATH = re.compile(r"(^|[\s{\"\[])/(?:[A-Za-z0-9_.+-]+/)*[A-Za-z0-9_.+-]+")
 SIGNOFF_SDC_WORDS = ["at_mean_arrival", "mean_clock_arrival", "clock_arrival", "clock_tree_built", "-reference_pin"]
@@ -264,6 +272,67 @@ def check_sdc(path, name):
     report("sdc %s clocks" % name, clocks == CLOCKS, " ".join(clocks))
 
 
+def read_schedule(path):
+    clocks = {}
+    groups = {}
+    with open(path) as text:
+        for row in csv.DictReader(text, delimiter="\t"):
+            if row["kind"] == "clock":
+                clocks[row["clock"]] = row
+            else:
+                groups[row["group"]] = row
+    return clocks, groups
+
+
+def check_schedule(schedule_path, work, layout):
+    with open(schedule_path) as text:
+        document = text.read()
+    arrivals_path = os.path.join(layout, "final_arrivals.tsv")
+    if not os.path.exists(arrivals_path):
+        report("schedule against the layout", False, "no %s" % arrivals_path)
+        layout_rows = []
+    else:
+        with open(arrivals_path) as text:
+            layout_rows = list(csv.DictReader(text, delimiter="\t"))
+    for corner in CORNERS:
+        clocks, groups = read_schedule(os.path.join(work, "schedule_%s.tsv" % corner))
+        missing = [group for group in groups if "   * - %s\n" % group not in document]
+        report("schedule %s groups" % corner, bool(groups) and not missing,
+               "%d groups in the hand-off schedule" % len(groups) if not missing else "not written: " + missing[0])
+        misses = []
+        for group, row in groups.items():
+            tolerance = PORT_TOLERANCE_PS if group.endswith("port registers") else SCHEDULE_TOLERANCE_PS
+            worst = max(abs(float(row["earliest_ps"]) - float(row["aim_ps"])),
+                        abs(float(row["latest_ps"]) - float(row["aim_ps"])))
+            if worst > tolerance:
+                misses.append("%s %.1f ps from its aim" % (group, worst))
+        report("schedule %s met" % corner, not misses, "every group within its tolerance of the aim" if not misses
+               else ", ".join(misses))
+        if not layout_rows:
+            continue
+        scene = [row for row in layout_rows if row["scene"] == LAYOUT_SCENES[corner]]
+        differing = []
+        means = {}
+        for clock, row in clocks.items():
+            registers = [float(item["latency_ps"]) for item in scene
+                         if item["clock"] == clock and item["pin"].endswith("/CLK")]
+            means[clock] = sum(registers) / len(registers) if registers else float("nan")
+            if not abs(means[clock] - float(row["mean_ps"])) <= ARRIVAL_AGREEMENT_PS:
+                differing.append("%s leaf mean %.2f against %s" % (clock, means[clock], row["mean_ps"]))
+        for group, row in groups.items():
+            offsets = [float(item["latency_ps"]) - means.get(item["clock"], float("nan")) for item in scene
+                       if item["group"] == group]
+            if len(offsets) != int(row["pins"]) or not (
+                    abs(min(offsets) - float(row["earliest_ps"])) <= ARRIVAL_AGREEMENT_PS
+                    and abs(max(offsets) - float(row["latest_ps"])) <= ARRIVAL_AGREEMENT_PS):
+                differing.append("%s: %d pins, %s against %s pins, %s to %s" % (
+                    group, len(offsets), "%.2f to %.2f" % (min(offsets), max(offsets)) if offsets else "none",
+                    row["pins"], row["earliest_ps"], row["latest_ps"]))
+        report("schedule %s against the layout" % corner, not differing,
+               "leaf means and offsets within %.1f ps of the layout's own arrivals" % ARRIVAL_AGREEMENT_PS
+               if not differing else differing[0])
+
+
 def write_shell(buses, ports, path):
     names = sorted({bus[3] for bus in buses} | {name for name in ports if "[" not in name})
     lines = ["module %s_shell (%s);" % (TOP, ", ".join(names))]
@@ -421,6 +490,8 @@ def main():
     def_file = os.path.join(args.layout, "final.def")
     views = [netlist, lef, def_file, os.path.join(args.handoff, TOP + ".gds")]
     views += [os.path.join(args.handoff, "%s_%s.spef" % (TOP, corner)) for corner in CORNERS]
+    schedule = os.path.join(args.handoff, TOP + "_schedule.rst")
+    views.append(schedule)
     for mode in MODES:
         for corner in CORNERS:
             views += [os.path.join(args.handoff, "%s_%s_%s.%s" % (TOP, mode, corner, kind)) for kind in ("lib", "sdc")]
@@ -440,6 +511,8 @@ def main():
                 check_liberty(view + ".lib", mode, corner, ports)
             if view + ".sdc" not in missing:
                 check_sdc(view + ".sdc", os.path.basename(view))
+    if schedule not in missing:
+        check_schedule(schedule, os.path.join(args.handoff, "work"), args.layout)
     if args.no_timing:
         print("timing against the routed netlist left out (--no-timing)")
     elif any(path.endswith((".lib", ".sdc", ".spef")) for path in missing):
