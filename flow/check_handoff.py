@@ -25,7 +25,10 @@ MODEL_TOLERANCE_PS = 1.0
 
 # arcs listed in the record, a few from each interface
 LISTED_PORTS = ["cw_valid", "cw_data[0]", "cw_ready", "dd_valid", "lk_rx_valid", "lk_tx_ready", "lk_tx_valid",
-                "lk_rx_ready", "apb_psel", "apb_prdata[0]"]
+                "lk_rx_ready", "apb_psel", "apb_prdata[0]", "scan_in[0]", "scan_out[0]", "scan_in[6]", "scan_out[7]"]
+
+# ports that keep their arcs in the shift models
+TEST_PORT = re.compile(r"^(scan_(in|out)\[\d+\]|\w+_rst_n)$")
 
 # The schedule's arrivals come from the hand-off timer with one corner loaded, and those of the layout's own report
 # from the router's timer with both corners; the two agree to a few hundredths of a ps.
@@ -257,6 +260,13 @@ def check_liberty(path, mode, corner, ports):
         passed = passed and setup > 0 and hold > 0 and outputs > 0
         counts.append("%s %d setup, %d hold, %d clock-to-output" % (clock, setup, hold, outputs))
     report("liberty %s clock arcs" % name, passed, "; ".join(counts))
+    if mode == "shift":
+        functional = sorted({pin for (related, kind), pins in library["arcs"].items()
+                             if kind in ("setup_rising", "hold_rising", "rising_edge", "falling_edge")
+                             for pin in pins if not TEST_PORT.match(pin)})
+        report("liberty %s test arcs only" % name, not functional,
+               "setup, hold and clock-to-output only at scan ports and resets" if not functional
+               else "%d functional ports keep arcs, such as %s" % (len(functional), " ".join(functional[:6])))
 
 
 def check_sdc(path, name):

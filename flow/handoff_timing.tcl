@@ -73,6 +73,15 @@ if {$::env(TIMING_PORTS)} {
       lk_tx_hdr[127] lk_tx_dwen[0] lk_rx_ready}
     apb_clk {apb_psel apb_penable apb_paddr[11] apb_pwdata[31] apb_prdata[0] apb_pready apb_pslverr apb_irq}
   }
+  # each scan port is timed against the clock of its chain, as the constraints give it
+  set source [open $sdc_file]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\w+)\}\] .*\[get_ports \{(scan_(?:in|out)\[\d+\])\}\]$} \
+      $line -> clock port] && $port ni [dict get $interfaces $clock]} {
+      dict lappend interfaces $clock $port
+    }
+  }
+  close $source
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
   dict for {clock names} $interfaces {
