@@ -82,6 +82,34 @@ if {$::env(TIMING_PORTS)} {
     }
   }
   close $source
+
+  # A pin held by case analysis never switches, but the timer still carries its slew through the gate that it enters
+  # (109 ps from scan_mode into the scan-out gates, 1.4 ps at scan_out at SS). The model writer leaves that slew out,
+  # so the arcs from every held pin behind a held port, through its buffers, are cut before the port times are read.
+  set source [open $sdc_file]
+  set held_ports [regexp -all -inline -line {^set_case_analysis [01] \[get_ports \{(\S+)\}\]$} [read $source]]
+  close $source
+  set cut 0
+  foreach {line port} $held_ports {
+    set nets [get_nets $port]
+    while {$nets ne ""} {
+      set next {}
+      foreach net $nets {
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $pin]
+          set master [get_lib_cells -of_objects $cell]
+          if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          } else {
+            set_disable_timing $pin
+            incr cut
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  puts "arcs cut at $cut held pins"
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
   dict for {clock names} $interfaces {
