@@ -1,7 +1,58 @@
 Integration notes
 =================
 
-pascoite_ntb is a flat ASAP7 block, one per mirror link, so the chip carries two instances. These notes give what chip integration needs beyond the Interface document, which defines the ports, registers and the effect of each reset.
+pascoite_ntb is a flat ASAP7 block, one per mirror link, so the chip carries two instances. These notes give what chip integration needs beyond the Interface document, which defines the ports, registers and the effect of each reset. Release 2.0 is the 1.2 GHz grade of the block, built again from release 1.1's function with core_clk at 833 ps.
+
+Changes from release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - core_clk period and setup uncertainty
+     - 943 ps, 28.3 ps
+     - 833 ps, 25.0 ps
+   * - west input and output delay (65% of the period)
+     - 613 ps
+     - 541.5 ps
+   * - left inside the block at the west port, after the uncertainty
+     - 302 ps
+     - 266.5 ps
+   * - bound on every crossing into or out of core_clk
+     - 943 ps
+     - 833 ps
+   * - die outline
+     - 207.414 x 148.770 um
+     - 209.304 x 150.120 um
+   * - pin names, edges and layers
+     - as listed under Pins
+     - unchanged
+   * - pin positions and order within each edge region
+     - as in release 1.1's LEF
+     - new, see Pins
+   * - CPL_TIMEOUT unit (16 core_clk cycles) and time-out at its reset value
+     - 15.09 ns, 3.86 us
+     - 13.33 ns, 3.41 us
+   * - shortest core_rst_n pulse (four core_clk cycles)
+     - 3.77 ns
+     - 3.33 ns
+   * - SRAM power per 256x128, 256x64, 128x64 and 64x64 macro (estimates)
+     - 4.0, 2.5, 1.5 and 1.5 mW
+     - 4.53, 2.83, 1.70 and 1.70 mW
+   * - shift-mode Liberty models
+     - functional arcs kept, pessimistic on some link inputs
+     - scan ports, resets and clocks only
+   * - skew schedule as built
+     - in these notes
+     - a hand-off file of its own, pascoite_ntb_schedule.rst
+   * - spare cells
+     - none
+     - see Spare cells
+
+link_clk (1.0 GHz), apb_clk (100 MHz), the east and south budgets, scan shift at 100 MHz and every port and register are unchanged.
 
 Clocks
 ------
@@ -10,22 +61,22 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Pin edge
+     - Pin
      - Period
      - Insertion delay limit
      - Relation
    * - core_clk
-     - south, west third
-     - 833 ps (1.2 GHz grade; 943 ps in releases 1.0 and 1.1)
+     - south edge, 103.7 um from the west corner
+     - 833 ps
      - 350 ps
      - from the core PLL
    * - link_clk
-     - east, middle
+     - east edge, 76.5 um from the south corner
      - 1000 ps
      - 350 ps
      - from the PCIe controller, asynchronous to core_clk
    * - apb_clk
-     - south
+     - south edge, 115.2 um from the west corner
      - 10 ns
      - 350 ps
      - from the management domain, asynchronous to both
@@ -37,7 +88,29 @@ Resets
 
 core_rst_n, link_rst_n and apb_rst_n are active low and may be asserted and released at any time, with no order between them. Each must be held for four cycles of its own clock with that clock running. Assertion and release both reach the domain four cycles after the pin changes, and the ports of a domain accept no transfer while it is in reset.
 
-After core_rst_n is released, cw_ready stays low and every completion is dropped until CTRL.ENABLE has been set for one time-out at the value then in CPL_TIMEOUT (3.41 us at its reset value at 1.2 GHz, 3.86 us at 1.06 GHz). A core reset returns CPL_TIMEOUT to its reset value, so after every core reset the driver must write CPL_TIMEOUT, with a value that covers the partner's longest completion time, before it sets CTRL.ENABLE. A partner slower than the reset value is then covered as well.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Shortest pulse, release 1.x
+     - Shortest pulse, release 2.0
+     - A shorter pulse
+   * - core_rst_n
+     - 3.77 ns
+     - 3.33 ns
+     - still resets the domain, since the pin clears the synchronizer's first two flops at once, but the link side can take a completion after the core domain has left reset and drop it when it sees core_run fall. In the reset pairs case a core reset of 1 to 3 ns, 12 ns after a 6 ns link reset, drops one completion at up to 94 of 100 phase offsets.
+   * - link_rst_n
+     - 4 ns
+     - 4 ns
+     - still resets the domain. The crossing FIFOs' reset handshake holds each level of core_run for 12 core_clk cycles, so link resets of 0.97 and 1.95 ns a few nanoseconds after another reset lost nothing in 4,400 cases of the reset pairs case. Such a pulse is still outside the Interface document's rule.
+   * - apb_rst_n
+     - 40 ns
+     - 40 ns
+     - not tested
+
+A core reset drops open descriptors and completions in any case (Interface document, Resets of one domain), so a pulse below the minimum adds at most the loss of a completion taken just after the core domain leaves reset.
+
+After core_rst_n is released, cw_ready stays low and every completion is dropped until CTRL.ENABLE has been set for one time-out at the value then in CPL_TIMEOUT. A core reset returns CPL_TIMEOUT to its reset value, so after every core reset the driver must write CPL_TIMEOUT, with a value that covers the partner's longest completion time, before it sets CTRL.ENABLE.
 
 The domains may leave reset in any order, and each works on its own once out of reset. A driver brings the block up in this order:
 
@@ -62,54 +135,28 @@ The domains may leave reset in any order, and each works on its own once out of 
 
 A reset of the link or APB domain alone needs no step from the driver. After a core reset alone, steps 2 and 3 are repeated.
 
-CPL_TIMEOUT counts in units of 16 core_clk cycles, which is 13.33 ns in the 1.2 GHz grade and 15.09 ns at 1.06 GHz. Driver writers must compute the value from the chip's core_clk, as the partner's longest completion time divided by the unit and rounded up, and must not carry a value over from a chip of the other grade. For a partner that answers within 14.6 us, the value is at least 1,095 at 1.2 GHz and 968 at 1.06 GHz. The value 968 at 1.2 GHz gives a time-out of 12.9 us, so every flush read to that partner would time out, the link would be dropped and replayed again and again, and no descriptor would be reported.
-
-Skew schedule as built
-----------------------
-
-The Specification's skew schedule gives each SRAM clock pin and retire-loop group an offset from its clock's leaf mean at SS and at FF. The table gives the arrivals of the routed layout of record, measured on the flow's extraction by flow/check_clocks.py. The Liberty views carry the insertion delays, so the chip balances each clock pin to the block's leaf mean and not to the early SRAM pins.
+CPL_TIMEOUT counts in units of 16 core_clk cycles, so its time follows the grade:
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Aim SS / FF (ps)
-     - Achieved SS (ps)
-     - Achieved FF (ps)
-   * - window table clock
-     - -60 / -40
-     - -60.7
-     - -39.1
-   * - replay store clocks (4)
-     - -60 / -40
-     - -57.0 to -58.5
-     - -37.3 to -38.7
-   * - reorder buffer clock
-     - 0 / 0
-     - -2.4
-     - -1.0
-   * - retire head, done vector, read-valid flag (265 flops)
-     - 0 / 0
-     - worst -5.1
-     - worst -4.3
-   * - west port registers (420 flops)
-     - 0 / 0
-     - worst -4.1
-     - worst 3.2
-   * - outbound FIFO write clocks (4)
-     - 0 / 0
-     - -2.1 to -0.2
-     - -2.4 to 2.3
-   * - outbound FIFO read clocks (4)
-     - 0 / 0
-     - -1.2 to 0.2
-     - -3.5 to 0.5
-   * - east port registers (492 flops)
-     - 0 / 0
-     - worst -2.4
-     - worst 2.7
+   * - Grade
+     - core_clk
+     - Unit
+     - Time-out at the reset value (256)
+     - Value for a partner that answers within 14.6 us
+   * - release 1.x
+     - 943 ps
+     - 15.09 ns
+     - 3.86 us
+     - 968
+   * - release 2.0
+     - 833 ps
+     - 13.33 ns
+     - 3.41 us
+     - 1,096
 
-The latest registers are clocked 212, 140 and 74 ps after the core_clk, link_clk and apb_clk pins at SS, and 143, 90 and 47 ps at FF.
+Driver writers must compute the value from the chip's core_clk, as the partner's longest completion time divided by the unit and rounded up, and must not carry a value over from a chip of the other grade. The value 968 at 1.2 GHz gives a time-out of 12.9 us, so every flush read to that partner would time out, the link would be dropped and replayed again and again, and no descriptor would be reported.
 
 Port budgets
 ------------
@@ -126,15 +173,15 @@ Port budgets
    * - cw\_, dd\_
      - west
      - core_clk
-     - 613 ps
-     - 613 ps
-     - 330 ps (302 ps after uncertainty)
+     - 541.5 ps
+     - 541.5 ps
+     - 291.5 ps (266.5 ps after the uncertainty)
    * - lk\_
      - east
      - link_clk
      - 400 ps
      - 450 ps
-     - 570 ps in, 520 ps out, after uncertainty
+     - 570 ps in, 520 ps out, after the uncertainty
    * - apb\_
      - south
      - apb_clk
@@ -142,16 +189,157 @@ Port budgets
      - 5 ns
      - about 4.7 ns
 
-Minimum delays are 0 on every input and output. Inputs are driven by BUFx2_ASAP7_75t_L and every output drives 4 fF. Every west input enters a register within a few microns of its pin, and every output of the block comes from a register. The west port registers are clocked early (see the Specification's skew schedule), which the chip's clock plan must keep in mind when it balances core_clk to the cache fabric's flops. The completion data beyond the first DW of lk_rx_data has no register and no timing path.
+Minimum delays are 0 on every input and output. Inputs are driven by BUFx2_ASAP7_75t_L and every output drives 4 fF. The port delays count from the block's leaf mean at each corner, which the hand-off SDC turns into a delay from the clock port. Every west input enters a register within a few microns of its pin, and every output of the block comes from a register. The completion data beyond the first DW of lk_rx_data has no register and no timing path.
 
 The descriptor done port has no ready. The cache fabric must take a report in the cycle it is presented.
+
+Pins
+----
+
+The 1,311 signal pins keep their names, edges and layers: M4 on the west and east edges, M5 on the south edge, none on the north edge. Each interface keeps its region of its edge, and the positions follow the new outline. Within a region the router's pin placer orders the pins, and it ordered them differently for release 2.0: along the west edge 119 of the 420 pins keep release 1.1's relative order, along the east edge 571 of 787, and along the south edge 92 of 104. The chip must take every position from release 2.0's LEF. The pins are placed at the floorplan and no later stage moves them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Release 1.1 (um)
+     - Release 2.0 (um)
+   * - west
+     - dd\_
+     - 73
+     - 2.988 to 53.100
+     - 3.084 to 45.900
+   * - west
+     - cw\_
+     - 347
+     - 59.532 to 118.284
+     - 60.108 to 120.492
+   * - east
+     - lk_rx\_, lk_up
+     - 389
+     - 2.988 to 68.364
+     - 3.084 to 69.036
+   * - east
+     - link_rst_n, link_clk
+     - 2
+     - 69.996, 75.852
+     - 70.572, 76.524
+   * - east
+     - lk_tx\_
+     - 396
+     - 77.388 to 121.452
+     - 78.060 to 123.948
+   * - south
+     - scan\_
+     - 18
+     - 45.708 to 93.324
+     - 46.092 to 94.188
+   * - south
+     - core_rst_n, core_clk
+     - 2
+     - 99.564, 100.620
+     - 100.524, 103.692
+   * - south
+     - apb\_
+     - 84
+     - 114.156 to 122.124
+     - 115.212 to 123.180
+
+Positions are pin centres along the edge, from the south-west corner of the die. The table of every port and bus is in runs/handoff-2.0.rst.
+
+Skew schedule as built
+----------------------
+
+The Specification's skew schedule gives each SRAM clock pin and retire-loop group an offset from its clock's leaf mean at SS and at FF. The hand-off file pascoite_ntb_schedule.rst gives each offset with its reason and the arrivals achieved, measured on the hand-off netlist and SPEF one corner at a time. The Liberty views carry the insertion delays, so the chip balances each clock pin to the block's leaf mean and not to the early SRAM pins. From the routed layout of the views of record (runs/handoff-2.0.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Aim SS / FF (ps)
+     - Achieved SS (ps)
+     - Achieved FF (ps)
+   * - window table clock
+     - -30 / -20
+     - -27.8
+     - -21.1
+   * - replay store clocks (4)
+     - -60 / -40
+     - -58.5 to -56.2
+     - -37.8 to -36.5
+   * - reorder buffer clock
+     - 0 / 0
+     - 1.0
+     - -4.1
+   * - retire head, done vector, read-valid flag (274 flops)
+     - 0 / 0
+     - -5.7 to 5.4
+     - -5.0 to 5.0
+   * - west port registers (420 flops)
+     - 0 / 0
+     - -4.4 to 1.3
+     - -3.8 to 2.3
+   * - outbound FIFO write clocks (4)
+     - 0 / 0
+     - -2.3 to 9.7
+     - -0.8 to 8.3
+   * - outbound FIFO read clocks (4)
+     - 0 / 0
+     - -1.8 to 8.7
+     - -4.2 to 6.6
+   * - east port registers (492 flops)
+     - 0 / 0
+     - -2.1 to 2.5
+     - -3.5 to 3.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Leaf mean SS (ps)
+     - Latest register SS (ps)
+     - Leaf mean FF (ps)
+     - Latest register FF (ps)
+   * - core_clk
+     - 204.0
+     - 220.6
+     - 133.7
+     - 145.9
+   * - link_clk
+     - 147.3
+     - 150.4
+     - 93.7
+     - 97.1
+   * - apb_clk
+     - 75.0
+     - 75.8
+     - 45.7
+     - 46.6
 
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide, one VDD and one VSS strap in every 10.8 um, 19 of each net, running the full height of the core. M8 carries the horizontal half of the same mesh, so the chip must not route over the block on M8 or M9 and joins its grid to the M9 straps from above. The block draws about 87.5 mW on the sustained workload at the typical corner (0.7 V), 66.7 mW of it in the SRAMs, which is an estimate (see Estimates).
+The supply pins are the M9 straps, 1.6 um wide, one VDD and one VSS strap in every 10.8 um, 19 of each net, running the full height of the core. M8 carries the horizontal half of the same mesh, so the chip must not route over the block on M8 or M9 and joins its grid to the M9 straps from above. The block draws about 99 mW on the sustained workload at the typical corner (0.7 V), 74 mW of it in the SRAMs, which is an estimate (see Estimates).
 
-The block's static drop limit is 3% per rail measured from its own M9 straps. Release 1.0 uses 2.07% on VDD and 1.44% on VSS in its run of record (make signoff on commit 24443da, runs/signoff-closure.rst). The chip's drop from its bumps to those straps adds to the block's, so the chip's grid must hold its own share of the supply budget within what is left of it. The densest load is the outbound FIFO column, 25 um inside the east edge, at about 31 uW/um2.
+The block's static drop limit is 3% per rail, measured from its own M9 straps with the workload's power. The chip's drop from its bumps to those straps adds to the block's, so the chip's grid must hold its own drop within what is left of the chip's supply budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+     - Worst points
+   * - layout of the views of record, sign-off of commit 62fc0f4 (runs/first-pass.rst)
+     - 2.21% (15.5 mV)
+     - 2.12% (14.8 mV)
+     - VDD at a store clock buffer by the north edge (126.3, 148.8 um), VSS at the store's data registers (111.7, 63.7 um)
+   * - layout after the reset handshake change, sign-off of commit 90683d6 (runs/reset-handshake.rst)
+     - 2.24%
+     - 2.71% (18.9 mV)
+     - VSS at the store's data registers (about 106, 64 um)
 
 Orientation and the second engine
 ---------------------------------
@@ -177,10 +365,15 @@ Scan
 
 Chains stay within one clock domain and invert (SDFH flops with QN only). The flops off the chains are the first two flops of each reset synchronizer and the first stage of each data synchronizer. scan_out is 0 outside scan shift. In shift mode all three clock pins run at 100 MHz, and scan_en and scan_mode are held at 1.
 
+Spare cells
+-----------
+
+Release 2.0 places spare cell groups before clock tree synthesis, so that a later change can be made in metal and vias alone.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/ from the routed layout of release 1.1 (ECO 1 on release 1.0's database, build/eco1/layout) and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=build/layout`` gives release 1.0's views. The last comparison is in runs/handoff-views.rst.
+``make handoff`` writes the views into build/handoff/ from the routed layout in build/layout/ and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=folder`` takes them from another routed layout of this flow, which is only read and must hold final.odb, final.def, final.v, final.gds, final_slow.spef, final_fast.spef and final_arrivals.tsv. The views are written again whenever one of those files changes. The views of record and their check are in runs/handoff-2.0.rst.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +386,10 @@ Hand-off views
      - merged layout for the chip's GDS. The SRAMs are the kit's abstracts, because the kit has no drawn layout for them, so the chip takes their layout from the memory supplier.
    * - LEF
      - pascoite_ntb.lef
-     - abstract for chip placement and routing: the 207.414 x 148.770 um outline, 1,311 signal pins, on M4 at the west and east edges and on M5 at the south edge, VDD and VSS on the M9 straps, and M1 to M9 obstructed over the whole block. It has no antenna figures.
+     - abstract for chip placement and routing: the 209.304 x 150.120 um outline, 1,311 signal pins as listed under Pins, VDD and VSS on the M9 straps, and M1 to M9 obstructed over the whole block
    * - Liberty
      - pascoite_ntb_{func,shift}_{ss,ff}.lib
-     - one timing model per mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with only its corner loaded. It gives setup and hold at each input, clock-to-output at each output and each clock's insertion delay, which counts only when the chip's clocks are propagated. Setup and hold include the block's derates, and the clock-to-output arcs take the chip's derate. The models hold no exceptions between clocks, so the chip bounds lk_up as the block's constraints do. The shift models keep some functional input arcs and are pessimistic there.
+     - one timing model per mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with only its corner loaded. It gives setup and hold at each input, clock-to-output at each output and each clock's insertion delay, which counts only when the chip's clocks are propagated. Setup and hold include the block's derates, and the clock-to-output arcs take the chip's derate. The models hold no exceptions between clocks, so the chip bounds lk_up as the block's constraints do.
    * - Netlist
      - pascoite_ntb.v
      - routed Verilog with the scan chains stitched, fill and tap cells included
@@ -207,19 +400,19 @@ Hand-off views
      - pascoite_ntb_{func,shift}_{ss,ff}.sdc
      - stand-alone constraints for timing the block with its netlist and SPEF: clocks, port budgets, exceptions and derates. Port delays count from the clock port and include the block's mean clock arrival at that corner, so each file fits one corner. They give the same slack as the block's own constraints.
    * - Skew schedule
-     - this document, Skew schedule as built
-     - intended and achieved arrival of each scheduled group at both corners
+     - pascoite_ntb_schedule.rst
+     - each scheduled group's offset, reason and achieved arrivals at SS and FF, and each clock's leaf mean
 
-Releases and changes
---------------------
+The shift models give setup and hold at scan_in and at the resets, clock-to-output at scan_out, and each clock's insertion delay and pulse limits. The functional ports keep their pins and capacitance but no arcs, because while shifting every scan flop takes its scan input and every clock gate is open, so no functional input is captured and no functional output is read. The shift SDC still times those ports as the block's own constraints do.
 
-Release 2.0 is the 1.2 GHz grade, built again from release 1.1's function with core_clk at 833 ps. link_clk, apb_clk and scan shift are unchanged. The west port budgets are 65% of the new period (541.5 ps), every crossing into or out of core_clk is bounded by 833 ps, and the time of a CPL_TIMEOUT unit follows the clock (Resets above). Releases 1.0 and 1.1 are built from commit 9099cee, and what follows in this section describes them.
+The LEF gives no ANTENNAGATEAREA or ANTENNADIFFAREA. The kit has no antenna rules and no diode cell, and its technology, cell and SRAM LEFs give no antenna areas, so there is no figure from which a pin's gate and diffusion area could be summed. The sign-off command reports the antenna check as not applicable for the same reason.
 
-Release 1.0 is the layout that ``make`` builds from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database. For the chip, only registers and the header bits of TLPs change. The ports, pins, pin order, outline, power grid and clock ports stay as they were, so release 1.1's LEF equals release 1.0's, and its timing models have the same arcs with figures from the changed layout (runs/handoff-views.rst).
+Releases
+--------
 
-ECO 1 is an all-layer change. The layout has no spare cells, so the new gates and registers take free sites beside their loads, where fill gives way, and are routed on every layer. Every cell of release 1.0 keeps its place, and gates that the change leaves without a load stay in place, unloaded. A later metal-only change would need spare cells placed before routing and spread over the block, with their inputs tied and kept from optimization, and a change small enough to be made from them and from these unloaded gates. The base layers (every cell and its place, fill included) must then stay as they are, which signoff's frozen check holds with base_layers.
+Releases 1.0 and 1.1 are built from commit 9099cee. Release 1.0 is the layout that ``make`` builds there from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database, an all-layer change, since that layout has no spare cells. For the chip only registers and the header bits of TLPs change between them, and release 1.1's LEF equals release 1.0's. Release 2.0 takes release 1.1's function into new RTL and a new layout, with the changes listed at the top.
 
 Estimates
 ---------
 
-The SRAMs are the kit's abstract models. Their power is the figure in the Specification's table under IR-drop estimate, scaled by 943/833 for the 1.2 GHz grade (4.53 mW per 256x128, 2.83 mW per 256x64, 1.70 mW per 128x64 or 64x64; 4.0, 2.5 and 1.5 mW at 1.06 GHz), plus the internal energy of their clock pins in the kit's views (1.345 pJ an edge, about 3.2 mW a clock pin at 1.2 GHz), and their timing comes from typical-only Liberty files (0.7 V, 25 C, with a fixed 218 ps access time), which are used unchanged at both the slow and the fast corner. Every figure that rests on them is an estimate: the IR drop, the SRAM paths in the timing reports, hold into and out of the SRAMs, the skew schedule's SRAM offsets, and the power totals. They must be checked again against the foundry's compiled memories before tape-out.
+The SRAMs are the kit's abstract models. Their power is the figure in the Specification's table under IR-drop estimate, scaled by 943/833 for the 1.2 GHz grade (4.53 mW per 256x128, 2.83 mW per 256x64, 1.70 mW per 128x64 or 64x64; 4.0, 2.5 and 1.5 mW at 1.06 GHz), plus the internal energy of their clock pins in the kit's views (1.345 pJ an edge, about 3.2 mW a clock pin at 1.2 GHz), and their timing comes from typical-only Liberty files (0.7 V, 25 C, with a fixed 218 ps access time), which are used unchanged at both the slow and the fast corner. Every figure that rests on them is an estimate: the IR drop, the SRAM paths in the timing reports and models, hold into and out of the SRAMs, the skew schedule's SRAM offsets, and the power totals. They must be checked again against the foundry's compiled memories before tape-out.
