@@ -31,7 +31,8 @@ LAYOUT_REPORT = laypnr -threads 4 -exit
 # Hand-off views, one session for each view and corner on the layout that the stages wrote. No check ends these
 # runs, since they change no cell or wire, and --no-guess stops at a net without parasitics or a constraint that
 # matches nothing. A timing model has no place for the exceptions between two clocks (LPN-0006), which bound the
-# crossings inside the block, so the chip's constraints must carry them for any port path that crosses.
+# crossings inside the block, so the chip's constraints must carry them for any port path that crosses. The same
+# message comes for the shift models' -to exceptions on the functional outputs, whose arcs the script takes out.
 HANDOFF_ALLOW = LPN-0006
 HANDOFF_STAGE = laypnr -threads 4 --no-guess -exit \
   <(printf 'check_run -allow {%s} {}\nsource %s\n' '$(HANDOFF_ALLOW)' flow/$(1).tcl)
