@@ -131,7 +131,7 @@ handoff: $(HANDOFF_FILES)
 
 # Names, sizes and times of the layout's files, rewritten only when they change, so that views taken from another
 # layout folder are written again even where its files are older.
-$(HANDOFF_STAMP): FORCE
+$(HANDOFF_STAMP): $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.gds FORCE
 	@mkdir -p $(@D)
 	@stat -L -c '%n %s %Y' $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.def final.v final.gds final_slow.spef \
 	  final_fast.spef final_arrivals.tsv) > $@.new
