@@ -365,11 +365,6 @@ Scan
 
 Chains stay within one clock domain and invert (SDFH flops with QN only). The flops off the chains are the first two flops of each reset synchronizer and the first stage of each data synchronizer. scan_out is 0 outside scan shift. In shift mode all three clock pins run at 100 MHz, and scan_en and scan_mode are held at 1.
 
-Spare cells
------------
-
-Release 2.0 places spare cell groups before clock tree synthesis, so that a later change can be made in metal and vias alone.
-
 Hand-off views
 --------------
 
