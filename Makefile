@@ -34,7 +34,7 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_
 # so a touched or regenerated file with the same content reruns nothing.
 SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/outline.py flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/scan_swap.tcl flow/tapcells.tcl flow/pdn.tcl
+  flow/pins.tcl flow/pin_order.tsv flow/scan_swap.tcl flow/tapcells.tcl flow/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/spare_cells.tcl flow/report.tcl
 TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc flow/libraries.tcl flow/scenes.tcl flow/modes.tcl \

@@ -31,8 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAMs: wide M5 straps every 2.16 um over their M4 supply pins
 # An outbound FIFO macro draws about 7 mW on 8.36 um of width, so each of its M4 pins needs four straps of each net
 # that carry the current up to the core grid's M6 without a long run on thin metal.
+# The rows stop at the placement halo, so the last row's outer rail lies on the halo's edge. The core grid stops one
+# row inside the halo, so that its M5 straps reach that rail. At the placement halo they stopped one rail short, and
+# the rail under the store ran 38 um on M1 and M2 alone and dropped 22 mV.
+set grid_halo_y [expr {$macro_halo_y - 0.27}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
+  -halo [list $macro_halo_x $grid_halo_y $macro_halo_x $grid_halo_y] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,43 +1,75 @@
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]
-set die_height [expr {double([$die dy]) / [$block getDbUnitsPerMicron]}]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 
-proc ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+# Release 2.0 keeps release 1.1's pin edges, layers and order, so the chip's routes to the block keep their order.
+# Each pin moves along its edge in proportion to the new outline, onto the nearest track of its layer.
+set order_file [file join [file dirname [info script]] pin_order.tsv]
+set handle [open $order_file]
+set lines [split [read $handle] "\n"]
+close $handle
+regexp {die ([0-9.]+) x ([0-9.]+) um} [lindex $lines 1] -> old_width old_height
+
+proc nearest_track {layer coordinate} {
+  global block tech dbu
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set tracks [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set wanted [expr {round($coordinate * $dbu)}]
+  set index [lsearch -sorted -integer -bisect $tracks $wanted]
+  set best [lindex $tracks [expr {max($index, 0)}]]
+  set next [lindex $tracks [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $wanted) < abs($best - $wanted)} {
+    set best $next
+  }
+  return [expr {double($best) / $dbu}]
+}
+
+set placed 0
+set taken [dict create]
+foreach line $lines {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line "\t"] edge offset name layer width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin $name of the pin order is no port"
+  }
+  switch $edge {
+    west {
+      set y [nearest_track $layer [expr {$offset * $die_height / $old_height}]]
+      set location [list [expr {$width / 2}] $y]
+      set key "$edge $y"
+    }
+    east {
+      set y [nearest_track $layer [expr {$offset * $die_height / $old_height}]]
+      set location [list [expr {$die_width - $width / 2}] $y]
+      set key "$edge $y"
+    }
+    south {
+      set x [nearest_track $layer [expr {$offset * $die_width / $old_width}]]
+      set location [list $x [expr {$height / 2}]]
+      set key "$edge $x"
+    }
+    default {
+      error "pin $name on edge $edge"
     }
   }
-  if {$names eq ""} {
-    error "no port matches $pattern"
+  if {[dict exists $taken $key]} {
+    error "pins $name and [dict get $taken $key] on one track"
   }
-  return $names
+  dict set taken $key $name
+  place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -placed_status
+  incr placed
 }
-
-proc span {edge low high} {
-  global die_width die_height
-  if {$edge in {left right}} {
-    set length $die_height
-  } else {
-    set length $die_width
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
   }
-  return [format "%s:%.2f-%.2f" $edge [expr {$low * $length}] [expr {$high * $length}]]
 }
-
-# west: cache write above, done report low beside the reorder buffer
-set_io_pin_constraint -pin_names [ports cw_*] -region [span left 0.40 0.98]
-set_io_pin_constraint -pin_names [ports dd_*] -region [span left 0.02 0.36]
-
-# east: transmit above, receive below, link clock and reset between them
-set_io_pin_constraint -pin_names [ports lk_tx_*] -region [span right 0.52 0.98]
-set_io_pin_constraint -pin_names [concat [ports lk_rx_*] [ports lk_up]] -region [span right 0.02 0.46]
-set_io_pin_constraint -pin_names {link_clk link_rst_n} -region [span right 0.47 0.51]
-
-# south: scan west of the core clock, registers east of it
-set_io_pin_constraint -pin_names [concat [ports scan_*]] -region [span bottom 0.22 0.45]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} -region [span bottom 0.48 0.52]
-set_io_pin_constraint -pin_names [concat [ports apb_*]] -region [span bottom 0.55 0.90]
-
-place_pins -hor_layers M4 -ver_layers M5
+if {$placed != $signal_ports} {
+  error "$placed pins placed from $order_file for $signal_ports signal ports"
+}
