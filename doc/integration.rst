@@ -273,7 +273,7 @@ The Specification's skew schedule gives each SRAM clock pin and retire-loop grou
      - 0 / 0
      - 1.0
      - -4.1
-   * - retire head, done vector, read-valid flag (274 flops)
+   * - retire head, done vector, retire flag (274 flops)
      - 0 / 0
      - -5.7 to 5.4
      - -5.0 to 5.0

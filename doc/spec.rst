@@ -539,7 +539,7 @@ Each offset is set from the slack into and out of its pin or group at zero offse
      - 0 ps
      - setup would balance 96 ps late, which needs no offset with 273 ps on the address side and would cost hold cells on its inputs
      - none (331 cells at the balancing offset)
-   * - retire head, done vector, read-valid flag
+   * - retire head, done vector, retire flag
      - core_clk
      - 274 flops
      - 0 ps
@@ -604,7 +604,7 @@ The slack at zero offset, from the placement of the frozen RTL (commit d65c948) 
      - +34.8
      - -0.2
      - 196.1
-   * - retire head, done vector, read-valid flag
+   * - retire head, done vector, retire flag
      - 172.7
      - 83.3 (172.5 inside the group)
      - -44.7

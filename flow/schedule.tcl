@@ -4,7 +4,7 @@ set skew_schedule {
   {{window table clock} core_clk {^u_window\.u_table\.u_macro$} clk -30 -20}
   {{replay store clocks} core_clk {^u_store\.u_\w+\.u_macro$} clk -60 -40}
   {{reorder buffer clock} core_clk {^u_reorder\.u_records\.u_macro$} clk 0 0}
-  {{retire head, done vector, read-valid flag} core_clk {^u_reorder\.(head_q|head_next_q|head_done_q|done_q|retire_q)(\\?\[|\$|$)} CLK 0 0}
+  {{retire head, done vector, retire flag} core_clk {^u_reorder\.(head_q|head_next_q|head_done_q|done_q|retire_q)(\\?\[|\$|$)} CLK 0 0}
   {{outbound FIFO write clocks} core_clk {^u_outbound\.g_lane\\?\[\d\\?\]\.u_sram\.u_macro$} wclk 0 0}
   {{outbound FIFO read clocks} link_clk {^u_outbound\.g_lane\\?\[\d\\?\]\.u_sram\.u_macro$} rclk 0 0}
 }
