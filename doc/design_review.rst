@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. P1 to P4 come from the review of the spare cell plan of release 2.0, made from the requirements and the plan. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,26 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - The Specification said that each level of core_run is held for at least 12 core_clk cycles. A core reset in the cycle in which core_run rises drops it after one cycle.
      - The Specification and the comment say that a core reset drops core_run at once. STOP then counts its 12 cycles from the drop, so the link state it acts on still answers the present level.
      - tests/cases/reset_pairs, core then link and link then core pairs at 100 phases.
+   * - P1
+     - high
+     - The placement stage's report runs the unclocked-register check and stops on any finding, and the layout check lists every register without scan. The tied spare flops would stop placement, and every CI step after it, as unclocked register pins and as registers without scan.
+     - Those checks and the scan shift's flop count exempt exactly the unused spare flops, by the spare name pattern and a clock pin on a net that a tie-low cell drives, and still fail on any other register. The integration notes say that the chip's check lists them.
+     - The placement stage and the layout check on the layout with spares (53 groups, 106 spare flops exempt). make spare-faults, in CI: the layout check fails on a spare flop clocked by core_clk and on a removed spare, the scan shift's count on the clocked spare, the placement report on a register tied to a spare net and on a spare flop clocked by an undriven net, and the stage count on a removed spare.
+   * - P2
+     - high
+     - Repeating ECO 1 as a metal-only change takes 7 spare registers. Plain DFFHQNx1 spares have no scan pins, so those registers would sit on no chain, which breaks full scan.
+     - Spare flops are SDFHx1 with D, SI and SE tied low, and a register added by a change joins the nearest chain of its domain in metal, within the chains' 2% balance (about 40 flops a chain).
+     - The scan shift through all eight chains and the layout check on the routed layout with spares: 14,554 flops on the chains, 106 unused spare flops off them.
+   * - P3
+     - medium
+     - Seven gates of each group (NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5) match the flow's barred pattern for pin access. Some 385 such cells with 990 tied pins would have to route cleanly, and again after a change with no cell moved.
+     - The groups use NAND2x1, NOR2x1, AOI22x1, OAI22x1 and XOR2x2.
+     - The router's violations (0) and the sign-off's drc (0 markers judged) on the layout with spares.
+   * - P4
+     - low
+     - The figures did not recompute: 55 groups cost 0.92%, not 1.2%, and came from the routed cell count, not the count at insertion. The plan also placed groups densely at the ingress registers and none in the west port register column, which is the same place.
+     - About 50 groups of 2.0 um2, one for about every 1,000 cells at insertion. The dense groups go beside the skid and beat-pairing registers east of the port column.
+     - The Specification's spare table (Floorplan and clocking, Spare cells): 53 groups from 52,343 cells at insertion, 105.9 um2, 1.1% of the routed standard-cell area. The layout check's utilization with and without the spares (54.76% and 54.42% placed).
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 
