@@ -315,6 +315,16 @@ signoff:
 signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_1200
 
+# The drc check judges a sample of the die's windows. At release it runs again with further seeds, each drawing other
+# windows, and the table gives the windows covered and the markers found by each run.
+DRC_SEEDS ?= 1 2 3 4
+drc-seed-%: layout
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only drc --seed $* --out $(BUILD)/signoff/drc_seed_$*
+
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+	$(PYTHON_EXE) flow/drc_windows.py main=$(BUILD)/signoff/pascoite_ntb_1200 \
+	  $(foreach seed,$(DRC_SEEDS),seed_$(seed)=$(BUILD)/signoff/drc_seed_$(seed)) | tee $(BUILD)/signoff/drc_windows.txt
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
@@ -322,4 +332,4 @@ FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
-  signoff-run picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
+  signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import json
+import math
+import os
+import statistics
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+# The die is cut into whole columns and rows of windows of at most 10 um. A window's GDS keeps the die's extent and
+# the shapes clipped to the window, whose place is the middle of its layers' extents.
+def window_of(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = top.dbbox()
+    width = die.width() / math.ceil(die.width() / WINDOW_UM - 1e-9)
+    height = die.height() / math.ceil(die.height() / WINDOW_UM - 1e-9)
+    centres_x = []
+    centres_y = []
+    for index in layout.layer_indexes():
+        box = top.bbox_per_layer(index)
+        if box.empty():
+            continue
+        box = box.to_dtype(layout.dbu)
+        centres_x.append(box.center().x)
+        centres_y.append(box.center().y)
+    if not centres_x:
+        sys.exit("%s holds no shapes" % path)
+    return (int((statistics.median(centres_x) - die.left) // width), int((statistics.median(centres_y) - die.bottom) // height))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", metavar="LABEL=FOLDER", help="a sign-off output folder with a drc check")
+    args = parser.parse_args()
+
+    covered = set()
+    print("%-12s %8s %12s %10s %14s" % ("run", "windows", "new windows", "judged", "stock markers"))
+    for entry in args.runs:
+        label, folder = entry.split("=", 1)
+        report_path = os.path.join(folder, "report.json")
+        if not os.path.exists(report_path):
+            sys.exit("no report in %s" % folder)
+        with open(report_path) as handle:
+            report = json.load(handle)
+        check = report["checks"].get("drc")
+        if check is None or check["status"] not in ("pass", "fail"):
+            sys.exit("no drc result in %s" % report_path)
+        windows = {window_of(path) for path in glob.glob(os.path.join(folder, "drc", "window*.gds"))}
+        if not windows:
+            sys.exit("no windows in %s" % folder)
+        new = windows - covered
+        covered |= windows
+        figures = check["figures"]
+        print("%-12s %8d %12d %10d %14d  %s" % (label, len(windows), len(new), figures["drc_violations"]["value"],
+                                               figures["drc_stock_markers"]["value"], check["status"]))
+    print("%d distinct windows covered" % len(covered))
+
+
+if __name__ == "__main__":
+    main()
