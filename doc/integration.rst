@@ -27,12 +27,12 @@ Changes from release 1.1
    * - die outline
      - 207.414 x 148.770 um
      - 209.304 x 150.120 um
-   * - pin names, edges and layers
+   * - pin names, edges, layers and order
      - as listed under Pins
      - unchanged
-   * - pin positions and order within each edge region
+   * - pin positions
      - as in release 1.1's LEF
-     - new, see Pins
+     - moved with the outline, at most 1.2 um, see Pins
    * - CPL_TIMEOUT unit (16 core_clk cycles) and time-out at its reset value
      - 15.09 ns, 3.86 us
      - 13.33 ns, 3.41 us
@@ -196,7 +196,7 @@ The descriptor done port has no ready. The cache fabric must take a report in th
 Pins
 ----
 
-The 1,311 signal pins keep their names, edges and layers: M4 on the west and east edges, M5 on the south edge, none on the north edge. Each interface keeps its region of its edge, and the positions follow the new outline. Within a region the router's pin placer orders the pins, and it ordered them differently for release 2.0: along the west edge 119 of the 420 pins keep release 1.1's relative order, along the east edge 571 of 787, and along the south edge 92 of 104. The chip must take every position from release 2.0's LEF. The pins are placed at the floorplan and no later stage moves them.
+The 1,311 signal pins keep release 1.1's names, edges, layers and order: M4 on the west and east edges, M5 on the south edge, none on the north edge. Each pin moves along its edge in proportion to the new outline (by 209.304/207.414 on the south edge and 150.120/148.770 on the west and east edges) onto the nearest track of its layer, so no pin moves more than 1.2 um and the chip's routes to the block keep their order. The chip must take every position from release 2.0's LEF. The pins are placed at the floorplan and no later stage moves them.
 
 .. list-table::
    :header-rows: 1
