@@ -3,7 +3,7 @@
 # Usage: tools/sim_random_start.sh [STARTS] [RTL_DIR]
 # STARTS lists the seeds of the start values (default "1 2 3"). RTL_DIR replaces rtl/, for the negative check on a
 # damaged copy.
-# DESIGN names another design.json.
+# DESIGN names another design.json. RANDOM_START_RUNS replaces the bench's runs with its own, separated by ';'.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,7 +30,9 @@ design = json.load(open(os.environ.get("DESIGN", "design.json")))
 files = [name.replace("rtl/", rtl_dir.rstrip("/") + "/", 1) if rtl_dir else name for name in design["files"]]
 files += sorted(glob.glob("sim/models/*.v")) + [build + "/kit_cells.v"] + design["bench"]["files"]
 open(build + "/files.f", "w").write("\n".join(files) + "\n")
-open(build + "/runs.txt", "w").write("\n".join(design["bench"]["plusargs"]) + "\n")
+runs = os.environ.get("RANDOM_START_RUNS")
+runs = [run.strip() for run in runs.split(";")] if runs else design["bench"]["plusargs"]
+open(build + "/runs.txt", "w").write("\n".join(runs) + "\n")
 EOF
 
 failed=0
