@@ -186,6 +186,24 @@ counter-proof:
 free-search-proof:
 	python3 tests/cases/free_search/prove.py $(BUILD)/free_search
 
+# ECO 1's side-buffer drain mutant: test=link_drop +seed=2 passes on the RTL and must fail on the damaged copy,
+# whose side drains into the even pair at the open write's row
+SIDE_DRAIN_RUN := +test=link_drop +seed=2
+SIDE_DRAIN_DIR := $(BUILD)/side_drain_address
+side-drain-address:
+	rm -rf $(SIDE_DRAIN_DIR)/rtl && mkdir -p $(SIDE_DRAIN_DIR) && cp -r rtl $(SIDE_DRAIN_DIR)/
+	patch -s -d $(SIDE_DRAIN_DIR) -p1 < tests/cases/side_drain_address/side_drain_address.patch
+	RANDOM_START_RUNS='$(SIDE_DRAIN_RUN)' RANDOM_START_BUILD=$(SIDE_DRAIN_DIR)/rtl_run $(RANDOM_START) 1
+	if RANDOM_START_RUNS='$(SIDE_DRAIN_RUN)' RANDOM_START_BUILD=$(SIDE_DRAIN_DIR)/damaged_run \
+	  $(RANDOM_START) 1 $(SIDE_DRAIN_DIR)/rtl > $(SIDE_DRAIN_DIR)/damaged_run.txt; then \
+	  echo "side drain case FAILED: the damaged copy passed $(SIDE_DRAIN_RUN)"; exit 1; fi
+	grep -m 2 'BENCH FAIL .*lk_tx' $(SIDE_DRAIN_DIR)/damaged_run.txt
+	@echo "side drain case passed: the damaged copy fails $(SIDE_DRAIN_RUN) at the link port"
+
+# the same damaged copy against the RTL at the store's ports and macro pins, where it must come out different
+side-drain-proof:
+	python3 tests/cases/side_drain_address/prove.py $(SIDE_DRAIN_DIR)/proof
+
 # the project's own checks beside the sign-off command
 own-checks: check-clocks check-cells scan-shift four-state random-start reset-pairs window-mutants counter-proof \
   free-search-proof
@@ -268,5 +286,6 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
-  check-clocks check-cells scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof own-checks\
+  check-clocks check-cells scan-shift bounds endpoints four-state random-start reset-pairs window-mutants counter-proof free-search-proof side-drain-address \
+  side-drain-proof own-checks\
   signoff-run picture layout equiv model test bench early check ci signoff clean FORCE
