@@ -76,7 +76,7 @@ On the way
 ----------
 
 - The first proof compared the macros' address pins in every cycle. It found a difference during a core reset, in a cycle whose write enable the reset clears and whose address no macro reads. The pins are now compared as the macro model reads them, the address with the enable and the data with a write.
-- The next version formed those masked pins through unnamed nets, which the extraction did not turn into outputs, so the comparison left the address and data out and reported the copies equal after 25 minutes. prove.py now fails unless all twelve address, data and write pins of the four macros and the enables are outputs.
+- The next version formed those masked pins through unnamed nets, which the extraction did not turn into outputs, so the comparison left the address and data out and reported the copies equal after 25 minutes. prove.py now fails unless all twelve address, data and write pins of the four macros and the enables are outputs, and it stops at the extraction of that version.
 
 Not checked
 -----------
