@@ -37,6 +37,8 @@ The form is also visible on release 1.1. Its own bench, built by the repeated dr
 
 tests/cases/side_drain_address/prove.py proves the damaged copy against the RTL at every port of the splitter, the flush unit and the store taken out as one module, with the store's four macros cut at their pins, from an all-zero start with every input free. It finds the two different at step 5, in 98 s. The counterexample takes a flush at position 2 while the room flags hold back its first beat, starts a replay in the same cycle, and in the next cycle drains the side buffer at row 0 of the even pair in the damaged copy, the row of the open write's position register (0), in place of row 1.
 
+The bench's run list was not changed. Adding test=link_drop +seed=2 as a thirteenth run fails the sign-off's design check (``fail bench/runs: 13 runs (at most 12)``), and replacing seed 16 with it would move every record that names seed 16. ``make side-drain-address`` runs seed 2 on the RTL and on the damaged copy among the own checks, and the form stays among the known weaknesses. Seed 209 of test=link_drop fails on the RTL too, on the bench's own reach check (``no TLP started later than link_clk edge 7 after lk_up fell, so the bound of edge 8 was not reached``), which asks that a run reach the bound and is no data check.
+
 Results
 -------
 

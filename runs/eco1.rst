@@ -136,6 +136,6 @@ Not checked
 -----------
 
 - flow/eco_check.py compares the changed layout with the new netlist on random patterns only. The proof is sign-off's equivalence check, which passed.
-- Mutants 11 and 108 of the ECO configuration survive, with reasoning and no proof that no output can show them.
+- Mutants 11 and 108 of the ECO configuration survive, with reasoning and no proof that no output can show them. The reasoning was wrong for 108, which test=link_drop +seed=2 shows at the link port. 11 is the present RTL's own behaviour (runs/eco1-survivors.rst).
 - The Liberty models of release 1.1 were checked against its own routed timing, not figure by figure against release 1.0's.
 - The 66 unloaded gates were left in place, as the frozen placement asks; nothing checks that a later change can use them.
