@@ -186,3 +186,33 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 56,483
      - 9,386
+   * - :doc:`spare-cells` (53 spare groups; sign-off FAIL on the VSS drop, 3.13%)
+     - 3740198
+     - GDS, sign-off
+     - +46.8 / +31.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 57,636
+     - 9,508
+   * - :doc:`spare-cells` (grid into the macro halos, pins in release 1.1's order)
+     - 11cfb76
+     - GDS, sign-off
+     - +58.0 / +104.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 57,989
+     - 9,562
+   * - :doc:`release-2.0` (run of record from an empty build, ``--release``, four further DRC seeds, hand-off views)
+     - d263959
+     - GDS, sign-off, hand-off
+     - +58.0 / +104.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 57,989
+     - 9,562
