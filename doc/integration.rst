@@ -66,7 +66,7 @@ Clocks
      - Insertion delay limit
      - Relation
    * - core_clk
-     - south edge, 103.7 um from the west corner
+     - south edge, 101.5 um from the west corner
      - 833 ps
      - 350 ps
      - from the core PLL
@@ -76,7 +76,7 @@ Clocks
      - 350 ps
      - from the PCIe controller, asynchronous to core_clk
    * - apb_clk
-     - south edge, 115.2 um from the west corner
+     - south edge, 120.6 um from the west corner
      - 10 ns
      - 350 ps
      - from the management domain, asynchronous to both
@@ -210,49 +210,49 @@ The 1,311 signal pins keep release 1.1's names, edges, layers and order: M4 on t
      - dd\_
      - 73
      - 2.988 to 53.100
-     - 3.084 to 45.900
+     - 3.036 to 53.580
    * - west
      - cw\_
      - 347
      - 59.532 to 118.284
-     - 60.108 to 120.492
+     - 60.060 to 119.340
    * - east
      - lk_rx\_, lk_up
      - 389
      - 2.988 to 68.364
-     - 3.084 to 69.036
+     - 3.036 to 68.988
    * - east
      - link_rst_n, link_clk
      - 2
      - 69.996, 75.852
-     - 70.572, 76.524
+     - 70.620, 76.524
    * - east
      - lk_tx\_
      - 396
      - 77.388 to 121.452
-     - 78.060 to 123.948
+     - 78.108 to 122.556
    * - south
      - scan\_
      - 18
      - 45.708 to 93.324
-     - 46.092 to 94.188
+     - 46.140 to 94.188
    * - south
      - core_rst_n, core_clk
      - 2
      - 99.564, 100.620
-     - 100.524, 103.692
+     - 100.476, 101.532
    * - south
      - apb\_
      - 84
      - 114.156 to 122.124
-     - 115.212 to 123.180
+     - 115.212 to 123.228
 
-Positions are pin centres along the edge, from the south-west corner of the die. The table of every port and bus is in runs/handoff-2.0.rst.
+Positions are pin centres along the edge, from the south-west corner of the die, in release 2.0's LEF. The table of every port and bus is in runs/handoff-2.0.rst.
 
 Skew schedule as built
 ----------------------
 
-The Specification's skew schedule gives each SRAM clock pin and retire-loop group an offset from its clock's leaf mean at SS and at FF. The hand-off file pascoite_ntb_schedule.rst gives each offset with its reason and the arrivals achieved, measured on the hand-off netlist and SPEF one corner at a time. The Liberty views carry the insertion delays, so the chip balances each clock pin to the block's leaf mean and not to the early SRAM pins. From the routed layout of the views of record (runs/handoff-2.0.rst):
+The Specification's skew schedule gives each SRAM clock pin and retire-loop group an offset from its clock's leaf mean at SS and at FF. The hand-off file pascoite_ntb_schedule.rst gives each offset with its reason and the arrivals achieved, measured on the hand-off netlist and SPEF one corner at a time. The Liberty views carry the insertion delays, so the chip balances each clock pin to the block's leaf mean and not to the early SRAM pins. From the release layout, whose views are recorded in runs/handoff-2.0.rst:
 
 .. list-table::
    :header-rows: 1
@@ -263,36 +263,36 @@ The Specification's skew schedule gives each SRAM clock pin and retire-loop grou
      - Achieved FF (ps)
    * - window table clock
      - -30 / -20
-     - -27.8
-     - -21.1
+     - -24.8
+     - -18.8
    * - replay store clocks (4)
      - -60 / -40
-     - -58.5 to -56.2
-     - -37.8 to -36.5
+     - -61.6 to -58.6
+     - -40.0 to -38.6
    * - reorder buffer clock
      - 0 / 0
-     - 1.0
-     - -4.1
+     - -1.9
+     - -1.5
    * - retire head, done vector, retire flag (274 flops)
      - 0 / 0
-     - -5.7 to 5.4
-     - -5.0 to 5.0
+     - -4.0 to 1.1
+     - -3.9 to 1.6
    * - west port registers (420 flops)
      - 0 / 0
-     - -4.4 to 1.3
-     - -3.8 to 2.3
+     - -5.0 to 1.3
+     - -4.1 to 2.3
    * - outbound FIFO write clocks (4)
      - 0 / 0
-     - -2.3 to 9.7
-     - -0.8 to 8.3
+     - -4.2 to 1.1
+     - -4.7 to 0.9
    * - outbound FIFO read clocks (4)
      - 0 / 0
-     - -1.8 to 8.7
-     - -4.2 to 6.6
+     - -1.7 to 4.3
+     - -4.4 to 5.6
    * - east port registers (492 flops)
      - 0 / 0
-     - -2.1 to 2.5
-     - -3.5 to 3.4
+     - -1.6 to 3.8
+     - -4.0 to 6.3
 
 .. list-table::
    :header-rows: 1
@@ -303,20 +303,20 @@ The Specification's skew schedule gives each SRAM clock pin and retire-loop grou
      - Leaf mean FF (ps)
      - Latest register FF (ps)
    * - core_clk
-     - 204.0
-     - 220.6
-     - 133.7
-     - 145.9
+     - 207.3
+     - 216.1
+     - 135.6
+     - 146.2
    * - link_clk
-     - 147.3
-     - 150.4
-     - 93.7
-     - 97.1
+     - 151.1
+     - 154.9
+     - 96.2
+     - 102.6
    * - apb_clk
-     - 75.0
-     - 75.8
-     - 45.7
-     - 46.6
+     - 72.7
+     - 73.3
+     - 45.4
+     - 46.3
 
 Power
 -----
@@ -328,18 +328,20 @@ The block's static drop limit is 3% per rail, measured from its own M9 straps wi
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Layout
      - VDD
      - VSS
-     - Worst points
-   * - layout of the views of record, sign-off of commit 62fc0f4 (runs/first-pass.rst)
-     - 2.21% (15.5 mV)
+     - Worst points (um)
+   * - release layout, commit d263959 (runs/release-2.0.rst), byte-identical to commit 11cfb76's
      - 2.12% (14.8 mV)
-     - VDD at a store clock buffer by the north edge (126.3, 148.8 um), VSS at the store's data registers (111.7, 63.7 um)
-   * - layout after the reset handshake change, sign-off of commit 90683d6 (runs/reset-handshake.rst)
-     - 2.24%
-     - 2.71% (18.9 mV)
-     - VSS at the store's data registers (about 106, 64 um)
+     - 1.70% (11.9 mV)
+     - VDD at (74.574, 148.770) by the north edge, VSS at (157.086, 68.040)
+   * - spares on the earlier grid, commit 3740198 (runs/spare-cells.rst)
+     - 2.30%
+     - 3.13% (21.9 mV)
+     - VSS at (114.48, 63.72) on the top rail of the last row under the store
+
+The core grid's M5 straps run one row into the macro halos, so the outer rail of every row beside a macro has its own via stack. On the earlier grid that rail under the store ran about 38 um on M1 and M2 alone and took the VSS drop over the limit.
 
 Orientation and the second engine
 ---------------------------------
@@ -368,7 +370,7 @@ Chains stay within one clock domain and invert (SDFH flops with QN only). The fl
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/ from the routed layout in build/layout/ and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=folder`` takes them from another routed layout of this flow, which is only read and must hold final.odb, final.def, final.v, final.gds, final_slow.spef, final_fast.spef and final_arrivals.tsv. The views are written again whenever one of those files changes. The views of record and their check are in runs/handoff-2.0.rst.
+``make handoff`` writes the views into build/handoff/ from the routed layout in build/layout/ and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=folder`` takes them from another routed layout of this flow, which is only read and must hold final.odb, final.def, final.v, final.gds, final_slow.spef, final_fast.spef and final_arrivals.tsv. The views are written again whenever one of those files changes. The views of record are those of the release layout, written in the release build of commit d263959, and their check is in runs/handoff-2.0.rst.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +383,7 @@ Hand-off views
      - merged layout for the chip's GDS. The SRAMs are the kit's abstracts, because the kit has no drawn layout for them, so the chip takes their layout from the memory supplier.
    * - LEF
      - pascoite_ntb.lef
-     - abstract for chip placement and routing: the 209.304 x 150.120 um outline, 1,311 signal pins as listed under Pins, VDD and VSS on the M9 straps, and M1 to M9 obstructed over the whole block
+     - abstract for chip placement and routing: the 209.304 x 150.120 um outline, 1,311 signal pins (798 inputs, 513 outputs) in release 1.1's order as listed under Pins, VDD and VSS on 19 M9 straps each, and M1 to M9 and the threshold layers obstructed over the whole block
    * - Liberty
      - pascoite_ntb_{func,shift}_{ss,ff}.lib
      - one timing model per mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with only its corner loaded. It gives setup and hold at each input, clock-to-output at each output and each clock's insertion delay, which counts only when the chip's clocks are propagated. Setup and hold include the block's derates, and the clock-to-output arcs take the chip's derate. The models hold no exceptions between clocks, so the chip bounds lk_up as the block's constraints do.
