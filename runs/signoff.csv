@@ -16,19 +16,19 @@ pascoite_ntb,timed_endpoints,58670
 pascoite_ntb,wire_length_um,464874
 pascoite_ntb_1200,bench_link_throughput_pct,88.89
 pascoite_ntb_1200,bench_write_latency_ns,12.993
-pascoite_ntb_1200,cell_area_um2,9385.45
+pascoite_ntb_1200,cell_area_um2,9561.77
 pascoite_ntb_1200,core_area_um2,30649
 pascoite_ntb_1200,die_area_um2,31420.7
 pascoite_ntb_1200,excepted_endpoints,7426
 pascoite_ntb_1200,exceptions,34
-pascoite_ntb_1200,hold_slack_ns,0.008342
+pascoite_ntb_1200,hold_slack_ns,0.007865
 pascoite_ntb_1200,max_delays_ns,16.833
 pascoite_ntb_1200,period_ns,0.833
-pascoite_ntb_1200,power_mw,98.8476
-pascoite_ntb_1200,setup_slack_ns,0.041827
+pascoite_ntb_1200,power_mw,99.0103
+pascoite_ntb_1200,setup_slack_ns,0.063323
 pascoite_ntb_1200,synth_cells,48264
 pascoite_ntb_1200,timed_endpoints,61542
-pascoite_ntb_1200,wire_length_um,465051
+pascoite_ntb_1200,wire_length_um,477394
 pascoite_ntb_eco1,bench_link_throughput_pct,88.89
 pascoite_ntb_eco1,bench_write_latency_ns,12.681
 pascoite_ntb_eco1,cell_area_um2,9119.47
