@@ -15,7 +15,7 @@ What was run, in order, on that build:
    * - ``make signoff-run SIGNOFF_FLAGS=--record``, nothing to rebuild
      - SIGNOFF PASS, 28 checks, figures written to runs/signoff.csv (44 minutes)
    * - ``signoff run signoff/pascoite_ntb_1200.toml -D build=build --release --out build/signoff/release``
-     - see Release bars below
+     - SIGNOFF PASS, 29 checks, the record check included (29 minutes)
    * - the recipe of ``make drc-seed-N`` for seeds 1 to 4, each with its own --out, and flow/drc_windows.py
      - four PASS, 201 windows covered
    * - ``make handoff``
@@ -56,7 +56,13 @@ The outline's goal on the die area, new in the limits, passed. The mutants caugh
 Release bars
 ------------
 
-RELEASE_RESULT
+The run with ``--release`` on the same build (build/signoff/release) applied the release bars, under which an open item fails, and compared its figures with the record just written::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pascoite_ntb_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing is listed in tb/pending or signoff/pending. It took 29 minutes, and its figures equal those of the run with ``--record``.
 
 Results against the first pass
 -------------------------------
