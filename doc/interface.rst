@@ -183,7 +183,9 @@ Link receive port (east, link_clk)
      - in
      - The link is up. Asynchronous level.
 
-The block expects only completions. A received TLP that is not a completion (Cpl or CplD) for this requester ID is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. Completion data beyond the first DW is not read. Completions already received when the link drops are still delivered to the core domain, and count as stale.
+The block expects completions and, from release 2.1, messages. A received TLP that is neither a completion (Cpl or CplD) for this requester ID nor a well-framed message is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. Completion data beyond the first DW is not read. Completions already received when the link drops are still delivered to the core domain, and count as stale.
+
+From release 2.1 a well-framed Msg or MsgD (Fmt 3'b001 or 3'b011, Type 5'b10rrr) is taken and dropped with no effect. It sets no ERROR_STATUS bit, raises no apb_irq, counts in no counter and reaches no completion check, and its beats up to eop are taken and ignored as those of any other TLP. Well-framed means that its first beat carries sop outside a TLP. A message with a framing error stays malformed whatever its header says. The partner's switch and controller forward vendor-defined and power management messages to the transaction layer, and in releases up to 2.0 each one set MALFORMED and, with the bit enabled, raised apb_irq.
 
 Register port (south, apb_clk)
 ------------------------------
@@ -231,7 +233,7 @@ Memory write header (4 DW), as sent:
 
 Other header bits are 0. Flush read header: Fmt 3'b001, Type 5'b00000, TC in use, No Snoop 0, Length 1, First DW BE 4'hF, Last DW BE 0, address FLUSH_ADDR, and a 10-bit tag: bits 9:8 of the tag in DW0 bit 23 (T9) and bit 19 (T8), bits 7:0 in the Tag field. Tag bits 9:7 hold the link epoch and bits 6:0 the scoreboard index.
 
-A completion is accepted when DW0 Fmt/Type is Cpl (3'b000, 5'b01010) or CplD (3'b010, 5'b01010), DW2 bits 31:16 equal REQUESTER_ID, and it ends with eop. Its status is DW1 bits 15:13; its tag is {DW0 bit 23, DW0 bit 19, DW2 bits 15:8}.
+A completion is accepted when DW0 Fmt/Type is Cpl (3'b000, 5'b01010) or CplD (3'b010, 5'b01010), DW2 bits 31:16 equal REQUESTER_ID, and it ends with eop. Its status is DW1 bits 15:13; its tag is {DW0 bit 23, DW0 bit 19, DW2 bits 15:8}. A message (release 2.1) is recognized by DW0 bits 31:29 (Fmt) equal to 3'b001 or 3'b011 and bits 28:27 (Type[4:3]) equal to 2'b10. Its routing field, Type[2:0], and every other header bit are ignored.
 
 Splitting
 ---------
@@ -239,6 +241,10 @@ Splitting
 Consecutive lines of one descriptor whose partner addresses follow each other are joined into one write while the link side still has a TLP queued. A write is closed at a 256 B or 4 KB partner-address boundary, at a line whose byte enables it cannot take, at the end of a descriptor, when the next line does not follow, and when the link side has nothing queued. The byte enables of one write are all ones except in its first and last DW, so a line with holes is cut into several writes, one per run of enabled DWs. PCIe allows partial enables in a write of two or more DWs only where they are contiguous with the data between its first and last DW. A partial DW therefore starts such a write only with enables 1000b, 1100b or 1110b (byte 0 in bit 0), and ends one only with 0001b, 0011b or 0111b. Any other partial DW, such as 0110b or 1001b, is sent as a 1-DW write of its own, with its enables as First DW BE. The QW-aligned 2-DW case, which PCIe would also allow, is not used. A write is never longer than 256 B.
 
 A line with every DW partial and in its own write, such as cw_be = 0x66666666 on both beats, takes 16 writes and 32 store entries. The intermediate flush keeps such a descriptor from filling the store.
+
+From release 2.1, CTRL.JOIN_OFF = 1 stops the joining of lines. While it applies, a write never continues across a line boundary, so every write holds data of one 64 B line at most. The two beats of one line are still sent as one write where their enables allow, and the byte-enable, 256 B and 4 KB cuts stay as above. Flush reads, their order behind the writes, and replay are unchanged. A replay re-sends each write as it was stored, so a write joined before JOIN_OFF took effect is re-sent joined.
+
+A new JOIN_OFF value applies to every line taken on cw after the APB write that sets it has completed (apb_pready). Lines taken earlier may still be joined as before, and a write that is open when the value takes effect is closed at the end of its line. JOIN_OFF is a bring-up control, for isolating the partner's handling of joined writes. It costs link bandwidth, because each 64 B line then carries its own TLP header and framing. A descriptor of 256 B in one 256 B block leaves as four writes of 64 B in place of one of 256 B. The beats at lk_tx stay the same (8 payload beats, each header beside its first beat), but on a PCIe link with 4 B framing, a 16 B header and a 4 B LCRC per TLP, the descriptor takes 352 B of link bytes in place of 280 B, so the payload share falls from 91.4% to 72.7%, a loss of about 20% of write bandwidth. A core reset returns JOIN_OFF to 0.
 
 Address translation
 -------------------
@@ -322,7 +328,7 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x000
      - CTRL
      - RW
-     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE. 2: NO_SNOOP (writes carry Attr[0]), from release 1.1. 6:4: TC (traffic class of every TLP, taken as the TC in use once the store is empty), from release 1.1.
+     - 0: ENABLE (cw_ready may rise). 1: IRQ_ENABLE. 2: NO_SNOOP (writes carry Attr[0]), from release 1.1. 3: JOIN_OFF (no write continues across a line boundary, see Splitting), from release 2.1. 6:4: TC (traffic class of every TLP, taken as the TC in use once the store is empty), from release 1.1.
    * - 0x004
      - STATUS
      - RO
@@ -424,6 +430,12 @@ Where requests meet
      - The write is either presented whole before the drop, or not at all and then replayed.
    * - A CTRL write and the build of a header in the same core_clk cycle
      - The header takes the old NO_SNOOP. A header built in the next cycle takes the new one.
+   * - A CTRL.JOIN_OFF write and lines of an open write (release 2.1)
+     - The rule is judged by the cycle in which each line was taken on cw. Every line taken after the APB write completed is sent in a write of one line at most. Lines taken before may be joined or not, and an open write closes at the end of its line once the new value applies.
+   * - CTRL.JOIN_OFF set while joined writes are held in the store, followed by a link drop (release 2.1)
+     - The replay re-sends every stored write unchanged, joined writes included. Lines taken after the APB write are stored unjoined, so their replay is unjoined too.
+   * - A message received in the first cycle after a link reset ends, or while a link drop replays (release 2.1)
+     - The message is taken and dropped as at any other time, and the completions around it are delivered and checked as without it.
    * - The TC in use changes in the cycle a header is built
      - The header has not entered the store yet and takes the TC in use of the cycle it enters, which is the new one. The TC in use cannot change again while that header is held.
    * - A CTRL.TC write while the store holds entries, followed by a link drop or a time-out

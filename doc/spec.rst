@@ -631,6 +631,37 @@ The SS offsets are set this way. At FF the same paths have far more setup slack,
 
 The chains are built after the register tree, trimmed with delay cells once routed, and trimmed last by flavour on the routed wires. The three flavours of a buffer share one footprint, and an RVT buffer slows down more from FF to SS than an SLVT one, so changing the flavour of chain buffers moves the SS offset against the FF one without new wires.
 
+Release 2.1: ECO 2 in metal only
+--------------------------------
+
+Release 2.1 adds two functions to release 2.0 without changing its base layers. Received messages are taken and dropped, and CTRL.JOIN_OFF stops the joining of lines into one write. The Interface document gives both at the ports and registers (Link receive port, Splitting, Register map). Release 2.0's RTL, bench and flow stay as they are, so the build rebuilds release 2.0's database unchanged. The RTL and bench changes are patches that the build applies to copies, and the patched RTL is synthesized only as the reference of the equivalence check. The change is made by a script on release 2.0's routed database, with the spare cells and in metal and vias alone.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Unit and clock
+     - Logic
+   * - Message drop
+     - ntb_link_rx, link_clk
+     - Fmt and Type[4:3] are decoded at the start of a TLP and held with the other summary fields in one more register, write_is_msg, on the summary clock gate (set when the TLP is a Msg or MsgD and its first beat is well framed). The completion FIFO write, taken at eop, is gated with it.
+   * - JOIN_OFF register
+     - ntb_regs, core_clk
+     - CTRL bit 3, written and cleared like NO_SNOOP, from the same write enable and the same synchronized core reset, and read back in bit 3 of CTRL.
+   * - JOIN_OFF in the splitter
+     - ntb_splitter, core_clk
+     - The registered link-busy flag takes link_busy and not JOIN_OFF, so that the splitter closes each write after its line's second beat as it does when the link side has nothing queued. A write that has ended its line is not continued while JOIN_OFF is 1, which also holds where its header cannot leave at once because the output buffer is full and the next line is already waiting.
+
+The link-busy gate alone would leave one case open. A write whose line ended before JOIN_OFF applied, and whose header is held back by a full output buffer, could still take a line that arrives before the buffer drains, including a line taken on cw after the APB write completed. The second term on the join decision closes that case. It acts on the registered write-at-end flag ahead of the join decision, and not on the address compare, which limits the join path.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved, resized or given another flavour, and the fill and tap cells stay, so every base layer is that of release 2.0. Wires and vias change on M1 to M7 and V1 to V7 only, and M8, M9 and V8 stay as released. The new logic takes spare gates and spare flops. A used spare is freed by cutting its inputs from its group's tie nets, and the script first lifts dont_touch from exactly the spares that it uses and their tie nets. Every spare flop that is used takes its clock from the leaf net of the registers it sits beside, its reset through a gate from the synchronized reset of its domain (never a reset pin), and a place on the nearest chain of its clock (SI from the previous flop's QN, its QN to the next flop's SI, SE from scan_en), so full scan holds. Setup and hold are repaired only with what the layout already holds, that is other spares, another routing or another group.
+
 Sizes and margins
 -----------------
 
