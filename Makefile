@@ -343,6 +343,26 @@ drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
 	$(PYTHON_EXE) flow/drc_windows.py main=$(BUILD)/signoff/pascoite_ntb_1200 \
 	  $(foreach seed,$(DRC_SEEDS),seed_$(seed)=$(BUILD)/signoff/drc_seed_$(seed)) | tee $(BUILD)/signoff/drc_windows.txt
 
+# ECO 2, release 2.1: the RTL and bench changes applied to copies, the patched RTL synthesized as the equivalence
+# reference, and the metal-only change made by a script on release 2.0's final database
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO2_CONFIG := signoff/pascoite_ntb_eco2.toml
+
+eco2-sources: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO2_PATCHES) eco/eco2/design.py
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/eco2/design.py --design design.json --root $(ECO2_SRC) --output $@
+
+eco2-test: eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(ECO2_DIR)/signoff/test
+
+eco2-bench: eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only design,bench --out $(ECO2_DIR)/signoff/bench
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
@@ -351,4 +371,5 @@ FORCE:
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof own-checks \
-  signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
+  signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
+  eco2-sources eco2-test eco2-bench
