@@ -276,7 +276,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - low
      - The figures did not recompute: 55 groups cost 0.92%, not 1.2%, and came from the routed cell count, not the count at insertion. The plan also placed groups densely at the ingress registers and none in the west port register column, which is the same place.
      - About 50 groups of 2.0 um2, one for about every 1,000 cells at insertion. The dense groups go beside the skid and beat-pairing registers east of the port column.
-     - The Specification's spare table (Floorplan and clocking, Spare cells): 53 groups from 52,343 cells at insertion, 105.9 um2, 1.1% of the routed standard-cell area. The layout check's utilization with and without the spares (54.76% and 54.42% placed).
+     - The Specification's spare table (Floorplan and clocking, Spare cells): 53 groups from 52,135 cells at insertion, 105.9 um2, 1.1% of the routed standard-cell area. The layout check's utilization with and without the spares (54.70% and 54.35% placed, release 2.0's run of record).
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 

@@ -492,7 +492,7 @@ The spare gates and tie nets are dont_touch, set by their names at every stage, 
 
 An unused spare flop is an unclocked register with no timing check, and the constraints hold no exception for it. The placement report's unclocked-register check, the layout check's list of registers off the chains and the scan shift's flop count exempt exactly the flops named spare_gNN_flopN whose clock pin is on a net that a tie-low cell drives, and fail on any other register (tests/cases/spare_faults).
 
-With the frozen netlist the placement counted 52,343 standard cells at insertion and placed 53 groups, 45 on a 10 x 8 grid at 16.43 x 18.50 um and 8 beside the four units: 901 cells, 106 of them flops, and 105.9 um2, which raise the placed utilization from 54.42% to 54.76% of the core. The groups and their lower left corners:
+With the frozen netlist the placement counted 52,135 standard cells at insertion and placed 53 groups, 45 on a 10 x 8 grid at 16.43 x 18.50 um and 8 beside the four units: 901 cells, 106 of them flops, and 105.9 um2, which raise the placed utilization from 54.35% to 54.70% of the core (release 2.0's run of record). The groups and their lower left corners:
 
 .. include:: spare_groups.rst
 

@@ -105,7 +105,7 @@ Results against the first pass
      - 57,989, 9,561.8 um2, of which 901 spares and 105.9 um2
    * - placed utilization of the core
      - not reported
-     - 54.76% with the spares, 54.42% without
+     - 54.70% with the spares, 54.35% without
    * - instances after synthesis
      - 47,971
      - 48,274 (48,264 standard cells and ten SRAMs)
@@ -118,6 +118,15 @@ Results against the first pass
    * - write latency, link throughput
      - 12.993 ns, 88.89%
      - 12.993 ns, 88.89%
+
+Correction
+----------
+
+The placed utilization was first given in this record, the README, the Specification and the design review as 54.76% with the spares and 54.42% without, with 52,343 standard cells at the spares' insertion. Those figures are the first spare cell pass's (commit 3740198, runs/spare-cells.rst), whose layout differs from the run of record's in the grid and the pin order. The layout check on the run of record's placed layout gives::
+
+    PASS utilization with spares: place: 54.70% of the core with the spares, 54.35% without them (105.9 um2 of spares)
+
+and its placement log gives ``spare grid 10 x 8 at 16.43 x 18.50 um: 45 grid points and 8 dense points for 52135 standard cells``. Every document now gives these figures.
 
 Own checks
 ----------

@@ -6,7 +6,7 @@ Release 2.0's layout gained spare cell groups (Specification, Floorplan and cloc
 Spare groups
 ------------
 
-flow/spares.tcl runs in the placement stage after the second global placement. On the frozen netlist it counted 52,343 standard cells at insertion and placed 53 groups: 45 on a 10 x 8 grid at 16.43 x 18.50 um over the standard-cell area between the port columns, and two beside each of the register file, the scoreboard, the splitter and the ingress registers. That is 901 cells (106 of them flops) and 105.9 um2, 1.1% of the routed standard-cell area. Every later stage counted all 901::
+flow/spares.tcl runs in the placement stage after the second global placement. It counted 52,343 standard cells at insertion in the first pass (commit 3740198) and 52,135 in the run of record (runs/release-2.0.rst), and placed 53 groups in both: 45 on a 10 x 8 grid at 16.43 x 18.50 um over the standard-cell area between the port columns, and two beside each of the register file, the scoreboard, the splitter and the ingress registers. That is 901 cells (106 of them flops) and 105.9 um2, 1.1% of the routed standard-cell area. Every later stage counted all 901::
 
     insertion: 53 spare groups, 901 of 901 cells, 106 flops
     place: 53 spare groups, 901 of 901 cells, 106 flops
