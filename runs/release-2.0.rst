@@ -126,7 +126,7 @@ The placed utilization was first given in this record, the README, the Specifica
 
     PASS utilization with spares: place: 54.70% of the core with the spares, 54.35% without them (105.9 um2 of spares)
 
-and its placement log gives ``spare grid 10 x 8 at 16.43 x 18.50 um: 45 grid points and 8 dense points for 52135 standard cells``. Every document now gives these figures.
+and its placement log gives ``spare grid 10 x 8 at 16.43 x 18.50 um: 45 grid points and 8 dense points for 52135 standard cells``. Every document now gives these figures. The Specification's table of spare groups came from the same pass. Six of the eight groups beside the units (those of the scoreboard, the register file and the ingress registers) lie up to 2.4 um in x and 3.0 um in y from the run of record's places, so the table is now generated from the run of record's list (the recipe of ``make spare-table`` on its spares.txt). The grid groups and the splitter's pair did not move.
 
 Own checks
 ----------
