@@ -504,7 +504,7 @@ Each clock is built from its pin as one tree with insertion delay at most 350 ps
 Skew schedule
 ~~~~~~~~~~~~~
 
-Offsets are relative to the leaf mean of the clock at each corner. Each scheduled pin is judged on its own against the offset of its corner, within 15 ps. A script compares the achieved arrivals with this table and reports the hold-buffer area against 10% of the standard-cell area.
+Offsets are relative to the leaf mean of the clock at each corner. One rule holds for every row, the west and east port register groups included: each SRAM clock pin and each register of a group must arrive within 15 ps of its row's offset at each corner, the bound of Requirements, section 5, for scheduled clock arrivals. A script compares the achieved arrivals with this table and reports the hold-buffer area against 10% of the standard-cell area.
 
 Each offset is set from the slack into and out of its pin or group at zero offset (make schedule-paths, on the placed database with ideal clocks). A clock made later by an offset adds it to the setup slack of the paths into the pin and takes it from the paths out of it, so the offset that balances the two is half their difference. At FF an early pin shortens the hold of the paths out of it and lengthens that of the paths into it, and a late one does the reverse. The hold cost below is the change in hold delay cells that the offset brings against zero offset, at a 10 ps margin and about 14 ps a cell (negative where the offset saves cells).
 
@@ -551,7 +551,7 @@ Each offset is set from the slack into and out of its pin or group at zero offse
      - about 420 flops
      - 0 ps
      - 0 ps
-     - port budgets count from the leaf mean, and registers on port paths must lie within 30 ps of it, so the 266.5 ps left to an output is spent on clock-to-output and wire alone
+     - port budgets count from the leaf mean, so registers on port paths are held to it, and the 266.5 ps left to an output is spent on clock-to-output and wire alone
      - none
    * - outbound FIFO write clocks
      - core_clk

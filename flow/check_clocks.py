@@ -7,7 +7,6 @@ import sys
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 SCHEDULE_TOLERANCE_PS = 15.0
-PORT_TOLERANCE_PS = 30.0
 SCENES = {"slow": "SS", "fast": "FF"}
 
 failures = []
@@ -100,22 +99,21 @@ def main():
                     continue
                 members = [row for row in pins if row["group"] == group]
                 aim = schedule[group][scene]
-                tolerance = PORT_TOLERANCE_PS if group.endswith("port registers") else SCHEDULE_TOLERANCE_PS
                 offsets = [(row["latency_ps"] - mean, row["pin"]) for row in members]
                 if len(members) <= 8:
                     for offset, pin in offsets:
-                        report("schedule %s %s %s" % (clock, pin, corner), abs(offset - aim) <= tolerance,
-                               "%s, offset %.1f ps, aim %.0f within %.0f" % (group, offset, aim, tolerance))
+                        report("schedule %s %s %s" % (clock, pin, corner), abs(offset - aim) <= SCHEDULE_TOLERANCE_PS,
+                               "%s, offset %.1f ps, aim %.0f within %.0f" % (group, offset, aim, SCHEDULE_TOLERANCE_PS))
                     continue
                 worst = max(offsets, key=lambda item: abs(item[0] - aim))
                 average = sum(offset for offset, pin in offsets) / len(offsets)
-                report("schedule %s %s %s" % (clock, group, corner), abs(worst[0] - aim) <= tolerance,
+                report("schedule %s %s %s" % (clock, group, corner), abs(worst[0] - aim) <= SCHEDULE_TOLERANCE_PS,
                        "%d pins, offset %.1f ps on average, worst %.1f at %s, aim %.0f within %.0f"
-                       % (len(members), average, worst[0], worst[1], aim, tolerance))
+                       % (len(members), average, worst[0], worst[1], aim, SCHEDULE_TOLERANCE_PS))
 
     # every row of the schedule must be measured
     for group, offset in schedule.items():
-        if not group.endswith("port registers") and group not in {row["group"] for row in arrivals}:
+        if group not in {row["group"] for row in arrivals}:
             report("schedule %s" % group, False, "no arrival measured")
 
     if failures:

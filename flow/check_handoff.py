@@ -33,7 +33,6 @@ TEST_PORT = re.compile(r"^(scan_(in|out)\[\d+\]|\w+_rst_n)$")
 # The schedule's arrivals come from the hand-off timer with one corner loaded, and those of the layout's own report
 # from the router's timer with both corners; the two agree to a few hundredths of a ps.
 SCHEDULE_TOLERANCE_PS = 15.0
-PORT_TOLERANCE_PS = 30.0
 ARRIVAL_AGREEMENT_PS = 0.5
 LAYOUT_SCENES = {"ss": "slow", "ff": "fast"}
 
@@ -311,13 +310,12 @@ def check_schedule(schedule_path, work, layout):
                "%d groups in the hand-off schedule" % len(groups) if not missing else "not written: " + missing[0])
         misses = []
         for group, row in groups.items():
-            tolerance = PORT_TOLERANCE_PS if group.endswith("port registers") else SCHEDULE_TOLERANCE_PS
             worst = max(abs(float(row["earliest_ps"]) - float(row["aim_ps"])),
                         abs(float(row["latest_ps"]) - float(row["aim_ps"])))
-            if worst > tolerance:
+            if worst > SCHEDULE_TOLERANCE_PS:
                 misses.append("%s %.1f ps from its aim" % (group, worst))
-        report("schedule %s met" % corner, not misses, "every group within its tolerance of the aim" if not misses
-               else ", ".join(misses))
+        report("schedule %s met" % corner, not misses,
+               "every group within %.0f ps of its aim" % SCHEDULE_TOLERANCE_PS if not misses else ", ".join(misses))
         if not layout_rows:
             continue
         scene = [row for row in layout_rows if row["scene"] == LAYOUT_SCENES[corner]]

@@ -7,7 +7,6 @@ import sys
 CORNERS = ["ss", "ff"]
 CORNER_NAMES = {"ss": "SS (0.63 V, 100 C)", "ff": "FF (0.77 V, 0 C)"}
 SCHEDULE_TOLERANCE_PS = 15
-PORT_TOLERANCE_PS = 30
 
 
 # the specification's skew schedule table: group without its parenthesis, aims by corner and reason
@@ -98,9 +97,9 @@ def main():
     lines.append("Clock arrivals of the routed block at each clock pin inside it, measured on the hand-off netlist "
                  "and SPEF with one corner loaded. Each arrival is the mean of its early and late figure, and an "
                  "offset counts from the leaf mean of its clock, the mean arrival over the block's register clock "
-                 "pins. A scheduled pin is met within %d ps of its aim, and a port register within %d ps of the "
-                 "leaf mean. The SRAM offsets rest on the SRAMs' typical-only models and are estimates." % (
-                     SCHEDULE_TOLERANCE_PS, PORT_TOLERANCE_PS))
+                 "pins. Every scheduled pin and every register of a group, the port registers included, is met "
+                 "within %d ps of its aim. The SRAM offsets rest on the SRAMs' typical-only models and are "
+                 "estimates." % SCHEDULE_TOLERANCE_PS)
     lines += ["", "Leaf mean", "---------", ""]
     rows = []
     for clock in ["core_clk", "link_clk", "apb_clk"]:
