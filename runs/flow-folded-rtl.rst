@@ -158,7 +158,7 @@ Three causes of the flow's own loss showed in the paths.
 West port
 ---------
 
-The 420 west port registers lie within 3.4 ps of the core_clk leaf mean at SS and within 2.5 ps at FF, against 30 ps (``make check-clocks``). At 833 ps the west budget leaves 291.5 ps inside the block, 266.5 ps after the setup uncertainty. The worst input, cw_data[199], uses 196 ps of it (+70.4 ps, with three hold cells) and the worst output, dd_valid, about 204 ps (+62.7 ps; +82.5 ps in the sign-off run's extraction).
+The 420 west port registers lie within 3.4 ps of the core_clk leaf mean at SS and within 2.5 ps at FF, against the 30 ps that ``make check-clocks`` then allowed port registers (every group is now held to 15 ps). At 833 ps the west budget leaves 291.5 ps inside the block, 266.5 ps after the setup uncertainty. The worst input, cw_data[199], uses 196 ps of it (+70.4 ps, with three hold cells) and the worst output, dd_valid, about 204 ps (+62.7 ps; +82.5 ps in the sign-off run's extraction).
 
 Not run or left open
 --------------------

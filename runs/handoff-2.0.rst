@@ -128,7 +128,7 @@ The check compares the models' port times with those of the routed design, timed
 Skew schedule
 -------------
 
-Release 1.x gave the schedule only as a table in the integration notes. The views now include pascoite_ntb_schedule.rst, written from the Specification's skew schedule (offsets and reasons) and from the arrivals that ``flow/handoff_schedule.tcl`` measures on the hand-off netlist and SPEF, one corner a session. The check fails a group that is missing from the file, lies outside its tolerance (15 ps, 30 ps for port registers) or differs by more than 0.5 ps from the layout's own arrival report. Every group is met at both corners. The scheduled pin furthest from its aim is an outbound FIFO read clock, 5.6 ps late at FF, and the port registers lie within 6.3 ps of the leaf mean. On the first pass's views, a copy of the file with the store's aim moved to -80 ps and one with the reorder clock 1 ps late failed::
+Release 1.x gave the schedule only as a table in the integration notes. The views now include pascoite_ntb_schedule.rst, written from the Specification's skew schedule (offsets and reasons) and from the arrivals that ``flow/handoff_schedule.tcl`` measures on the hand-off netlist and SPEF, one corner a session. The check fails a group that is missing from the file, lies outside its tolerance (15 ps, and 30 ps for port registers when these views were checked) or differs by more than 0.5 ps from the layout's own arrival report. Every group is met at both corners. The scheduled pin furthest from its aim is an outbound FIFO read clock, 5.6 ps late at FF, and the port registers lie within 6.3 ps of the leaf mean, so they also meet the 15 ps to which every group is now held (runs/skew-schedule.rst). On the first pass's views, a copy of the file with the store's aim moved to -80 ps and one with the reorder clock 1 ps late failed::
 
     FAIL schedule ss met: replay store clocks 23.8 ps from its aim
     FAIL schedule ss against the layout: reorder buffer clock: 1 pins, 0.96 to 0.96 against 1 pins, 1.96 to 1.96

@@ -93,7 +93,7 @@ Results against the first pass
      - 16.4 and 16.6 ps
    * - schedule, worst distance from the aim
      - 9.7 ps
-     - 5.5 ps (outbound FIFO lane 0's read clock at FF)
+     - 6.3 ps (east port registers at FF), 5.5 ps over the other rows (outbound FIFO lane 0's read clock at FF)
    * - hold buffers
      - 2.70% (256.4 um2, 3,309 cells)
      - 2.62% with the spares, 2.65% without (250.3 um2, 3,168 cells)

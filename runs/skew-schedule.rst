@@ -63,3 +63,44 @@ On the layout of the frozen RTL with these scripts (built in a folder of its own
      - 4.3 / -3.8
 
 The register groups stay within 5.4 ps of the leaf mean, skew outside the schedule is 16.6 ps at SS and 9.8 ps at FF on core_clk, and insertion delay is 218.8, 156.2 and 69.3 ps at SS. Hold buffers are 258.5 um2, 2.83% of the standard-cell area, against 10%. The 18bd193 column comes from a rebuild of the same RTL with the old tree stage, measured after its first routing trim, and reproduces the pending row's figures.
+
+Port register groups held to 15 ps
+----------------------------------
+
+flow/check_clocks.py and the hand-off check held the west and east port register groups within 30 ps of the leaf mean and every other row of the schedule within 15 ps, although the target for scheduled clock arrivals is 15 ps for every one. Both now hold every row of the schedule to 15 ps, the Specification says so under Skew schedule, and the hand-off schedule file states the same bound. A port group that has no measured arrival now fails the check like any other row, where it was skipped before. The layout is unchanged.
+
+On release 2.0's run of record (commit d263959, its final_arrivals.tsv read in place) the check passes all 46 items, and the port groups read::
+
+    PASS schedule core_clk west port registers SS: 420 pins, offset -1.0 ps on average, worst -5.0 at u_ingress.port_q[24]$_DFF_P_/CLK, aim 0 within 15
+    PASS schedule link_clk east port registers SS: 492 pins, offset 0.8 ps on average, worst 3.8 at u_link_tx.lk_tx_data[51]$_DFFE_PP_/CLK, aim 0 within 15
+    PASS schedule core_clk west port registers FF: 420 pins, offset -0.3 ps on average, worst -4.1 at u_ingress.port_q[24]$_DFF_P_/CLK, aim 0 within 15
+    PASS schedule link_clk east port registers FF: 492 pins, offset 2.4 ps on average, worst 6.3 at u_link_tx.lk_tx_hdr[9]$_DFFE_PP_/CLK, aim 0 within 15
+
+A copy of that file with u_ingress.port_q[24] made 20 ps earlier at SS fails, where the check before the change passed it within 30 ps::
+
+    FAIL schedule core_clk west port registers SS: 420 pins, offset -1.1 ps on average, worst -25.0 at u_ingress.port_q[24]$_DFF_P_/CLK, aim 0 within 15
+    1 failed
+
+A copy without the east port registers fails with ``FAIL schedule east port registers: no arrival measured``. The hand-off check's schedule part, run on the run of record's two per-corner schedule files, gives ``every group within 15 ps of its aim`` at SS and FF, and on copies of those files and of the layout's arrivals with u_link_tx.lk_tx_hdr[9] 20 ps later at FF it gives ``FAIL schedule ff met: east port registers 26.3 ps from its aim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, release 2.0
+     - Bound before
+     - Bound now
+     - Worst at SS / FF (ps)
+   * - west port registers
+     - 30 ps
+     - 15 ps
+     - -5.0 / -4.1
+   * - east port registers
+     - 30 ps
+     - 15 ps
+     - 3.8 / 6.3
+   * - every other row
+     - 15 ps
+     - 15 ps
+     - 5.3 / 5.5
+
+Release 2.0's delivered schedule file still states 30 ps for the port registers. The file that ``make handoff`` writes now states 15 ps for every group, and its offsets are unchanged. The whole hand-off was not rebuilt.
