@@ -93,7 +93,7 @@ Results against the first pass
      - 16.4 and 16.6 ps
    * - schedule, worst distance from the aim
      - 9.7 ps
-     - 5.5 ps (outbound FIFO lane 0's read clock at FF)
+     - 6.3 ps (east port registers at FF), 5.5 ps over the other rows (outbound FIFO lane 0's read clock at FF)
    * - hold buffers
      - 2.70% (256.4 um2, 3,309 cells)
      - 2.62% with the spares, 2.65% without (250.3 um2, 3,168 cells)
@@ -105,7 +105,7 @@ Results against the first pass
      - 57,989, 9,561.8 um2, of which 901 spares and 105.9 um2
    * - placed utilization of the core
      - not reported
-     - 54.76% with the spares, 54.42% without
+     - 54.70% with the spares, 54.35% without
    * - instances after synthesis
      - 47,971
      - 48,274 (48,264 standard cells and ten SRAMs)
@@ -118,6 +118,15 @@ Results against the first pass
    * - write latency, link throughput
      - 12.993 ns, 88.89%
      - 12.993 ns, 88.89%
+
+Correction
+----------
+
+The placed utilization was first given in this record, the README, the Specification and the design review as 54.76% with the spares and 54.42% without, with 52,343 standard cells at the spares' insertion. Those figures are the first spare cell pass's (commit 3740198, runs/spare-cells.rst), whose layout differs from the run of record's in the grid and the pin order. The layout check on the run of record's placed layout gives::
+
+    PASS utilization with spares: place: 54.70% of the core with the spares, 54.35% without them (105.9 um2 of spares)
+
+and its placement log gives ``spare grid 10 x 8 at 16.43 x 18.50 um: 45 grid points and 8 dense points for 52135 standard cells``. Every document now gives these figures. The Specification's table of spare groups came from the same pass. Six of the eight groups beside the units (those of the scoreboard, the register file and the ingress registers) lie up to 2.4 um in x and 3.0 um in y from the run of record's places, so the table is now generated from the run of record's list (the recipe of ``make spare-table`` on its spares.txt). The grid groups and the splitter's pair did not move.
 
 Own checks
 ----------
