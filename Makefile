@@ -357,6 +357,41 @@ $(ECO2_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO2_PAT
 	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
 	python3 eco/eco2/design.py --design design.json --root $(ECO2_SRC) --output $@
 
+ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_SYNTH := $(ECO2_DIR)/synth
+ECO2_ENV := $(LAYOUT_ENV) ECO_DIR=$(ECO2_LAYOUT)
+ECO2_INPUTS := $(LAYOUT_DIR)/final.odb $(TIMING_INPUTS) flow/eco2.tcl flow/eco2_spares.tcl
+
+# the patched RTL, synthesized only as the reference of the equivalence check
+eco2-synth: $(ECO2_SYNTH)/pascoite_ntb.v
+
+$(ECO2_SYNTH)/pascoite_ntb.v: $(ECO2_SRC)/design.json
+	@mkdir -p $(ECO2_SYNTH)
+	RTL_FILES="$(ECO2_RTL)" $(SYNTHESIS) $@ 2>&1 | tee $(ECO2_SYNTH)/synth.log
+
+# the metal-only change on release 2.0's final database
+eco2: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.png
+
+$(ECO2_LAYOUT)/final.odb: $(DIGESTS)/ECO2.sha256
+	@mkdir -p $(ECO2_LAYOUT)
+	$(ECO2_ENV) $(call LAYOUT_STAGE,eco2) 2>&1 | tee $(ECO2_LAYOUT)/eco2.log
+
+$(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final_slow.spef $(ECO2_LAYOUT)/final_fast.spef: \
+  $(ECO2_LAYOUT)/final.odb
+
+$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO2_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  $(foreach macro,$(MACROS),--black-box $(macro)) --top pascoite_ntb --output $@
+
+$(ECO2_LAYOUT)/final.png: $(ECO2_LAYOUT)/final.def flow/libraries.tcl flow/final_picture.tcl
+	$(LAYOUT_ENV) LAYOUT_DIR=$(ECO2_LAYOUT) $(PICTURE) flow/final_picture.tcl 2>&1 | tee $(ECO2_LAYOUT)/final_picture.log
+	convert $(ECO2_LAYOUT)/final.png -resize 640x -colors 32 $(ECO2_LAYOUT)/final_small.png
+
+eco2-equiv: $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/pascoite_ntb.v
+	RTL_FILES="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_DIR)/equiv $(EQUIVALENCE) $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/stages
+
 eco2-test: eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(ECO2_DIR)/signoff/test
 
@@ -372,4 +407,4 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench
+  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv

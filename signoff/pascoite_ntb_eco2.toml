@@ -220,3 +220,32 @@ reason = "completion header fields that the completion check does not need: leng
 # power, fed over the block's supply pins, the M9 straps, as the specification measures the drop
 [power]
 workload = "test=workload"
+
+# ECO 2 is made in metal and vias on release 2.0's final database, which the same build folder holds
+[frozen]
+start = "$build/layout/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M8", "M9", "V8"]
+except = ["spare_g20_flop0", "spare_g32_flop0", "spare_g29_flop0"]
+reason = "spare flops that the change clocks: spare_g20_flop0 is CTRL.JOIN_OFF on the core_clk leaf of CTRL's other bits, spare_g32_flop0 is the splitter's registered copy of it on the leaf of the splitter's write registers, and spare_g29_flop0 is the received-message flag on the leaf of the link receive summary clock gate"
+
+# a metal-only change adds, removes, moves and resizes no cell; the rerouted nets are counted
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+value = "nets_rerouted"

@@ -103,7 +103,7 @@ index 97be9a0..80179e8 100644
  
    // assertions
 diff --git a/rtl/ntb_splitter.sv b/rtl/ntb_splitter.sv
-index f6c94d6..ef7d19d 100644
+index f6c94d6..fc1a7d4 100644
 --- a/rtl/ntb_splitter.sv
 +++ b/rtl/ntb_splitter.sv
 @@ -7,6 +7,7 @@ module ntb_splitter
@@ -114,14 +114,24 @@ index f6c94d6..ef7d19d 100644
    input  logic                    link_busy,
  
    input  logic                    tr_valid,
-@@ -156,15 +157,18 @@ module ntb_splitter
+@@ -85,6 +86,7 @@ module ntb_splitter
+   logic                    header_desc_end_q;
+   logic                    header_finishes_q;
+   logic                    link_busy_q;
++  logic                    join_off_q;
+ 
+   // descriptor record
+   logic                    desc_open_q;
+@@ -156,15 +158,20 @@ module ntb_splitter
    assign unsent = dw_enabled & ~emitted_q;
    assign sendable = errored ? 8'h00 : unsent;
  
-+  // with joining off, the splitter closes each write after its line's second beat, as with nothing queued
++  // With joining off, the splitter closes each write after its line's second beat, as with nothing queued. The
++  // setting is registered here first, since the register file lies far from the join decision.
    always_ff @(posedge clk) begin
 -    link_busy_q <= link_busy;
-+    link_busy_q <= link_busy && !cfg_join_off;
++    join_off_q <= cfg_join_off;
++    link_busy_q <= link_busy && !join_off_q;
    end
  
    // join or close the open write
@@ -131,7 +141,7 @@ index f6c94d6..ef7d19d 100644
 +  // its line stays shut even where its header could not yet leave, for example behind a full output buffer.
    assign continue_match = write_open_q
                          & write_at_end_q
-+                        & !(cfg_join_off & write_line_end_q)
++                        & !(join_off_q & write_line_end_q)
                          & (write_id_q == tr_id)
                          & (tr_addr[ADDR_BITS-1:8] == write_block_q)
                          & (tr_addr[7:5] == write_lane_q + 3'd1)
