@@ -4,6 +4,7 @@
 # STARTS lists the seeds of the start values (default "1 2 3"). RTL_DIR replaces rtl/, for the negative check on a
 # damaged copy.
 # DESIGN names another design.json. RANDOM_START_RUNS replaces the bench's runs with its own, separated by ';'.
+# results.tsv in the build folder gives each run's start value, plusargs, result and first failing line.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -37,6 +38,8 @@ EOF
 
 failed=0
 total=0
+results="$build/results.tsv"
+printf 'start\trun\tresult\tfirst failure\n' > "$results"
 start_all=$EPOCHREALTIME
 for start in $starts; do
   while read -r plusargs; do
@@ -49,11 +52,15 @@ for start in $starts; do
     poppy sim -f "$build/files.f" --top pascoite_ntb_tb --seed "${seed:-1}" --timescale 1ns/1ps --threads 1 \
       --build-threads 1 --two-state=random:"$start" --two-state-module pascoite_ntb "${args[@]}" +period_ns="$period" \
       > "$log" 2>&1 || status=$?
+    result=PASS
     if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
       echo "start $start, $plusargs: FAILED (exit $status), log in $log"
       grep -m 4 -A 1 'ERROR\|BENCH FAIL' "$log" || true
       failed=$((failed + 1))
+      result="FAIL (exit $status)"
     fi
+    first=$(grep -m 1 'ERROR\|BENCH FAIL' "$log" || true)
+    printf '%s\t%s\t%s\t%s\n' "$start" "$plusargs" "$result" "$first" >> "$results"
   done < "$build/runs.txt"
 done
 seconds=$(awk "BEGIN { printf \"%.0f\", $EPOCHREALTIME - $start_all }")
