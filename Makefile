@@ -225,6 +225,28 @@ side-drain-address:
 side-drain-proof:
 	python3 tests/cases/side_drain_address/prove.py $(SIDE_DRAIN_DIR)/proof
 
+# test=link_drop over a list of seeds in the simulator, from random start values 1, in LINK_DROP_JOBS groups side by
+# side; every seed's result goes to results.tsv, and a seed without a result fails the target
+LINK_DROP_SEEDS ?= 114 $(shell seq 1000 1399)
+LINK_DROP_JOBS ?= 4
+LINK_DROP_DIR := $(BUILD)/link_drop_seeds
+link-drop-seeds:
+	rm -rf $(LINK_DROP_DIR) && mkdir -p $(LINK_DROP_DIR)
+	seeds=($(LINK_DROP_SEEDS)); pids=(); status=0; \
+	for ((group = 0; group < $(LINK_DROP_JOBS) && group < $${#seeds[@]}; group++)); do \
+	  runs=$$(for ((i = group; i < $${#seeds[@]}; i += $(LINK_DROP_JOBS))); do printf '+test=link_drop +seed=%s;' $${seeds[i]}; done); \
+	  RANDOM_START_RUNS="$${runs%;}" RANDOM_START_BUILD=$(LINK_DROP_DIR)/group$$group $(RANDOM_START) 1 \
+	    > $(LINK_DROP_DIR)/group$$group.txt 2>&1 & pids+=($$!); \
+	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	{ printf 'seed\tresult\tfirst failure\n'; cat $(LINK_DROP_DIR)/group*/results.tsv | grep -v '^start' | \
+	  sed 's/^[0-9]*\t+test=link_drop +seed=//' | sort -n; } > $(LINK_DROP_DIR)/results.tsv; \
+	done_count=$$(($$(wc -l < $(LINK_DROP_DIR)/results.tsv) - 1)); \
+	failed=$$(grep -c '	FAIL' $(LINK_DROP_DIR)/results.tsv || true); \
+	grep '	FAIL' $(LINK_DROP_DIR)/results.tsv || true; \
+	echo "test=link_drop: $$done_count of $${#seeds[@]} seeds run, $$failed failed, results in $(LINK_DROP_DIR)/results.tsv"; \
+	[ $$done_count -eq $${#seeds[@]} ] && [ $$failed -eq 0 ] && [ $$status -eq 0 ]
+
 # the project's own checks beside the sign-off command
 own-checks: check-clocks check-cells check-spares spare-faults scan-shift four-state random-start reset-pairs window-mutants \
   counter-proof free-search-proof side-drain-address
@@ -350,5 +372,5 @@ FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
-  window-mutants counter-proof free-search-proof side-drain-address side-drain-proof own-checks \
+  window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
