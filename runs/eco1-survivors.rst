@@ -85,4 +85,4 @@ Not checked
 
 - The bench's run list still has test=link_drop +seed=16, so the sign-off command's bench and mutant checks do not see form 108. Only ``make side-drain-address`` does, and it is not yet among the own checks or in CI.
 - The seed sweep ran in the simulator from start values 1 only, and its counts come from the probe, which is not part of the repository.
-- Release 1.1 with its own bench fails test=link_drop +seed=114 also without any mutant (``ID 36 dd_status bit 3 with no link drop or time-out while it was open``). The present RTL and bench pass that seed. It was not looked into.
+- Release 1.1 with its own bench fails test=link_drop +seed=114 also without any mutant (``ID 36 dd_status bit 3 with no link drop or time-out while it was open``). The present RTL and bench pass that seed. runs/link-drop-seeds.rst traces it to the bench's reference model.
