@@ -368,7 +368,9 @@ def read_spare_list(path):
     return groups
 
 
-def check_spares(design, masters, spare_list_path, stage):
+# A spare on the used list of a change has left its group's tie nets and drives a net with a load; every other spare
+# is checked as placed.
+def check_spares(design, masters, spare_list_path, stage, used=frozenset()):
     components = design["components"]
     if not os.path.exists(spare_list_path):
         report("spare cells", False, "no spare list at %s" % spare_list_path)
@@ -395,6 +397,9 @@ def check_spares(design, masters, spare_list_path, stage):
                 faults.append("%s is not placed" % name)
             size = masters[master]["size"]
             area += size[0] * size[1]
+            if name in used:
+                faults.extend(check_used_spare(design, masters, name, group, pin_net))
+                continue
             for pin, direction in masters[master]["pins"].items():
                 net = pin_net.get((name, pin))
                 if direction == "INPUT":
@@ -412,9 +417,30 @@ def check_spares(design, masters, spare_list_path, stage):
                         faults.append("%s/%s does not tie its own group alone" % (name, pin))
     for name in sorted(found - expected):
         faults.append("%s is a spare that the list does not name" % name)
-    report("spare cells", not faults, "; ".join(faults[:10]) if faults else
-           "%s: %d groups, %d cells, %.1f um2, every input on its group's tie net, every output open, flops clocked by "
-           "a tie cell" % (stage, len(groups), len(expected), area))
+    for name in sorted(used - expected):
+        faults.append("%s is on the used list but is not a spare" % name)
+    if used:
+        summary = ("%s: %d groups, %d cells, %.1f um2, %d used and %d left, every unused input on its group's tie net, "
+                   "every unused output open" % (stage, len(groups), len(expected), area, len(used & expected),
+                                                 len(expected - used)))
+    else:
+        summary = ("%s: %d groups, %d cells, %.1f um2, every input on its group's tie net, every output open, flops "
+                   "clocked by a tie cell" % (stage, len(groups), len(expected), area))
+    report("spare cells", not faults, "; ".join(faults[:10]) if faults else summary)
+
+
+def check_used_spare(design, masters, name, group, pin_net):
+    faults = []
+    ties = {group + "_low", group + "_high"}
+    for pin, direction in masters[design["components"][name]["master"]]["pins"].items():
+        net = pin_net.get((name, pin))
+        if direction == "INPUT" and (net is None or net in ties):
+            faults.append("%s/%s is used but on %s" % (name, pin, net))
+        elif direction == "OUTPUT":
+            loads = [inst for inst, _ in design["nets"].get(net, {"connections": []})["connections"] if inst != name]
+            if net is None or not loads:
+                faults.append("%s/%s is used but drives nothing" % (name, pin))
+    return faults
 
 
 def check_utilization(design, masters, sites, stage):
@@ -607,6 +633,8 @@ def main():
     parser.add_argument("--spares", required=True, help="the placement's list of spare groups")
     parser.add_argument("--stage-def", action="append", default=[], metavar="STAGE=DEF",
                         help="a later stage's DEF, whose spares are checked too")
+    parser.add_argument("--used", action="append", default=[], metavar="STAGE=LIST",
+                        help="the spares that a change at that stage uses, one name a line")
     args = parser.parse_args()
 
     for path in [args.placed, args.floorplan_def, args.outline] + args.lef:
@@ -627,13 +655,21 @@ def main():
     check_chains(placed, masters, args.scan_report)
     check_spares(placed, masters, args.spares, "place")
     check_utilization(placed, masters, sites, "place")
+    used_lists = dict(entry.split("=", 1) for entry in args.used)
     for entry in args.stage_def:
         stage, path = entry.split("=", 1)
         if not os.path.exists(path):
             report("spare cells", False, "%s: %s is missing" % (stage, path))
             continue
+        used = set()
+        if stage in used_lists:
+            if not os.path.exists(used_lists[stage]):
+                report("spare cells", False, "%s: the used list %s is missing" % (stage, used_lists[stage]))
+                continue
+            with open(used_lists[stage]) as listing:
+                used = {line.strip() for line in listing if line.strip()}
         later = read_def(path)
-        check_spares(later, masters, args.spares, stage)
+        check_spares(later, masters, args.spares, stage, used)
         check_utilization(later, masters, sites, stage)
 
     print("%d checks failed" % len(failures) if failures else "all checks passed")
