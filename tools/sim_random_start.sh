@@ -1,8 +1,8 @@
 #!/bin/bash
 # Every bench run of design.json in poppy from random two-state register values, with the RTL's assertions on.
 # Usage: tools/sim_random_start.sh [STARTS] [RTL_DIR]
-# STARTS lists the seeds of the start values (default "1 2 3"). RTL_DIR replaces rtl/, for the negative check on a
-# damaged copy.
+# STARTS lists the seeds of the start values (default "1 2 3"). RTL_DIR replaces the folder of design.json's RTL
+# files, for the negative check on a damaged copy.
 # DESIGN names another design.json. RANDOM_START_RUNS replaces the bench's runs with its own, separated by ';'.
 # results.tsv in the build folder gives each run's start value, plusargs, result and first failing line.
 set -euo pipefail
@@ -28,7 +28,10 @@ import sys
 
 build, rtl_dir = sys.argv[1], sys.argv[2]
 design = json.load(open(os.environ.get("DESIGN", "design.json")))
-files = [name.replace("rtl/", rtl_dir.rstrip("/") + "/", 1) if rtl_dir else name for name in design["files"]]
+files = design["files"]
+if rtl_dir:
+    folder = os.path.commonpath([os.path.dirname(name) for name in files])
+    files = [os.path.join(rtl_dir, os.path.relpath(name, folder)) for name in files]
 files += sorted(glob.glob("sim/models/*.v")) + [build + "/kit_cells.v"] + design["bench"]["files"]
 open(build + "/files.f", "w").write("\n".join(files) + "\n")
 runs = os.environ.get("RANDOM_START_RUNS")

@@ -2,8 +2,8 @@
 # The reset pairs case of tests/cases/reset_pairs in poppy: both crossing FIFOs' reset handshakes under single
 # resets and pairs of resets a few nanoseconds apart.
 # Usage: tools/sim_reset_pairs.sh [--damaged] [RTL_DIR]
-# RTL_DIR replaces rtl/. With --damaged the case also runs on a copy of the RTL with reset_pairs.patch applied, and
-# the script fails unless that copy fails.
+# RTL_DIR replaces the folder of design.json's RTL files, which is the default. With --damaged the case also runs on
+# a copy of that folder with reset_pairs.patch applied, and the script fails unless that copy fails.
 # DESIGN names another design.json.
 set -euo pipefail
 
@@ -13,11 +13,22 @@ if [ "${1:-}" = "--damaged" ]; then
   damaged=1
   shift
 fi
-rtl_dir=${1:-rtl}
+rtl_dir=${1:-}
 build=${RESET_PAIRS_BUILD:-$root/build/reset_pairs}
 case_dir=tests/cases/reset_pairs
 mkdir -p "$build"
 cd "$root"
+
+# the folder of design.json's RTL files
+design_rtl=$(python3 - <<'EOF'
+import json
+import os
+
+files = json.load(open(os.environ.get("DESIGN", "design.json")))["files"]
+print(os.path.commonpath([os.path.dirname(name) for name in files]))
+EOF
+)
+rtl_dir=${rtl_dir:-$design_rtl}
 
 # the bench's core_clk period, the first clock of design.json
 period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN", "design.json")))["clocks"][0]["period_ns"])')
@@ -38,7 +49,8 @@ import sys
 
 rtl_dir, build, name, bench = sys.argv[1:]
 design = json.load(open(os.environ.get("DESIGN", "design.json")))
-files = [entry.replace("rtl/", rtl_dir.rstrip("/") + "/", 1) for entry in design["files"]]
+folder = os.path.commonpath([os.path.dirname(entry) for entry in design["files"]])
+files = [os.path.join(rtl_dir, os.path.relpath(entry, folder)) for entry in design["files"]]
 files += sorted(glob.glob("sim/models/*.v")) + [build + "/kit_cells.v", bench]
 open(f"{build}/{name}_files.f", "w").write("\n".join(files) + "\n")
 EOF
