@@ -1,13 +1,15 @@
 #!/bin/bash
 # Usage: tools/scan_shift.sh [NETLIST]
+# SCAN_REPORT names the chain report and SCAN_BENCH the shift bench, for a netlist with patched sources.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath -m "${1:-$root/build/layout/final.v}")
 report=${SCAN_REPORT:-$(dirname "$netlist")/place.log}
 build=${SCAN_SHIFT_BUILD:-$root/build/scan_shift}
+bench=$(realpath -m "${SCAN_BENCH:-$root/tb/scan_shift_tb.sv}")
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-for needed in "$netlist" "$report" "$cells"; do
+for needed in "$netlist" "$report" "$bench" "$cells"; do
   if [ ! -e "$needed" ]; then
     echo "scan shift: $needed is missing" >&2
     exit 1
@@ -72,7 +74,7 @@ done
 grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*' "$netlist" | sort -u | sed 's/^\s*\(.*\)/module \1;\nendmodule/' \
   > "$build/physical_cells.v"
 
-printf '%s\n' "${models[@]}" "$build/physical_cells.v" "$root"/sim/models/*.v "$netlist" "$root/tb/scan_shift_tb.sv" \
+printf '%s\n' "${models[@]}" "$build/physical_cells.v" "$root"/sim/models/*.v "$netlist" "$bench" \
   > "$build/files.f"
 log="$build/scan_shift.log"
 status=0
