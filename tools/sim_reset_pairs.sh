@@ -4,7 +4,7 @@
 # Usage: tools/sim_reset_pairs.sh [--damaged] [RTL_DIR]
 # RTL_DIR replaces the folder of design.json's RTL files, which is the default. With --damaged the case also runs on
 # a copy of that folder with reset_pairs.patch applied, and the script fails unless that copy fails.
-# DESIGN names another design.json.
+# DESIGN names another design.json, and RESET_PAIRS_BENCH a patched copy of the case's testbench.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +16,7 @@ fi
 rtl_dir=${1:-}
 build=${RESET_PAIRS_BUILD:-$root/build/reset_pairs}
 case_dir=tests/cases/reset_pairs
+bench=${RESET_PAIRS_BENCH:-$case_dir/reset_pairs_tb.sv}
 mkdir -p "$build"
 cd "$root"
 
@@ -41,7 +42,7 @@ run_case() {
   local dir=$1
   local name=$2
   local start=$EPOCHREALTIME
-  python3 - "$dir" "$build" "$name" "$case_dir/reset_pairs_tb.sv" <<'EOF'
+  python3 - "$dir" "$build" "$name" "$bench" <<'EOF'
 import glob
 import json
 import os
