@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: tests/cases/counter_segments/prove.py [build folder], default build/counter_proof
+# usage: tests/cases/counter_segments/prove.py [build folder] [RTL folder], default build/counter_proof and rtl
 
 import pathlib
 import subprocess
@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 CASE = pathlib.Path(__file__).resolve().parent
 BUILD = pathlib.Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT / "build" / "counter_proof"
 JOB = CASE / "counter_segments.sby"
-COUNTER = "rtl/ntb_counter.sv"
+COUNTER = (sys.argv[2].rstrip("/") if len(sys.argv) > 2 else "rtl") + "/ntb_counter.sv"
 
 
 def replace_once(text, old, new):
@@ -54,8 +54,13 @@ def prove(name, job):
 
 def main():
     BUILD.mkdir(parents=True, exist_ok=True)
-    job = JOB.read_text()
-    runs = {"good": (JOB, "PASS")}
+    # the job names rtl/ntb_counter.sv, which another RTL folder replaces in a copy
+    job = replace_once(JOB.read_text(), "ntb_counter.sv rtl/ntb_counter.sv", f"ntb_counter.sv {COUNTER}")
+    good_job = JOB
+    if COUNTER != "rtl/ntb_counter.sv":
+        good_job = BUILD / "good.sby"
+        good_job.write_text(job)
+    runs = {"good": (good_job, "PASS")}
     for name, text in damaged((ROOT / COUNTER).read_text()).items():
         copy = BUILD / f"ntb_counter_{name}.sv"
         copy.write_text(text)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: tests/cases/free_search/prove.py [build folder], default build/free_search
+# usage: tests/cases/free_search/prove.py [build folder] [RTL folder], default build/free_search and rtl
 
 import pathlib
 import re
@@ -8,6 +8,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = pathlib.Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT / "build" / "free_search"
+RTL = ROOT / (sys.argv[2] if len(sys.argv) > 2 else "rtl")
 
 
 def extract(text, start, end):
@@ -18,10 +19,10 @@ def extract(text, start, end):
     return text[first:last]
 
 
-scoreboard = (ROOT / "rtl" / "ntb_scoreboard.sv").read_text()
+scoreboard = (RTL / "ntb_scoreboard.sv").read_text()
 search = extract(scoreboard, "  function automatic free_search_t lowest_free", "endfunction")
 record = extract(scoreboard, "  typedef struct packed {", "} free_search_t;")
-sizes = {name: re.search(rf"localparam int {name} = (\d+);", (ROOT / "rtl" / "ntb_pkg.sv").read_text()).group(1)
+sizes = {name: re.search(rf"localparam int {name} = (\d+);", (RTL / "ntb_pkg.sv").read_text()).group(1)
          for name in ("FLUSH_TAGS",)}
 
 # the search of release 1.1, a loop from the highest index down

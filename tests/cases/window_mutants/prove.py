@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: tests/cases/window_mutants/prove.py [build folder], default build/mutant_proofs
+# usage: tests/cases/window_mutants/prove.py [build folder] [design.json], default build/mutant_proofs and the
+# repository's design.json
 
 import json
 import pathlib
@@ -8,6 +9,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = pathlib.Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT / "build" / "mutant_proofs"
+DESIGN = ROOT / sys.argv[2] if len(sys.argv) > 2 else ROOT / "design.json"
 SECONDS = 1800
 
 # port lists only: the kit cells and macros lie outside the proved module
@@ -161,8 +163,11 @@ miter_{name}.il
 def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     (BUILD / "stubs.v").write_text(STUBS)
-    design = json.loads((ROOT / "design.json").read_text())
-    source = (ROOT / "rtl" / "ntb_window.sv").read_text()
+    design = json.loads(DESIGN.read_text())
+    windows = [name for name in design["files"] if name.endswith("/ntb_window.sv")]
+    if len(windows) != 1:
+        sys.exit(f"{DESIGN} lists {len(windows)} files ntb_window.sv, not one")
+    source = (ROOT / windows[0]).read_text()
     for name, text in variants(source).items():
         window_file = BUILD / f"ntb_window_{name}.sv"
         window_file.write_text(text)
