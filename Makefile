@@ -350,7 +350,8 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k eco2-own-checks || status=1; exit $$status
 
 signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_1200
@@ -420,6 +421,94 @@ eco2-test: eco2-sources
 eco2-bench: eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only design,bench --out $(ECO2_DIR)/signoff/bench
 
+# Release 2.0's own checks on ECO 2: the ECO's layout and netlist, and the patched copies of the RTL and bench
+ECO2_DESIGN := $(ECO2_SRC)/design.json
+ECO2_CHECKS := $(ECO2_DIR)/checks
+
+eco2-check-clocks: $(ECO2_LAYOUT)/final.odb
+	python3 flow/check_clocks.py --arrivals $(ECO2_LAYOUT)/final_arrivals.tsv --spec doc/spec.rst
+
+# the ECO adds no cell, so release 2.0's hold cells are the list
+eco2-check-cells: $(ECO2_LAYOUT)/final.odb
+	python3 flow/check_cells.py --def $(ECO2_LAYOUT)/final.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --hold-cells $(LAYOUT_DIR)/route_hold_cells.txt
+
+eco2-check-spares: $(ECO2_LAYOUT)/final.odb
+	$(CHECK_LAYOUT) --stage-def eco2=$(ECO2_LAYOUT)/final.def --used eco2=$(ECO2_LAYOUT)/used_spares.txt
+
+# the same check with the first used spare left off a copy of the list, which must fail on that spare alone
+ECO2_SPARE_FAULT := $(ECO2_CHECKS)/spare_fault
+eco2-spare-faults: $(ECO2_LAYOUT)/final.odb
+	@mkdir -p $(ECO2_SPARE_FAULT)
+	left=$$(head -n 1 $(ECO2_LAYOUT)/used_spares.txt); \
+	[ -n "$$left" ] || { echo "spare fault FAILED: no used spare in $(ECO2_LAYOUT)/used_spares.txt"; exit 1; }; \
+	tail -n +2 $(ECO2_LAYOUT)/used_spares.txt > $(ECO2_SPARE_FAULT)/used_spares.txt; \
+	if $(CHECK_LAYOUT) --stage-def eco2=$(ECO2_LAYOUT)/final.def --used eco2=$(ECO2_SPARE_FAULT)/used_spares.txt \
+	  > $(ECO2_SPARE_FAULT)/check.txt 2>&1; then \
+	  echo "spare fault FAILED: the check passed with $$left left off the used list"; exit 1; fi; \
+	grep '^FAIL' $(ECO2_SPARE_FAULT)/check.txt || true; \
+	if [ "$$(grep -c '^FAIL' $(ECO2_SPARE_FAULT)/check.txt)" -ne 1 ] || \
+	  ! grep -q "^FAIL spare cells: $$left/" $(ECO2_SPARE_FAULT)/check.txt; then \
+	  echo "spare fault FAILED: the check did not fail on $$left alone, see $(ECO2_SPARE_FAULT)/check.txt"; exit 1; fi; \
+	echo "spare fault passed: with $$left left off the used list the check fails on it"
+
+# The three new flops join chains 1, 2 and 6, and every other chain keeps release 2.0's length, so the 103 unused
+# spare flops stay off the chains.
+ECO2_GROWN_CHAINS := 1 2 6
+eco2-scan-shift: $(ECO2_LAYOUT)/final.odb $(ECO2_DESIGN)
+	SCAN_REPORT=$(ECO2_LAYOUT)/scan_chains.txt SCAN_BENCH=$(ECO2_SRC)/tb/scan_shift_tb.sv \
+	  SCAN_SHIFT_BUILD=$(ECO2_CHECKS)/scan_shift $(SCAN_SHIFT) $(ECO2_LAYOUT)/final.v
+	status=0; for chain in 0 1 2 3 4 5 6 7; do \
+	  before=$$(sed -n "s/^scan chain $$chain: \([0-9]*\) flops .*/\1/p" $(LAYOUT_DIR)/place.log | tail -n 1); \
+	  after=$$(sed -n "s/^scan chain $$chain: \([0-9]*\) flops .*/\1/p" $(ECO2_LAYOUT)/scan_chains.txt | tail -n 1); \
+	  joined=0; for grown in $(ECO2_GROWN_CHAINS); do [ $$grown -ne $$chain ] || joined=1; done; \
+	  if [ -z "$$before" ] || [ -z "$$after" ] || [ $$((after - before)) -ne $$joined ]; then \
+	    echo "chain $$chain FAILED: $${before:-no} flops in release 2.0, $${after:-no} after the ECO, $$joined new expected"; \
+	    status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "chains $(ECO2_GROWN_CHAINS) took one new flop each, the others kept release 2.0's lengths"
+
+eco2-four-state: $(ECO2_DESIGN)
+	DESIGN=$(ECO2_DESIGN) FOUR_STATE_BUILD=$(ECO2_CHECKS)/four_state $(FOUR_STATE)
+
+eco2-random-start: $(ECO2_DESIGN)
+	DESIGN=$(ECO2_DESIGN) RANDOM_START_BUILD=$(ECO2_CHECKS)/random_start $(RANDOM_START)
+
+# The case's testbench wires ntb_link_rx, whose write_valid the change renames to write_push, so it runs from a copy
+# patched like the RTL. Without that patch the target fails.
+ECO2_RESET_PAIRS_PATCH ?= eco/eco2/reset_pairs.patch
+ECO2_RESET_PAIRS_DIR := $(ECO2_CHECKS)/reset_pairs
+eco2-reset-pairs: $(ECO2_DESIGN)
+	rm -rf $(ECO2_RESET_PAIRS_DIR)/bench && mkdir -p $(ECO2_RESET_PAIRS_DIR)/bench/tests/cases
+	cp -r tests/cases/reset_pairs $(ECO2_RESET_PAIRS_DIR)/bench/tests/cases/
+	patch -s -d $(ECO2_RESET_PAIRS_DIR)/bench -p1 < $(ECO2_RESET_PAIRS_PATCH)
+	DESIGN=$(ECO2_DESIGN) RESET_PAIRS_BUILD=$(ECO2_RESET_PAIRS_DIR) \
+	  RESET_PAIRS_BENCH=$(ECO2_RESET_PAIRS_DIR)/bench/tests/cases/reset_pairs/reset_pairs_tb.sv $(RESET_PAIRS) --damaged
+
+eco2-window-mutants: $(ECO2_DESIGN)
+	python3 tests/cases/window_mutants/prove.py $(ECO2_CHECKS)/mutant_proofs $(ECO2_DESIGN)
+
+eco2-counter-proof: $(ECO2_DESIGN)
+	python3 tests/cases/counter_segments/prove.py $(ECO2_CHECKS)/counter_proof $(ECO2_SRC)/rtl
+
+eco2-free-search-proof: $(ECO2_DESIGN)
+	python3 tests/cases/free_search/prove.py $(ECO2_CHECKS)/free_search $(ECO2_SRC)/rtl
+
+ECO2_SIDE_DRAIN_DIR := $(ECO2_CHECKS)/side_drain_address
+ECO2_SIDE_DRAIN_ENV := DESIGN=$(ECO2_DESIGN) RANDOM_START_RUNS='$(SIDE_DRAIN_RUN)'
+eco2-side-drain-address: $(ECO2_DESIGN)
+	rm -rf $(ECO2_SIDE_DRAIN_DIR)/rtl && mkdir -p $(ECO2_SIDE_DRAIN_DIR) && cp -r $(ECO2_SRC)/rtl $(ECO2_SIDE_DRAIN_DIR)/
+	patch -s -d $(ECO2_SIDE_DRAIN_DIR) -p1 < tests/cases/side_drain_address/side_drain_address.patch
+	$(ECO2_SIDE_DRAIN_ENV) RANDOM_START_BUILD=$(ECO2_SIDE_DRAIN_DIR)/rtl_run $(RANDOM_START) 1
+	if $(ECO2_SIDE_DRAIN_ENV) RANDOM_START_BUILD=$(ECO2_SIDE_DRAIN_DIR)/damaged_run \
+	  $(RANDOM_START) 1 $(ECO2_SIDE_DRAIN_DIR)/rtl > $(ECO2_SIDE_DRAIN_DIR)/damaged_run.txt; then \
+	  echo "side drain case FAILED: the damaged copy passed $(SIDE_DRAIN_RUN)"; exit 1; fi
+	grep -m 2 'BENCH FAIL .*lk_tx' $(ECO2_SIDE_DRAIN_DIR)/damaged_run.txt
+	@echo "side drain case passed: the damaged copy fails $(SIDE_DRAIN_RUN) at the link port"
+
+eco2-own-checks: eco2-check-clocks eco2-check-cells eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state \
+  eco2-random-start eco2-reset-pairs eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
@@ -429,4 +518,6 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv
+  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-check-clocks eco2-check-cells eco2-check-spares \
+  eco2-spare-faults eco2-scan-shift eco2-four-state eco2-random-start eco2-reset-pairs eco2-window-mutants \
+  eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks
