@@ -27,6 +27,15 @@ Each check that the project writes was run once on a damaged input and failed th
    * - model/run.sh
      - messages.m with a broken rule, and a PATH without rumur
      - exit 1, and exit 2
+   * - ``make eco2-scan-shift``, the comparison of chain lengths
+     - ``ECO2_GROWN_CHAINS='1 2 5'`` in place of chains 1, 2 and 6
+     - ``chain 5 FAILED: 2102 flops in release 2.0, 2102 after the ECO, 1 new expected`` and the same for chain 6, exit 1
+   * - tools/scan_shift.sh
+     - ECO 2's netlist with release 2.0's chain report
+     - ``scan shift: the netlist has 14660 scan flops, 103 of them unused spares, the chains in build/layout/place.log hold 14554``, exit 1
+   * - ``make eco2-reset-pairs``
+     - no patch of the case's testbench for the renamed write_push port
+     - ``eco/eco2/reset_pairs.patch: No such file or directory``, exit 2 (the unpatched testbench does not compile on the patched RTL, since it still wires write_valid)
    * - the reference model's byte-enable rule
      - the splitter of commit e2b64b0, before the cut rule
      - ``MWr at 000001f64358c200 of 37 DWs has last DW BE 1100, not contiguous`` in test=traffic
