@@ -350,6 +350,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory eco2-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  $(MAKE) --no-print-directory -k eco2-own-checks || status=1; exit $$status
 
@@ -414,6 +415,18 @@ $(ECO2_LAYOUT)/final.png: $(ECO2_LAYOUT)/final.def flow/libraries.tcl flow/final
 
 eco2-equiv: $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/pascoite_ntb.v
 	RTL_FILES="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_DIR)/equiv $(EQUIVALENCE) $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/stages
+
+eco2-signoff-run: eco2 eco2-synth
+	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/pascoite_ntb_eco2
+
+# the drc check's further seeds on the changed metal, until every window has been judged once
+ECO2_DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+eco2-drc-seed-%: $(ECO2_LAYOUT)/final.gds
+	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) $(if $(DRC_JOBS),-j $(DRC_JOBS)) --only drc --seed $* --out $(ECO2_DIR)/signoff/drc_seed_$*
+
+eco2-drc-seeds: $(addprefix eco2-drc-seed-,$(ECO2_DRC_SEEDS))
+	$(PYTHON_EXE) flow/drc_windows.py main=$(ECO2_DIR)/signoff/pascoite_ntb_eco2 \
+	  $(foreach seed,$(ECO2_DRC_SEEDS),seed_$(seed)=$(ECO2_DIR)/signoff/drc_seed_$(seed)) | tee $(ECO2_DIR)/signoff/drc_windows.txt
 
 eco2-test: eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(ECO2_DIR)/signoff/test
@@ -518,6 +531,6 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-check-clocks eco2-check-cells eco2-check-spares \
-  eco2-spare-faults eco2-scan-shift eco2-four-state eco2-random-start eco2-reset-pairs eco2-window-mutants \
-  eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks
+  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-signoff-run eco2-drc-seeds eco2-check-clocks eco2-check-cells \
+  eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state eco2-random-start eco2-reset-pairs \
+  eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks

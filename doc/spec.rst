@@ -653,9 +653,42 @@ Logic of the change
      - CTRL bit 3, written and cleared like NO_SNOOP, from the same write enable and the same synchronized core reset, and read back in bit 3 of CTRL.
    * - JOIN_OFF in the splitter
      - ntb_splitter, core_clk
-     - The registered link-busy flag takes link_busy and not JOIN_OFF, so that the splitter closes each write after its line's second beat as it does when the link side has nothing queued. A write that has ended its line is not continued while JOIN_OFF is 1, which also holds where its header cannot leave at once because the output buffer is full and the next line is already waiting.
+     - The splitter registers JOIN_OFF once more, beside the join decision. The registered link-busy flag takes link_busy and not that copy, so that the splitter closes each write after its line's second beat as it does when the link side has nothing queued. A write that has ended its line is not continued while the copy is 1, which also holds where its header cannot leave at once because the output buffer is full and the next line is already waiting.
+
+The copy in the splitter delays a new value by one core_clk cycle. The register file lies about 60 um from the join decision, and the direct path missed setup at SS. An APB write completes several apb_clk cycles after the core domain takes it, so every line taken on cw after that completion still meets the new value.
 
 The link-busy gate alone would leave one case open. A write whose line ended before JOIN_OFF applied, and whose header is held back by a full output buffer, could still take a line that arrives before the buffer drains, including a line taken on cw after the APB write completed. The second term on the join decision closes that case. It acts on the registered write-at-end flag ahead of the join decision, and not on the address compare, which limits the join path.
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 20 of the 901 spare cells, from four groups, and 881 stay tied. flow/eco2.tcl lists every connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Beside
+     - Cells used
+     - Function
+   * - spare_g20
+     - register file
+     - flop0, oai0, nor0, nor1, inv0, inv1
+     - CTRL.JOIN_OFF (flop0, next value in oai0 from the hold and write terms of CTRL.NO_SNOOP), its read-back into bit 3 of CTRL's read value (nor0, nor1, inv0), and its value towards the splitter (inv1)
+   * - spare_g32
+     - splitter
+     - flop0, nand0, inv0, inv1, oai0
+     - the splitter's copy of JOIN_OFF (flop0), the link-busy gate (nand0, inv0), and the term on the write-at-end flag (inv1, oai0)
+   * - spare_g29
+     - link receive unit (west of the east port column)
+     - flop0, nor0, nor1, nand0, nand1, aoi0, inv0
+     - the message decode of Fmt, Type[4:3], sop and the TLP state (nor0, nand0, nand1, nor1, aoi0, inv0) and the message flag (flop0) on the summary clock gate's leaf
+   * - spare_g18
+     - completion FIFO
+     - inv0, oai0
+     - the completion FIFO write, gated with the message flag
+
+The three flops join the chain of their clock next to neighbours on the same leaf: JOIN_OFF on chain 2 after CPL_TIMEOUT bit 6, its copy on chain 1 after a byte-enable register of the open write, and the message flag on chain 6 after a completion FIFO requester bit. Chains 1, 2 and 6 grow by one flop each.
 
 Metal-only rules
 ~~~~~~~~~~~~~~~~

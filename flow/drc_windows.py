@@ -14,13 +14,19 @@ WINDOW_UM = 10.0
 
 # The die is cut into whole columns and rows of windows of at most 10 um. A window's GDS keeps the die's extent and
 # the shapes clipped to the window, whose place is the middle of its layers' extents.
+def grid_of(die):
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
+    return columns, rows, die.width() / columns, die.height() / rows
+
+
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
-    width = die.width() / math.ceil(die.width() / WINDOW_UM - 1e-9)
-    height = die.height() / math.ceil(die.height() / WINDOW_UM - 1e-9)
+    columns, rows, width, height = grid_of(die)
+    window_of.grid = (columns, rows, width, height, die.left, die.bottom)
     centres_x = []
     centres_y = []
     for index in layout.layer_indexes():
@@ -60,7 +66,13 @@ def main():
         figures = check["figures"]
         print("%-12s %8d %12d %10d %14d  %s" % (label, len(windows), len(new), figures["drc_violations"]["value"],
                                                figures["drc_stock_markers"]["value"], check["status"]))
-    print("%d distinct windows covered" % len(covered))
+    columns, rows, width, height, left, bottom = window_of.grid
+    missing = sorted(set((x, y) for x in range(columns) for y in range(rows)) - covered, key=lambda w: (w[1], w[0]))
+    print("%d distinct windows covered of %d (%d columns of %.3f um, %d rows of %.3f um)"
+          % (len(covered), columns * rows, columns, width, rows, height))
+    for x, y in missing:
+        print("not judged: column %d, row %d, x %.1f to %.1f um, y %.1f to %.1f um"
+              % (x, y, left + x * width, left + (x + 1) * width, bottom + y * height, bottom + (y + 1) * height))
 
 
 if __name__ == "__main__":
