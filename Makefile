@@ -420,6 +420,23 @@ eco2-test: eco2-sources
 eco2-bench: eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only design,bench --out $(ECO2_DIR)/signoff/bench
 
+# Release 2.1's hand-off views, written from the ECO's layout by the hand-off rules into a folder of their own and
+# checked against the ECO's routed timing
+ECO2_HANDOFF := $(ECO2_DIR)/handoff
+ECO2_HANDOFF_FLAGS := HANDOFF_LAYOUT=$(ECO2_LAYOUT) HANDOFF_DIR=$(ECO2_HANDOFF)
+
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_FLAGS)
+
+# The ECO moves no pin and changes no outline, supply strap or blockage, so its LEF must equal release 2.0's, each
+# written from its own layout. The LEF writer puts no date into the file, so every line must be equal.
+eco2-lef-compare:
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/pascoite_ntb.lef
+	$(MAKE) --no-print-directory $(ECO2_HANDOFF)/pascoite_ntb.lef $(ECO2_HANDOFF_FLAGS)
+	sha256sum $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
+	diff $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
+	@echo "LEF of release 2.1 equals release 2.0's"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
@@ -429,4 +446,4 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv
+  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-handoff eco2-lef-compare
