@@ -437,6 +437,13 @@ eco2-lef-compare:
 	diff $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
 	@echo "LEF of release 2.1 equals release 2.0's"
 
+# Each GDS layer of the ECO against release 2.0's, as a table in the Integration notes. It fails where a base
+# layer, the cells' own shapes, M8, M9 or V8 changed.
+eco2-masks: $(LAYOUT_DIR)/final.gds $(ECO2_LAYOUT)/final.gds
+	$(PYTHON_EXE) flow/mask_list.py --old $(LAYOUT_DIR)/final.gds --new $(ECO2_LAYOUT)/final.gds \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4 \
+	  --output doc/eco2_masks.rst
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
@@ -446,4 +453,4 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-handoff eco2-lef-compare
+  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-handoff eco2-lef-compare eco2-masks
