@@ -437,6 +437,22 @@ eco2-lef-compare:
 	diff $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
 	@echo "LEF of release 2.1 equals release 2.0's"
 
+# timing arcs of release 2.1's models against release 2.0's, each written from its own layout, listing those that
+# moved by more than 1 ps
+ECO2_ARC_PORTS ?= *
+eco2-arcs:
+	$(MAKE) --no-print-directory $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/pascoite_ntb_$(view).lib)
+	$(MAKE) --no-print-directory $(foreach view,$(HANDOFF_VIEWS),$(ECO2_HANDOFF)/pascoite_ntb_$(view).lib) \
+	  $(ECO2_HANDOFF_FLAGS)
+	for view in $(HANDOFF_VIEWS); do \
+	  python3 flow/handoff_arcs.py $(HANDOFF_DIR)/pascoite_ntb_$$view.lib $(ECO2_HANDOFF)/pascoite_ntb_$$view.lib \
+	    --ports '$(ECO2_ARC_PORTS)' || exit 1; \
+	done | tee $(ECO2_DIR)/arcs.txt
+
+# the scan shift through the chains that the ECO's stage wrote, three of them one flop longer
+eco2-scan-shift: $(ECO2_LAYOUT)/final.v
+	SCAN_REPORT=$(ECO2_LAYOUT)/scan_chains.txt SCAN_SHIFT_BUILD=$(ECO2_DIR)/scan_shift $(SCAN_SHIFT) $(ECO2_LAYOUT)/final.v
+
 # Each GDS layer of the ECO against release 2.0's, as a table in the Integration notes. It fails where a base
 # layer, the cells' own shapes, M8, M9 or V8 changed.
 eco2-masks: $(LAYOUT_DIR)/final.gds $(ECO2_LAYOUT)/final.gds
@@ -453,4 +469,5 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-handoff eco2-lef-compare eco2-masks
+  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-handoff eco2-lef-compare eco2-arcs \
+  eco2-scan-shift eco2-masks
