@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-pascoite_ntb is a flat ASAP7 block, one per mirror link, so the chip carries two instances. These notes give what chip integration needs beyond the Interface document, which defines the ports, registers and the effect of each reset. Release 2.0 is the 1.2 GHz grade of the block, built again from release 1.1's function with core_clk at 833 ps.
+pascoite_ntb is a flat ASAP7 block, one per mirror link, so the chip carries two instances. These notes give what chip integration needs beyond the Interface document, which defines the ports, registers and the effect of each reset. Release 2.0 is the 1.2 GHz grade of the block, built again from release 1.1's function with core_clk at 833 ps. Release 2.1 adds two functions to release 2.0 in metal and vias alone (see Release 2.1).
 
 Changes from release 1.1
 ------------------------
@@ -53,6 +53,165 @@ Changes from release 1.1
      - see Spare cells
 
 link_clk (1.0 GHz), apb_clk (100 MHz), the east and south budgets, scan shift at 100 MHz and every port and register are unchanged.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two functions added as ECO 2, a change in metal and vias alone on release 2.0's routed database that uses its spare cells (Specification, Release 2.1: ECO 2 in metal only). Every cell, its place and its flavour, the outline, the pins, the supply straps and the blockages are those of release 2.0, and release 2.1's LEF equals release 2.0's byte for byte. Ports, clocks, resets, port budgets and every other register are unchanged. ``make eco2-handoff`` writes release 2.1's views from the ECO's layout into build/eco2/handoff/ and checks them as release 2.0's were (runs/handoff-2.1.rst).
+
+Received messages are taken and dropped. A well-framed Msg or MsgD on the link receive port, recognized by Fmt and Type[4:3] of its first header DW (lk_rx_hdr[31:29] and lk_rx_hdr[28:27] with lk_rx_sop), is taken up to its eop and dropped with no effect. It sets no ERROR_STATUS bit, raises no apb_irq, counts in no counter and reaches no completion check. Up to release 2.0 every message that the partner's switch or controller forwarded to the transaction layer set MALFORMED and, with that bit enabled, raised apb_irq. A message with a framing error is still malformed. The rule is given in the Interface document (Link receive port, TLP formats).
+
+CTRL.JOIN_OFF (CTRL bit 3, 0 after a core reset) stops the joining of lines into one write. While it is 1 no write continues across a 64 B line boundary, so a descriptor of 256 B leaves as four writes of 64 B in place of one of 256 B. A new value applies to every line taken on cw after the APB write that sets it has completed. Flush reads, their order behind the writes and replay are unchanged, and a replay re-sends each write as it was stored. The bit is a bring-up control for isolating the partner's handling of joined writes. It costs about 20% of the link's write bandwidth, so it is left at 0 in operation. The rule and its cost are given in the Interface document (Splitting, Register map).
+
+Masks
+~~~~~
+
+Release 2.1 changes twelve masks: M2 to M7 and V1 to V6. Every base layer, M1, V7, M8, V8 and M9 keep release 2.0's geometry. The base layers are every layer below M1 and the cells' own layers. V0 is the contact from M1 down to the local interconnect (LIG and LISD) and is drawn inside the cells alone, so it counts as a base layer. The ECO routes on M2 to M7. Its routing ends with 19 more M1-to-M2 vias than release 2.0, and their M1 pads lie within the cells' M1 pins, so the GDS holds 19 more M1 shapes with no change of M1's geometry.
+
+The table is the XOR of each GDS layer of the two releases over the whole hierarchy, written by ``make eco2-masks``, which fails where a base layer, the placed cells' own shapes on any layer, a pin or label layer, M8, M9 or V8 differ.
+
+.. include:: eco2_masks.rst
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 20 of the 901 spare cells, in four groups. 881 spare cells are left, 103 of them flops, and 49 of the 53 groups are untouched. Every spare in the table below is freed from its group's tie nets. The cells left in these four groups stay tied, as do both tie cells of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Logic
+     - Cells used
+     - Cells left in the group
+   * - spare_g20
+     - 74.844, 39.150
+     - CTRL.JOIN_OFF register, its next value and its read-back into CTRL bit 3
+     - SDFHx1, OAI22x1, 2 NOR2x1, 2 INVx2
+     - 2 INVx2, 2 BUFx2, 2 NAND2x1, AOI22x1, XOR2x2, SDFHx1
+   * - spare_g32
+     - 25.596, 65.610
+     - the splitter's registered copy of JOIN_OFF, its gate on the link-busy flag and its term in the join decision
+     - SDFHx1, NAND2x1, OAI22x1, 2 INVx2
+     - 2 INVx2, 2 BUFx2, NAND2x1, 2 NOR2x1, AOI22x1, XOR2x2, SDFHx1
+   * - spare_g29
+     - 157.032, 47.250
+     - message decode of lk_rx_hdr[31], [29], [28] and [27] at lk_rx_sop, and the message flag register
+     - SDFHx1, 2 NAND2x1, 2 NOR2x1, AOI22x1, INVx2
+     - 3 INVx2, 2 BUFx2, OAI22x1, XOR2x2, SDFHx1
+   * - spare_g18
+     - 157.032, 28.890
+     - gate on the completion FIFO write
+     - OAI22x1, INVx2
+     - 3 INVx2, 2 BUFx2, 2 NAND2x1, 2 NOR2x1, AOI22x1, XOR2x2, 2 SDFHx1
+
+Scan chains
+~~~~~~~~~~~
+
+Each of the three new flops joins the chain of its clock beside the registers it sits by, so chains 1, 2 and 6 are one flop longer. Every SDFHx1 has QN alone and inverts, and the other cells on each chain invert an even number of times in all, so a chain of odd length returns scan_in inverted at scan_out and one of even length returns it as shifted in. The three chains that grew change from inverting to not inverting, and the chip's scan patterns must take the new lengths and polarities. The gate-level scan shift through all eight chains of release 2.1's netlist (``make eco2-scan-shift``) observed every length and polarity below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops, release 2.0
+     - Flops, release 2.1
+     - scan_out against scan_in, release 2.0
+     - scan_out against scan_in, release 2.1
+     - New flop (place from scan_in)
+   * - 1
+     - core_clk
+     - 2,101
+     - 2,102
+     - inverted
+     - not inverted
+     - spare_g32_flop0, the splitter's copy of JOIN_OFF (339)
+   * - 2
+     - core_clk
+     - 2,101
+     - 2,102
+     - inverted
+     - not inverted
+     - spare_g20_flop0, CTRL.JOIN_OFF (1,573)
+   * - 6
+     - link_clk
+     - 1,859
+     - 1,860
+     - inverted
+     - not inverted
+     - spare_g29_flop0, the message flag (626)
+
+Chains 0, 3 and 4 (2,101 flops, inverted), chain 5 (2,102 flops, not inverted) and chain 7 (88 flops on apb_clk, not inverted) are unchanged.
+
+Link port arcs
+~~~~~~~~~~~~~~
+
+Of the port arcs, only those of the link receive port move by more than 1 ps between release 2.0's functional models and release 2.1's (``make eco2-arcs``). The message decode loads the buffered inputs lk_rx_hdr[27], lk_rx_hdr[28], lk_rx_hdr[29], lk_rx_hdr[31] and lk_rx_sop and adds a path from each to the new flag register. lk_rx_hdr[30] (Fmt bit 1) is not decoded and keeps its arcs. The flag register hangs on the clock leaf of 12 registers of the received TLP's summary (u_link_rx.write_dw0, write_is_cpl and write_status), whose clock it makes 2.7 to 3.8 ps later at SS and 1.3 to 2.4 ps later at FF, with a slower edge, so the inputs that these registers take need less setup and more hold. The table gives each arc at zero input and clock slew, as a timer reads it at an ideal port, and the range of the move over the model's slew table. No arc of lk_tx, lk_up or the other lk_rx ports moves, and the shift models carry no arc at any lk\_ port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc to link_clk
+     - Corner
+     - Release 2.0 (ps)
+     - Release 2.1 (ps)
+     - Move over the table (ps)
+   * - lk_rx_hdr[27] setup
+     - SS / FF
+     - 20.0 / -11.9
+     - 72.9 / 10.3
+     - +52.7 to +86.2 / +21.8 to +44.0
+   * - lk_rx_hdr[27] hold
+     - SS / FF
+     - 77.4 / 61.5
+     - 42.5 / 46.3
+     - -37.3 to -7.3 / -17.4 to +4.0
+   * - lk_rx_hdr[28] setup
+     - SS / FF
+     - 98.1 / 23.8
+     - 109.7 / 31.8
+     - +11.3 to +40.3 / +7.8 to +18.3
+   * - lk_rx_hdr[28] hold
+     - SS / FF
+     - 52.7 / 46.2
+     - 46.5 / 45.4
+     - -11.3 to +74.7 / -2.2 to +35.7
+   * - lk_rx_hdr[29] setup
+     - SS / FF
+     - 100.5 / 25.1
+     - 112.3 / 32.9
+     - +11.6 to +42.0 / +7.6 to +18.7
+   * - lk_rx_hdr[29] hold
+     - SS / FF
+     - 52.2 / 45.8
+     - 41.3 / 43.0
+     - -13.1 to +71.7 / -2.8 to +33.5
+   * - lk_rx_hdr[31] setup
+     - SS / FF
+     - 101.5 / 25.5
+     - 110.5 / 31.6
+     - +8.8 to +19.6 / +5.9 to +8.8
+   * - lk_rx_hdr[31] hold
+     - SS / FF
+     - 51.9 / 45.7
+     - 64.2 / 54.5
+     - +12.2 to +89.7 / +8.6 to +43.5
+   * - lk_rx_sop setup
+     - SS / FF
+     - 46.4 / 15.8
+     - 69.1 / 25.8
+     - +15.7 to +22.8 / +8.1 to +9.9
+   * - lk_rx_sop hold
+     - SS / FF
+     - 83.4 / 62.0
+     - 72.8 / 56.4
+     - -12.1 to +6.6 / -6.2 to +7.4
+
+The 14 inputs that the registers of that leaf take, lk_rx_data[1], [15], [17], [20], [21], [23], [24], [28] and [31] and lk_rx_hdr[24], [25], [26], [46] and [47], need 4.4 to 6.5 ps less setup and 4.3 to 6.1 ps more hold at SS, and 1.9 to 3.1 ps less setup and 2.5 to 4.5 ps more hold at FF, over the whole table.
+
+The late insertion delay of link_clk also moves, by 0.01 ps at zero clock slew and by up to 2.5 ps at SS at the slowest clock slew of the table, in the functional and the shift models. The block still meets the link port's budgets. Timed with the hand-off SDC, link_clk keeps 109.3 ps of setup slack at SS and 7.3 ps of hold slack at FF (109.0 and 8.3 ps in release 2.0), the latter on the input path into u_link_rx.write_status[2], one of the registers of that leaf.
 
 Clocks
 ------
@@ -370,7 +529,7 @@ Chains stay within one clock domain and invert (SDFH flops with QN only). The fl
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/ from the routed layout in build/layout/ and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=folder`` takes them from another routed layout of this flow, which is only read and must hold final.odb, final.def, final.v, final.gds, final_slow.spef, final_fast.spef and final_arrivals.tsv. The views are written again whenever one of those files changes. The views of record are those of the release layout, written in the release build of commit d263959, and their check is in runs/handoff-2.0.rst.
+``make handoff`` writes the views into build/handoff/ from the routed layout in build/layout/ and checks them against the block's own timing. ``make handoff HANDOFF_LAYOUT=folder`` takes them from another routed layout of this flow, which is only read and must hold final.odb, final.def, final.v, final.gds, final_slow.spef, final_fast.spef and final_arrivals.tsv. The views are written again whenever one of those files changes. The views of record are those of the release layout, written in the release build of commit d263959, and their check is in runs/handoff-2.0.rst. ``make eco2-handoff`` writes release 2.1's views in the same way from the ECO's layout in build/eco2/layout/ into build/eco2/handoff/.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +566,7 @@ The LEF gives no ANTENNAGATEAREA or ANTENNADIFFAREA. The kit has no antenna rule
 Releases
 --------
 
-Releases 1.0 and 1.1 are built from commit 9099cee. Release 1.0 is the layout that ``make`` builds there from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database, an all-layer change, since that layout has no spare cells. For the chip only registers and the header bits of TLPs change between them, and release 1.1's LEF equals release 1.0's. Release 2.0 takes release 1.1's function into new RTL and a new layout, with the changes listed at the top.
+Releases 1.0 and 1.1 are built from commit 9099cee. Release 1.0 is the layout that ``make`` builds there from the frozen RTL. Release 1.1 adds CTRL.NO_SNOOP, CTRL.TC and STATUS.TC_IN_USE (Interface document, Traffic class and No Snoop) as ECO 1 on release 1.0's routed database, an all-layer change, since that layout has no spare cells. For the chip only registers and the header bits of TLPs change between them, and release 1.1's LEF equals release 1.0's. Release 2.0 takes release 1.1's function into new RTL and a new layout, with the changes listed at the top. Release 2.1 is ECO 2 on release 2.0's routed database, in metal and vias alone (see Release 2.1), and its LEF equals release 2.0's.
 
 Spare cells
 -----------
