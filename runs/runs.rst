@@ -216,3 +216,13 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 57,989
      - 9,562
+   * - :doc:`handoff-2.1` (ECO 2 on release 2.0's routed database, release 2.1's hand-off views, LEF comparison, mask list, arcs and scan shift)
+     - 538d2f3
+     - ECO in metal, hand-off
+     - +58.0 / +104.0
+     - 0
+     - +9.5
+     - none reported (incremental route)
+     - 0
+     - 57,989
+     - 9,562
