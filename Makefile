@@ -522,6 +522,42 @@ eco2-side-drain-address: $(ECO2_DESIGN)
 eco2-own-checks: eco2-check-clocks eco2-check-cells eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state \
   eco2-random-start eco2-reset-pairs eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address
 
+# Release 2.1's hand-off views, written from the ECO's layout by the hand-off rules into a folder of their own and
+# checked against the ECO's routed timing
+ECO2_HANDOFF := $(ECO2_DIR)/handoff
+ECO2_HANDOFF_FLAGS := HANDOFF_LAYOUT=$(ECO2_LAYOUT) HANDOFF_DIR=$(ECO2_HANDOFF)
+
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_FLAGS)
+
+# The ECO moves no pin and changes no outline, supply strap or blockage, so its LEF must equal release 2.0's, each
+# written from its own layout. The LEF writer puts no date into the file, so every line must be equal.
+eco2-lef-compare:
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/pascoite_ntb.lef
+	$(MAKE) --no-print-directory $(ECO2_HANDOFF)/pascoite_ntb.lef $(ECO2_HANDOFF_FLAGS)
+	sha256sum $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
+	diff $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
+	@echo "LEF of release 2.1 equals release 2.0's"
+
+# timing arcs of release 2.1's models against release 2.0's, each written from its own layout, listing those that
+# moved by more than 1 ps
+ECO2_ARC_PORTS ?= *
+eco2-arcs:
+	$(MAKE) --no-print-directory $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/pascoite_ntb_$(view).lib)
+	$(MAKE) --no-print-directory $(foreach view,$(HANDOFF_VIEWS),$(ECO2_HANDOFF)/pascoite_ntb_$(view).lib) \
+	  $(ECO2_HANDOFF_FLAGS)
+	for view in $(HANDOFF_VIEWS); do \
+	  python3 flow/handoff_arcs.py $(HANDOFF_DIR)/pascoite_ntb_$$view.lib $(ECO2_HANDOFF)/pascoite_ntb_$$view.lib \
+	    --ports '$(ECO2_ARC_PORTS)' || exit 1; \
+	done | tee $(ECO2_DIR)/arcs.txt
+
+# Each GDS layer of the ECO against release 2.0's, as a table in the Integration notes. It fails where a base
+# layer, the cells' own shapes, M8, M9 or V8 changed.
+eco2-masks: $(LAYOUT_DIR)/final.gds $(ECO2_LAYOUT)/final.gds
+	$(PYTHON_EXE) flow/mask_list.py --old $(LAYOUT_DIR)/final.gds --new $(ECO2_LAYOUT)/final.gds \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4 \
+	  --output doc/eco2_masks.rst
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
 
@@ -533,4 +569,5 @@ FORCE:
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
   eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-signoff-run eco2-drc-seeds eco2-check-clocks eco2-check-cells \
   eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state eco2-random-start eco2-reset-pairs \
-  eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks
+  eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks \
+  eco2-handoff eco2-lef-compare eco2-arcs eco2-masks
