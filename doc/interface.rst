@@ -99,7 +99,7 @@ Descriptor done port (west, core_clk)
    * - dd_status
      - 4
      - out
-     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: some of its writes were sent again after a link drop or a flush time-out.
+     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: a link drop or a flush time-out came while it was open, so some of its writes may have been sent again. A descriptor is open from the cycle in which its first beat is taken, and a beat can still be taken after lk_up falls until cw_ready falls, at most five core_clk cycles later.
    * - dd_info
      - 60
      - out
@@ -244,7 +244,9 @@ A line with every DW partial and in its own write, such as cw_be = 0x66666666 on
 
 From release 2.1, CTRL.JOIN_OFF = 1 stops the joining of lines. While it applies, a write never continues across a line boundary, so every write holds data of one 64 B line at most. The two beats of one line are still sent as one write where their enables allow, and the byte-enable, 256 B and 4 KB cuts stay as above. Flush reads, their order behind the writes, and replay are unchanged. A replay re-sends each write as it was stored, so a write joined before JOIN_OFF took effect is re-sent joined.
 
-A new JOIN_OFF value applies to every line taken on cw after the APB write that sets it has completed (apb_pready). Lines taken earlier may still be joined as before, and a write that is open when the value takes effect is closed at the end of its line. JOIN_OFF is a bring-up control, for isolating the partner's handling of joined writes. It costs link bandwidth, because each 64 B line then carries its own TLP header and framing. A descriptor of 256 B in one 256 B block leaves as four writes of 64 B in place of one of 256 B. The beats at lk_tx stay the same (8 payload beats, each header beside its first beat), but on a PCIe link with 4 B framing, a 16 B header and a 4 B LCRC per TLP, the descriptor takes 352 B of link bytes in place of 280 B, so the payload share falls from 91.4% to 72.7%, a loss of about 20% of write bandwidth. A core reset returns JOIN_OFF to 0.
+A new JOIN_OFF value applies to every line taken on cw after the APB write that sets it has completed (apb_pready). Lines taken earlier may still be joined as before, and a write that is open when the value takes effect is closed at the end of its line. The value is applied where writes are built, not where lines are taken, so a clear also reaches lines that were taken while JOIN_OFF was 1 and are still in the write path. Under back-pressure a line can wait there for hundreds of cycles. A line taken after a write that sets JOIN_OFF has completed is therefore sent in writes of its own line, unless a write that clears JOIN_OFF (or a core reset) began before its write was presented on lk_tx.
+
+JOIN_OFF is a bring-up control, for isolating the partner's handling of joined writes. It costs link bandwidth, because each 64 B line then carries its own TLP header and framing. A descriptor of 256 B in one 256 B block leaves as four writes of 64 B in place of one of 256 B, still 8 payload beats at lk_tx. With a partner that takes every beat, the bench measured payload in 80.0% of link cycles for such descriptors with JOIN_OFF 1, against 88.9% with JOIN_OFF 0 (test=traffic). On a PCIe link with 4 B framing, a 16 B header and a 4 B LCRC per TLP, the descriptor also takes 352 B of link bytes in place of 280 B, so the payload share of the link falls from 91.4% to 72.7%, a loss of about 20% of write bandwidth. A core reset returns JOIN_OFF to 0.
 
 Address translation
 -------------------
@@ -431,7 +433,9 @@ Where requests meet
    * - A CTRL write and the build of a header in the same core_clk cycle
      - The header takes the old NO_SNOOP. A header built in the next cycle takes the new one.
    * - A CTRL.JOIN_OFF write and lines of an open write (release 2.1)
-     - The rule is judged by the cycle in which each line was taken on cw. Every line taken after the APB write completed is sent in a write of one line at most. Lines taken before may be joined or not, and an open write closes at the end of its line once the new value applies.
+     - The rule is judged by the cycle in which each line was taken on cw. Every line taken after the APB write that sets JOIN_OFF completed is sent in a write of one line at most, until a write that clears it begins. Lines taken before may be joined or not, and an open write closes at the end of its line once the new value applies.
+   * - A CTRL write that clears JOIN_OFF while lines taken with JOIN_OFF 1 wait in the write path (release 2.1)
+     - Joining resumes for every write presented on lk_tx after the clearing write began, and such a write may join lines that were taken while JOIN_OFF was 1.
    * - CTRL.JOIN_OFF set while joined writes are held in the store, followed by a link drop (release 2.1)
      - The replay re-sends every stored write unchanged, joined writes included. Lines taken after the APB write are stored unjoined, so their replay is unjoined too.
    * - A message received in the first cycle after a link reset ends, or while a link drop replays (release 2.1)
