@@ -257,7 +257,7 @@ index 37a92c7..6c99fca 100644
          entries_since_flush += 1 + e.beats;
          if (entries_since_flush > max_entries_between_flushes)
 diff --git a/tb/pascoite_ntb_tb.sv b/tb/pascoite_ntb_tb.sv
-index 985f636..b3c2669 100644
+index 985f636..4b064b0 100644
 --- a/tb/pascoite_ntb_tb.sv
 +++ b/tb/pascoite_ntb_tb.sv
 @@ -120,9 +120,10 @@ module pascoite_ntb_tb;
@@ -368,8 +368,8 @@ index 985f636..b3c2669 100644
      queue_completion(make_completion(read, due));
 +    if (message_percent > 0 && chance(RNG_MESSAGE, message_percent))
 +      queue_completion(make_message(due));
-+  endfunction
-+
+   endfunction
+ 
 +  // Messages (release 2.1): Msg or MsgD, Type 10rrr, of one beat or several, with every other header bit drawn.
 +  // Half of them carry REQUESTER_ID and the last flush tag in DW2, as its completion would.
 +  function automatic logic [127:0] message_header(bit with_data);
@@ -407,8 +407,8 @@ index 985f636..b3c2669 100644
 +    c.stale = 0;
 +    c.meant = RX_MESSAGE;
 +    return c;
-   endfunction
- 
++  endfunction
++
 +  task automatic queue_messages(int count);
 +    for (int i = 0; i < count; i++)
 +      queue_completion(make_message($realtime));
@@ -773,7 +773,7 @@ index 985f636..b3c2669 100644
      tc_change_procedure();
      for (int i = 0; i < 4; i++)
        queue_writes_desc(1);
-@@ -2729,13 +2914,383 @@ module pascoite_ntb_tb;
+@@ -2729,13 +2914,390 @@ module pascoite_ntb_tb;
      tc_in_use_idle("STATUS after mixed traffic");
      if (model.tc_changes == 0)
        model.fail("bench: no TLP took a new traffic class");
@@ -849,13 +849,15 @@ index 985f636..b3c2669 100644
 +      model.fail($sformatf("%s: lk_rx still holds a TLP after 2 us", what));
 +  endtask
 +
-+  // messages of one to four beats in an idle block leave every counter and status register as it was
++  // messages of one to four beats in an idle block leave every counter and status register as it was, with
++  // MALFORMED cleared before them
 +  task automatic messages_leave_no_trace(int count);
 +    logic [31:0] earlier [SNAPSHOT_REGISTERS];
 +    logic [31:0] later [SNAPSHOT_REGISTERS];
 +    int taken;
 +    wait_idle(40.0, "before messages in an idle block");
 +    wait_reads_answered(2.0, "before messages in an idle block");
++    clear_malformed("MALFORMED cleared before messages in an idle block");
 +    read_snapshot(earlier);
 +    taken = messages_taken;
 +    for (int i = 0; i < count; i++)
@@ -935,6 +937,7 @@ index 985f636..b3c2669 100644
 +    logic [31:0] earlier [SNAPSHOT_REGISTERS];
 +    logic [31:0] later [SNAPSHOT_REGISTERS];
 +    completion_t c;
++    string framing;
 +    wait_idle(40.0, "before single received TLPs");
 +    wait_reads_answered(2.0, "before single received TLPs");
 +    clear_malformed("MALFORMED cleared before single received TLPs");
@@ -945,9 +948,13 @@ index 985f636..b3c2669 100644
 +      if (i == RECEIVED_CASES)
 +        queue_completion(make_message($realtime));
 +      wait_received("single received TLPs");
++      framing = "";
++      if (c.no_sop)
++        framing = ", no sop";
++      else if (c.sop_at > 0)
++        framing = ", sop inside";
 +      malformed_check($sformatf("received TLP %0d (%s, Fmt %b Type %b, %0d beats%s)", i, c.meant.name(),
-+                                c.hdr[31:29], c.hdr[28:24], c.beats,
-+                                c.no_sop ? ", no sop" : c.sop_at > 0 ? ", sop inside" : ""));
++                                c.hdr[31:29], c.hdr[28:24], c.beats, framing));
 +      if (model.malformed_expected())
 +        clear_malformed($sformatf("MALFORMED cleared after received TLP %0d", i));
 +    end
