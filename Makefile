@@ -384,7 +384,8 @@ $(ECO2_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO2_PAT
 ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
 ECO2_LAYOUT := $(ECO2_DIR)/layout
 ECO2_SYNTH := $(ECO2_DIR)/synth
-ECO2_ENV := $(LAYOUT_ENV) ECO_DIR=$(ECO2_LAYOUT)
+# The stage reads release 2.0's layout and writes every file, the SRAMs' fast views too, into its own folder.
+ECO2_ENV := $(LAYOUT_ENV) LAYOUT_DIR=$(ECO2_LAYOUT) RELEASE_LAYOUT_DIR=$(LAYOUT_DIR) ECO_DIR=$(ECO2_LAYOUT)
 ECO2_INPUTS := $(LAYOUT_DIR)/final.odb $(TIMING_INPUTS) flow/eco2.tcl flow/eco2_spares.tcl
 
 # the patched RTL, synthesized only as the reference of the equivalence check
@@ -395,7 +396,7 @@ $(ECO2_SYNTH)/pascoite_ntb.v: $(ECO2_SRC)/design.json
 	RTL_FILES="$(ECO2_RTL)" $(SYNTHESIS) $@ 2>&1 | tee $(ECO2_SYNTH)/synth.log
 
 # the metal-only change on release 2.0's final database
-eco2: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.png
+eco2: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.png $(ECO2_LAYOUT)/eco2.png
 
 $(ECO2_LAYOUT)/final.odb: $(DIGESTS)/ECO2.sha256
 	@mkdir -p $(ECO2_LAYOUT)
@@ -412,6 +413,11 @@ $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def flow/gds.py
 $(ECO2_LAYOUT)/final.png: $(ECO2_LAYOUT)/final.def flow/libraries.tcl flow/final_picture.tcl
 	$(LAYOUT_ENV) LAYOUT_DIR=$(ECO2_LAYOUT) $(PICTURE) flow/final_picture.tcl 2>&1 | tee $(ECO2_LAYOUT)/final_picture.log
 	convert $(ECO2_LAYOUT)/final.png -resize 640x -colors 32 $(ECO2_LAYOUT)/final_small.png
+
+# the routed layout with the spares that the change uses and the nets that it routed again
+$(ECO2_LAYOUT)/eco2.png: $(ECO2_LAYOUT)/final.def flow/libraries.tcl flow/eco2_picture.tcl
+	$(ECO2_ENV) $(PICTURE) flow/eco2_picture.tcl 2>&1 | tee $(ECO2_LAYOUT)/eco2_picture.log
+	convert $(ECO2_LAYOUT)/eco2.png -resize 640x -colors 32 $(ECO2_LAYOUT)/eco2_small.png
 
 eco2-equiv: $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/pascoite_ntb.v
 	RTL_FILES="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_DIR)/equiv $(EQUIVALENCE) $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/stages

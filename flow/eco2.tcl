@@ -1,9 +1,9 @@
 set flow_dir [file dirname [info script]]
-set layout_dir $::env(LAYOUT_DIR)
+set release_dir $::env(RELEASE_LAYOUT_DIR)
 set eco_dir $::env(ECO_DIR)
 source $flow_dir/libraries.tcl
 source $flow_dir/scenes.tcl
-read_db $layout_dir/final.odb
+read_db $release_dir/final.odb
 set ::clock_tree_built 1
 source $flow_dir/modes.tcl
 source $platform/setRC.tcl
@@ -313,7 +313,7 @@ foreach corner {slow fast} {
 read_spef $eco_dir/final_slow.spef
 write_timing_report $eco_dir/final_timing.rpt "ECO 2, extracted parasitics"
 write_clock_arrivals $eco_dir/final_arrivals.tsv
-set hold_list [open $layout_dir/route_hold_cells.txt]
+set hold_list [open $release_dir/route_hold_cells.txt]
 set hold_cells [split [string trim [read $hold_list]] "\n"]
 close $hold_list
 write_cell_report $eco_dir/final_cells.rpt $hold_cells

@@ -3,7 +3,7 @@
 proc check_spares_used {stage used} {
   global spare_group_cells
   set block [ord::get_db_block]
-  set listing [open $::env(LAYOUT_DIR)/spares.txt]
+  set listing [open $::env(RELEASE_LAYOUT_DIR)/spares.txt]
   set groups {}
   foreach line [split [read $listing] "\n"] {
     if {[regexp {^(spare_g\d+)\s} $line -> group]} {
@@ -12,7 +12,7 @@ proc check_spares_used {stage used} {
   }
   close $listing
   if {$groups eq ""} {
-    error "no spare groups listed in $::env(LAYOUT_DIR)/spares.txt"
+    error "no spare groups listed in $::env(RELEASE_LAYOUT_DIR)/spares.txt"
   }
 
   set faults {}
