@@ -123,8 +123,10 @@ HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HAN
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/pascoite_ntb,.gds .lef .v _ss.spef _ff.spef _schedule.rst) \
   $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/pascoite_ntb_$(view).sdc $(HANDOFF_DIR)/pascoite_ntb_$(view).lib)
 HANDOFF_STAMP := $(HANDOFF_DIR)/layout.txt
+HANDOFF_ICG_LIBERTY := $(addprefix $(HANDOFF_DIR)/liberty/,$(notdir \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib)))
 HANDOFF_TIMER_INPUTS := $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final_slow.spef \
-  $(HANDOFF_LAYOUT)/final_fast.spef flow/libraries.tcl flow/handoff_corner.tcl
+  $(HANDOFF_LAYOUT)/final_fast.spef flow/libraries.tcl flow/handoff_corner.tcl $(HANDOFF_ICG_LIBERTY)
 HANDOFF_SDC_INPUTS := $(HANDOFF_TIMER_INPUTS) constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl
 
 handoff: $(HANDOFF_FILES)
@@ -147,6 +149,11 @@ $(addprefix $(HANDOFF_DIR)/pascoite_ntb,.gds .v _ss.spef _ff.spef):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Every hand-off session reads the sequential cells from copies whose ICG cells pass a rising edge with SE held.
+$(HANDOFF_ICG_LIBERTY): $(HANDOFF_DIR)/liberty/%: $(PLATFORM_DIR)/lib/NLDM/% flow/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/icg_liberty.py --input $< --output $@
+
 $(HANDOFF_DIR)/pascoite_ntb.lef: $(HANDOFF_STAMP) $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) $(call HANDOFF_STAGE,handoff_lef) 2>&1 | tee $(HANDOFF_DIR)/lef.log
@@ -160,7 +167,7 @@ $(HANDOFF_DIR)/pascoite_ntb_%.sdc: $(HANDOFF_SDC_INPUTS)
 	  $(STA) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/$*_sdc.log
 
 $(HANDOFF_DIR)/pascoite_ntb_%.lib: $(HANDOFF_DIR)/pascoite_ntb_%.sdc $(HANDOFF_LAYOUT)/final.odb flow/handoff_corner.tcl \
-  flow/handoff_liberty.tcl
+  flow/handoff_liberty.tcl $(HANDOFF_ICG_LIBERTY)
 	$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(call HANDOFF_STAGE,handoff_liberty) 2>&1 | tee $(HANDOFF_DIR)/$*_liberty.log
 

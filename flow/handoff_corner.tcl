@@ -19,6 +19,20 @@ if {$corner eq "ss"} {
   error "unknown corner $corner"
 }
 
+# The ICG cells come from copies that pass a rising edge with SE held (flow/icg_liberty.py), because OpenSTA takes
+# the kit's conditional falling arc alone in shift mode and leaves every gated register without a launch or capture.
+set corner_liberty_files [lmap liberty $corner_liberty_files {
+  if {[string match asap7sc7p5t_SEQ_* [file tail $liberty]]} {
+    set copy [file join $::env(HANDOFF_DIR) liberty [file tail $liberty]]
+    if {![file exists $copy]} {
+      error "no ICG copy $copy"
+    }
+    set copy
+  } else {
+    set liberty
+  }
+}]
+
 proc read_corner_liberty {} {
   foreach liberty $::corner_liberty_files {
     read_liberty $liberty
