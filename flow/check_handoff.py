@@ -25,7 +25,8 @@ MODEL_TOLERANCE_PS = 1.0
 
 # arcs listed in the record, a few from each interface
 LISTED_PORTS = ["cw_valid", "cw_data[0]", "cw_ready", "dd_valid", "lk_rx_valid", "lk_tx_ready", "lk_tx_valid",
-                "lk_rx_ready", "apb_psel", "apb_prdata[0]", "scan_in[0]", "scan_out[0]", "scan_in[6]", "scan_out[7]"]
+                "lk_rx_ready", "apb_psel", "apb_prdata[0]", "scan_in[0]", "scan_out[0]", "scan_out[5]", "scan_in[6]",
+                "scan_out[6]", "scan_out[7]"]
 
 # ports that keep their arcs in the shift models
 TEST_PORT = re.compile(r"^(scan_(in|out)\[\d+\]|\w+_rst_n)$")
@@ -451,8 +452,10 @@ def check_timing(args, ports, buses):
 
         _, _, routed = read_timing(os.path.join(work, view + "_routed.tsv"))
         _, _, model = read_timing(os.path.join(work, view + "_model.tsv"))
-        pessimistic = [" ".join(key) + " (model only)" for key in sorted(set(model) - set(routed))]
+        # a port time with no routed counterpart was not compared, which is no pass
+        unmatched = [" ".join(key) + " (model only)" for key in sorted(set(model) - set(routed))]
         optimistic = [" ".join(key) + " (routed only)" for key in sorted(set(routed) - set(model))]
+        pessimistic = []
         for key in sorted(set(routed) & set(model)):
             clock, routed_value = routed[key]
             difference = model[key][1] - routed_value
@@ -464,10 +467,14 @@ def check_timing(args, ports, buses):
                 pessimistic.append(entry)
             else:
                 optimistic.append(entry)
-        report("liberty %s against routed" % view, not optimistic and bool(routed),
-               "%d port times within %.1f ps or on the safe side" % (len(set(routed) & set(model)),
-                                                                      MODEL_TOLERANCE_PS)
-               if not optimistic else "model optimistic at " + ", ".join(optimistic[:6]))
+        if optimistic:
+            detail = "model optimistic at " + ", ".join(optimistic[:6])
+        elif unmatched:
+            detail = "no routed time at " + ", ".join(unmatched[:6])
+        else:
+            detail = "%d port times within %.1f ps or on the safe side" % (len(set(routed) & set(model)),
+                                                                         MODEL_TOLERANCE_PS)
+        report("liberty %s against routed" % view, not optimistic and not unmatched and bool(routed), detail)
         if pessimistic:
             print("     note: model pessimistic at " + ", ".join(pessimistic))
 
