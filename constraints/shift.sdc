@@ -66,22 +66,14 @@ set_output_delay {*}$apb_outside -min 0 $south_outputs
 # scan chains, south
 # Each chain stays inside one clock domain, so its ports are timed against the clock that reaches its registers.
 # The tester gives a scan port a fifth of the shift period on either side.
-# An open clock gate passes no edge under case analysis in the timer, so the search climbs the tree to the first pin that carries a clock.
+# A register behind a clock gate carries its clock too, so each chain takes it from the register at its end.
 proc chain_clock {cells} {
     foreach cell $cells {
-        set pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-        for {set level 0} {$level < 32 && [llength $pins] > 0} {incr level} {
-            foreach pin $pins {
-                set clocks [get_property $pin clocks]
-                if {[llength $clocks] > 0} {
-                    return [get_name [lindex $clocks 0]]
-                }
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] > 0} {
+                return [get_name [lindex $clocks 0]]
             }
-            set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
-            if {[llength $driver] == 0} {
-                break
-            }
-            set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
         }
     }
     return ""
