@@ -25,6 +25,8 @@ The first pass's layout (commit 62fc0f4, without spares) had its views written a
          note: model pessimistic at scan_in[6] hold (model only), scan_in[6] setup (model only), scan_out[5] clock_to_output_max (model only), scan_out[5] clock_to_output_min (model only), scan_out[6] clock_to_output_max (model only), scan_out[6] clock_to_output_min (model only)
     all checks passed
 
+The last note hid a fault of the check's own timer, which left those six port times uncompared. The check now fails such a port time, and the hand-off timer times all three ports (Gated registers in shift mode, below).
+
 .. list-table::
    :header-rows: 1
 
@@ -167,7 +169,139 @@ On the first pass's views the comparison then failed at three scan outputs, with
 
 Each scan output passes an AND gate whose other input is scan_en, which is held at 1 in shift mode and reaches the gates with a slew of about 109 ps. The sign-off timer carries that slew through the gate although the input never switches (15.2 ps at the gate's output against 11.4 ps in the router's timer, which writes the model). The routed port times are now read with the arcs from every pin behind a held port cut, 14,666 pins in shift mode on the release layout. The cut applies to the port times alone. The hand-off SDC keeps the block's own constraints, so timing the block flat with it gives the sign-off timer's figure, up to 1.4 ps later at those outputs.
 
-scan_in[6] and scan_out[6] (the link_clk chain) and scan_out[5] have arcs in the model and no timed path in the routed design. The first flop of chain 6 and the last flops of chains 5 and 6 (u_outbound.g_header[7].entry_hdr[59] on chain 5) are clocked through clock gates whose SE is held at 1, and the sign-off timer passes no clock edge through such a gate. The check notes these ports as pessimistic.
+Gated registers in shift mode
+-----------------------------
+
+This record first said that scan_in[6], scan_out[5] and scan_out[6] have no timed path in the routed design, because the sign-off timer passes no clock edge through a clock gate whose SE is held. That was wrong. Sign-off times all three on the release layout in shift mode at SS: scan_out[5] from u_outbound.g_header[7].entry_hdr[59] through u_outbound.g_header[7].u_gate at 7,336 ps of slack, scan_out[6] at 7,388 ps and scan_in[6] at 7,475 ps. The router's timer, on final.odb with constraints/shift.sdc and propagated clocks at SS, times the same paths (7,318.7, 7,366.9 and 7,474.7 ps, against reference registers of its own) and gives a rising edge to every register clock pin but the 106 spare flops'. The paths were missing only in OpenSTA as the hand-off scripts ran it, with the kit's Liberty.
+
+The kit's ICG cells have three CLK to GCLK arcs: a falling arc under "(ENA) + (!ENA * SE)", a falling arc under "(!ENA * !SE)", and an arc without a condition, which alone holds the rising delay. With SE held at 1 the first condition is true, and OpenSTA then disables the arc without a condition, so only the falling edge passes. On the release layout in shift mode none of the 92 clock gates passes a rising edge, and 4,223 registers behind them (the outbound FIFO's header, data and side entries, the completion FIFO's entries and the link receiver's write registers) neither launch nor capture. Each of them still carries its clock, from the falling edge, so a count of unclocked pins finds only the 106 spares. In func mode, with SE at 0, every gate passes both edges. Sign-off times these registers from a copy of the kit's sequential Liberty that lacks the condition. The queries, in OpenSTA on the routed netlist and SPEF and in the router's timer on final.odb, each after ``read_sdc constraints/shift.sdc`` and ``set_propagated_clock [all_clocks]`` at SS::
+
+    report_checks -to [get_ports {scan_out[5]}] -path_delay max -format full_clock_expanded
+    report_checks -to [get_ports {scan_out[6]}] -path_delay max -format full_clock_expanded
+    report_checks -from [get_ports {scan_in[6]}] -path_delay max -format full_clock_expanded
+    get_property $pin arrival_max_rise           ;# for each pin of [all_registers -clock_pins] and each GCLK
+    report_disabled_edges
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode, SS
+     - OpenSTA, kit Liberty
+     - OpenSTA, ICG copies
+     - Router's timer, kit Liberty
+   * - paths to scan_out[5], scan_out[6], from scan_in[6]
+     - No paths found
+     - 7,342.3, 7,386.7, 7,474.7 ps
+     - 7,318.7, 7,366.9, 7,474.7 ps
+   * - u_outbound.g_header[7].u_gate GCLK, rise / fall (ps)
+     - none / 5,166.69
+     - 166.01 / 5,166.69
+     - 165.97 / 5,166.62
+   * - clock gates without a rising edge
+     - 92 of 92
+     - 0
+     - 0
+   * - register clock pins without a clock
+     - 106 of 14,719
+     - 106
+     - 106
+   * - register clock pins without a rising edge
+     - 4,329
+     - 106
+     - 106
+
+report_disabled_edges lists the arc without a condition of every such gate, such as ``u_outbound.g_header[7].u_gate.u_cell CLK GCLK constant SE=1``. The cut of the arcs behind held ports in flow/handoff_timing.tcl played no part. The session with the block's own constraints, which makes no cut, lacked the same endpoints, and with the copies the 32 shift port times at SS are the same to 0.001 ps whether the cut takes in the clock gates' SE pins or leaves them out. Without any cut four scan outputs are up to 1.08 ps later and the three ports move by 0.013 ps at most. The cut is kept as it was.
+
+Every hand-off session now reads the kit's sequential Liberty from copies in build/handoff/liberty/, which flow/icg_liberty.py writes with that one condition taken off each ICG cell's falling GCLK arc. The check now fails a model port time that has no routed counterpart, where it noted one as pessimistic. With the kit's own Liberty in place of the copies it failed the shift SS view (beside the SDC slack item, since that SDC had been written with the copies)::
+
+    FAIL liberty pascoite_ntb_shift_ss against routed: no routed time at scan_in[6] hold (model only), scan_in[6] setup (model only), scan_out[5] clock_to_output_max (model only), scan_out[5] clock_to_output_min (model only), scan_out[6] clock_to_output_max (model only), scan_out[6] clock_to_output_min (model only)
+
+``make handoff HANDOFF_LAYOUT=<release layout>`` at commit 02a36a1 wrote the ICG copies, the skew schedule, the four SDCs and the four models again, on a build that already held the LEF and the layout's copied files, and passed every item in 12 minutes::
+
+    PASS sdc pascoite_ntb_shift_ss slack: the slack of each of 61452 endpoints as with the constraints (core_clk setup 7342.34 ps)
+    PASS liberty pascoite_ntb_shift_ss against routed: 32 port times within 1.0 ps or on the safe side
+    PASS sdc pascoite_ntb_shift_ff slack: the slack of each of 61452 endpoints as with the constraints (core_clk setup 7529.94 ps)
+    PASS liberty pascoite_ntb_shift_ff against routed: 32 port times within 1.0 ps or on the safe side
+    all checks passed
+
+The three ports' arcs, from model_compare.tsv of that run (the models are byte-identical to the release's, and the release check had no routed time for any of these rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - Model (ps)
+     - Routed (ps)
+     - Difference (ps)
+   * - scan_in[6] setup to link_clk
+     - SS
+     - 78.96
+     - 78.94
+     - +0.02
+   * - scan_in[6] hold to link_clk
+     - SS
+     - 17.44
+     - 17.48
+     - -0.04
+   * - core_clk to scan_out[5], late
+     - SS
+     - 560.40
+     - 559.95
+     - +0.45
+   * - core_clk to scan_out[5], early
+     - SS
+     - 471.55
+     - 471.78
+     - -0.24
+   * - link_clk to scan_out[6], late
+     - SS
+     - 450.75
+     - 450.26
+     - +0.48
+   * - link_clk to scan_out[6], early
+     - SS
+     - 370.44
+     - 370.52
+     - -0.09
+   * - scan_in[6] setup to link_clk
+     - FF
+     - 13.59
+     - 13.55
+     - +0.04
+   * - scan_in[6] hold to link_clk
+     - FF
+     - 29.19
+     - 29.22
+     - -0.03
+   * - core_clk to scan_out[5], late
+     - FF
+     - 304.74
+     - 304.62
+     - +0.12
+   * - core_clk to scan_out[5], early
+     - FF
+     - 259.41
+     - 259.56
+     - -0.14
+   * - link_clk to scan_out[6], late
+     - FF
+     - 241.92
+     - 241.60
+     - +0.32
+   * - link_clk to scan_out[6], early
+     - FF
+     - 202.60
+     - 202.61
+     - -0.01
+
+Every difference lies within the check's 1.0 ps. The shift sessions now time 61,452 endpoints at each corner (44,342 before), and the worst shift setup at SS is scan_out[5] at 7,342.34 ps (scan_out[0] at 7,401.34 ps before).
+
+The LEF, the four Liberty models, the func SDCs and the skew schedule are byte-identical to the release's. The shift SDCs change, because the mean clock arrival that their port delays count from now takes in the gated registers. At SS the core_clk reference register is u_splitter.main_q[212] (189.20 ps early, 225.30 ps late) in place of u_ingress.port_q[296] (188.24, 223.96), and the link_clk one is u_outbound.g_buffer[1].slot_data[234] (137.23, 165.00) in place of u_link_tx.lk_tx_data[57] (140.22, 164.31), the same registers as in the func SDC. The port delays move by 3.91 ps at most (link_clk, -min, at FF), and the files keep their sizes.
+
+constraints/shift.sdc said the same of chain_clock, which climbed the clock tree from a chain's end register because an open clock gate was said to pass no edge. In the router's timer on place.odb and final.odb, and in OpenSTA on the routed netlist with the kit's Liberty, the end register of each of the 16 scan ports carries its clock on its own pin, so the climb was never taken. It was removed, and the shift SDC that the router's timer writes from final.odb and the hand-off SDC at SS are byte-identical before and after.
+
+The views of record in the release build keep the earlier shift SDCs until ``make handoff`` is run there again. Release 1.1's record (runs/handoff-views.rst) says that lk_rx_data[0] had no routed path in shift mode. It enters u_link_rx.write_dw0, one of the gated registers, so that too most likely came from this fault. Release 1.1's layout was not rebuilt to confirm it.
 
 Pins against release 1.1
 ------------------------
@@ -566,7 +700,6 @@ Not checked
 - The netlist copy holds the fill and tap instances, which have no Liberty, so the timer reads them as black boxes with a warning each.
 - Both SPEF files hold the same parasitics, because the kit has one set of extraction rules.
 - The models leave out the exceptions between clocks. lk_up, a level that is synchronized into the core_clk domain, has a setup arc to core_clk in the func models, which the chip must bound as constraints/ does (833 ps without clock latency, and no hold).
-- Model and routed timing were compared at 60 port times in func mode and 26 in shift mode at each corner, not at all 1,311 ports. The resets' arcs in the shift models were not compared.
-- scan_in[6], scan_out[5] and scan_out[6] have no routed time to compare in shift mode, so their model arcs are unchecked.
+- Model and routed timing were compared at 60 port times in func mode and 32 in shift mode at each corner, not at all 1,311 ports. The resets' arcs in the shift models were not compared.
 - The func models are pessimistic on the hold of lk_rx_valid by 4.52 ps at SS and 3.13 ps at FF, and on the setup of lk_tx_ready by 3.69 ps at SS and 2.23 ps at FF.
 - The SRAM timing in every view rests on their typical-only Liberty files and is an estimate.

@@ -216,3 +216,13 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 57,989
      - 9,562
+   * - :doc:`handoff-2.0` (release layout, gated registers timed in the hand-off SDC and check)
+     - 02a36a1
+     - hand-off
+     - +58.0 / +104.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 57,989
+     - 9,562
