@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. P1 to P4 come from the review of the spare cell plan of release 2.0, made from the requirements and the plan. E1 to E6 come from the review of ECO 2's plan (release 2.1), made from the requirements, the Specification and the plan before the patch, and E7 and E8 were found while the change was made. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. P1 to P4 come from the review of the spare cell plan of release 2.0, made from the requirements and the plan. E1 to E6 come from the review of ECO 2's plan (release 2.1), made from the requirements, the Specification and the plan before the patch, and E7 to E9 were found while the change was made. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - high
      - JOIN_OFF gated on write_at_end_q stores 0 after a line's first beat, so the second beat opens a write of its own and every line leaves as two 32 B writes. Gated on write_line_end_q it acts only through the idle close, which waits for a cycle with no beat offered and a quiet link side, so under load four lines still leave as one 256 B write.
      - JOIN_OFF makes the join decision act as if the link side had nothing queued. The registered link-busy flag takes link_busy and not JOIN_OFF, which a line's first beat does not read, so a write closes after its line's second beat.
-     - BENCH_E1
+     - test=traffic +seed=11 (JOIN_OFF set and cleared three times under load with a write open, and 256 B descriptors with JOIN_OFF 1 leaving as four writes each), test=mixed +seed=19 and +seed=20 (JOIN_OFF changed at random under load). Every write is judged by the cycles in which its lines were taken on cw, and both beats of a full line must stay in one write.
    * - E2
      - high
      - The release flow sets dont_touch on the spare gates and on their tie nets, and the database refuses to connect or disconnect a pin of either, so cutting the first spare's input from its tie net stops the change.
@@ -291,7 +291,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - low
      - The plan took the JOIN_OFF register's reset from core_rst_n, which in the flat database is the pin's net ahead of the synchronizer, and the crossings check lets the raw reset reach only the synchronizer chains.
      - JOIN_OFF takes its next value from the same hold and write terms as CTRL.NO_SNOOP, which carry the core domain's synchronized reset.
-     - The sign-off crossings check on the ECO layout. BENCH_E3
+     - The sign-off crossings check on the ECO layout. test=core_reset +seed=13: CTRL reads back 0 after every core reset, with JOIN_OFF set before it.
    * - E4
      - low
      - A spare flop taken for the message flag is a new link_clk sink. The frozen clock_tree item compares sinks, and the plan's except list named the JOIN_OFF flop only.
@@ -301,7 +301,7 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - low
      - A 256 B write joined with JOIN_OFF at 0 and replayed after a link drop while JOIN_OFF is 1 is re-sent as stored. A bench rule judged at the link port flags it, and the bench's pending list cannot carry the miss.
      - The bench judges the one-line rule by the cycle in which each line was taken on cw.
-     - BENCH_E5
+     - test=link_drop +seed=16: JOIN_OFF set during a drop and just before one, with joined writes in the store, which the replay sends as stored.
    * - E6
      - low
      - The message decode adds paths from lk_rx_hdr and lk_rx_sop through spare gates outside the east port column, so the link port's setup arcs grow, but the plan wrote no new Liberty.
@@ -311,12 +311,17 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - medium
      - With the link-busy gate alone, a write whose line ended before JOIN_OFF applied stays open while the splitter's output buffer is full, because the idle close needs room. A line taken on cw after the APB write completed that reaches the splitter before the buffer drains then continues that write, which holds two lines.
      - The join decision also refuses to continue a write that has ended its line while JOIN_OFF is set. The term acts on the registered write-at-end flag, ahead of the address compare that limits the join path.
-     - BENCH_E7
+     - test=traffic +seed=11: lines taken after the APB write while the open write waits behind a full output buffer. A copy of the RTL without the term fails there.
    * - E8
      - medium
      - In the layout, JOIN_OFF's register beside the register file is 60 um from the join decision. Its path through the spare gates into the continue decision missed setup at SS by 92.4 ps, and by 65.8 ps with a spare buffer after the register, because the SDFHx1's own clock-to-output and the wire came on top of a path that had 98 ps to spare.
      - The splitter registers JOIN_OFF in a spare flop of the group beside it, on the splitter's clock leaf and chain, and both splitter gates read that copy. The setting then applies one core_clk cycle later, well before the APB write completes.
      - The ECO stage's timing on extracted wires: setup +58.0 ps at SS, as release 2.0's. The sign-off slack check of the ECO configuration.
+   * - E9
+     - medium
+     - The change applies JOIN_OFF where writes are built. A clear of JOIN_OFF therefore also reaches lines taken while it was 1 that still wait in the write path, and under a stalled partner a line waited 444 core_clk cycles there. The bench, judging each line by the cycle in which it was taken, failed test=traffic +seed=11 and test=mixed +seed=20 on a write that joined such lines after the clear.
+     - None in the logic. Holding the value with each line would need a register in each stage from cw to the splitter (port register, skid buffer, beat pairing, window stages), which a metal-only change cannot give. The Interface document states the rule as the design applies it: a line taken after a write that sets JOIN_OFF has completed is sent in writes of its own line unless a write that clears JOIN_OFF began before its write was presented on lk_tx.
+     - test=traffic +seed=11: JOIN_OFF cleared while lines taken with it set wait behind a stalled partner, judged by the stated rule.
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 
