@@ -439,7 +439,8 @@ eco2-drc-seed-%: $(ECO2_LAYOUT)/final.gds
 
 eco2-drc-seeds: $(addprefix eco2-drc-seed-,$(ECO2_DRC_SEEDS))
 	$(PYTHON_EXE) flow/drc_windows.py main=$(ECO2_DIR)/signoff/pascoite_ntb_eco2 \
-	  $(foreach seed,$(ECO2_DRC_SEEDS),seed_$(seed)=$(ECO2_DIR)/signoff/drc_seed_$(seed)) | tee $(ECO2_DIR)/signoff/drc_windows.txt
+	  $(foreach seed,$(ECO2_DRC_SEEDS),seed_$(seed)=$(ECO2_DIR)/signoff/drc_seed_$(seed)) \
+	  --changed-def $(ECO2_LAYOUT)/final.def --changed-log $(ECO2_LAYOUT)/eco2.log | tee $(ECO2_DIR)/signoff/drc_windows.txt
 
 eco2-test: eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(ECO2_DIR)/signoff/test
