@@ -1,5 +1,5 @@
 diff --git a/tb/ntb_ref_model.sv b/tb/ntb_ref_model.sv
-index 37a92c7..6c99fca 100644
+index 37a92c7..c0d7a91 100644
 --- a/tb/ntb_ref_model.sv
 +++ b/tb/ntb_ref_model.sv
 @@ -36,6 +36,9 @@ package ntb_ref_model_pkg;
@@ -29,7 +29,7 @@ index 37a92c7..6c99fca 100644
    endclass
  
    // a flush read as the partner received it
-@@ -185,6 +191,31 @@ package ntb_ref_model_pkg;
+@@ -185,6 +191,34 @@ package ntb_ref_model_pkg;
      int reports;
      int reports_total;
  
@@ -37,14 +37,17 @@ index 37a92c7..6c99fca 100644
 +    realtime line_first_time [int];
 +    realtime line_second_time [int];
 +
-+    // CTRL.JOIN_OFF: lines sent while it applied, writes of one line that follow a joined write of the same
-+    // descriptor and 256 B block directly, their line taken after a CTRL write that set it began, joined first
-+    // sends, joined first sends of lines taken while it certainly did not apply, and joined writes sent again
-+    // while it applied
++    // CTRL.JOIN_OFF: lines sent while it applied and the first sends that held them, writes of one line that
++    // follow a joined write of the same descriptor and 256 B block directly, their line taken after a CTRL write
++    // that set it began, joined first sends, joined first sends of lines taken while it certainly did not apply,
++    // joined first sends of a line taken while it applied and presented after a write that cleared it began, and
++    // joined writes sent again while it applied
 +    int join_off_lines;
++    int join_off_writes;
 +    int join_off_closed;
 +    int joined_writes;
 +    int joined_unset;
++    int joined_after_clear;
 +    int join_off_resent;
 +    bit previous_joined;
 +
@@ -61,7 +64,7 @@ index 37a92c7..6c99fca 100644
      function void fail(string text);
        errors++;
        if (errors <= max_errors)
-@@ -229,6 +260,7 @@ package ntb_ref_model_pkg;
+@@ -229,6 +263,7 @@ package ntb_ref_model_pkg;
        line_half = 0;
        open_desc = -1;
        pending_cut = -1;
@@ -69,7 +72,7 @@ index 37a92c7..6c99fca 100644
        send_ptr = 0;
        next_new_item = 0;
        next_final_desc = 0;
-@@ -261,6 +293,8 @@ package ntb_ref_model_pkg;
+@@ -261,6 +296,8 @@ package ntb_ref_model_pkg;
        reset_value.value = 0;
        reset_value.begin_time = 0;
        reset_value.end_time = 0;
@@ -78,7 +81,7 @@ index 37a92c7..6c99fca 100644
        ctrl_versions.push_back(reset_value);
      endfunction
  
-@@ -307,6 +341,8 @@ package ntb_ref_model_pkg;
+@@ -307,6 +344,8 @@ package ntb_ref_model_pkg;
        reset_value.value = 0;
        reset_value.begin_time = t;
        reset_value.end_time = t + 5 * core_period;
@@ -87,7 +90,7 @@ index 37a92c7..6c99fca 100644
        ctrl_versions.push_back(reset_value);
        for (int d = next_report; d < descs.size(); d++)
          if (!descs[d].reported && !descs[d].dropped) begin
-@@ -328,6 +364,7 @@ package ntb_ref_model_pkg;
+@@ -328,6 +367,7 @@ package ntb_ref_model_pkg;
            fail("bench: eod on a first beat");
          line_half = 1;
          half_addr = addr;
@@ -95,7 +98,7 @@ index 37a92c7..6c99fca 100644
          translate(addr, half_miss, half_limit, half_paddr);
          if (open_desc < 0) begin
            d = new();
-@@ -351,6 +388,7 @@ package ntb_ref_model_pkg;
+@@ -351,6 +391,7 @@ package ntb_ref_model_pkg;
          end
          line_half = 0;
          lines_taken++;
@@ -103,67 +106,92 @@ index 37a92c7..6c99fca 100644
          d = descs[open_desc];
          d.lines++;
          d.miss |= half_miss;
-@@ -571,6 +609,131 @@ package ntb_ref_model_pkg;
+@@ -571,6 +612,155 @@ package ntb_ref_model_pkg;
        return 1;
      endfunction
  
-+    // JOIN_OFF over a line whose beats were taken at first and second: 1 where a CTRL write with JOIN_OFF 1 had
-+    // completed at the port before the first beat and no CTRL write or core reset with JOIN_OFF 0 began before the
-+    // second, 0 likewise for JOIN_OFF 0, and -1 where either value can apply
-+    function int join_off_state(realtime first, realtime second);
++    // CTRL.JOIN_OFF is applied where writes are built. For a line whose first beat was taken at first, in a write
++    // presented on lk_tx at presented, it is 1 where a CTRL write with JOIN_OFF 1 had completed at the port before
++    // the first beat and no CTRL write with JOIN_OFF 0 and no core reset began before the write was presented, 0
++    // likewise for JOIN_OFF 0, and -1 where either value can apply.
++    function int join_off_state(realtime first, realtime presented);
 +      int last;
 +      bit value;
-+      last = -1;
-+      for (int k = 0; k < ctrl_versions.size(); k++)
-+        if (ctrl_versions[k].port_end >= 0 && ctrl_versions[k].port_end < first)
-+          last = k;
++      last = join_off_taken(first);
 +      if (last < 0)
 +        return -1;
 +      value = ctrl_versions[last].value[3];
 +      for (int k = last + 1; k < ctrl_versions.size(); k++)
-+        if (ctrl_versions[k].port_begin <= second && ctrl_versions[k].value[3] != value)
++        if (ctrl_versions[k].port_begin < presented && ctrl_versions[k].value[3] != value)
 +          return -1;
 +      return value;
 +    endfunction
 +
-+    function int line_join_off(int line);
-+      return join_off_state(line_first_time[line], line_second_time.exists(line) ? line_second_time[line] : $realtime);
++    // the last CTRL write completed at the port before t, or -1
++    function int join_off_taken(realtime t);
++      int last;
++      last = -1;
++      for (int k = 0; k < ctrl_versions.size(); k++)
++        if (ctrl_versions[k].port_end >= 0 && ctrl_versions[k].port_end < t)
++          last = k;
++      return last;
++    endfunction
++
++    function int line_join_off(int line, realtime presented);
++      return join_off_state(line_first_time[line], presented);
 +    endfunction
 +
 +    // A first send that holds data of two or more lines is judged by the cycles in which its lines were taken on
-+    // cw. A line taken while JOIN_OFF applied must be in writes of its own line.
-+    function void check_join(ntb_entry e);
++    // cw and the cycle in which it was presented on lk_tx. A line taken after a CTRL write that set JOIN_OFF had
++    // completed must be in writes of its own line, unless a CTRL write that clears it, or a core reset, began
++    // before the write was presented.
++    function void check_join(ntb_entry e, realtime presented);
 +      int first_line;
 +      int last_line;
 +      int g;
++      int taken;
 +      bit all_unset;
++      bit bound;
++      bit after_clear;
 +      first_line = item_line[e.first_item];
 +      last_line = item_line[e.first_item + e.count - 1];
 +      e.joined = first_line != last_line;
 +      all_unset = 1;
++      bound = 0;
++      after_clear = 0;
 +      for (int line = first_line; line <= last_line; line++)
-+        case (line_join_off(line))
++        case (line_join_off(line, presented))
 +          1: begin
 +            join_off_lines++;
++            bound = 1;
 +            if (e.joined)
-+              fail($sformatf("MWr at %h of %0d DWs holds data of lines %0d to %0d, and line %0d was taken at %0.3f and %0.3f ns with CTRL.JOIN_OFF 1 (set by a CTRL write completed at %0.3f ns%s)",
-+                             {e.hdr[95:64], e.hdr[127:98], 2'b00}, e.count, first_line, last_line, line,
++              fail($sformatf("MWr at %h of %0d DWs presented at %0.3f ns holds data of lines %0d to %0d, and line %0d was taken at %0.3f and %0.3f ns with CTRL.JOIN_OFF 1 (set by a CTRL write completed at %0.3f ns, %s)",
++                             {e.hdr[95:64], e.hdr[127:98], 2'b00}, e.count, presented, first_line, last_line, line,
 +                             line_first_time[line], line_second_time.exists(line) ? line_second_time[line] : -1,
-+                             join_off_set_time(line_first_time[line]),
-+                             next_ctrl_text(line_second_time.exists(line) ? line_second_time[line] : $realtime)));
++                             join_off_set_time(line_first_time[line]), next_clear_text(line_first_time[line])));
 +            all_unset = 0;
 +          end
 +          0: ;
-+          default: all_unset = 0;
++          default: begin
++            all_unset = 0;
++            taken = join_off_taken(line_first_time[line]);
++            if (taken >= 0 && ctrl_versions[taken].value[3])
++              after_clear = 1;
++          end
 +        endcase
++      if (bound)
++        join_off_writes++;
 +      if (e.joined) begin
 +        joined_writes++;
 +        if (all_unset)
 +          joined_unset++;
++        if (after_clear)
++          joined_after_clear++;
 +      end
 +      g = e.first_item;
 +      if (!e.joined && previous_joined && g > 0 && item_line[g-1] != item_line[g] && item_desc[g-1] == item_desc[g]
-+          && item_paddr[g] == item_paddr[g-1] + 4 && item_paddr[g] % 256 != 0 && line_join_off(item_line[g]) != 0)
++          && item_paddr[g] == item_paddr[g-1] + 4 && item_paddr[g] % 256 != 0
++          && line_join_off(item_line[g], presented) != 0)
 +        join_off_closed++;
 +      previous_joined = e.joined;
 +    endfunction
@@ -178,13 +206,12 @@ index 37a92c7..6c99fca 100644
 +      return found;
 +    endfunction
 +
-+    // the CTRL write that began next after t
-+    function string next_ctrl_text(realtime t);
++    // the first CTRL write or core reset that cleared JOIN_OFF after t
++    function string next_clear_text(realtime t);
 +      foreach (ctrl_versions[k])
-+        if (ctrl_versions[k].port_begin > t)
-+          return $sformatf(", the next CTRL write, with JOIN_OFF %0d, began at %0.3f ns and completed at %0.3f ns",
-+                           ctrl_versions[k].value[3], ctrl_versions[k].port_begin, ctrl_versions[k].port_end);
-+      return "";
++        if (ctrl_versions[k].port_begin > t && !ctrl_versions[k].value[3])
++          return $sformatf("the next write clearing it began at %0.3f ns", ctrl_versions[k].port_begin);
++      return "and no write has cleared it since";
 +    endfunction
 +
 +    // a beat taken on lk_rx; returns the class of the TLP at its last beat
@@ -235,7 +262,7 @@ index 37a92c7..6c99fca 100644
      function void mark_sent(ntb_entry e);
        e.sends++;
        for (int g = e.first_item; g < e.first_item + e.count; g++) begin
-@@ -830,8 +993,11 @@ package ntb_ref_model_pkg;
+@@ -830,8 +1020,11 @@ package ntb_ref_model_pkg;
            fail($sformatf("lk_tx replay: TLP %h is not store entry %0d (%h), due next", hdr, send_ptr, e.hdr));
            return null;
          end
@@ -248,16 +275,16 @@ index 37a92c7..6c99fca 100644
          else begin
            if (e.sends > 0 && tag == e.tag)
              fail($sformatf("flush read re-issued with its old tag %h", tag));
-@@ -895,6 +1061,7 @@ package ntb_ref_model_pkg;
+@@ -895,6 +1088,7 @@ package ntb_ref_model_pkg;
          end
          cut_start = item_paddr[next_new_item];
          check_cut(next_new_item + e.count - 1);
-+        check_join(e);
++        check_join(e, offered - link_period);
          next_new_item += e.count;
          entries_since_flush += 1 + e.beats;
          if (entries_since_flush > max_entries_between_flushes)
 diff --git a/tb/pascoite_ntb_tb.sv b/tb/pascoite_ntb_tb.sv
-index 985f636..4b064b0 100644
+index 985f636..fcde088 100644
 --- a/tb/pascoite_ntb_tb.sv
 +++ b/tb/pascoite_ntb_tb.sv
 @@ -120,9 +120,10 @@ module pascoite_ntb_tb;
@@ -773,7 +800,7 @@ index 985f636..4b064b0 100644
      tc_change_procedure();
      for (int i = 0; i < 4; i++)
        queue_writes_desc(1);
-@@ -2729,13 +2914,390 @@ module pascoite_ntb_tb;
+@@ -2729,13 +2914,407 @@ module pascoite_ntb_tb;
      tc_in_use_idle("STATUS after mixed traffic");
      if (model.tc_changes == 0)
        model.fail("bench: no TLP took a new traffic class");
@@ -1049,11 +1076,17 @@ index 985f636..4b064b0 100644
 +    end
 +  endtask
 +
-+  // Lines taken with JOIN_OFF 1 wait in the write path behind a partner that takes nothing, while the CTRL write
-+  // that clears JOIN_OFF is made. The lines taken before that write began must still go in writes of one line.
++  // A descriptor larger than the store is given with JOIN_OFF 1 behind a partner that takes nothing, so that the
++  // store fills, and the partner then takes a quarter of the beats, so that writes go out and lines wait in the
++  // write path and on cw while the CTRL write that clears JOIN_OFF is made. Every write presented on lk_tx before
++  // that write began holds one line. Joining resumes after it: lines taken once it has completed are joined while
++  // the link side drains, and writes presented after it began may also join lines taken while JOIN_OFF was 1.
 +  task automatic join_off_cleared_behind_stall();
 +    int window;
 +    int offset;
++    int bound;
++    int joined;
++    int after_clear;
 +    rtt_min = 40.0;
 +    rtt_max = 60.0;
 +    tx_ready_bursty = 0;
@@ -1063,18 +1096,29 @@ index 985f636..4b064b0 100644
 +      ctrl_write(1);
 +      wait_room();
 +      tx_ready_percent = 0;
++      bound = model.join_off_writes;
++      joined = model.joined_unset;
++      after_clear = model.joined_after_clear;
 +      window = urange(RNG_FIELDS, 0, 7);
-+      offset = urange(RNG_FIELDS, 0, 14) * 4096;
-+      for (int i = 0; i < 48; i++)
-+        queue_line(local_address(window, offset + 64 * i), i == 47, BE_FULL, 0, 0, -1);
++      offset = urange(RNG_FIELDS, 0, 3) * 4096;
++      for (int i = 0; i < 192; i++)
++        queue_line(local_address(window, offset + 64 * i), i == 191, BE_FULL, 0, 0, -1);
 +      next_id++;
 +      descs_queued++;
++      wait_ns(300.0);
++      tx_ready_percent = 25;
 +      wait_ns(400.0);
 +      ctrl_join_off = 0;
 +      ctrl_write(1);
 +      wait_ns(60.0);
 +      tx_ready_percent = 100;
 +      wait_idle(20.0, "JOIN_OFF cleared behind a stalled partner");
++      $display("JOIN_OFF cleared behind a stalled partner: %0d writes of one line presented before the clear began, %0d joined writes of lines taken after it, %0d of lines taken with JOIN_OFF 1",
++               model.join_off_writes - bound, model.joined_unset - joined, model.joined_after_clear - after_clear);
++      if (model.join_off_writes == bound)
++        model.fail("bench: no write of a line taken with JOIN_OFF 1 was presented before the CTRL write that cleared it began");
++      if (model.joined_unset == joined)
++        model.fail("no write joined two lines taken after JOIN_OFF was cleared behind a stalled partner, with the link side draining");
 +    end
 +  endtask
 +
