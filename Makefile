@@ -434,6 +434,10 @@ eco2-test: eco2-sources
 eco2-bench: eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only design,bench --out $(ECO2_DIR)/signoff/bench
 
+# test=link_drop over LINK_DROP_SEEDS on the patched copies of the RTL and bench
+eco2-link-drop-seeds: eco2-sources
+	$(MAKE) --no-print-directory link-drop-seeds DESIGN=$(ECO2_SRC)/design.json LINK_DROP_DIR=$(ECO2_DIR)/link_drop_seeds
+
 # Release 2.0's own checks on ECO 2: the ECO's layout and netlist, and the patched copies of the RTL and bench
 ECO2_DESIGN := $(ECO2_SRC)/design.json
 ECO2_CHECKS := $(ECO2_DIR)/checks
@@ -567,7 +571,7 @@ FORCE:
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
   signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-synth eco2 eco2-equiv eco2-signoff-run eco2-drc-seeds eco2-check-clocks eco2-check-cells \
+  eco2-sources eco2-test eco2-bench eco2-link-drop-seeds eco2-synth eco2 eco2-equiv eco2-signoff-run eco2-drc-seeds eco2-check-clocks eco2-check-cells \
   eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state eco2-random-start eco2-reset-pairs \
   eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks \
   eco2-handoff eco2-lef-compare eco2-arcs eco2-masks
