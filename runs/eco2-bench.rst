@@ -120,7 +120,7 @@ Sign-off on commit 901b554
    * - mutants in control logic
      - 16 of 20 caught, survivors 94 (ntb_crossing_reset.sv:90), 96 (ntb_counter.sv:32), 99 (ntb_window.sv:122) and 109 (ntb_window.sv:143)
 
-The survivors are release 2.0's. Nine mutants fell in the three changed modules and every one was caught: ntb_splitter lines 157, 276, 288 and 421, ntb_regs lines 204, 228 (two) and 284, and ntb_link_rx line 62. None lies in the logic that the change added (the JOIN_OFF register and its copy, the continue term, the message decode and the gated completion FIFO write), which only the hand-made mutants reach.
+``make eco2-bench`` alone gave the same bench check (17 of 17 items passed, 792 s). The survivors are release 2.0's. Nine mutants fell in the three changed modules and every one was caught: ntb_splitter lines 157, 276, 288 and 421, ntb_regs lines 204, 228 (two) and 284, and ntb_link_rx line 62. None lies in the logic that the change added (the JOIN_OFF register and its copy, the continue term, the message decode and the gated completion FIFO write), which only the hand-made mutants reach.
 
 Release 2.0's RTL with this bench
 ---------------------------------
