@@ -99,7 +99,7 @@ Descriptor done port (west, core_clk)
    * - dd_status
      - 4
      - out
-     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: a link drop or a flush time-out came while it was open, so some of its writes may have been sent again. A descriptor is open from the cycle in which its first beat is taken, and a beat can still be taken after lk_up falls until cw_ready falls, at most five core_clk cycles later.
+     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: a link drop or a flush time-out came while it was open, so some of its writes may have been sent again. A descriptor is open from the cycle in which its first beat is taken, and a beat can still be taken after lk_up falls, link_rst_n is asserted or a flush times out until cw_ready falls, at most five core_clk cycles later.
    * - dd_info
      - 60
      - out
