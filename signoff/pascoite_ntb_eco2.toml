@@ -229,7 +229,8 @@ layers = ["M8", "M9", "V8"]
 except = ["spare_g20_flop0", "spare_g32_flop0", "spare_g29_flop0"]
 reason = "spare flops that the change clocks: spare_g20_flop0 is CTRL.JOIN_OFF on the core_clk leaf of CTRL's other bits, spare_g32_flop0 is the splitter's registered copy of it on the leaf of the splitter's write registers, and spare_g29_flop0 is the received-message flag on the leaf of the link receive summary clock gate"
 
-# a metal-only change adds, removes, moves and resizes no cell; the rerouted nets are counted
+# a metal-only change adds, removes, moves and resizes no cell; the count of rerouted nets is recorded under a name
+# of its own, since a formula may not take a figure's name
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -247,5 +248,5 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "eco_nets_rerouted"
 value = "nets_rerouted"
