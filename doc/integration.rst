@@ -61,7 +61,7 @@ Release 2.1 is release 2.0 with two functions added as ECO 2, a change in metal 
 
 Received messages are taken and dropped. A well-framed Msg or MsgD on the link receive port, recognized by Fmt and Type[4:3] of its first header DW (lk_rx_hdr[31:29] and lk_rx_hdr[28:27] with lk_rx_sop), is taken up to its eop and dropped with no effect. It sets no ERROR_STATUS bit, raises no apb_irq, counts in no counter and reaches no completion check. Up to release 2.0 every message that the partner's switch or controller forwarded to the transaction layer set MALFORMED and, with that bit enabled, raised apb_irq. A message with a framing error is still malformed. The rule is given in the Interface document (Link receive port, TLP formats).
 
-CTRL.JOIN_OFF (CTRL bit 3, 0 after a core reset) stops the joining of lines into one write. While it is 1 no write continues across a 64 B line boundary, so a descriptor of 256 B leaves as four writes of 64 B in place of one of 256 B. A new value applies to every line taken on cw after the APB write that sets it has completed. Flush reads, their order behind the writes and replay are unchanged, and a replay re-sends each write as it was stored. The bit is a bring-up control for isolating the partner's handling of joined writes. It costs about 20% of the link's write bandwidth, so it is left at 0 in operation. The rule and its cost are given in the Interface document (Splitting, Register map).
+CTRL.JOIN_OFF (CTRL bit 3, 0 after a core reset) stops the joining of lines into one write. While it is 1 no write continues across a 64 B line boundary, so a descriptor of 256 B leaves as four writes of 64 B in place of one of 256 B. A new value applies to every line taken on cw after the APB write that sets it has completed. The value is applied where writes are built, so a clear also reaches lines taken while it was 1 that still wait in the write path. Flush reads, their order behind the writes and replay are unchanged, and a replay re-sends each write as it was stored. The bit is a bring-up control for isolating the partner's handling of joined writes. It costs about 20% of the link's write bandwidth, so it is left at 0 in operation. The rule and its cost are given in the Interface document (Splitting, Register map).
 
 Masks
 ~~~~~
