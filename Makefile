@@ -525,17 +525,20 @@ eco2-counter-proof: $(ECO2_DESIGN)
 eco2-free-search-proof: $(ECO2_DESIGN)
 	python3 tests/cases/free_search/prove.py $(ECO2_CHECKS)/free_search $(ECO2_SRC)/rtl
 
+# Release 2.1's bench aims half of test=link_drop's drops, so seed 2 no longer meets the damaged copy's case. Of seeds 1
+# to 460, the damaged copy fails 282, 299, 322, 324, 421 and 447, and the patched RTL passes 282.
+ECO2_SIDE_DRAIN_RUN := +test=link_drop +seed=282
 ECO2_SIDE_DRAIN_DIR := $(ECO2_CHECKS)/side_drain_address
-ECO2_SIDE_DRAIN_ENV := DESIGN=$(ECO2_DESIGN) RANDOM_START_RUNS='$(SIDE_DRAIN_RUN)'
+ECO2_SIDE_DRAIN_ENV := DESIGN=$(ECO2_DESIGN) RANDOM_START_RUNS='$(ECO2_SIDE_DRAIN_RUN)'
 eco2-side-drain-address: $(ECO2_DESIGN)
 	rm -rf $(ECO2_SIDE_DRAIN_DIR)/rtl && mkdir -p $(ECO2_SIDE_DRAIN_DIR) && cp -r $(ECO2_SRC)/rtl $(ECO2_SIDE_DRAIN_DIR)/
 	patch -s -d $(ECO2_SIDE_DRAIN_DIR) -p1 < tests/cases/side_drain_address/side_drain_address.patch
 	$(ECO2_SIDE_DRAIN_ENV) RANDOM_START_BUILD=$(ECO2_SIDE_DRAIN_DIR)/rtl_run $(RANDOM_START) 1
 	if $(ECO2_SIDE_DRAIN_ENV) RANDOM_START_BUILD=$(ECO2_SIDE_DRAIN_DIR)/damaged_run \
 	  $(RANDOM_START) 1 $(ECO2_SIDE_DRAIN_DIR)/rtl > $(ECO2_SIDE_DRAIN_DIR)/damaged_run.txt; then \
-	  echo "side drain case FAILED: the damaged copy passed $(SIDE_DRAIN_RUN)"; exit 1; fi
+	  echo "side drain case FAILED: the damaged copy passed $(ECO2_SIDE_DRAIN_RUN)"; exit 1; fi
 	grep -m 2 'BENCH FAIL .*lk_tx' $(ECO2_SIDE_DRAIN_DIR)/damaged_run.txt
-	@echo "side drain case passed: the damaged copy fails $(SIDE_DRAIN_RUN) at the link port"
+	@echo "side drain case passed: the damaged copy fails $(ECO2_SIDE_DRAIN_RUN) at the link port"
 
 eco2-own-checks: eco2-check-clocks eco2-check-cells eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state \
   eco2-random-start eco2-reset-pairs eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address
