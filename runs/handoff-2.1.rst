@@ -140,3 +140,16 @@ Not run
 -------
 
 The ECO's sign-off (``signoff run`` on its own configuration), its equivalence check, DRC and LVS of its GDS, the static IR drop and the other own checks (four-state runs, random start, spare checks on the ECO's DEF) were not run for this record. The views were checked with the present flow/check_handoff.py and flow/handoff_liberty.tcl, whose cut of arcs behind held scan ports is being changed, so the check must be run again on the changed scripts. The README's table of targets does not list the eco2 targets yet.
+
+Views of record
+---------------
+
+The views of record were written again on the run of record's build (runs/eco2.rst): ``make handoff`` from release 2.0's layout and ``make eco2-handoff eco2-lef-compare eco2-masks eco2-arcs`` from the ECO's, at commit fa7a858, whose hand-off sessions read ICG views that pass a rising edge with SE held (runs/handoff-2.0.rst, Gated registers in shift mode). Every check passed on both releases, and the shift models are now compared at 32 port times at each corner instead of 26::
+
+    PASS liberty pascoite_ntb_shift_ss against routed: 32 port times within 1.0 ps or on the safe side
+    PASS liberty pascoite_ntb_shift_ff against routed: 32 port times within 1.0 ps or on the safe side
+    all checks passed
+    LEF of release 2.1 equals release 2.0's
+    mask list passed: every base layer, the cells' own shapes, M8, M9 and V8 unchanged
+
+The mask table that the build wrote equals doc/eco2_masks.rst as committed.

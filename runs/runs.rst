@@ -236,3 +236,43 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 57,989
      - 9,562
+   * - :doc:`eco2` (first script: JOIN_OFF straight from the register file to the join decision)
+     - not committed (before df1de42)
+     - ECO in metal, extracted
+     - -92.4 / +104.0
+     - -70,581
+     - +9.5
+     - none (incremental route)
+     - 0
+     - 57,989
+     - 9,562
+   * - :doc:`eco2` (a spare buffer after the JOIN_OFF register)
+     - not committed (before df1de42)
+     - ECO in metal, extracted
+     - -65.8 / +104.0
+     - -22,855
+     - +9.5
+     - none (incremental route)
+     - 0
+     - 57,989
+     - 9,562
+   * - :doc:`eco2` (the splitter's registered copy of JOIN_OFF; run of record)
+     - ea85557
+     - ECO in metal, sign-off
+     - +58.0 / +104.0
+     - 0
+     - +9.5
+     - none (incremental route)
+     - 0
+     - 57,989
+     - 9,562
+   * - :doc:`eco2-bench` (release 2.1's bench: JOIN_OFF where writes are built, test=link_drop mended)
+     - 901b554
+     - bench, mutants, coverage
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 48,172
+     - not placed

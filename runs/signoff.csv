@@ -44,3 +44,19 @@ pascoite_ntb_eco1,setup_slack_ns,0.027535
 pascoite_ntb_eco1,synth_cells,47104
 pascoite_ntb_eco1,timed_endpoints,58698
 pascoite_ntb_eco1,wire_length_um,470176
+pascoite_ntb_eco2,bench_link_throughput_pct,88.89
+pascoite_ntb_eco2,bench_write_latency_ns,12.993
+pascoite_ntb_eco2,cell_area_um2,9561.77
+pascoite_ntb_eco2,core_area_um2,30649
+pascoite_ntb_eco2,die_area_um2,31420.7
+pascoite_ntb_eco2,eco_nets_rerouted,50
+pascoite_ntb_eco2,excepted_endpoints,7428
+pascoite_ntb_eco2,exceptions,34
+pascoite_ntb_eco2,hold_slack_ns,0.007043
+pascoite_ntb_eco2,max_delays_ns,16.833
+pascoite_ntb_eco2,period_ns,0.833
+pascoite_ntb_eco2,power_mw,99.0149
+pascoite_ntb_eco2,setup_slack_ns,0.063333
+pascoite_ntb_eco2,synth_cells,48172
+pascoite_ntb_eco2,timed_endpoints,61554
+pascoite_ntb_eco2,wire_length_um,478066
