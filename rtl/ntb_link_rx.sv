@@ -18,7 +18,7 @@ module ntb_link_rx
   /* verilator lint_on UNUSEDSIGNAL */
 
   // completion FIFO write side
-  output logic write_valid,
+  output logic write_push,
   output logic write_is_cpl,
   output logic [15:0] write_requester,
   output logic [TAG_BITS-1:0] write_tag,
@@ -29,11 +29,14 @@ module ntb_link_rx
 );
 
   logic ready;
+  logic write_valid;
+  logic write_is_msg;
   logic accept;
   logic in_tlp;
   logic starts;
   logic framing_error;
   logic decoded_cpl;
+  logic decoded_msg;
   logic summary_clk;
 
   // header fields
@@ -43,6 +46,7 @@ module ntb_link_rx
   assign format = lk_rx_hdr[31:29];
   assign kind = lk_rx_hdr[28:24];
   assign decoded_cpl = kind == 5'b01010 && (format == 3'b000 || format == 3'b010);
+  assign decoded_msg = kind[4:3] == 2'b10 && (format == 3'b001 || format == 3'b011);
 
   // a beat outside a TLP opens one; without sop, or with sop inside a TLP, that TLP is malformed
   assign accept = lk_rx_valid && lk_rx_ready;
@@ -82,10 +86,14 @@ module ntb_link_rx
 
   always_ff @(posedge summary_clk) begin
     write_is_cpl <= decoded_cpl && !framing_error;
+    write_is_msg <= decoded_msg && !framing_error;
     write_requester <= lk_rx_hdr[95:80];
     write_tag <= {lk_rx_hdr[23], lk_rx_hdr[19], lk_rx_hdr[79:72]};
     write_status <= lk_rx_hdr[47:45];
     write_dw0 <= lk_rx_data[31:0];
   end
+
+  // a well-framed message leaves no entry
+  assign write_push = write_valid && !write_is_msg;
 
 endmodule

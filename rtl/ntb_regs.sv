@@ -48,6 +48,7 @@ module ntb_regs
   output logic [15:0] cfg_requester_id,
   output logic [15:0] cfg_cpl_timeout,
   output logic cfg_no_snoop,
+  output logic cfg_join_off,
   output logic [2:0] cfg_tc_in_use,
 
   // window table access
@@ -107,6 +108,7 @@ module ntb_regs
   logic ctrl_enable;
   logic ctrl_irq_enable;
   logic ctrl_no_snoop;
+  logic ctrl_join_off;
   logic [2:0] ctrl_traffic_class;
   logic [2:0] tc_in_use;
   logic [5:0] window_log2;
@@ -212,6 +214,7 @@ module ntb_regs
       ctrl_enable <= 1'b0;
       ctrl_irq_enable <= 1'b0;
       ctrl_no_snoop <= 1'b0;
+      ctrl_join_off <= 1'b0;
       ctrl_traffic_class <= 3'd0;
       window_log2 <= LOG2_MIN;
       flush_addr_low <= '0;
@@ -231,6 +234,7 @@ module ntb_regs
           ctrl_enable <= access_wdata[0];
           ctrl_irq_enable <= access_wdata[1];
           ctrl_no_snoop <= access_wdata[2];
+          ctrl_join_off <= access_wdata[3];
           ctrl_traffic_class <= access_wdata[6:4];
         end
         ADDR_WINDOW_SIZE: begin
@@ -322,7 +326,7 @@ module ntb_regs
     read_value = '0;
     case (access_address)
       ADDR_CTRL: begin
-        read_value = {25'd0, ctrl_traffic_class, 1'b0, ctrl_no_snoop, ctrl_irq_enable, ctrl_enable};
+        read_value = {25'd0, ctrl_traffic_class, ctrl_join_off, ctrl_no_snoop, ctrl_irq_enable, ctrl_enable};
       end
       ADDR_STATUS: begin
         read_value = {6'd0, st_store_count, 5'd0, st_epoch, 1'b0, tc_in_use, st_idle, st_quiet, st_replay, st_link_up};
@@ -397,6 +401,7 @@ module ntb_regs
   assign cfg_requester_id = requester_id;
   assign cfg_cpl_timeout = cpl_timeout == '0 ? 16'd1 : cpl_timeout;
   assign cfg_no_snoop = ctrl_no_snoop;
+  assign cfg_join_off = ctrl_join_off;
   assign cfg_tc_in_use = tc_in_use;
 
   // assertions

@@ -7,6 +7,7 @@ module ntb_splitter
 
   input  logic [15:0]             cfg_requester_id,
   input  logic                    cfg_no_snoop,
+  input  logic                    cfg_join_off,
   input  logic                    link_busy,
 
   input  logic                    tr_valid,
@@ -85,6 +86,7 @@ module ntb_splitter
   logic                    header_desc_end_q;
   logic                    header_finishes_q;
   logic                    link_busy_q;
+  logic                    join_off_q;
 
   // descriptor record
   logic                    desc_open_q;
@@ -156,15 +158,20 @@ module ntb_splitter
   assign unsent = dw_enabled & ~emitted_q;
   assign sendable = errored ? 8'h00 : unsent;
 
+  // With joining off, the splitter closes each write after its line's second beat, as with nothing queued. The
+  // setting is registered here first, since the register file lies far from the join decision.
   always_ff @(posedge clk) begin
-    link_busy_q <= link_busy;
+    join_off_q <= cfg_join_off;
+    link_busy_q <= link_busy && !join_off_q;
   end
 
   // join or close the open write
   // A beat continues the open write only if it is the next beat of the same 256 B block, belongs to the same
-  // descriptor, the write's last DW may be followed and DW 0 may end a write.
+  // descriptor, the write's last DW may be followed and DW 0 may end a write. With joining off, a write that ended
+  // its line stays shut even where its header could not yet leave, for example behind a full output buffer.
   assign continue_match = write_open_q
                         & write_at_end_q
+                        & !(join_off_q & write_line_end_q)
                         & (write_id_q == tr_id)
                         & (tr_addr[ADDR_BITS-1:8] == write_block_q)
                         & (tr_addr[7:5] == write_lane_q + 3'd1)

@@ -224,6 +224,7 @@ module pascoite_ntb
   logic [15:0] cfg_requester_id;
   logic [15:0] cfg_cpl_timeout;
   logic cfg_no_snoop;
+  logic cfg_join_off;
   logic [2:0] cfg_tc_in_use;
   logic store_empty;
   logic st_replay;
@@ -343,6 +344,7 @@ module pascoite_ntb
     .reset_seen(core_reset_seen),
     .cfg_requester_id(cfg_requester_id),
     .cfg_no_snoop(cfg_no_snoop),
+    .cfg_join_off(cfg_join_off),
     .link_busy(link_busy),
     .tr_valid(tr_valid),
     .tr_ready(tr_ready),
@@ -636,7 +638,7 @@ module pascoite_ntb
     .lk_rx_eop(lk_rx_eop),
     .lk_rx_hdr(lk_rx_hdr),
     .lk_rx_data(lk_rx_data),
-    .write_valid(cpl_write_valid),
+    .write_push(cpl_write_valid),
     .write_is_cpl(cpl_write_is_cpl),
     .write_requester(cpl_write_requester),
     .write_tag(cpl_write_tag),
@@ -711,6 +713,7 @@ module pascoite_ntb
     .cfg_requester_id(cfg_requester_id),
     .cfg_cpl_timeout(cfg_cpl_timeout),
     .cfg_no_snoop(cfg_no_snoop),
+    .cfg_join_off(cfg_join_off),
     .cfg_tc_in_use(cfg_tc_in_use),
     .tbl_req(tbl_req),
     .tbl_write(tbl_write),

@@ -36,6 +36,12 @@ package ntb_ref_model_pkg;
   localparam int STORE_ENTRIES = 512;
   localparam int FLUSH_INTERVAL = 128;
 
+  // core_clk cycles after lk_up falls in which a beat can still be taken on cw
+  localparam int DROP_TAKE_CYCLES = 5;
+
+  // what the block must make of a TLP received on lk_rx
+  typedef enum int {RX_NONE, RX_COMPLETION, RX_MESSAGE, RX_MALFORMED} rx_class_t;
+
   class ntb_desc;
     int number;
     int id;
@@ -75,6 +81,7 @@ package ntb_ref_model_pkg;
     longint position;
     int entries_before;
     realtime freed_time = -1;
+    bit joined;
   endclass
 
   // a value written to CTRL, in effect from some time between begin_time and end_time (-1 while in flight)
@@ -82,6 +89,8 @@ package ntb_ref_model_pkg;
     logic [31:0] value;
     realtime begin_time;
     realtime end_time = -1;
+    realtime port_begin = -1;
+    realtime port_end = -1;
   endclass
 
   // a flush read as the partner received it
@@ -156,6 +165,7 @@ package ntb_ref_model_pkg;
     realtime epoch_observed_time;
     realtime cause_times[$];
     int drop_start_edges = 8;
+    real drop_reach_gap = 0.165;
     int tag_owner [int];
     realtime recent_completions[$];
     int drop_causes;
@@ -184,6 +194,34 @@ package ntb_ref_model_pkg;
     int next_report;
     int reports;
     int reports_total;
+
+    // lines as taken on cw, by the times of their two beats
+    realtime line_first_time [int];
+    realtime line_second_time [int];
+
+    // CTRL.JOIN_OFF: lines sent while it applied and the first sends that held them, writes of one line that
+    // follow a joined write of the same descriptor and 256 B block directly, their line taken after a CTRL write
+    // that set it began, joined first sends, joined first sends of lines taken while it certainly did not apply,
+    // joined first sends of a line taken while it applied and presented after a write that cleared it began, and
+    // joined writes sent again while it applied
+    int join_off_lines;
+    int join_off_writes;
+    int join_off_closed;
+    int joined_writes;
+    int joined_unset;
+    int joined_after_clear;
+    int join_off_resent;
+    bit previous_joined;
+
+    // received TLPs as the block must judge them
+    bit rx_in_tlp;
+    bit rx_framing_error;
+    logic [127:0] rx_hdr;
+    int rx_completions;
+    int rx_messages;
+    int rx_malformed;
+    realtime rx_malformed_time = -1;
+    realtime malformed_clear_time = -1;
 
     function void fail(string text);
       errors++;
@@ -229,6 +267,7 @@ package ntb_ref_model_pkg;
       line_half = 0;
       open_desc = -1;
       pending_cut = -1;
+      previous_joined = 0;
       send_ptr = 0;
       next_new_item = 0;
       next_final_desc = 0;
@@ -261,6 +300,8 @@ package ntb_ref_model_pkg;
       reset_value.value = 0;
       reset_value.begin_time = 0;
       reset_value.end_time = 0;
+      reset_value.port_begin = 0;
+      reset_value.port_end = 0;
       ctrl_versions.push_back(reset_value);
     endfunction
 
@@ -268,10 +309,13 @@ package ntb_ref_model_pkg;
     // samples lk_up, the second synchronizer stage, the clear request, the stop of the FIFO's core side and the
     // flag itself. Three link_clk edges follow (two synchronizer stages and the edge at which the link side stops,
     // which can still start a TLP), so the last TLP of the old epoch starts at this link_clk edge at the latest.
+    // It starts that late only where the first link_clk edge after the core_clk edge before the fall follows that
+    // core_clk edge within drop_reach_gap.
     function void set_clocks(real core, real link);
       core_period = core;
       link_period = link;
       drop_start_edges = int'($ceil((5.0 * core + 3.0 * link) / link));
+      drop_reach_gap = 5.0 * core + 3.0 * link - (drop_start_edges - 1) * link;
     endfunction
 
     // Offer times are those of the edge that first samples a TLP, one after the edge that presents it. A TLP
@@ -307,6 +351,8 @@ package ntb_ref_model_pkg;
       reset_value.value = 0;
       reset_value.begin_time = t;
       reset_value.end_time = t + 5 * core_period;
+      reset_value.port_begin = t;
+      reset_value.port_end = t + 5 * core_period;
       ctrl_versions.push_back(reset_value);
       for (int d = next_report; d < descs.size(); d++)
         if (!descs[d].reported && !descs[d].dropped) begin
@@ -328,6 +374,7 @@ package ntb_ref_model_pkg;
           fail("bench: eod on a first beat");
         line_half = 1;
         half_addr = addr;
+        line_first_time[line_count] = t;
         translate(addr, half_miss, half_limit, half_paddr);
         if (open_desc < 0) begin
           d = new();
@@ -337,6 +384,9 @@ package ntb_ref_model_pkg;
           d.first_item = item_paddr.size();
           d.end_item = item_paddr.size();
           d.open_time = t;
+          // a descriptor opened by a beat taken after a drop, before cw_ready fell, waits on that drop
+          if (last_cause_time >= 0 && t - last_cause_time <= DROP_TAKE_CYCLES * core_period + 0.0005)
+            d.replay_allowed = 1;
           descs.push_back(d);
           open_desc = d.number;
         end
@@ -351,6 +401,7 @@ package ntb_ref_model_pkg;
         end
         line_half = 0;
         lines_taken++;
+        line_second_time[line_count] = t;
         d = descs[open_desc];
         d.lines++;
         d.miss |= half_miss;
@@ -569,6 +620,155 @@ package ntb_ref_model_pkg;
       descs[e.desc].final_seq = stream.size();
       finals_moved++;
       return 1;
+    endfunction
+
+    // CTRL.JOIN_OFF is applied where writes are built. For a line whose first beat was taken at first, in a write
+    // presented on lk_tx at presented, it is 1 where a CTRL write with JOIN_OFF 1 had completed at the port before
+    // the first beat and no CTRL write with JOIN_OFF 0 and no core reset began before the write was presented, 0
+    // likewise for JOIN_OFF 0, and -1 where either value can apply.
+    function int join_off_state(realtime first, realtime presented);
+      int last;
+      bit value;
+      last = join_off_taken(first);
+      if (last < 0)
+        return -1;
+      value = ctrl_versions[last].value[3];
+      for (int k = last + 1; k < ctrl_versions.size(); k++)
+        if (ctrl_versions[k].port_begin < presented && ctrl_versions[k].value[3] != value)
+          return -1;
+      return value;
+    endfunction
+
+    // the last CTRL write completed at the port before t, or -1
+    function int join_off_taken(realtime t);
+      int last;
+      last = -1;
+      for (int k = 0; k < ctrl_versions.size(); k++)
+        if (ctrl_versions[k].port_end >= 0 && ctrl_versions[k].port_end < t)
+          last = k;
+      return last;
+    endfunction
+
+    function int line_join_off(int line, realtime presented);
+      return join_off_state(line_first_time[line], presented);
+    endfunction
+
+    // A first send that holds data of two or more lines is judged by the cycles in which its lines were taken on
+    // cw and the cycle in which it was presented on lk_tx. A line taken after a CTRL write that set JOIN_OFF had
+    // completed must be in writes of its own line, unless a CTRL write that clears it, or a core reset, began
+    // before the write was presented.
+    function void check_join(ntb_entry e, realtime presented);
+      int first_line;
+      int last_line;
+      int g;
+      int taken;
+      bit all_unset;
+      bit bound;
+      bit after_clear;
+      first_line = item_line[e.first_item];
+      last_line = item_line[e.first_item + e.count - 1];
+      e.joined = first_line != last_line;
+      all_unset = 1;
+      bound = 0;
+      after_clear = 0;
+      for (int line = first_line; line <= last_line; line++)
+        case (line_join_off(line, presented))
+          1: begin
+            join_off_lines++;
+            bound = 1;
+            if (e.joined)
+              fail($sformatf("MWr at %h of %0d DWs presented at %0.3f ns holds data of lines %0d to %0d, and line %0d was taken at %0.3f and %0.3f ns with CTRL.JOIN_OFF 1 (set by a CTRL write completed at %0.3f ns, %s)",
+                             {e.hdr[95:64], e.hdr[127:98], 2'b00}, e.count, presented, first_line, last_line, line,
+                             line_first_time[line], line_second_time.exists(line) ? line_second_time[line] : -1,
+                             join_off_set_time(line_first_time[line]), next_clear_text(line_first_time[line])));
+            all_unset = 0;
+          end
+          0: ;
+          default: begin
+            all_unset = 0;
+            taken = join_off_taken(line_first_time[line]);
+            if (taken >= 0 && ctrl_versions[taken].value[3])
+              after_clear = 1;
+          end
+        endcase
+      if (bound)
+        join_off_writes++;
+      if (e.joined) begin
+        joined_writes++;
+        if (all_unset)
+          joined_unset++;
+        if (after_clear)
+          joined_after_clear++;
+      end
+      g = e.first_item;
+      if (!e.joined && previous_joined && g > 0 && item_line[g-1] != item_line[g] && item_desc[g-1] == item_desc[g]
+          && item_paddr[g] == item_paddr[g-1] + 4 && item_paddr[g] % 256 != 0
+          && line_join_off(item_line[g], presented) != 0)
+        join_off_closed++;
+      previous_joined = e.joined;
+    endfunction
+
+    // completion time of the CTRL write that set JOIN_OFF in effect at t
+    function realtime join_off_set_time(realtime t);
+      realtime found;
+      found = -1;
+      foreach (ctrl_versions[k])
+        if (ctrl_versions[k].port_end >= 0 && ctrl_versions[k].port_end < t)
+          found = ctrl_versions[k].value[3] ? (found >= 0 ? found : ctrl_versions[k].port_end) : -1;
+      return found;
+    endfunction
+
+    // the first CTRL write or core reset that cleared JOIN_OFF after t
+    function string next_clear_text(realtime t);
+      foreach (ctrl_versions[k])
+        if (ctrl_versions[k].port_begin > t && !ctrl_versions[k].value[3])
+          return $sformatf("the next write clearing it began at %0.3f ns", ctrl_versions[k].port_begin);
+      return "and no write has cleared it since";
+    endfunction
+
+    // a beat taken on lk_rx; returns the class of the TLP at its last beat
+    function rx_class_t rx_beat(bit sop, bit eop, logic [127:0] hdr, realtime t);
+      logic [2:0] fmt;
+      logic [4:0] kind;
+      rx_class_t result;
+      if (!rx_in_tlp) begin
+        rx_framing_error = !sop;
+        rx_hdr = hdr;
+      end
+      else if (sop)
+        rx_framing_error = 1;
+      rx_in_tlp = !eop;
+      if (!eop)
+        return RX_NONE;
+      fmt = rx_hdr[31:29];
+      kind = rx_hdr[28:24];
+      if (rx_framing_error)
+        result = RX_MALFORMED;
+      else if (kind == 5'b01010 && fmt inside {3'b000, 3'b010} && rx_hdr[95:80] == requester_id)
+        result = RX_COMPLETION;
+      else if (kind[4:3] == 2'b10 && fmt inside {3'b001, 3'b011})
+        result = RX_MESSAGE;
+      else
+        result = RX_MALFORMED;
+      case (result)
+        RX_COMPLETION: rx_completions++;
+        RX_MESSAGE: rx_messages++;
+        default: begin
+          rx_malformed++;
+          rx_malformed_time = t;
+        end
+      endcase
+      return result;
+    endfunction
+
+    // a link reset ends the TLP being received
+    function void rx_reset();
+      rx_in_tlp = 0;
+    endfunction
+
+    // MALFORMED is expected once a malformed TLP has been taken since the bench last cleared the bit
+    function bit malformed_expected();
+      return rx_malformed_time >= 0 && rx_malformed_time > malformed_clear_time;
     endfunction
 
     function void mark_sent(ntb_entry e);
@@ -830,8 +1030,11 @@ package ntb_ref_model_pkg;
           fail($sformatf("lk_tx replay: TLP %h is not store entry %0d (%h), due next", hdr, send_ptr, e.hdr));
           return null;
         end
-        if (!is_read)
+        if (!is_read) begin
           void'(write_matches(hdr, data, dwen, e.first_item, 1));
+          if (e.joined && join_off_state(t, t) == 1)
+            join_off_resent++;
+        end
         else begin
           if (e.sends > 0 && tag == e.tag)
             fail($sformatf("flush read re-issued with its old tag %h", tag));
@@ -895,6 +1098,7 @@ package ntb_ref_model_pkg;
         end
         cut_start = item_paddr[next_new_item];
         check_cut(next_new_item + e.count - 1);
+        check_join(e, offered - link_period);
         next_new_item += e.count;
         entries_since_flush += 1 + e.beats;
         if (entries_since_flush > max_entries_between_flushes)
