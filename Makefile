@@ -10,7 +10,7 @@ LAYOUT_DIR := $(BUILD)/layout
 DIGESTS := $(BUILD)/digests
 NETLIST := $(SYNTH_DIR)/pascoite_ntb.v
 SDC := constraints/func.sdc
-CONFIG := signoff/pascoite_ntb_1200.toml
+CONFIG := signoff/pascoite_ntb_lp.toml
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 STA = sta -no_splash -exit
@@ -214,9 +214,10 @@ counter-proof:
 free-search-proof:
 	python3 tests/cases/free_search/prove.py $(BUILD)/free_search
 
-# ECO 1's side-buffer drain mutant: test=link_drop +seed=2 passes on the RTL and must fail on the damaged copy,
-# whose side drains into the even pair at the open write's row
-SIDE_DRAIN_RUN := +test=link_drop +seed=2
+# ECO 1's side-buffer drain mutant: test=link_drop +seed=282 passes on the RTL and must fail on the damaged copy,
+# whose side drains into the even pair at the open write's row. The bench aims half of its drops, so seed 2 no longer
+# meets the case; of seeds 1 to 460 the damaged copy fails 282, 299, 322, 324, 421 and 447.
+SIDE_DRAIN_RUN := +test=link_drop +seed=282
 SIDE_DRAIN_DIR := $(BUILD)/side_drain_address
 side-drain-address:
 	rm -rf $(SIDE_DRAIN_DIR)/rtl && mkdir -p $(SIDE_DRAIN_DIR) && cp -r rtl $(SIDE_DRAIN_DIR)/
@@ -357,12 +358,10 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks || status=1; \
-	  $(MAKE) --no-print-directory -k eco2-own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 signoff-run: layout
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_1200
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pascoite_ntb_lp
 
 # The drc check judges a sample of the die's windows. At release it runs again with further seeds, each drawing other
 # windows, and the table gives the windows covered and the markers found by each run.
@@ -371,213 +370,8 @@ drc-seed-%: layout
 	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --only drc --seed $* --out $(BUILD)/signoff/drc_seed_$*
 
 drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
-	$(PYTHON_EXE) flow/drc_windows.py main=$(BUILD)/signoff/pascoite_ntb_1200 \
+	$(PYTHON_EXE) flow/drc_windows.py main=$(BUILD)/signoff/pascoite_ntb_lp \
 	  $(foreach seed,$(DRC_SEEDS),seed_$(seed)=$(BUILD)/signoff/drc_seed_$(seed)) | tee $(BUILD)/signoff/drc_windows.txt
-
-# ECO 2, release 2.1: the RTL and bench changes applied to copies, the patched RTL synthesized as the equivalence
-# reference, and the metal-only change made by a script on release 2.0's final database
-ECO2_DIR := $(BUILD)/eco2
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
-ECO2_CONFIG := signoff/pascoite_ntb_eco2.toml
-
-eco2-sources: $(ECO2_SRC)/design.json
-
-$(ECO2_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO2_PATCHES) eco/eco2/design.py
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r rtl tb $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
-	python3 eco/eco2/design.py --design design.json --root $(ECO2_SRC) --output $@
-
-ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
-ECO2_LAYOUT := $(ECO2_DIR)/layout
-ECO2_SYNTH := $(ECO2_DIR)/synth
-# The stage reads release 2.0's layout and writes every file, the SRAMs' fast views too, into its own folder.
-ECO2_ENV := $(LAYOUT_ENV) LAYOUT_DIR=$(ECO2_LAYOUT) RELEASE_LAYOUT_DIR=$(LAYOUT_DIR) ECO_DIR=$(ECO2_LAYOUT)
-ECO2_INPUTS := $(LAYOUT_DIR)/final.odb $(TIMING_INPUTS) flow/eco2.tcl flow/eco2_spares.tcl
-
-# the patched RTL, synthesized only as the reference of the equivalence check
-eco2-synth: $(ECO2_SYNTH)/pascoite_ntb.v
-
-$(ECO2_SYNTH)/pascoite_ntb.v: $(ECO2_SRC)/design.json
-	@mkdir -p $(ECO2_SYNTH)
-	RTL_FILES="$(ECO2_RTL)" $(SYNTHESIS) $@ 2>&1 | tee $(ECO2_SYNTH)/synth.log
-
-# the metal-only change on release 2.0's final database
-eco2: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/final.png $(ECO2_LAYOUT)/eco2.png
-
-$(ECO2_LAYOUT)/final.odb: $(DIGESTS)/ECO2.sha256
-	@mkdir -p $(ECO2_LAYOUT)
-	$(ECO2_ENV) $(call LAYOUT_STAGE,eco2) 2>&1 | tee $(ECO2_LAYOUT)/eco2.log
-
-$(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final_slow.spef $(ECO2_LAYOUT)/final_fast.spef: \
-  $(ECO2_LAYOUT)/final.odb
-
-$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(ECO2_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
-	  $(foreach macro,$(MACROS),--black-box $(macro)) --top pascoite_ntb --output $@
-
-$(ECO2_LAYOUT)/final.png: $(ECO2_LAYOUT)/final.def flow/libraries.tcl flow/final_picture.tcl
-	$(LAYOUT_ENV) LAYOUT_DIR=$(ECO2_LAYOUT) $(PICTURE) flow/final_picture.tcl 2>&1 | tee $(ECO2_LAYOUT)/final_picture.log
-	convert $(ECO2_LAYOUT)/final.png -resize 640x -colors 32 $(ECO2_LAYOUT)/final_small.png
-
-# the routed layout with the spares that the change uses and the nets that it routed again
-$(ECO2_LAYOUT)/eco2.png: $(ECO2_LAYOUT)/final.def flow/libraries.tcl flow/eco2_picture.tcl
-	$(ECO2_ENV) $(PICTURE) flow/eco2_picture.tcl 2>&1 | tee $(ECO2_LAYOUT)/eco2_picture.log
-	convert $(ECO2_LAYOUT)/eco2.png -resize 640x -colors 32 $(ECO2_LAYOUT)/eco2_small.png
-
-eco2-equiv: $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/pascoite_ntb.v
-	RTL_FILES="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_DIR)/equiv $(EQUIVALENCE) $(ECO2_LAYOUT)/final.v $(ECO2_SYNTH)/stages
-
-eco2-signoff-run: eco2 eco2-synth
-	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/pascoite_ntb_eco2
-
-# the drc check's further seeds on the changed metal, until every window has been judged once
-ECO2_DRC_SEEDS ?= 1 2 3 4 5 6 7 8
-eco2-drc-seed-%: $(ECO2_LAYOUT)/final.gds
-	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) $(if $(DRC_JOBS),-j $(DRC_JOBS)) --only drc --seed $* --out $(ECO2_DIR)/signoff/drc_seed_$*
-
-eco2-drc-seeds: $(addprefix eco2-drc-seed-,$(ECO2_DRC_SEEDS))
-	$(PYTHON_EXE) flow/drc_windows.py main=$(ECO2_DIR)/signoff/pascoite_ntb_eco2 \
-	  $(foreach seed,$(ECO2_DRC_SEEDS),seed_$(seed)=$(ECO2_DIR)/signoff/drc_seed_$(seed)) \
-	  --changed-def $(ECO2_LAYOUT)/final.def --changed-log $(ECO2_LAYOUT)/eco2.log | tee $(ECO2_DIR)/signoff/drc_windows.txt
-
-eco2-test: eco2-sources
-	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage --out $(ECO2_DIR)/signoff/test
-
-eco2-bench: eco2-sources
-	$(SIGNOFF) run $(ECO2_CONFIG) -D build=$(BUILD) --only design,bench --out $(ECO2_DIR)/signoff/bench
-
-# test=link_drop over LINK_DROP_SEEDS on the patched copies of the RTL and bench
-eco2-link-drop-seeds: eco2-sources
-	$(MAKE) --no-print-directory link-drop-seeds DESIGN=$(ECO2_SRC)/design.json LINK_DROP_DIR=$(ECO2_DIR)/link_drop_seeds
-
-# Release 2.0's own checks on ECO 2: the ECO's layout and netlist, and the patched copies of the RTL and bench
-ECO2_DESIGN := $(ECO2_SRC)/design.json
-ECO2_CHECKS := $(ECO2_DIR)/checks
-
-eco2-check-clocks: $(ECO2_LAYOUT)/final.odb
-	python3 flow/check_clocks.py --arrivals $(ECO2_LAYOUT)/final_arrivals.tsv --spec doc/spec.rst
-
-# the ECO adds no cell, so release 2.0's hold cells are the list
-eco2-check-cells: $(ECO2_LAYOUT)/final.odb
-	python3 flow/check_cells.py --def $(ECO2_LAYOUT)/final.def $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	  --hold-cells $(LAYOUT_DIR)/route_hold_cells.txt
-
-eco2-check-spares: $(ECO2_LAYOUT)/final.odb
-	$(CHECK_LAYOUT) --stage-def eco2=$(ECO2_LAYOUT)/final.def --used eco2=$(ECO2_LAYOUT)/used_spares.txt
-
-# the same check with the first used spare left off a copy of the list, which must fail on that spare alone
-ECO2_SPARE_FAULT := $(ECO2_CHECKS)/spare_fault
-eco2-spare-faults: $(ECO2_LAYOUT)/final.odb
-	@mkdir -p $(ECO2_SPARE_FAULT)
-	left=$$(head -n 1 $(ECO2_LAYOUT)/used_spares.txt); \
-	[ -n "$$left" ] || { echo "spare fault FAILED: no used spare in $(ECO2_LAYOUT)/used_spares.txt"; exit 1; }; \
-	tail -n +2 $(ECO2_LAYOUT)/used_spares.txt > $(ECO2_SPARE_FAULT)/used_spares.txt; \
-	if $(CHECK_LAYOUT) --stage-def eco2=$(ECO2_LAYOUT)/final.def --used eco2=$(ECO2_SPARE_FAULT)/used_spares.txt \
-	  > $(ECO2_SPARE_FAULT)/check.txt 2>&1; then \
-	  echo "spare fault FAILED: the check passed with $$left left off the used list"; exit 1; fi; \
-	grep '^FAIL' $(ECO2_SPARE_FAULT)/check.txt || true; \
-	if [ "$$(grep -c '^FAIL' $(ECO2_SPARE_FAULT)/check.txt)" -ne 1 ] || \
-	  ! grep -q "^FAIL spare cells: $$left/" $(ECO2_SPARE_FAULT)/check.txt; then \
-	  echo "spare fault FAILED: the check did not fail on $$left alone, see $(ECO2_SPARE_FAULT)/check.txt"; exit 1; fi; \
-	echo "spare fault passed: with $$left left off the used list the check fails on it"
-
-# The three new flops join chains 1, 2 and 6, and every other chain keeps release 2.0's length, so the 103 unused
-# spare flops stay off the chains.
-ECO2_GROWN_CHAINS := 1 2 6
-eco2-scan-shift: $(ECO2_LAYOUT)/final.odb $(ECO2_DESIGN)
-	SCAN_REPORT=$(ECO2_LAYOUT)/scan_chains.txt SCAN_BENCH=$(ECO2_SRC)/tb/scan_shift_tb.sv \
-	  SCAN_SHIFT_BUILD=$(ECO2_CHECKS)/scan_shift $(SCAN_SHIFT) $(ECO2_LAYOUT)/final.v
-	status=0; for chain in 0 1 2 3 4 5 6 7; do \
-	  before=$$(sed -n "s/^scan chain $$chain: \([0-9]*\) flops .*/\1/p" $(LAYOUT_DIR)/place.log | tail -n 1); \
-	  after=$$(sed -n "s/^scan chain $$chain: \([0-9]*\) flops .*/\1/p" $(ECO2_LAYOUT)/scan_chains.txt | tail -n 1); \
-	  joined=0; for grown in $(ECO2_GROWN_CHAINS); do [ $$grown -ne $$chain ] || joined=1; done; \
-	  if [ -z "$$before" ] || [ -z "$$after" ] || [ $$((after - before)) -ne $$joined ]; then \
-	    echo "chain $$chain FAILED: $${before:-no} flops in release 2.0, $${after:-no} after the ECO, $$joined new expected"; \
-	    status=1; fi; \
-	done; \
-	[ $$status -eq 0 ] && echo "chains $(ECO2_GROWN_CHAINS) took one new flop each, the others kept release 2.0's lengths"
-
-eco2-four-state: $(ECO2_DESIGN)
-	DESIGN=$(ECO2_DESIGN) FOUR_STATE_BUILD=$(ECO2_CHECKS)/four_state $(FOUR_STATE)
-
-eco2-random-start: $(ECO2_DESIGN)
-	DESIGN=$(ECO2_DESIGN) RANDOM_START_BUILD=$(ECO2_CHECKS)/random_start $(RANDOM_START)
-
-# The case's testbench wires ntb_link_rx, whose write_valid the change renames to write_push, so it runs from a copy
-# patched like the RTL. Without that patch the target fails.
-ECO2_RESET_PAIRS_PATCH ?= eco/eco2/reset_pairs.patch
-ECO2_RESET_PAIRS_DIR := $(ECO2_CHECKS)/reset_pairs
-eco2-reset-pairs: $(ECO2_DESIGN)
-	rm -rf $(ECO2_RESET_PAIRS_DIR)/bench && mkdir -p $(ECO2_RESET_PAIRS_DIR)/bench/tests/cases
-	cp -r tests/cases/reset_pairs $(ECO2_RESET_PAIRS_DIR)/bench/tests/cases/
-	patch -s -d $(ECO2_RESET_PAIRS_DIR)/bench -p1 < $(ECO2_RESET_PAIRS_PATCH)
-	DESIGN=$(ECO2_DESIGN) RESET_PAIRS_BUILD=$(ECO2_RESET_PAIRS_DIR) \
-	  RESET_PAIRS_BENCH=$(ECO2_RESET_PAIRS_DIR)/bench/tests/cases/reset_pairs/reset_pairs_tb.sv $(RESET_PAIRS) --damaged
-
-eco2-window-mutants: $(ECO2_DESIGN)
-	python3 tests/cases/window_mutants/prove.py $(ECO2_CHECKS)/mutant_proofs $(ECO2_DESIGN)
-
-eco2-counter-proof: $(ECO2_DESIGN)
-	python3 tests/cases/counter_segments/prove.py $(ECO2_CHECKS)/counter_proof $(ECO2_SRC)/rtl
-
-eco2-free-search-proof: $(ECO2_DESIGN)
-	python3 tests/cases/free_search/prove.py $(ECO2_CHECKS)/free_search $(ECO2_SRC)/rtl
-
-# Release 2.1's bench aims half of test=link_drop's drops, so seed 2 no longer meets the damaged copy's case. Of seeds 1
-# to 460, the damaged copy fails 282, 299, 322, 324, 421 and 447, and the patched RTL passes 282.
-ECO2_SIDE_DRAIN_RUN := +test=link_drop +seed=282
-ECO2_SIDE_DRAIN_DIR := $(ECO2_CHECKS)/side_drain_address
-ECO2_SIDE_DRAIN_ENV := DESIGN=$(ECO2_DESIGN) RANDOM_START_RUNS='$(ECO2_SIDE_DRAIN_RUN)'
-eco2-side-drain-address: $(ECO2_DESIGN)
-	rm -rf $(ECO2_SIDE_DRAIN_DIR)/rtl && mkdir -p $(ECO2_SIDE_DRAIN_DIR) && cp -r $(ECO2_SRC)/rtl $(ECO2_SIDE_DRAIN_DIR)/
-	patch -s -d $(ECO2_SIDE_DRAIN_DIR) -p1 < tests/cases/side_drain_address/side_drain_address.patch
-	$(ECO2_SIDE_DRAIN_ENV) RANDOM_START_BUILD=$(ECO2_SIDE_DRAIN_DIR)/rtl_run $(RANDOM_START) 1
-	if $(ECO2_SIDE_DRAIN_ENV) RANDOM_START_BUILD=$(ECO2_SIDE_DRAIN_DIR)/damaged_run \
-	  $(RANDOM_START) 1 $(ECO2_SIDE_DRAIN_DIR)/rtl > $(ECO2_SIDE_DRAIN_DIR)/damaged_run.txt; then \
-	  echo "side drain case FAILED: the damaged copy passed $(ECO2_SIDE_DRAIN_RUN)"; exit 1; fi
-	grep -m 2 'BENCH FAIL .*lk_tx' $(ECO2_SIDE_DRAIN_DIR)/damaged_run.txt
-	@echo "side drain case passed: the damaged copy fails $(ECO2_SIDE_DRAIN_RUN) at the link port"
-
-eco2-own-checks: eco2-check-clocks eco2-check-cells eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state \
-  eco2-random-start eco2-reset-pairs eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address
-
-# Release 2.1's hand-off views, written from the ECO's layout by the hand-off rules into a folder of their own and
-# checked against the ECO's routed timing
-ECO2_HANDOFF := $(ECO2_DIR)/handoff
-ECO2_HANDOFF_FLAGS := HANDOFF_LAYOUT=$(ECO2_LAYOUT) HANDOFF_DIR=$(ECO2_HANDOFF)
-
-eco2-handoff:
-	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_FLAGS)
-
-# The ECO moves no pin and changes no outline, supply strap or blockage, so its LEF must equal release 2.0's, each
-# written from its own layout. The LEF writer puts no date into the file, so every line must be equal.
-eco2-lef-compare:
-	$(MAKE) --no-print-directory $(HANDOFF_DIR)/pascoite_ntb.lef
-	$(MAKE) --no-print-directory $(ECO2_HANDOFF)/pascoite_ntb.lef $(ECO2_HANDOFF_FLAGS)
-	sha256sum $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
-	diff $(HANDOFF_DIR)/pascoite_ntb.lef $(ECO2_HANDOFF)/pascoite_ntb.lef
-	@echo "LEF of release 2.1 equals release 2.0's"
-
-# timing arcs of release 2.1's models against release 2.0's, each written from its own layout, listing those that
-# moved by more than 1 ps
-ECO2_ARC_PORTS ?= *
-eco2-arcs:
-	$(MAKE) --no-print-directory $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/pascoite_ntb_$(view).lib)
-	$(MAKE) --no-print-directory $(foreach view,$(HANDOFF_VIEWS),$(ECO2_HANDOFF)/pascoite_ntb_$(view).lib) \
-	  $(ECO2_HANDOFF_FLAGS)
-	for view in $(HANDOFF_VIEWS); do \
-	  python3 flow/handoff_arcs.py $(HANDOFF_DIR)/pascoite_ntb_$$view.lib $(ECO2_HANDOFF)/pascoite_ntb_$$view.lib \
-	    --ports '$(ECO2_ARC_PORTS)' || exit 1; \
-	done | tee $(ECO2_DIR)/arcs.txt
-
-# Each GDS layer of the ECO against release 2.0's, as a table in the Integration notes. It fails where a base
-# layer, the cells' own shapes, M8, M9 or V8 changed.
-eco2-masks: $(LAYOUT_DIR)/final.gds $(ECO2_LAYOUT)/final.gds
-	$(PYTHON_EXE) flow/mask_list.py --old $(LAYOUT_DIR)/final.gds --new $(ECO2_LAYOUT)/final.gds \
-	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4 \
-	  --output doc/eco2_masks.rst
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(DIGESTS)
@@ -587,8 +381,4 @@ FORCE:
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
-  signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE \
-  eco2-sources eco2-test eco2-bench eco2-link-drop-seeds eco2-synth eco2 eco2-equiv eco2-signoff-run eco2-drc-seeds eco2-check-clocks eco2-check-cells \
-  eco2-check-spares eco2-spare-faults eco2-scan-shift eco2-four-state eco2-random-start eco2-reset-pairs \
-  eco2-window-mutants eco2-counter-proof eco2-free-search-proof eco2-side-drain-address eco2-own-checks \
-  eco2-handoff eco2-lef-compare eco2-arcs eco2-masks
+  signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
