@@ -9,7 +9,6 @@ LAYOUT_CHECKS_place = placement power_grid clocked timed
 LAYOUT_CHECKS_cts = placement power_grid clocked
 LAYOUT_CHECKS_route = placement power_grid clocked routed
 LAYOUT_CHECKS_finish = placement power_grid clocked routed route_violations
-LAYOUT_CHECKS_eco2 = placement power_grid clocked routed route_violations
 LAYOUT_CHECKS_ir_map = power_grid
 LAYOUT_CHECKS_schedule_paths =
 
@@ -22,7 +21,6 @@ LAYOUT_CHECKS_schedule_paths =
 LAYOUT_ALLOW_cts = STA-1122 STA-1556 STA-9764
 LAYOUT_ALLOW_route = $(LAYOUT_ALLOW_cts) DRT-9890
 LAYOUT_ALLOW_finish = $(LAYOUT_ALLOW_route)
-LAYOUT_ALLOW_eco2 = $(LAYOUT_ALLOW_route)
 LAYOUT_ALLOW_schedule_paths = STA-1122 STA-1556
 LAYOUT_STAGE = laypnr -threads 8 --no-guess -exit \
   <(printf 'check_run -allow {%s} {%s}\nsource %s\n' '$(LAYOUT_ALLOW_$(1))' '$(LAYOUT_CHECKS_$(1))' flow/$(1).tcl)
