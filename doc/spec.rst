@@ -267,7 +267,55 @@ Each counter steps in eight 4-bit segments, so that no carry runs through more t
 Scan and clock gating
 ---------------------
 
-Full scan uses SDFHx1 flops (QN only, so chains invert). They are swapped in after the floorplan and stitched by location after the first global placement into eight chains on scan_in[7:0] and scan_out[7:0]. Six chains carry the core_clk domain (about 1,800 flops each), one the link_clk domain and one the apb_clk domain, so no chain crosses a clock domain and no lockup latch is needed. Off the chains are only the first two flops of each reset synchronizer and the first stage of each data synchronizer, and no chain ends on a synchronizer. Clock gates are ICGx1 cells behind ntb_clock_gate, with SE on scan_en. A script lists the registers off the chains, and a gate-level simulation shifts a pattern through every chain.
+Full scan uses SDFHx1 flops (QN only, so chains invert). They are swapped in after the floorplan and stitched by location after the first global placement into eight chains on scan_in[7:0] and scan_out[7:0]. Six chains carry the core_clk domain, one the link_clk domain and one the apb_clk domain, so no chain crosses a clock domain and no lockup latch is needed. Off the chains are only the first two flops of each reset synchronizer and the first stage of each data synchronizer, and no chain ends on a synchronizer. A script lists the registers off the chains, and a gate-level simulation shifts a pattern through every chain.
+
+Every clock gate is an ICGx1 cell with SE on scan_en, so that shift clocks every register. The cell latches its enable while its clock is low, so the gated clock carries the rising edge of exactly those cycles in which the enable is high at that edge. Two kinds of gate are used.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has a gate of its own inside its SRAM wrapper (ntb_clock_gate), enabled by exactly that port's access enable. The kit's macros do nothing on an edge whose enable is low, so a gated macro sees the same accesses, edge for edge, as an ungated one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin
+     - Gate
+     - Enable
+   * - window table
+     - clk
+     - u_window.u_table.u_gate
+     - ce_in: a lookup (in_valid of a first beat) or a table access from the register file
+   * - replay store, four macros
+     - clk
+     - u_store.u_even_low.u_gate and the three others
+     - ce_in: memory_enable_q of the macro's pair, a register
+   * - reorder buffer
+     - clk
+     - u_reorder.u_records.u_gate
+     - ce_in: rec_valid (a record write pending) or head_done_q (the head descriptor done and not yet reported), both registers
+   * - outbound FIFO, four macros
+     - wclk (core_clk)
+     - u_outbound.g_lane[n].u_sram.u_write_gate
+     - wen_in: a data FIFO write
+   * - outbound FIFO, four macros
+     - rclk (link_clk)
+     - u_outbound.g_lane[n].u_sram.u_read_gate
+     - ren_in: a data FIFO issue
+
+The reorder buffer's enable is rec_valid or head_done_q, which equals the earlier rec_valid or retire, since a retire is head_done_q without a record write. It is formed from the two registers, not from the retire decision, so the 256:1 select of the done vector and the head increment stay out of the gate's enable path.
+
+A single-port macro's read data change only on an access edge. After a read they hold the word read, and after a write the kit's model leaves them undefined until the next read. Across gated cycles they keep what the last access left, exactly as with an ungated clock and a low enable. No reader takes them there: the window table's data are taken only in the cycle after a lookup or a register read, the store's only in the cycle after a pair read (access_valid_q), the reorder buffer's record only in the cycle after a retire (retire_q), and the FIFO's read data only in the link_clk cycle after an issue (pending).
+
+Register bank gates
+~~~~~~~~~~~~~~~~~~~
+
+Registers that load under one enable are gated by synthesis. Each bank of at least 4 bits gets an inferred ICGx1 gate (clockgate$N) in place of its hold multiplexer, so a gated register has no multiplexer behind its gate. The gates that the RTL already states stay: the outbound FIFO's header, side and buffer entries, the completion FIFO's entries and the link receive summary.
+
+The west and east port registers (u_ingress port_q, offered_q, taken_q and ready_q, and every register of u_link_rx and u_link_tx) and the dd_ outputs of u_reorder are kept ungated. A gate's clock arrives ahead of its registers by its own delay, and these registers' budgets are measured at the port, where the retire select into dd_ has little to spare. Synthesis also keeps the multiplexer of an enable that settles late or has no timing, and of a set smaller than the minimum width.
+
+The scan insertion step moves the SE pin of every inferred gate from synthesis's tie cell to scan_en and removes the tie cells left without loads. It fails on any clock gate whose SE is not on scan_en.
 
 Floorplan and clocking
 ----------------------

@@ -161,3 +161,63 @@ foreach name [lsort -dictionary $first_stages] {
 }
 close $listing
 puts "scan swap: [llength $to_swap] registers swapped, [llength $first_stages] synchronizer first stages kept"
+
+# Synthesis ties the SE pin of the clock gates that it infers. Each one is moved to scan_en here, and a tie cell
+# left without loads goes with its net. SCAN_GATE_LEAVE names gates to leave tied, for the check's failing case.
+set leave_tied {}
+if {[info exists ::env(SCAN_GATE_LEAVE)]} {
+  set leave_tied $::env(SCAN_GATE_LEAVE)
+}
+set gates {}
+set moved 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend gates $inst
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $scan_en || [$inst getName] in $leave_tied} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $se disconnect
+    lappend old_nets $net
+  }
+  $se connect $scan_en
+  incr moved
+}
+
+set ties_removed 0
+foreach net [lsort -unique $old_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr ties_removed
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+set tied {}
+foreach inst $gates {
+  if {[[$inst findITerm SE] getNet] ne $scan_en} {
+    lappend tied [$inst getName]
+  }
+}
+puts "clock gates: [llength $gates], $moved moved to scan_en, $ties_removed tie cells removed"
+if {[llength $tied] > 0} {
+  error "clock gates with SE off scan_en: [llength $tied], such as [lindex [lsort -dictionary $tied] 0]"
+}

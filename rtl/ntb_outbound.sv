@@ -252,7 +252,8 @@ module ntb_outbound
       .read_clk(link_clk),
       .read_enable(issue),
       .read_address(data_issue_ptr[DATA_INDEX_BITS-1:0]),
-      .read_data(lane_read_data)
+      .read_data(lane_read_data),
+      .scan_en(scan_en)
     );
 
     assign sram_read_data[64*lane +: 64] = lane_read_data;

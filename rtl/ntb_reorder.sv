@@ -2,6 +2,7 @@ module ntb_reorder
   import ntb_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n_sync,
   input  logic                    reset_seen,
 
@@ -174,7 +175,8 @@ module ntb_reorder
 
   ntb_sram_reorder u_records (
     .clk     (clk),
-    .ce_in   (rec_valid | retire),
+    .scan_en (scan_en),
+    .ce_in   (rec_valid | head_done_q),
     .we_in   (rec_valid),
     .addr_in (rec_valid ? rec_id : head_q),
     .wd_in   (rec_data),

@@ -1,5 +1,6 @@
 module ntb_sram_reorder (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce_in,
   input  logic        we_in,
   input  logic [7:0]  addr_in,
@@ -7,8 +8,18 @@ module ntb_sram_reorder (
   output logic [63:0] rd_out
 );
 
+  logic macro_clk;
+
+  // the macro sees an edge only in a cycle with ce_in set
+  ntb_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (ce_in),
+    .scan_en  (scan_en),
+    .gated_clk(macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

@@ -2,6 +2,7 @@ module ntb_store
   import ntb_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      rst_n_sync,
   input  logic                      reset_seen,
 
@@ -447,6 +448,7 @@ module ntb_store
   // store macros
   ntb_sram_store u_even_low (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (memory_enable_q[0]),
     .we_in   (memory_write_q[0]),
     .addr_in (memory_address_q[0]),
@@ -456,6 +458,7 @@ module ntb_store
 
   ntb_sram_store u_even_high (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (memory_enable_q[0]),
     .we_in   (memory_write_q[0]),
     .addr_in (memory_address_q[0]),
@@ -465,6 +468,7 @@ module ntb_store
 
   ntb_sram_store u_odd_low (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (memory_enable_q[1]),
     .we_in   (memory_write_q[1]),
     .addr_in (memory_address_q[1]),
@@ -474,6 +478,7 @@ module ntb_store
 
   ntb_sram_store u_odd_high (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (memory_enable_q[1]),
     .we_in   (memory_write_q[1]),
     .addr_in (memory_address_q[1]),

@@ -2,6 +2,7 @@ module ntb_window
   import ntb_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n_sync,
   input  logic                    reset_seen,
 
@@ -109,6 +110,7 @@ module ntb_window
 
   ntb_sram_window u_table (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (lookup_request | table_fire),
     .we_in   (table_fire & tbl_write),
     .addr_in (table_fire ? tbl_index : in_index),

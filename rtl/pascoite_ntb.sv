@@ -307,6 +307,7 @@ module pascoite_ntb
 
   ntb_window u_window (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n_sync(core_reset_n),
     .reset_seen(core_reset_seen),
     .cfg_window_log2(cfg_window_log2),
@@ -396,6 +397,7 @@ module pascoite_ntb
 
   ntb_store u_store (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n_sync(core_reset_n),
     .reset_seen(core_reset_seen),
     .entry_valid(entry_valid),
@@ -488,6 +490,7 @@ module pascoite_ntb
 
   ntb_reorder u_reorder (
     .clk(core_clk),
+    .scan_en(scan_en),
     .rst_n_sync(core_reset_n),
     .reset_seen(core_reset_seen),
     .rec_valid(rec_valid),
