@@ -68,6 +68,20 @@ if {[llength $clock_gates] > 0} {
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Register banks that load under one enable get an inferred ICGx1 gate in place of their hold multiplexer. The
+# west and east port registers and the dd_ outputs stay ungated, because a gate's clock arrives early and these
+# registers' budgets sit at the port.
+set gating_except {
+    u_ingress.port_q* u_ingress.offered_q u_ingress.taken_q u_ingress.ready_q
+    u_link_rx.* u_link_tx.*
+    u_reorder.dd_*
+}
+set gating_min_bits 4
+if {[info exists env(GATING_MIN_BITS)] && $env(GATING_MIN_BITS) ne ""} {
+    set gating_min_bits $env(GATING_MIN_BITS)
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $gating_min_bits -except $gating_except
+
 set_thread_count 8
 synthesize -stages $stages
 
