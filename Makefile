@@ -48,10 +48,10 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 
 # The outline is frozen at RTL freeze by setting the core's sites and rows here; left empty, the floorplan derives
-# them from the present netlist at the specification's utilization and aspect ratio. Release 2.0's RTL freeze gave
-# 8,604.4 um2 of scan-swapped cells and 7,617.6 um2 of macros, so 53% at 1.4:1 is a core of 207.144 x 147.960 um.
-CORE_SITES := 3836
-CORE_ROWS := 548
+# them from the present netlist at the specification's utilization and aspect ratio. Release 2.2's outline is
+# provisional until its RTL freeze.
+CORE_SITES :=
+CORE_ROWS :=
 OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
 FLOORPLAN_SETTINGS := $(OUTLINE_FLAGS)
 ROUTE_SETTINGS := $(ROUTE_SETUP_FLOOR)
