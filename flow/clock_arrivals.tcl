@@ -152,7 +152,7 @@ proc trim_pin {pin clock aims means location refresh} {
   }
 }
 
-# the pin's own chain of hang and trim buffers, from the pin back to its tree node
+# the pin's own chain of hang and trim buffers, from the pin back to its tree node, through the pin's clock gate
 proc chain_of {iterm} {
   set chain {}
   while {1} {
@@ -161,6 +161,10 @@ proc chain_of {iterm} {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
       }
+    }
+    if {$driver ne "" && [is_clock_gate $driver]} {
+      set iterm [$driver findITerm CLK]
+      continue
     }
     if {$driver eq "" || ![regexp {^sram_clock_(hang|trim)} [$driver getName]]} {
       return $chain

@@ -20,25 +20,6 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform prices clock wires at 51 ohm/um, the stack from M5 up at 12 to 19.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins come off the tree builder, which would balance them as macros, and are hung on the register
-# tree below
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-      $iterm disconnect
-    }
-  }
-}
-
-# one buffered tree per clock pin, double-spaced on its upper levels
-clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr full -max_skew 50
-estimate_parasitics -placement
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -51,6 +32,64 @@ proc pin_point {iterm} {
   }
   return [centre [$iterm getInst]]
 }
+
+# Each clock gate is a node of its tree: a register bank's gate stands at the centre of its registers, and an SRAM
+# gate beside its macro's clock pin, so that the gated net is short and the tree reaches the gate instead.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_point $iterm]
+    }
+  }
+  if {![llength $loads]} {
+    error "clock gate [$inst getName] drives nothing"
+  }
+  set x [expr {([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]]) / [llength $loads]}]
+  set y [expr {([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]]) / [llength $loads]}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+detailed_placement
+puts "clock gates: $gates_moved placed at the centre of their loads"
+
+# SRAM clock pins come off the tree builder, which would balance them as macros, and are hung on the register
+# tree below. A pin behind its own clock gate comes off with the gate, whose clock input is hung in its place, and
+# the pin's arrival is still the one measured.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [is_clock_gate [$other getInst]]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate eq ""} {
+      lappend sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] ""]
+      $iterm disconnect
+    } else {
+      lappend sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName]]
+      [$gate findITerm CLK] disconnect
+    }
+  }
+}
+
+# one buffered tree per clock pin, double-spaced on its upper levels
+clock_tree_synthesis -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr full -max_skew 50
+estimate_parasitics -placement
 
 # place of a driver: an instance pin or the clock port
 proc point_of {driver} {
@@ -181,11 +220,16 @@ foreach entry $skew_schedule {
     set nets($clock) [tree_nets $clock]
   }
   foreach pin_entry $sram_clock_pins {
-    lassign $pin_entry inst_name sram_pin old_net
+    lassign $pin_entry inst_name sram_pin gate_name
     if {$sram_pin ne $pin_name || ![regexp $pattern $inst_name]} {
       continue
     }
-    set iterm [[$block findInst $inst_name] findITerm $sram_pin]
+    set macro_iterm [[$block findInst $inst_name] findITerm $sram_pin]
+    if {$gate_name eq ""} {
+      set iterm $macro_iterm
+    } else {
+      set iterm [[$block findInst $gate_name] findITerm CLK]
+    }
     set point [pin_point $iterm]
     set means [dict create]
     foreach scene {slow fast} {
@@ -199,7 +243,9 @@ foreach entry $skew_schedule {
     }
     set target [expr {[dict get $means $clock slow] + [dict get $aims slow]}]
 
-    # the nearest nodes in each band of latency ahead of the aim
+    # The nearest nodes in each band of latency ahead of the aim. A pin behind its clock gate takes nodes up to the
+    # gate's own delay of about 40 ps further ahead.
+    set most_lead [expr {$gate_name eq "" ? 75 : 115}]
     set bands {}
     foreach node $nets($clock) {
       lassign $node net driver registers
@@ -207,7 +253,7 @@ foreach entry $skew_schedule {
         continue
       }
       set lead [expr {$target - [net_latency $driver $clock slow]}]
-      if {$lead < 15 || ($offset == 0 && $lead > 75)} {
+      if {$lead < 15 || ($offset == 0 && $lead > $most_lead)} {
         continue
       }
       dict lappend bands [expr {min(int($lead / 30), 4)}] [list [distance $point [point_of $driver]] $net $driver]
@@ -242,7 +288,7 @@ foreach entry $skew_schedule {
     estimate_parasitics -placement
     lassign [offsets_of $pin $clock $aims [dict get $means $clock]] worst offsets
 
-    set location [lmap value $point {expr {double($value) / $dbu}}]
+    set location [lmap value [pin_point $macro_iterm] {expr {double($value) / $dbu}}]
     set offsets [trim_pin $pin $clock $aims [dict get $means $clock] $location {estimate_parasitics -placement}]
     puts [format "skew schedule: %s on %s through %s every %d um, aim %d and %d ps (%d and %d before routing), at %.1f and %.1f ps (SS, FF)" \
       $inst_name/$sram_pin [$net getName] $chain_buffer $spacing {*}[dict values $schedule_aims] \

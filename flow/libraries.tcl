@@ -42,3 +42,20 @@ foreach vt {RVT LVT SLVT} {
     lappend fast_cell_liberty_files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
   }
 }
+
+# The ICG cells come from copies that pass a rising edge with SE held (flow/icg_liberty.py), because the timer takes
+# the kit's conditional falling arc alone in shift mode and would leave every gated register untimed there.
+if {[info exists ::env(ICG_LIBERTY_DIR)] && $::env(ICG_LIBERTY_DIR) ne ""} {
+  proc icg_copy {liberty} {
+    if {![string match asap7sc7p5t_SEQ_* [file tail $liberty]]} {
+      return $liberty
+    }
+    set copy [file join $::env(ICG_LIBERTY_DIR) [file tail $liberty]]
+    if {![file exists $copy]} {
+      error "no ICG copy $copy"
+    }
+    return $copy
+  }
+  set liberty_files [lmap liberty $liberty_files {icg_copy $liberty}]
+  set fast_cell_liberty_files [lmap liberty $fast_cell_liberty_files {icg_copy $liberty}]
+}
