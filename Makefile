@@ -27,17 +27,21 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # Detailed routing waits for setup within 2% of the shortest period at global route. A first pass over known misses
 # of the RTL may give a lower floor in ps, which its run record states.
 ROUTE_SETUP_FLOOR ?=
+# Every layout stage reads the sequential cells from copies whose ICG cells pass a rising edge with SE held.
+LAYOUT_ICG_DIR := $(BUILD)/liberty
+LAYOUT_ICG_LIBERTY := $(addprefix $(LAYOUT_ICG_DIR)/,$(notdir \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib)))
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
-  ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
+  ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) ICG_LIBERTY_DIR=$(LAYOUT_ICG_DIR)
 
 # Each stage waits on a digest of its inputs' contents, which is rewritten only when that content changes,
 # so a touched or regenerated file with the same content reruns nothing.
 SYNTH_INPUTS := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/outline.py flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) $(LAYOUT_ICG_LIBERTY) flow/outline.py flow/libraries.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pin_order.tsv flow/scan_swap.tcl flow/tapcells.tcl flow/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SDC) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/spare_cells.tcl flow/report.tcl
-TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc flow/libraries.tcl flow/scenes.tcl flow/modes.tcl \
+TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc $(LAYOUT_ICG_LIBERTY) flow/libraries.tcl flow/scenes.tcl flow/modes.tcl \
   flow/schedule.tcl flow/clock_arrivals.tcl flow/timing_report.tcl flow/spare_cells.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(TIMING_INPUTS) flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(TIMING_INPUTS) flow/route.tcl
@@ -48,10 +52,11 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 
 # The outline is frozen at RTL freeze by setting the core's sites and rows here; left empty, the floorplan derives
-# them from the present netlist at the specification's utilization and aspect ratio. Release 2.2's outline is
-# provisional until its RTL freeze.
-CORE_SITES :=
-CORE_ROWS :=
+# them from the present netlist at the specification's utilization and aspect ratio. Release 2.2's RTL freeze gave
+# 8,090.0 um2 of scan-swapped cells and clock gates and 7,617.6 um2 of macros, so 53% at 1.4:1 is a core of
+# 203.742 x 145.530 um.
+CORE_SITES := 3773
+CORE_ROWS := 539
 OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
 FLOORPLAN_SETTINGS := $(OUTLINE_FLAGS)
 ROUTE_SETTINGS := $(ROUTE_SETUP_FLOOR)
@@ -62,6 +67,10 @@ $(DIGESTS)/%.sha256: $$($$*_INPUTS) FORCE
 	@sha256sum $($(*)_INPUTS) > $@.new
 	@echo 'settings $($(*)_SETTINGS)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_ICG_LIBERTY): $(LAYOUT_ICG_DIR)/%: $(PLATFORM_DIR)/lib/NLDM/% flow/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/icg_liberty.py --input $< --output $@
 
 synth: $(NETLIST)
 
