@@ -66,22 +66,30 @@ set_output_delay {*}$apb_outside -min 0 $south_outputs
 # scan chains, south
 # Each chain stays inside one clock domain, so its ports are timed against the clock that reaches its registers.
 # The tester gives a scan port a fifth of the shift period on either side.
-# An open clock gate passes no edge under case analysis in the timer, so the search climbs the tree to the first pin that carries a clock.
+# A chain's end register may sit behind a clock gate whose view, with SE held at 1, passes no rising edge in the
+# timer, so the search climbs the clock tree through each gate's or buffer's clock input to the first pin that
+# carries a clock.
 proc chain_clock {cells} {
     foreach cell $cells {
         set pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
         for {set level 0} {$level < 32 && [llength $pins] > 0} {incr level} {
-            foreach pin $pins {
-                set clocks [get_property $pin clocks]
-                if {[llength $clocks] > 0} {
-                    return [get_name [lindex $clocks 0]]
-                }
+            set pin [lindex $pins 0]
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] > 0} {
+                return [get_name [lindex $clocks 0]]
             }
-            set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
             if {[llength $driver] == 0} {
                 break
             }
-            set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            set driver_cell [get_cells -of_objects $driver]
+            set pins [get_pins -of_objects $driver_cell -filter "direction == input && name == CLK"]
+            if {[llength $pins] == 0} {
+                set pins [get_pins -of_objects $driver_cell -filter "direction == input"]
+            }
+            if {[llength $pins] != 1} {
+                break
+            }
         }
     }
     return ""
