@@ -342,6 +342,28 @@ CHECK_LAYOUT = python3 flow/check_layout.py --def $(LAYOUT_DIR)/place.def --floo
 check: place
 	$(CHECK_LAYOUT)
 
+# The scan insertion step with one inferred clock gate left on its tie cell, which must fail on that gate.
+SCAN_GATE_FAULT_DIR := $(BUILD)/scan_gate_fault
+scan-gate-fault: $(LAYOUT_DIR)/floorplan.odb
+	rm -rf $(SCAN_GATE_FAULT_DIR) && mkdir -p $(SCAN_GATE_FAULT_DIR)
+	cp $(LAYOUT_DIR)/outline.txt $(LAYOUT_DIR)/outline_core.txt $(SCAN_GATE_FAULT_DIR)/
+	gate=$$(grep -m 1 -o 'ICGx1_ASAP7_75t_L clockgate[$$]_[0-9]*' $(NETLIST) | cut -d ' ' -f 2); \
+	[ -n "$$gate" ] || { echo "scan gate fault FAILED: no inferred gate in $(NETLIST)"; exit 1; }; \
+	if $(LAYOUT_ENV) LAYOUT_DIR=$(SCAN_GATE_FAULT_DIR) SCAN_GATE_LEAVE="$$gate" $(call LAYOUT_STAGE,floorplan) \
+	  > $(SCAN_GATE_FAULT_DIR)/floorplan.log 2>&1; then \
+	  echo "scan gate fault FAILED: the scan insertion passed with $$gate left tied"; exit 1; fi; \
+	grep -m 1 "clock gates with SE off scan_en: 1, such as $$gate" $(SCAN_GATE_FAULT_DIR)/floorplan.log || \
+	  { echo "scan gate fault FAILED: the stage did not fail on $$gate"; tail -n 5 $(SCAN_GATE_FAULT_DIR)/floorplan.log; exit 1; }; \
+	echo "scan gate fault passed: with $$gate left on its tie cell the scan insertion fails"
+
+# gated and ungated registers of the synthesis run by unit, and the exception list held ungated; the damaged
+# record, with a dd_ output behind a gate, must fail
+gating-report: $(NETLIST)
+	python3 flow/gating_report.py $(SYNTH_DIR)/synth_registers.tsv | tee $(SYNTH_DIR)/gating_report.txt
+	if python3 flow/gating_report.py tests/cases/gating_report/gated_port.tsv > $(SYNTH_DIR)/gating_fault.txt; then \
+	  echo "gating report FAILED: the damaged record passed"; exit 1; fi
+	grep '^FAIL' $(SYNTH_DIR)/gating_fault.txt
+
 # the spare exemptions of the layout check, the scan shift's count, the placement report and the stage count, each
 # failing on a damaged copy of the placed layout
 spare-faults: place
@@ -390,4 +412,4 @@ FORCE:
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
-  signoff-run drc-seeds picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
+  signoff-run drc-seeds scan-gate-fault gating-report picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
