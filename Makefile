@@ -309,14 +309,16 @@ bounds: place
 	  $(LAYOUT_REPORT) flow/crossing_bounds.tcl 2>&1 | tee $(LAYOUT_DIR)/crossing_bounds.log
 
 # core_clk setup endpoints under ENDPOINT_MARGIN ps at SS, grouped by register group; ENDPOINT_DB and ENDPOINT_SPEF
-# name another database, a routed one with its parasitics
+# name another database, a routed one with its parasitics, and ENDPOINT_TREE=1 times a database with its tree on
+# placement parasitics, where the clock gates' enable checks show
 ENDPOINT_DB ?= $(LAYOUT_DIR)/place.odb
 ENDPOINT_MARGIN ?= 110
 ENDPOINT_DIR := $(BUILD)/endpoints
 endpoints:
 	@mkdir -p $(ENDPOINT_DIR)
 	$(LAYOUT_ENV) LAYOUT_DIR=$(ENDPOINT_DIR) TIMING_DB=$(ENDPOINT_DB) $(if $(ENDPOINT_SPEF),TIMING_SPEF=$(ENDPOINT_SPEF)) \
-	  TIMING_MARGIN=$(ENDPOINT_MARGIN) TIMING_TABLE=$(ENDPOINT_DIR)/endpoints.tsv $(LAYOUT_REPORT) flow/endpoint_table.tcl \
+	  $(if $(ENDPOINT_TREE),TIMING_TREE=1) TIMING_MARGIN=$(ENDPOINT_MARGIN) TIMING_TABLE=$(ENDPOINT_DIR)/endpoints.tsv \
+	  $(LAYOUT_REPORT) flow/endpoint_table.tcl \
 	  2>&1 | tee $(ENDPOINT_DIR)/endpoints.log
 	python3 flow/endpoint_groups.py $(ENDPOINT_DIR)/endpoints.tsv --below $(ENDPOINT_MARGIN) | tee $(ENDPOINT_DIR)/groups.txt
 

@@ -5,13 +5,15 @@ source $flow_dir/scenes.tcl
 read_db $::env(TIMING_DB)
 
 # a database before the tree is timed with ideal clocks, one after it with its built tree
-if {[info exists ::env(TIMING_SPEF)]} {
+if {[info exists ::env(TIMING_SPEF)] || [info exists ::env(TIMING_TREE)]} {
   set ::clock_tree_built 1
 }
 source $flow_dir/modes.tcl
 source $platform/setRC.tcl
-if {[info exists ::env(TIMING_SPEF)]} {
+if {[info exists ::env(TIMING_SPEF)] || [info exists ::env(TIMING_TREE)]} {
   set_wire_rc -clock -layer M5
+}
+if {[info exists ::env(TIMING_SPEF)]} {
   read_spef $::env(TIMING_SPEF)
 } else {
   estimate_parasitics -placement
