@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. P1 to P4 come from the review of the spare cell plan of release 2.0, made from the requirements and the plan. E1 to E6 come from the review of ECO 2's plan (release 2.1), made from the requirements, the Specification and the plan before the patch, and E7 to E9 were found while the change was made. Bench runs are named test=NAME, and the bench's file list is in design.json.
+The plan was reviewed twice against the requirements before design work. Each finding below was shown with a concrete failing case, and the plan was changed. R1 to R12 come from the first review and R13 to R17 from the second. R29 to R34 come from the review of release 1.1's traffic class and No Snoop fields, which was made from the requirements, the Specification and the change before the RTL patch. S1 to S4 come from the review of the 1.2 GHz grade's plan, made from the requirements and the plan before any change for the grade. T1 to T4 come from the review of the scoreboard and completion-path change at 833 ps, made from the requirements, the Specification and the change. T5 and T6 come from the review of the counters' change and of the crossing FIFOs' shared reset handshake. T7 and T8 come from the review of the write-path change, and T9 to T11 from the review of the reset handshake's change after the freeze, made the same way. P1 to P4 come from the review of the spare cell plan of release 2.0, made from the requirements and the plan. E1 to E6 come from the review of ECO 2's plan (release 2.1), made from the requirements, the Specification and the plan before the patch, and E7 to E9 were found while the change was made. H1 to H3 come from the review of release 2.2's plan for clock gating, made by reading it against the requirements, the whole plan and the power breakdown of release 2.0's layout. That review found no serious fault with a failing case, and made three points of the plan explicit. Bench runs are named test=NAME, and the bench's file list is in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,21 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - The change applies JOIN_OFF where writes are built. A clear of JOIN_OFF therefore also reaches lines taken while it was 1 that still wait in the write path, and under a stalled partner a line waited 444 core_clk cycles there. The bench, judging each line by the cycle in which it was taken, failed test=traffic +seed=11 and test=mixed +seed=20 on a write that joined such lines after the clear.
      - None in the logic. Holding the value with each line would need a register in each stage from cw to the splitter (port register, skid buffer, beat pairing, window stages), which a metal-only change cannot give. The Interface document states the rule as the design applies it: a line taken after a write that sets JOIN_OFF has completed is sent in writes of its own line unless a write that clears JOIN_OFF began before its write was presented on lk_tx.
      - test=traffic +seed=11: JOIN_OFF cleared while lines taken with it set wait behind a stalled partner, judged by the stated rule.
+   * - H1
+     - low
+     - Inferred gating named only global controls, so the west and east port registers and the dd_ output registers could be gated as well. A gate on the dd_ registers puts the retire select, which has 83 ps to spare, behind a gate whose clock comes early.
+     - The synthesis script names the west port registers, every register of u_link_rx and u_link_tx and the dd_ outputs under the gating command's exception list, and the gating report fails where one of them is gated.
+     - make gating-report (in CI) on the synthesized netlist. The placed timing of the west port and the retire group at SS (runs/rtl-freeze-2.2.rst).
+   * - H2
+     - low
+     - One more gate level, and the store's gates hung about 95 ps ahead of the leaf mean, lengthen the core_clk tree, whose insertion was 216 ps at SS in release 2.0 against 350 ps.
+     - Insertion and skew are measured at every register, those behind gates included, from the first tree on.
+     - make check-clocks on the tree stage's and the routed layout's arrivals at SS and FF (runs/first-pass-2.2.rst).
+   * - H3
+     - low
+     - The SLVT share and the hold-buffer share are taken over about 6,900 fewer cells and less area, so a layout near either limit in release 2.0 would cross it unchanged.
+     - Both shares are reported at every stage. Release 2.0 had 4.4% and 2.62%, far from 25% and 10%.
+     - make check-cells on the routed layout (runs/first-pass-2.2.rst).
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 

@@ -675,6 +675,8 @@ The offsets written above keep their values for the frozen RTL. At the window ta
 
 The routed layout of commit ac488fe gives the same figures taken back to zero offset by the offsets it achieved (make schedule-paths-final). Routing cost the table's read side about 50 ps and its address side nothing, so on that layout the table balances at -52 ps, with 35.3 ps out and 139.4 ps in at zero offset (63.1 and 111.6 ps at its -27.8 ps). The store clocks balance at -31 to +6 ps with more than 378 ps on both sides, and their inputs miss hold at FF by 12 to 17 ps at zero offset, so the written offset saves 143 to 244 cells per macro. The reorder buffer's inputs keep 139 ps and the retire group 91 ps in, 98 ps out and 121 ps inside it. The offsets are set again from the routed paths of the frozen RTL.
 
+For release 2.2 the table was derived again on the placement of the frozen RTL (commit dd20dbd), with each SRAM clock pin behind its gate. The gate hangs on the tree in the pin's place, and the offset is met at the macro pin. Every offset stands. The window table has 273.6 ps in and 478.6 ps out at zero offset and misses hold at FF by 10.1 ps on its inputs, so the written offset saves 114 hold cells. The store clocks balance at -10 to -1 ps with over 450 ps on both sides, and their inputs miss hold by 2.5 to 11.8 ps, so the written offset saves 18 to 239 cells per macro. The reorder buffer keeps 434.6 ps in and 497.7 ps out. The retire group has 164.5 ps in, 107.1 ps out and 85.7 ps inside it. The FIFO clocks keep 361 ps or more into the write pins and 398 ps or more on both sides of the read pins.
+
 The SS offsets are set this way. At FF the same paths have far more setup slack, so the FF offset follows from the structure that builds the SS one. Each early SRAM pin hangs on a chain of its own from a root buffer beside the port, built of the same buffers as the register tree, and both scale together between corners. The register tree's insertion delay at FF is about 0.66 times that at SS, so a pin 30 ps ahead of the leaf mean at SS lies about 20 ps ahead at FF, and one 60 ps ahead about 40 ps. An early clock at an SRAM moves hold margin from the SRAM's inputs to its outputs, where about 200 ps from clock to read data at FF covers it.
 
 The chains are built after the register tree, trimmed with delay cells once routed, and trimmed last by flavour on the routed wires. The three flavours of a buffer share one footprint, and an RVT buffer slows down more from FF to SS than an SLVT one, so changing the flavour of chain buffers moves the SS offset against the FF one without new wires.
