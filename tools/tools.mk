@@ -44,6 +44,7 @@ FOUR_STATE = tools/sim_four_state.sh
 RANDOM_START = tools/sim_random_start.sh
 RESET_PAIRS = tools/sim_reset_pairs.sh
 SCAN_SHIFT = tools/scan_shift.sh
+SIM_IDLE = tools/sim_idle.sh
 
 tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
