@@ -238,6 +238,35 @@ side-drain-address:
 	grep -m 2 'BENCH FAIL .*lk_tx' $(SIDE_DRAIN_DIR)/damaged_run.txt
 	@echo "side drain case passed: the damaged copy fails $(SIDE_DRAIN_RUN) at the link port"
 
+# The SRAM clock gate checks bind into the wrappers. The sign-off's design check refuses a bench that reaches inside
+# the design, binds included, so the checks join the bench in a copy of design.json here, for all twelve runs. Every bench run passes with them on the RTL, and a short run that passes on the
+# RTL fails on each damaged wrapper with the check's own message, naming the damaged macro.
+GATING_RUN := +test=traffic +seed=11 +scale=10
+GATING_DIR := $(BUILD)/gating_faults
+GATING_DESIGN := $(GATING_DIR)/design.json
+GATING_FAULTS := window_gate_open store_macro_ungated reorder_gate_on_write fifo_read_gate_on_write
+GATING_CHECK_window_gate_open := u_window.u_table.u_clock_check: .* without access
+GATING_CHECK_store_macro_ungated := u_store.u_even_low.u_clock_check: .* without access
+GATING_CHECK_reorder_gate_on_write := u_reorder.u_records.u_clock_check: access without an edge
+GATING_CHECK_fifo_read_gate_on_write := u_sram.u_read_clock_check: .* without access
+gating-faults:
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["bench"]["files"].append(sys.argv[2]); \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(GATING_DESIGN) tests/bench/ntb_gating_checks.sv
+	DESIGN=$(GATING_DESIGN) RANDOM_START_BUILD=$(GATING_DIR)/rtl_bench $(RANDOM_START) 1
+	DESIGN=$(GATING_DESIGN) RANDOM_START_RUNS='$(GATING_RUN)' RANDOM_START_BUILD=$(GATING_DIR)/rtl_run $(RANDOM_START) 1
+	declare -A checks=($(foreach fault,$(GATING_FAULTS),[$(fault)]='$(GATING_CHECK_$(fault))')); \
+	for fault in $(GATING_FAULTS); do \
+	  mkdir -p $(GATING_DIR)/$$fault && cp -r rtl $(GATING_DIR)/$$fault/ && \
+	  patch -s -d $(GATING_DIR)/$$fault -p1 < tests/cases/gating_checks/$$fault.patch || exit 1; \
+	  if DESIGN=$(GATING_DESIGN) RANDOM_START_RUNS='$(GATING_RUN)' RANDOM_START_BUILD=$(GATING_DIR)/$$fault/run \
+	    $(RANDOM_START) 1 $(GATING_DIR)/$$fault/rtl > $(GATING_DIR)/$$fault/run.txt 2>&1; then \
+	    echo "gating case $$fault FAILED: the damaged copy passed $(GATING_RUN)"; exit 1; fi; \
+	  grep -m 1 "ERROR: .*SRAM clock gate .*$${checks[$$fault]}" $(GATING_DIR)/$$fault/run.txt || \
+	    { echo "gating case $$fault FAILED: no clock gate check fired"; tail -n 5 $(GATING_DIR)/$$fault/run.txt; exit 1; }; \
+	done
+	@echo "gating cases passed: $(GATING_FAULTS) each fail $(GATING_RUN) on the clock gate check"
+
 # the same damaged copy against the RTL at the store's ports and macro pins, where it must come out different
 side-drain-proof:
 	python3 tests/cases/side_drain_address/prove.py $(SIDE_DRAIN_DIR)/proof
@@ -266,7 +295,44 @@ link-drop-seeds:
 
 # the project's own checks beside the sign-off command
 own-checks: check-clocks check-cells check-spares spare-faults scan-shift four-state random-start reset-pairs window-mutants \
-  counter-proof free-search-proof side-drain-address
+  counter-proof free-search-proof side-drain-address gating-faults idle-power
+
+# Idle power of the routed block, with the fixed SRAM figures of the sign-off limits: the block enabled, the link up
+# with the partner idle, and every descriptor reported, over the 2 us after the last report. Power is taken at the
+# typical corner, as sign-off takes it. The kit has one set of extraction rules, so final_slow.spef holds the same
+# parasitics as the nominal extraction. IDLE_LAYOUT names another layout folder, which is only read.
+IDLE_LAYOUT ?= $(LAYOUT_DIR)
+IDLE_DIR ?= $(BUILD)/idle_power
+IDLE_LIMIT_MW := 45
+IDLE_STAMP := $(IDLE_DIR)/layout.txt
+IDLE_POWER = python3 flow/idle_power.py --design design.json --config $(CONFIG) --limits signoff/pascoite_ntb_lp.limits.toml \
+  --sdc $(SDC) --platform $(PLATFORM_DIR) --sta '$(STA)' --max-mw $(IDLE_LIMIT_MW)
+
+# name, size and time of the netlist, rewritten only when they change, so that another layout folder is simulated again
+$(IDLE_STAMP): $(IDLE_LAYOUT)/final.v FORCE
+	@mkdir -p $(@D)
+	@stat -L -c '%n %s %Y' $(IDLE_LAYOUT)/final.v > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(IDLE_DIR)/idle.vcd: $(IDLE_STAMP) tests/cases/idle_power/idle_power_tb.sv $(wildcard sim/models/*.v) design.json \
+  tools/sim_idle.sh
+	$(SIM_IDLE) $(IDLE_LAYOUT)/final.v $@ | tee $(IDLE_DIR)/simulation.txt
+
+idle-power: $(IDLE_DIR)/idle.vcd
+	$(IDLE_POWER) --netlist $(IDLE_LAYOUT)/final.v --spef $(IDLE_LAYOUT)/final_slow.spef --vcd $< \
+	  --window $(IDLE_DIR)/simulation.txt --work $(IDLE_DIR)/power
+
+# the idle power check on damaged inputs, each of which must fail it
+idle-power-faults: $(IDLE_DIR)/idle.vcd
+	python3 tests/cases/idle_power/faults.py --layout $(IDLE_LAYOUT) --vcd $< --window $(IDLE_DIR)/simulation.txt \
+	  --work $(IDLE_DIR)/faults --check $(IDLE_POWER)
+
+# sign-off's power figure by group, unit and kind of cell, from the output folder of a sign-off run and the limits
+# file whose fixed SRAM figures that run added
+POWER_DIR ?= $(BUILD)/signoff/pascoite_ntb_lp
+POWER_LIMITS ?= signoff/pascoite_ntb_lp.limits.toml
+power-breakdown:
+	python3 flow/power_breakdown.py --power $(POWER_DIR) --limits $(POWER_LIMITS)
 
 # drop map of the placed grid, the specification's SRAM powers and the cells' share by area, before routing
 IR_CELL_MW ?= 21
@@ -413,5 +479,6 @@ FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
   check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
-  window-mutants counter-proof free-search-proof side-drain-address side-drain-proof link-drop-seeds own-checks \
+  window-mutants counter-proof free-search-proof side-drain-address side-drain-proof gating-faults link-drop-seeds own-checks \
+  idle-power idle-power-faults power-breakdown \
   signoff-run drc-seeds scan-gate-fault gating-report picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
