@@ -276,3 +276,23 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - not routed
      - 48,172
      - not placed
+   * - :doc:`rtl-freeze-2.2` (release 2.2: SRAM clock gates, inferred register bank gates; provisional outline)
+     - bcae1ba
+     - placement
+     - +85.7 / +134.3
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 48,104
+     - 8,090 (at the floorplan)
+   * - :doc:`first-pass-2.2` (frozen outline, gates as tree nodes; whole sign-off)
+     - 4651b4b
+     - GDS, whole sign-off
+     - +40.8 / +126.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 53,922
+     - 9,472
