@@ -549,6 +549,8 @@ Clock trees
 
 Each clock is built from its pin as one tree with insertion delay at most 350 ps and skew at most 80 ps among the registers outside the schedule. Clock nets route with non-default rules on M5 and above. The core_clk trunk runs north from its pin along the ingress strip toward the store, so that the SRAM clock pins can be taken early from it. SRAM clock pins are left out of tree synthesis and hung afterwards on a tree node found by query, at least their offset ahead of the leaf mean, then trimmed with delay cells, because a delay cell can only make a pin later. The store's clock pins lie at the macros' north ends, more than 140 um of wire from the core_clk pin.
 
+Every clock gate is a node of its tree. Before the tree is built, each register bank's gate is placed at the centre of its registers and each SRAM gate beside its macro's clock pin, so the gated net is short and the tree reaches the gate. An SRAM pin behind its gate is taken off tree synthesis with its gate, and the gate's clock input is hung on the tree in the pin's place, on a node up to the gate's own delay further ahead. The offset is still measured and trimmed at the macro pin. Insertion delay and skew are measured at every register, those behind gates included, and the leaf mean is taken over all of them.
+
 Skew schedule
 ~~~~~~~~~~~~~
 

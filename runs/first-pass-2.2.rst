@@ -61,7 +61,7 @@ The gates' enable paths were read on the tree stage's database with propagated c
      41.8     3     17  u_store.side_pos_q[*] -> u_store.head_q[*]
      60.5     1      8  u_regs.tbl_req -> u_window.u_table.u_gate.u_cell
 
-Insertion and skew are measured at every register, those behind gates included (design review, H2). On the routed layout the core_clk tree has 237.4 ps of insertion at SS, at an outbound FIFO side register behind its RTL gate, against release 2.1's 216.0 ps. Skew outside the schedule is 19.9 ps at SS and 18.7 ps at FF over 12,633 registers. Every scheduled pin and group lies within 15 ps of its offset at both corners.
+Insertion and skew are measured at every register, those behind gates included (design review, H2). On the routed layout the core_clk tree has 237.4 ps of insertion at SS, at an outbound FIFO side register behind its RTL gate, against release 2.1's 216.0 ps. Skew outside the schedule is 19.9 ps at SS and 18.7 ps at FF over 12,633 registers. Every scheduled pin and group lies within 7.5 ps of its offset at both corners, the worst an outbound FIFO write clock at FF, and the SRAM pins are measured at the macros behind their gates.
 
 Before and after
 ----------------
