@@ -296,3 +296,13 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 53,922
      - 9,472
+   * - :doc:`power-baseline` (release 2.1 rebuilt from 2bef2ee: sign-off power and its breakdown, idle power)
+     - 2bef2ee
+     - sign-off power
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 57,989
+     - 9,562
