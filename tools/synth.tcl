@@ -80,7 +80,7 @@ set gating_min_bits 4
 if {[info exists env(GATING_MIN_BITS)] && $env(GATING_MIN_BITS) ne ""} {
     set gating_min_bits $env(GATING_MIN_BITS)
 }
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $gating_min_bits -except $gating_except
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $gating_min_bits -max_bits 32 -except $gating_except
 
 set_thread_count 8
 synthesize -stages $stages
