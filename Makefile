@@ -52,11 +52,11 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 
 # The outline is frozen at RTL freeze by setting the core's sites and rows here; left empty, the floorplan derives
-# them from the present netlist at the specification's utilization and aspect ratio. Release 2.2's RTL freeze gave
-# 8,090.0 um2 of scan-swapped cells and clock gates and 7,617.6 um2 of macros, so 53% at 1.4:1 is a core of
-# 203.742 x 145.530 um.
-CORE_SITES := 3773
-CORE_ROWS := 539
+# them from the present netlist at the specification's utilization and aspect ratio. Release 2.2's RTL freeze, with
+# clock gates of up to 32 bits, gave 7,908.4 um2 of scan-swapped cells and clock gates and 7,617.6 um2 of macros, so
+# 53% at 1.4:1 is a core of 202.608 x 144.720 um.
+CORE_SITES := 3752
+CORE_ROWS := 536
 OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
 FLOORPLAN_SETTINGS := $(OUTLINE_FLAGS)
 ROUTE_SETTINGS := $(ROUTE_SETUP_FLOOR)
