@@ -311,7 +311,7 @@ A single-port macro's read data change only on an access edge. After a read they
 Register bank gates
 ~~~~~~~~~~~~~~~~~~~
 
-Registers that load under one enable are gated by synthesis. Each bank of at least 4 bits gets an inferred ICGx1 gate (clockgate$N) in place of its hold multiplexer, so a gated register has no multiplexer behind its gate. The gates that the RTL already states stay: the outbound FIFO's header, side and buffer entries, the completion FIFO's entries and the link receive summary.
+Registers that load under one enable are gated by synthesis. Each bank of at least 4 bits gets an inferred ICGx1 gate (clockgate$N) in place of its hold multiplexer, so a gated register has no multiplexer behind its gate. A gate takes up to 32 bits, and the clock tree buffers its registers behind it. Smaller gates would each bring a clock input that sees every edge, which at idle costs more than the tree behind a larger gate, since that tree is still while the gate is closed. The gates that the RTL already states stay: the outbound FIFO's header, side and buffer entries, the completion FIFO's entries and the link receive summary.
 
 The west and east port registers (u_ingress port_q, offered_q, taken_q and ready_q, and every register of u_link_rx and u_link_tx) and the dd_ outputs of u_reorder are kept ungated. A gate's clock arrives ahead of its registers by its own delay, and these registers' budgets are measured at the port, where the retire select into dd_ has little to spare. Synthesis also keeps the multiplexer of an enable that settles late or has no timing, and of a set smaller than the minimum width.
 
@@ -677,7 +677,7 @@ The offsets written above keep their values for the frozen RTL. At the window ta
 
 The routed layout of commit ac488fe gives the same figures taken back to zero offset by the offsets it achieved (make schedule-paths-final). Routing cost the table's read side about 50 ps and its address side nothing, so on that layout the table balances at -52 ps, with 35.3 ps out and 139.4 ps in at zero offset (63.1 and 111.6 ps at its -27.8 ps). The store clocks balance at -31 to +6 ps with more than 378 ps on both sides, and their inputs miss hold at FF by 12 to 17 ps at zero offset, so the written offset saves 143 to 244 cells per macro. The reorder buffer's inputs keep 139 ps and the retire group 91 ps in, 98 ps out and 121 ps inside it. The offsets are set again from the routed paths of the frozen RTL.
 
-For release 2.2 the table was derived again on the placement of the frozen RTL (commit dd20dbd), with each SRAM clock pin behind its gate. The gate hangs on the tree in the pin's place, and the offset is met at the macro pin. Every offset stands. The window table has 273.6 ps in and 478.6 ps out at zero offset and misses hold at FF by 10.1 ps on its inputs, so the written offset saves 114 hold cells. The store clocks balance at -10 to -1 ps with over 450 ps on both sides, and their inputs miss hold by 2.5 to 11.8 ps, so the written offset saves 18 to 239 cells per macro. The reorder buffer keeps 434.6 ps in and 497.7 ps out. The retire group has 164.5 ps in, 107.1 ps out and 85.7 ps inside it. The FIFO clocks keep 361 ps or more into the write pins and 398 ps or more on both sides of the read pins.
+For release 2.2 the table was derived again on the placement of the frozen RTL (commit c35e2e3), with each SRAM clock pin behind its gate. The gate hangs on the tree in the pin's place, and the offset is met at the macro pin. Every offset stands. The window table has 164.8 ps in and 460.5 ps out at zero offset and its inputs keep 12.4 ps of hold at FF, so the written offset neither costs nor saves hold cells, and the balancing offset, 148 ps late, would cost about 400. The store clocks balance at -69 to -4 ps with over 335 ps on both sides, and their inputs miss hold by up to 5.5 ps, so the written offset saves 6 to 118 cells per macro. The reorder buffer keeps 230.9 ps in and 476.5 ps out. The retire group has 139.2 ps in, 67.3 ps out and 77.4 ps inside it. The FIFO clocks keep 218 ps or more into the write pins and 426 ps or more on both sides of the read pins.
 
 The SS offsets are set this way. At FF the same paths have far more setup slack, so the FF offset follows from the structure that builds the SS one. Each early SRAM pin hangs on a chain of its own from a root buffer beside the port, built of the same buffers as the register tree, and both scale together between corners. The register tree's insertion delay at FF is about 0.66 times that at SS, so a pin 30 ps ahead of the leaf mean at SS lies about 20 ps ahead at FF, and one 60 ps ahead about 40 ps. An early clock at an SRAM moves hold margin from the SRAM's inputs to its outputs, where about 200 ps from clock to read data at FF covers it.
 

@@ -174,7 +174,7 @@ Idle power
 
 The SRAM clock gates remove the whole idle cost of the macros' clock pins. The first pass misses the idle target by 2.32 mW, and the miss is listed in signoff/pending. The fixed SRAM figures leave 15.55 mW for the cells, which draw 17.87 mW. Two parts remain. The clock tree and the 1,023 gates' own clock pins see every edge, and the tree grew by the gates' level. Registers still clocked at idle draw 7.09 mW, the most in u_reorder (1.28 mW), whose done, error and replayed vectors (768 bits) load in every cycle without an enable, then u_scoreboard (1.21 mW), u_ingress (1.09 mW, mostly the west port registers that the exception list keeps ungated) and u_store (1.09 mW). Loading the reorder buffer's vectors only on a proof, a replay mark or a retire would let synthesis gate them, and the tree's leaf size sets how many buffers toggle. Both are left to closure in the frozen outline, for which this report is the reason for the RTL change.
 
-.. image:: pictures/v22_routed.png
+.. image:: pictures/v22_first_pass_routed.png
    :alt: routed layout of release 2.2's first pass
 
 What was not run

@@ -1,7 +1,7 @@
 Release 2.2's RTL freeze
 ========================
 
-Release 2.2 is release 2.1's function with every SRAM clock pin behind a gate of its own and the register banks gated by synthesis. The RTL (commit bcae1ba, with the synthesis script of 7ca69fb) was synthesized and placed at 833 ps with scan flops, the clock gates, 5% OCV and the 25.0 ps setup uncertainty, ideal clocks and placement parasitics, in a provisional outline derived from the netlist (``make place``, then ``make endpoints``). The freeze asks for a worst setup slack no worse than -42 ps (5% of the period) at SS, and for the latency and throughput to hold on the locked bench. The RTL placed at +85.7 ps, and ``make bench`` passed 17 of 17 items with a write latency of 12.993 ns (bound 14.33 ns) and a link throughput of 88.89%. No RTL change was needed for timing, so the RTL was frozen as it stood and the outline fixed at commit dd20dbd.
+Release 2.2 is release 2.1's function with every SRAM clock pin behind a gate of its own and the register banks gated by synthesis. The RTL (commit bcae1ba, with the synthesis script of 7ca69fb) was synthesized and placed at 833 ps with scan flops, the clock gates, 5% OCV and the 25.0 ps setup uncertainty, ideal clocks and placement parasitics, in a provisional outline derived from the netlist (``make place``, then ``make endpoints``). The freeze asks for a worst setup slack no worse than -42 ps (5% of the period) at SS, and for the latency and throughput to hold on the locked bench. The RTL placed at +85.7 ps, and ``make bench`` passed 17 of 17 items with a write latency of 12.993 ns (bound 14.33 ns) and a link throughput of 88.89%. No RTL change was needed for timing, so the RTL was frozen as it stood and the outline fixed at commit dd20dbd. The first pass in that outline missed the idle target on the clock inputs of 917 small gates, and synthesis was set to build gates of up to 32 bits (runs/gate-width-2.2.rst). The netlist then filled that outline to 52.34%, outside the half-point band around 53%, so the freeze was declared again at commit c35e2e3, with the same RTL, the synthesis script of 77d78cd and an outline derived by the same rule. The second declaration is the one of record.
 
 Size and outline
 ----------------
@@ -11,7 +11,7 @@ Size and outline
 
    * - Figure
      - Release 2.0 and 2.1 (rebuilt from 2bef2ee)
-     - Release 2.2 frozen RTL
+     - First declaration (dd20dbd)
    * - cells after synthesis
      - 48,274
      - 41,960
@@ -44,6 +44,37 @@ Size and outline
      - 52.98%
 
 At 41,960 cells the design is 12.6% under the estimate of about 48,000 instances. The count falls by 6,314 from release 2.0 because 6,069 register bits lose their hold multiplexers to 917 inferred gates. Nothing was added to make up the count and no function was cut. FLUSH_TAGS stays 96. The 14 added SRAM gates are the RTL gates beyond release 2.0's 92. The outline shrinks by 3.4 um in width and 2.43 um in height, and the pin sides and order and the macro arrangement keep their places relative to the core.
+
+Second declaration
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second declaration (c35e2e3), of record
+   * - cells after synthesis
+     - 41,197
+   * - registers
+     - 14,606
+   * - clock gates (inferred, in the RTL)
+     - 250, 106
+   * - registers behind a gate
+     - 10,293
+   * - cell area after the scan swap, gates included (um2)
+     - 7,908.4
+   * - macro area (um2)
+     - 7,617.6
+   * - core at 53% and 1.4:1 (um)
+     - 202.608 x 144.720 (3,752 sites by 536 rows)
+   * - die (um)
+     - 204.768 x 146.880
+   * - core and die area (um2)
+     - 29,321.4 and 30,076.3
+   * - utilization at the floorplan
+     - 52.95%
+
+At 41,197 cells the design is 14.2% under the estimate of about 48,000 instances. The outline shrinks by 1.134 um in width and 0.81 um in height from the first declaration, and the pins and macros keep their places relative to the core. The gating report by unit is unchanged but for the number of gates: u_scoreboard 102, u_window 44, u_store 39, u_splitter 28, u_ingress 22, u_regs 7, u_reorder 3, u_apb, u_cpl_fifo 2 each, u_outbound 1.
 
 Gated registers
 ---------------

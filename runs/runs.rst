@@ -306,3 +306,23 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 57,989
      - 9,562
+   * - :doc:`gate-width-2.2` (clock gates of up to 32 bits, trial in the first outline)
+     - 77d78cd
+     - GDS, idle power, layout check
+     - +46.9 / +57.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 51,114
+     - 8,908
+   * - :doc:`second-pass-2.2` (freeze declared again, outline of 3,752 sites by 536 rows; whole sign-off)
+     - c35e2e3
+     - GDS, whole sign-off
+     - +32.4 / +67.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 51,289
+     - 8,939
