@@ -74,7 +74,7 @@ Second declaration
    * - utilization at the floorplan
      - 52.95%
 
-At 41,197 cells the design is 14.2% under the estimate of about 48,000 instances. The outline shrinks by 1.134 um in width and 0.81 um in height from the first declaration, and the pins and macros keep their places relative to the core. The gating report by unit is unchanged but for the number of gates: u_scoreboard 102, u_window 44, u_store 39, u_splitter 28, u_ingress 22, u_regs 7, u_reorder 3, u_apb, u_cpl_fifo 2 each, u_outbound 1.
+In that outline the design placed at +46.4 ps of setup at SS (ideal clocks, placement parasitics), against the -42 ps bound. At 41,197 cells the design is 14.2% under the estimate of about 48,000 instances. The outline shrinks by 1.134 um in width and 0.81 um in height from the first declaration, and the pins and macros keep their places relative to the core. The gating report by unit is unchanged but for the number of gates: u_scoreboard 102, u_window 44, u_store 39, u_splitter 28, u_ingress 22, u_regs 7, u_reorder 3, u_apb, u_cpl_fifo 2 each, u_outbound 1.
 
 Gated registers
 ---------------
