@@ -108,6 +108,14 @@ package ntb_ref_model_pkg;
     bit withheld;
   endclass
 
+  // address of a memory request header: the 3-DW format (Fmt bit 0 clear) holds address[31:2] in DW2, the
+  // 4-DW format address[63:32] in DW2 and address[31:2] in DW3
+  function automatic longint request_address(logic [127:0] hdr);
+    if (hdr[29])
+      return longint'({hdr[95:64], hdr[127:98], 2'b00});
+    return longint'({32'h0, hdr[95:66], 2'b00});
+  endfunction
+
   class ntb_ref_model;
 
     int errors;
@@ -452,7 +460,7 @@ package ntb_ref_model_pkg;
       dw0 = hdr[31:0];
       dw1 = hdr[63:32];
       n = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
-      addr = longint'({hdr[95:64], hdr[127:98], 2'b00});
+      addr = request_address(hdr);
       lane0 = int'(addr[4:2]);
       beats = (lane0 + n + 7) / 8;
       why = "";
@@ -502,7 +510,8 @@ package ntb_ref_model_pkg;
       dw0 = hdr[31:0];
       dw1 = hdr[63:32];
       n = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
-      addr = longint'({hdr[95:64], hdr[127:98], 2'b00});
+      addr = request_address(hdr);
+      check_request_format(hdr, "MWr");
       if ((dw0 & 32'h008F_EC00) != 0)
         fail($sformatf("MWr DW0 %h has reserved or attribute bits set", dw0));
       if (dw1[31:16] != requester_id)
@@ -511,7 +520,7 @@ package ntb_ref_model_pkg;
         fail($sformatf("MWr tag %h, expected 0", dw1[15:8]));
       if (n > 64)
         fail($sformatf("MWr length %0d DWs", n));
-      if (hdr[95:80] != 0 || hdr[97:96] != 0)
+      if (hdr[29] && (hdr[95:80] != 0 || hdr[97:96] != 0))
         fail($sformatf("MWr address bits 63:48 or 1:0 set in %h", hdr[127:64]));
       if ((addr >> 8) != ((addr + 4 * n - 1) >> 8))
         fail($sformatf("MWr at %h of %0d DWs crosses a 256 B boundary", addr, n));
@@ -544,8 +553,19 @@ package ntb_ref_model_pkg;
         fail($sformatf("flush read requester ID %h, expected %h", dw1[31:16], requester_id));
       if (dw1[7:0] != 8'h0F)
         fail($sformatf("flush read byte enables %h", dw1[7:0]));
-      if ({hdr[95:64], hdr[127:98], 2'b00} != {16'h0, flush_addr[47:2], 2'b00})
-        fail($sformatf("flush read address %h, expected %h", {hdr[95:64], hdr[127:96]}, flush_addr));
+      check_request_format(hdr, "flush read");
+      if (request_address(hdr) != {16'h0, flush_addr[47:2], 2'b00})
+        fail($sformatf("flush read address %h, expected %h", request_address(hdr), flush_addr));
+    endfunction
+
+    // PCIe Base Specification, address-based routing: a request below 4 GB uses the 32-bit (3-DW) format, and
+    // a 3-DW header leaves DW3 and the PH bits at 0 (Interface: other header bits are 0)
+    function void check_request_format(logic [127:0] hdr, string what);
+      if (hdr[29] && hdr[95:64] == 0)
+        fail($sformatf("%s at %h in the 4-DW format, below 4 GB", what, request_address(hdr)));
+      if (!hdr[29] && (hdr[127:96] != 0 || hdr[65:64] != 0))
+        fail($sformatf("%s at %h: 3-DW header with DW3 %h and DW2 bits 1:0 %b", what, request_address(hdr),
+                       hdr[127:96], hdr[65:64]));
     endfunction
 
     static function int read_tag(logic [127:0] hdr);
@@ -678,7 +698,7 @@ package ntb_ref_model_pkg;
             bound = 1;
             if (e.joined)
               fail($sformatf("MWr at %h of %0d DWs presented at %0.3f ns holds data of lines %0d to %0d, and line %0d was taken at %0.3f and %0.3f ns with CTRL.JOIN_OFF 1 (set by a CTRL write completed at %0.3f ns, %s)",
-                             {e.hdr[95:64], e.hdr[127:98], 2'b00}, e.count, presented, first_line, last_line, line,
+                             request_address(e.hdr), e.count, presented, first_line, last_line, line,
                              line_first_time[line], line_second_time.exists(line) ? line_second_time[line] : -1,
                              join_off_set_time(line_first_time[line]), next_clear_text(line_first_time[line])));
             all_unset = 0;
@@ -837,7 +857,7 @@ package ntb_ref_model_pkg;
           return;
         end
       fail($sformatf("MWr at %h has No Snoop %0d, but CTRL.NO_SNOOP while its header could be built (%0.1f to %0.1f ns) was%s",
-                     {e.hdr[95:64], e.hdr[127:98], 2'b00}, no_snoop, lo, hi,
+                     request_address(e.hdr), no_snoop, lo, hi,
                      ctrl_choices(2, 1, lo, hi, 0, no_snoop_floor)));
     endfunction
 
@@ -856,7 +876,7 @@ package ntb_ref_model_pkg;
       realtime latest_effect;
       string what;
       tc = int'(e.hdr[22:20]);
-      what = e.is_read ? "flush read" : $sformatf("MWr at %h", {e.hdr[95:64], e.hdr[127:98], 2'b00});
+      what = e.is_read ? "flush read" : $sformatf("MWr at %h", request_address(e.hdr));
       previous = stream.size() > 0 ? stream[stream.size()-1] : null;
       previous_tc = previous != null ? int'(previous.hdr[22:20]) : -1;
       if (previous == null) begin
@@ -991,9 +1011,9 @@ package ntb_ref_model_pkg;
       fmt = hdr[31:29];
       kind = hdr[28:24];
       seq = -1;
-      if (fmt == 3'b011 && kind == 0)
+      if (fmt inside {3'b010, 3'b011} && kind == 0)
         is_read = 0;
-      else if (fmt == 3'b001 && kind == 0)
+      else if (fmt inside {3'b000, 3'b001} && kind == 0)
         is_read = 1;
       else begin
         fail($sformatf("lk_tx TLP with Fmt %b Type %b", fmt, kind));

@@ -431,7 +431,7 @@ module pascoite_ntb_tb;
     bit received;
     bit is_write;
     longint address;
-    is_write = tx_hdr[31:29] == 3'b011;
+    is_write = tx_hdr[30];
     tx_tlps++;
     if (is_write)
       tx_writes++;
@@ -504,7 +504,7 @@ module pascoite_ntb_tb;
         tx_dwen.delete();
         tx_session = session;
         tx_live = session_live;
-        if (lk_tx_hdr[31:29] == 3'b011 && lk_tx_hdr[9:0] == 10'd64) begin
+        if (lk_tx_hdr[30] && lk_tx_hdr[9:0] == 10'd64) begin
           if (tx_drop_on_sop >= 0) begin
             tx_trigger_cycle = link_cycle + tx_drop_on_sop;
             tx_trigger_kind = 0;
@@ -572,7 +572,7 @@ module pascoite_ntb_tb;
 
   property tx_read_single_beat;
     @(posedge link_clk) disable iff (!link_rst_n)
-      lk_tx_valid && lk_tx_sop && lk_tx_hdr[31:29] == 3'b001 |-> lk_tx_eop && lk_tx_dwen == 0;
+      lk_tx_valid && lk_tx_sop && lk_tx_hdr[31:30] == 2'b00 |-> lk_tx_eop && lk_tx_dwen == 0;
   endproperty
   assert property (tx_read_single_beat)
     else $error("flush read on lk_tx is not a single beat with sop, eop and no lanes");
@@ -1313,6 +1313,9 @@ module pascoite_ntb_tb;
       window_base[w] = {4'h0, 20'(rand32(RNG_TEST)), 24'(rand32(RNG_TEST)) & 24'hFFF000};
       if (w == 1)
         window_base[w][47:16] = 32'hFFFF_FFFF;
+      // below 4 GB, where PCIe requires the 3-DW format
+      if (w == 2)
+        window_base[w][47:32] = 16'h0000;
     end
   endfunction
 
