@@ -136,7 +136,7 @@ Link transmit port (east, link_clk)
    * - lk_tx_hdr
      - 128
      - out
-     - The 4-DW header, DW0 in bits 31:0.
+     - The header, DW0 in bits 31:0. A 3-DW header leaves bits 127:96 at 0.
    * - lk_tx_data
      - 256
      - out
@@ -195,7 +195,7 @@ APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], a
 TLP formats
 -----------
 
-Memory write header (4 DW), as sent:
+A request to a partner address below 4 GB (bits 47:32 all 0) is sent in the 3-DW format, as PCIe requires, and any other in the 4-DW format. Memory write header, as sent:
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,7 @@ Memory write header (4 DW), as sent:
      - Value
    * - 31:29
      - Fmt
-     - 3'b011
+     - 3'b010 (3 DW) below 4 GB, 3'b011 (4 DW) otherwise
    * - 28:24
      - Type
      - 5'b00000
@@ -227,11 +227,14 @@ Memory write header (4 DW), as sent:
    * - 39:36, 35:32
      - Last DW BE, First DW BE
      - Byte enables of the last and first DW. Last DW BE is 0 for a 1-DW write.
-   * - 127:66
-     - Address[63:2]
-     - Partner address of the first DW; bits 63:48 are 0. DW2 (bits 95:64) holds address[63:32] and DW3 (bits 127:96) address[31:2] with 2'b00 below.
+   * - 95:64
+     - DW2
+     - 3 DW: Address[31:2] in bits 95:66, bits 65:64 are 0. 4 DW: Address[63:32], with address bits 63:48 at 0.
+   * - 127:96
+     - DW3
+     - 3 DW: 0. 4 DW: Address[31:2] in bits 127:98, bits 97:96 are 0.
 
-Other header bits are 0. Flush read header: Fmt 3'b001, Type 5'b00000, TC in use, No Snoop 0, Length 1, First DW BE 4'hF, Last DW BE 0, address FLUSH_ADDR, and a 10-bit tag: bits 9:8 of the tag in DW0 bit 23 (T9) and bit 19 (T8), bits 7:0 in the Tag field. Tag bits 9:7 hold the link epoch and bits 6:0 the scoreboard index.
+The address is the partner address of the first DW. Other header bits are 0. Flush read header: Fmt 3'b000 (3 DW) for a FLUSH_ADDR below 4 GB and 3'b001 (4 DW) otherwise, Type 5'b00000, TC in use, No Snoop 0, Length 1, First DW BE 4'hF, Last DW BE 0, address FLUSH_ADDR in DW2 and DW3 as in a write, and a 10-bit tag: bits 9:8 of the tag in DW0 bit 23 (T9) and bit 19 (T8), bits 7:0 in the Tag field. Tag bits 9:7 hold the link epoch and bits 6:0 the scoreboard index.
 
 A completion is accepted when DW0 Fmt/Type is Cpl (3'b000, 5'b01010) or CplD (3'b010, 5'b01010), DW2 bits 31:16 equal REQUESTER_ID, and it ends with eop. Its status is DW1 bits 15:13; its tag is {DW0 bit 23, DW0 bit 19, DW2 bits 15:8}. A message (release 2.1) is recognized by DW0 bits 31:29 (Fmt) equal to 3'b001 or 3'b011 and bits 28:27 (Type[4:3]) equal to 2'b10. Its routing field, Type[2:0], and every other header bit are ignored.
 

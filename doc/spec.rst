@@ -8,7 +8,7 @@ The block is flat, in ASAP7, with core_clk at 1.2 GHz (833 ps) in release 2.0. R
 Normal operation
 ----------------
 
-A line arrives as two beats of 256 bits. The ingress registers each beat at the port and pairs the beats into a line. The window unit looks up the line's window in a 128-entry table, adds the window base and checks the limit. The splitter joins contiguous lines of one descriptor into posted writes of up to 256 B while the link side still has a TLP queued, and otherwise sends each line alone at once. It cuts writes at 256 B and 4 KB boundaries and where the byte enables cannot be expressed by first and last DW enables, and it builds each 4-DW header.
+A line arrives as two beats of 256 bits. The ingress registers each beat at the port and pairs the beats into a line. The window unit looks up the line's window in a 128-entry table, adds the window base and checks the limit. The splitter joins contiguous lines of one descriptor into posted writes of up to 256 B while the link side still has a TLP queued, and otherwise sends each line alone at once. It cuts writes at 256 B and 4 KB boundaries and where the byte enables cannot be expressed by first and last DW enables, and it builds each header, in the 3-DW format for a partner address below 4 GB and in the 4-DW format above.
 
 Each payload beat is written in the same cycle into the outbound data FIFO and the replay store. The header is written when the write closes, into the header FIFO and into a store position reserved for it before the first payload beat, so the store keeps every TLP in stream order. After a descriptor's last write the flush unit appends a flush read in the same stream, with a tag from the scoreboard. The link side pairs each header with its payload beats and presents the header beside the first beat, so a 256 B write takes 8 link_clk cycles and a flush read one.
 

@@ -37,6 +37,7 @@ module ntb_flush
   logic [SEQ_BITS-1:0] desc_seq_q;
   logic [SEQ_BITS-1:0] desc_seq_next;
   logic [SEQ_BITS-1:0] final_seq_q;
+  logic                flush_below_4gb;
 
   assign entry_take = entry_valid & entry_ready;
   assign flush_take = flush_valid & flush_ready;
@@ -91,16 +92,23 @@ module ntb_flush
   assign stream_desc_seq = desc_seq_q;
 
   // flush read header, tag inserted by the store
+  // PCIe requires the 3-DW format for an address below 4 GB.
+  assign flush_below_4gb = cfg_flush_addr[ADDR_BITS-1:32] == '0;
+
   always_comb begin
     flush_hdr = '0;
-    flush_hdr[31:29] = 3'b001;
+    flush_hdr[31:29] = flush_below_4gb ? 3'b000 : 3'b001;
     flush_hdr[28:24] = 5'b00000;
     flush_hdr[9:0] = 10'd1;
     flush_hdr[63:48] = cfg_requester_id;
     flush_hdr[39:36] = 4'h0;
     flush_hdr[35:32] = 4'hf;
-    flush_hdr[95:64] = {16'h0000, cfg_flush_addr[ADDR_BITS-1:32]};
-    flush_hdr[127:96] = {cfg_flush_addr[31:2], 2'b00};
+    if (flush_below_4gb) begin
+      flush_hdr[95:64] = {cfg_flush_addr[31:2], 2'b00};
+    end else begin
+      flush_hdr[95:64] = {16'h0000, cfg_flush_addr[ADDR_BITS-1:32]};
+      flush_hdr[127:96] = {cfg_flush_addr[31:2], 2'b00};
+    end
   end
 
   // assertions

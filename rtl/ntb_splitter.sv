@@ -70,6 +70,7 @@ module ntb_splitter
   logic [ADDR_BITS-1:8]    write_block_q;
   logic [2:0]              write_lane_q;
   logic [ADDR_BITS-1:2]    write_start_q;
+  logic                    write_below_4gb_q;
   logic [2:0]              write_end_q;
   logic [6:0]              write_length;
   logic [3:0]              write_first_be_q;
@@ -297,12 +298,12 @@ module ntb_splitter
 
   // header of the open write
   // The length is taken from the first and last DW positions inside the 256 B block, so no adder follows the
-  // segment search.
+  // segment search. PCIe requires the 3-DW format for an address below 4 GB.
   assign write_length = {1'b0, write_lane_q, write_end_q} - {1'b0, write_start_q[7:2]} + 7'd1;
 
   always_comb begin
     header = '0;
-    header[31:29] = 3'b011;
+    header[31:29] = write_below_4gb_q ? 3'b010 : 3'b011;
     header[28:24] = 5'b00000;
     header[12] = cfg_no_snoop;
     header[9:0] = {3'b000, write_length};
@@ -310,8 +311,12 @@ module ntb_splitter
     header[47:40] = 8'h00;
     header[39:36] = write_single_q ? 4'h0 : write_last_be_q;
     header[35:32] = write_first_be_q;
-    header[95:64] = {16'h0000, write_start_q[ADDR_BITS-1:32]};
-    header[127:96] = {write_start_q[31:2], 2'b00};
+    if (write_below_4gb_q) begin
+      header[95:64] = {write_start_q[31:2], 2'b00};
+    end else begin
+      header[95:64] = {16'h0000, write_start_q[ADDR_BITS-1:32]};
+      header[127:96] = {write_start_q[31:2], 2'b00};
+    end
   end
 
   assign header_desc_end = emit_pending_header ? header_desc_end_q : (emit_close_header & close_desc_end);
@@ -377,6 +382,7 @@ module ntb_splitter
         write_id_q <= tr_id;
         write_block_q <= tr_addr[ADDR_BITS-1:8];
         write_start_q <= {tr_addr[ADDR_BITS-1:5], start_index};
+        write_below_4gb_q <= tr_addr[ADDR_BITS-1:32] == '0;
         write_first_be_q <= start_be;
         write_beats_q <= 4'd1;
         write_single_q <= single_after;
