@@ -385,7 +385,7 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x038
      - FLUSH_DATA
      - RO
-     - DW0 of the last completion that was acted on.
+     - DW0 of the last completion that was acted on since the core reset, 0 before the first.
    * - 0x040
      - LINES
      - RO

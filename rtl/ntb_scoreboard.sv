@@ -410,7 +410,13 @@ module ntb_scoreboard
       replay_mark_first <= proven_seq_q[DESC_ID_BITS-1:0] + 1'b1;
       replay_mark_last <= stream_desc_seq[DESC_ID_BITS-1:0];
     end
-    if (act) begin
+  end
+
+  // data of the last completion acted on
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      st_flush_data <= '0;
+    end else if (act) begin
       st_flush_data <= lookup_dw0_q;
     end
   end
