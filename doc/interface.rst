@@ -301,7 +301,7 @@ A core reset returns CTRL.TC, CTRL.NO_SNOOP and the TC in use to 0. The quiet ti
 Link drop and replay
 --------------------
 
-When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. After lk_up falls, a TLP of the old epoch can still start on lk_tx (lk_tx_sop and lk_tx_valid set) at any of the next eight rising edges of link_clk, and never later. The eight edges cover the five core_clk and three link_clk cycles (7.7 ns) that the drop takes through the crossings into the core domain and back. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since it was left.
+When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. After lk_up falls, a TLP of the old epoch can still start on lk_tx (lk_tx_sop and lk_tx_valid set) at any of the next eight rising edges of link_clk, and never later. The eight edges cover the five core_clk and three link_clk cycles (7.7 ns) that the drop takes through the crossings into the core domain and back. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since the outbound FIFOs were emptied behind the drop that left it, which is after a TLP of that epoch held on lk_tx has been taken.
 
 Resets of one domain
 --------------------
@@ -312,7 +312,7 @@ Resets of one domain
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, so that no completion of a read issued before the reset can prove a later write. The quiet time ends when CTRL.ENABLE has been 1 for between 1.0 and 1.0625 times the time-out programmed in CPL_TIMEOUT. CPL_TIMEOUT must therefore be written before CTRL.ENABLE is set. The next descriptor ID expected is 0.
+     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, so that no completion of a read sent before the reset, or held on lk_tx across it, can prove a later write. The quiet time is counted from the time the outbound FIFOs run again, which is after the TLP presented at the reset has been taken, and ends when CTRL.ENABLE has then been 1 for between 1.0 and 1.0625 times the time-out programmed in CPL_TIMEOUT. CPL_TIMEOUT must therefore be written before CTRL.ENABLE is set. The next descriptor ID expected is 0.
    * - link_rst_n alone
      - Acts as a link drop. A TLP being presented is cut, and lk_tx_valid is 0 until the link domain is out of reset.
    * - apb_rst_n alone

@@ -71,9 +71,9 @@ When the core side sees STOPPED it clears its own pointers, passes CLEAR and wai
 Quiet time after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the scoreboard and the epoch, and the next run starts at epoch 0 with the lowest free tag index, so a completion of a read issued before the reset can carry the tag of a new flush read. The quiet time drops every completion and keeps the ingress closed until all such completions have arrived. It ends at the 17th tick of the time-out counter (one tick every CPL_TIMEOUT cycles) counted while CTRL.ENABLE is 1, that is between 1.0 and 1.0625 times the programmed time-out after the block is enabled.
+A core reset clears the scoreboard and the epoch, and the next run starts at epoch 0 with the lowest free tag index, so a completion of a read issued before the reset can carry the tag of a new flush read. The quiet time drops every completion and keeps the ingress closed until all such completions have arrived. It ends at the 17th tick of the time-out counter (one tick every CPL_TIMEOUT cycles) counted while CTRL.ENABLE is 1 from the first cycle in which the outbound FIFOs run after the reset, that is between 1.0 and 1.0625 times the programmed time-out after the block is enabled, or after the FIFOs run if that is later.
 
-The rule rests on the assumption that the tag time-out and the retirement of an epoch value already make: the partner answers every flush read within the programmed time-out. A core reset returns CPL_TIMEOUT to its reset value, and software programs it again for the same partner before it sets CTRL.ENABLE. Every read of the previous run was issued before the reset, so more than one time-out before the quiet time ends, and its completion has arrived by then. A quiet time of one time-out at the reset value (4096 cycles) does not cover a partner that answers later, with CPL_TIMEOUT programmed above its answer time. Such a partner's completion can then arrive after the quiet time, match the tag of a new flush read and prove that read's writes before they have landed (test=core_reset, the slow partner case).
+The rule rests on the assumption that the tag time-out and the retirement of an epoch value already make: the partner answers every flush read within the programmed time-out. A core reset returns CPL_TIMEOUT to its reset value, and software programs it again for the same partner before it sets CTRL.ENABLE. The link side finishes the TLP it was presenting at the reset before the outbound FIFOs are cleared and run again, and a flush read held there by lk_tx_ready or by the link being down leaves only then. Every read of the previous run has therefore left the block more than one time-out before the quiet time ends, and its completion has arrived by then. A quiet time of one time-out at the reset value (4096 cycles) does not cover a partner that answers later, with CPL_TIMEOUT programmed above its answer time. Such a partner's completion can then arrive after the quiet time, match the tag of a new flush read and prove that read's writes before they have landed (test=core_reset, the slow partner case).
 
 Two other rules were considered. A quiet time that covers the largest programmable time-out (65,535 x 16 cycles, about 0.99 ms) is sound, but it holds the block for a millisecond after every core reset, power-up included. A CPL_TIMEOUT value kept over a core reset needs a register that no reset clears, and the block has no reset other than its three domain resets, so that register would have no defined value after power-up. The chosen rule counts the ticks that the time-out counter already makes, so it needs only a 5-bit counter and the enable.
 
@@ -248,12 +248,12 @@ Link drop and replay
 
 A drop is seen by the core domain when lk_up falls, when link_rst_n is asserted or when a flush times out. The drop sequence is the same in each case.
 
-1. The current epoch is left and its retirement timer starts. Every outstanding tag is released.
+1. The current epoch is left. Every outstanding tag is released.
 2. cw_ready falls and C5 takes no new entry. The side buffer still drains into the store, but a flush that leaves it is not sent.
 3. The outbound FIFOs are cleared through the reset handshake. On a time-out the link is up, so the link side finishes the TLP it is presenting first. The link side also drops any FIFO entry whose epoch is not the current one.
-4. Send is set to tail.
+4. Send is set to tail. The retirement timer of the left epoch starts once the clear has ended, because a flush read held on lk_tx at the drop leaves with that epoch only when the link side has finished it.
 
-The epoch counter moves to the next value when that value has been out of use for CPL_TIMEOUT. With eight values this is at once in practice. Until then no epoch is current and every completion is dropped as stale. When the link is up, an epoch is current and the side buffer is empty, the replay reads the store from send to head, one entry per cycle. Payload and header entries are sent unchanged. A flush entry is sent with a fresh tag and its covered descriptor. The reserved position of a write whose header has not been built yet is skipped, and its payload beats are re-sent, so that its header finds them in the data FIFO when it follows after the replay. When send reaches head, C5 and the ingress resume. A descriptor some of whose writes were sent again reports bit 3 of its status. The scoreboard names these descriptors in the cycle after the replay starts, from the first one not proven to the last one whose header or end has entered the store. The reorder buffer compares each half of the first and last ID with every value of a half in the next cycle and sets the replayed bits of the IDs in range that are not done one cycle later. No proof can arrive in between, because the replay has not sent a flush read yet.
+The epoch counter moves to the next value at the drop, and the replay starts only when that value has been out of use for CPL_TIMEOUT. With eight values this is at once in practice. Until then no epoch is current and every completion is dropped as stale. When the link is up, an epoch is current and the side buffer is empty, the replay reads the store from send to head, one entry per cycle. Payload and header entries are sent unchanged. A flush entry is sent with a fresh tag and its covered descriptor. The reserved position of a write whose header has not been built yet is skipped, and its payload beats are re-sent, so that its header finds them in the data FIFO when it follows after the replay. When send reaches head, C5 and the ingress resume. A descriptor some of whose writes were sent again reports bit 3 of its status. The scoreboard names these descriptors in the cycle after the replay starts, from the first one not proven to the last one whose header or end has entered the store. The reorder buffer compares each half of the first and last ID with every value of a half in the next cycle and sets the replayed bits of the IDs in range that are not done one cycle later. No proof can arrive in between, because the replay has not sent a flush read yet.
 
 Registers and counters
 ----------------------

@@ -29,11 +29,11 @@ module ntb_epoch
 
   localparam int EPOCHS = 1 << EPOCH_BITS;
 
-  // the quiet time lasts 17 ticks with the block enabled, more than one time-out
+  // the quiet time lasts 17 ticks with the block enabled and the outbound FIFOs run, more than one time-out
   localparam int QUIET_BITS = 5;
   localparam logic [QUIET_BITS-1:0] QUIET_TICKS = 5'd17;
 
-  // an epoch value stays retired for 17 ticks, more than one time-out
+  // an epoch value stays retired for 17 ticks after the outbound FIFOs are cleared, more than one time-out
   localparam int RETIRE_BITS = 5;
   localparam logic [RETIRE_BITS-1:0] RETIRE_LIMIT = 5'd17;
 
@@ -50,6 +50,7 @@ module ntb_epoch
   logic                  clear_done;
   logic [15:0]           tick_count_q;
   logic [QUIET_BITS-1:0] quiet_count_q;
+  logic                  outbound_ran_q;
   logic [EPOCHS-1:0]     retired_q;
   logic [RETIRE_BITS-1:0]  retired_count_q [EPOCHS];
 
@@ -80,16 +81,24 @@ module ntb_epoch
   end
 
   // quiet time after core reset
-  // Ticks are counted only while CTRL.ENABLE is set, because CPL_TIMEOUT returns to its reset value with the
-  // core and is programmed again for the partner before the block is enabled.
+  // The count starts once the outbound FIFOs run after the reset, because the link side first finishes the TLP
+  // that it was presenting, and a flush read of the previous run held on lk_tx leaves only then. Ticks are
+  // counted only while CTRL.ENABLE is set, because CPL_TIMEOUT returns to its reset value with the core and is
+  // programmed again for the partner before the block is enabled.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       quiet <= 1'b1;
       quiet_count_q <= '0;
-    end else if (quiet && cfg_enable && age_tick) begin
-      quiet_count_q <= quiet_count_q + 1'b1;
-      if (quiet_count_q == QUIET_TICKS - 1'b1) begin
-        quiet <= 1'b0;
+      outbound_ran_q <= 1'b0;
+    end else begin
+      if (link_side_ready) begin
+        outbound_ran_q <= 1'b1;
+      end
+      if (quiet && outbound_ran_q && cfg_enable && age_tick) begin
+        quiet_count_q <= quiet_count_q + 1'b1;
+        if (quiet_count_q == QUIET_TICKS - 1'b1) begin
+          quiet <= 1'b0;
+        end
       end
     end
   end
@@ -148,6 +157,8 @@ module ntb_epoch
   end
 
   // retired epoch values
+  // The retire time is counted once the clear behind the drop has ended, because a flush read held on lk_tx at
+  // the drop leaves with the old epoch only when the link side has finished it, before it stops.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       retired_q <= '0;
@@ -155,7 +166,7 @@ module ntb_epoch
       for (int e = 0; e < EPOCHS; e++) begin
         if (drop && (epoch == EPOCH_BITS'(e))) begin
           retired_q[e] <= 1'b1;
-        end else if (age_tick && (retired_count_q[e] == RETIRE_LIMIT - 1'b1)) begin
+        end else if (age_tick && clear_done && (retired_count_q[e] == RETIRE_LIMIT - 1'b1)) begin
           retired_q[e] <= 1'b0;
         end
       end
@@ -166,7 +177,7 @@ module ntb_epoch
     for (int e = 0; e < EPOCHS; e++) begin
       if (!rst_n_sync || (drop && (epoch == EPOCH_BITS'(e)))) begin
         retired_count_q[e] <= '0;
-      end else if (age_tick && retired_q[e]) begin
+      end else if (age_tick && retired_q[e] && clear_done) begin
         retired_count_q[e] <= retired_count_q[e] + 1'b1;
       end
     end
@@ -178,6 +189,9 @@ module ntb_epoch
   // assertions
   one_drop_per_event : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
     !(link_drop && drop));
+
+  quiet_ends_after_outbound_run : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
+    quiet || outbound_ran_q);
 
   replay_only_after_retire_time : assert property (@(posedge clk) disable iff (!reset_seen || rst_n_sync !== 1'b1)
     !replay_start || !retired_q[epoch]);
