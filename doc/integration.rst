@@ -308,14 +308,14 @@ CPL_TIMEOUT counts in units of 16 core_clk cycles, so its time follows the grade
      - 943 ps
      - 15.09 ns
      - 3.86 us
-     - 968
+     - 973
    * - release 2.0
      - 833 ps
      - 13.33 ns
      - 3.41 us
-     - 1,096
+     - 1,102
 
-Driver writers must compute the value from the chip's core_clk, as the partner's longest completion time divided by the unit and rounded up, and must not carry a value over from a chip of the other grade. The value 968 at 1.2 GHz gives a time-out of 12.9 us, so every flush read to that partner would time out, the link would be dropped and replayed again and again, and no descriptor would be reported.
+The time-out counts from the flush read's entry into the replay store, so CPL_TIMEOUT must cover the partner's longest completion time plus the time a read waits in the block and for lk_tx_ready, about 80 ns at full rate with lk_tx_ready high. A read held longer times out and is handled as a link drop. Driver writers must compute the value from the chip's core_clk, as that time divided by the unit and rounded up, and must not carry a value over from a chip of the other grade. The value 973 at 1.2 GHz gives a time-out of 13.0 us, so every flush read to that partner would time out, the link would be dropped and replayed again and again, and no descriptor would be reported.
 
 Port budgets
 ------------

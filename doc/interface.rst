@@ -72,11 +72,11 @@ Cache write port (west, core_clk)
      - in
      - Set on the second beat of a descriptor's last line.
 
-A line is two beats with the same cw_id and the same cw_addr[47:6], first bit 5 = 0, then bit 5 = 1. Beats of one line may be separated by idle cycles. A descriptor is a run of lines with one ID, ended by cw_eod. Descriptors follow each other without interleaving. IDs must be issued in increasing order modulo 256, starting from 0 after a core reset, and an ID may be reused only after its done report. A line with a cw_id other than the expected one is still sent under its own ID, and sets the error bit ID_SEQUENCE.
+A line is two beats with the same cw_id and the same cw_addr[47:6], first bit 5 = 0, then bit 5 = 1. Beats of one line may be separated by idle cycles. A descriptor is a run of lines with one ID, ended by cw_eod. Descriptors follow each other without interleaving. IDs must be issued consecutively modulo 256, starting from 0 after a core reset, and an ID may be reused only after its done report. A line with a cw_id other than the expected one is still sent and sets ID_SEQUENCE. The done reports that follow are undefined until the next core reset.
 
 A beat whose byte enables are all 0 is accepted and sends nothing. A line is sent as posted writes whose byte enables follow the PCIe rules, cut as given under Splitting.
 
-cw_ready is 0 while the core domain is in reset, while CTRL.ENABLE is 0, while the link is down or a replay is queued, for the quiet time after a core reset, and whenever the write path is full. It may drop at any cycle. A beat offered in the first cycle after cw_ready rises is taken.
+cw_ready is 0 while the core domain is in reset, while CTRL.ENABLE is 0, while the link is down or a replay is queued, for the quiet time after a core reset, and whenever the write path is full. It may drop at any cycle. cw_ready falls at most five core_clk cycles after lk_up falls or a flush times out, and at most three link_clk plus six core_clk cycles (8 ns at 1.2 GHz) after link_rst_n is asserted. A beat offered in the first cycle after cw_ready rises is taken.
 
 Descriptor done port (west, core_clk)
 -------------------------------------
@@ -99,13 +99,13 @@ Descriptor done port (west, core_clk)
    * - dd_status
      - 4
      - out
-     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: a link drop or a flush time-out came while it was open, so some of its writes may have been sent again. A descriptor is open from the cycle in which its first beat is taken, and a beat can still be taken after lk_up falls, link_rst_n is asserted or a flush times out until cw_ready falls, at most five core_clk cycles later.
+     - Bit 0: a line missed every window. Bit 1: a line failed the window's limit. Bit 2: the completion of the flush that proved it had a status other than successful. Bit 3: a link drop or a flush time-out came while one of its writes, or its end, was held in the replay store, so that write may have been sent again. Every write already presented on lk_tx is held there until it is proven.
    * - dd_info
      - 60
      - out
      - Bits 47:0: local address of the descriptor's first line. Bits 59:48: the number of lines, saturating at 4095.
 
-Every output is driven from a register. Descriptors are reported exactly once each, in ID order, at most one per cycle. A descriptor is reported only after the completion of a flush read issued after its last write has been received in the link epoch of those writes (see Durability). A line that is not sent because of a window miss or a limit error still counts for its descriptor, and its status bit is set. A descriptor all of whose lines were errored is reported after a flush read too, so order is kept.
+Every output is driven from a register. Descriptors are reported exactly once each, in ID order, at most one per cycle. A descriptor is reported only when each of its writes has been followed by a flush read, sent in the link epoch in which that write was sent, whose completion has been received (see Flush reads and durability). A line that is not sent because of a window miss or a limit error still counts for its descriptor, and its status bit is set. A descriptor all of whose lines were errored is reported after a flush read too, so order is kept.
 
 Link transmit port (east, link_clk)
 -----------------------------------
@@ -183,14 +183,14 @@ Link receive port (east, link_clk)
      - in
      - The link is up. Asynchronous level.
 
-The block expects completions and, from release 2.1, messages. A received TLP that is neither a completion (Cpl or CplD) for this requester ID nor a well-framed message is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. Completion data beyond the first DW is not read. Completions already received when the link drops are still delivered to the core domain, and count as stale.
+The block expects completions and, from release 2.1, messages. A received TLP that is neither a completion (Cpl or CplD) for this requester ID nor a well-framed message is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. That TLP then ends at the next eop, and a header beside the inner sop is ignored. Completion data beyond the first DW is not read. Completions already received when lk_up falls are still delivered to the core domain and count as stale. Completions still in the completion FIFO when link_rst_n is asserted are cleared with it and count in no counter.
 
 From release 2.1 a well-framed Msg or MsgD (Fmt 3'b001 or 3'b011, Type 5'b10rrr) is taken and dropped with no effect. It sets no ERROR_STATUS bit, raises no apb_irq, counts in no counter and reaches no completion check, and its beats up to eop are taken and ignored as those of any other TLP. Well-framed means that its first beat carries sop outside a TLP. A message with a framing error stays malformed whatever its header says. The partner's switch and controller forward vendor-defined and power management messages to the transaction layer, and in releases up to 2.0 each one set MALFORMED and, with the bit enabled, raised apb_irq.
 
 Register port (south, apb_clk)
 ------------------------------
 
-APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes a few apb_clk cycles of wait (three when the clocks are at their nominal periods). An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
+APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes a few apb_clk cycles of wait (three when the clocks are at their nominal periods). An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. An access whose setup phase starts within two apb_clk cycles after core_rst_n is released, or while the APB domain is in reset, also completes with apb_pslverr = 1, reads 0 and has no effect. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
 
 TLP formats
 -----------
@@ -263,7 +263,7 @@ Every TLP the block sends is held in the replay store (512 entries of 32 bytes; 
 
 A completion is acted on only when its tag is outstanding in the current epoch, its read lies between the store's oldest unproven entry (tail) and its newest (head), and no later completion has already moved the tail past it. It then frees every entry up to and including its read, and every descriptor whose last write lies before it becomes done. A completion with a status other than successful still proves order; it sets CPL_ERROR and bit 2 of the status of each descriptor that it makes done. Any other completion only releases its tag, and one from an earlier epoch is dropped and counted as stale.
 
-CPL_TIMEOUT must be at least the partner's longest completion time, because the time-out, the reuse of an epoch value and the quiet time after a core reset all rest on it. A flush read that has no completion after CPL_TIMEOUT (the time-out is taken between 1.0 and 1.0625 times the programmed value) is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
+CPL_TIMEOUT must be at least the partner's longest completion time, because the time-out, the reuse of an epoch value and the quiet time after a core reset all rest on it. The time-out counts from the flush read's entry into the replay store, so CPL_TIMEOUT must cover the partner's longest completion time plus the time a read waits in the block and for lk_tx_ready, about 80 ns at full rate with lk_tx_ready high. A read held longer times out and is handled as a link drop. A flush read that has no completion after CPL_TIMEOUT (the time-out is taken between 1.0 and 1.0625 times the programmed value) is handled as a link drop: the epoch advances and the store is sent again from its tail, so the read is issued once more with a fresh tag. The descriptors that were waiting report bit 3 in their status.
 
 CPL_TIMEOUT counts core_clk cycles, so the time that one value gives follows the chip's clock.
 
@@ -301,7 +301,7 @@ A core reset returns CTRL.TC, CTRL.NO_SNOOP and the TC in use to 0. The quiet ti
 Link drop and replay
 --------------------
 
-When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. After lk_up falls, a TLP of the old epoch can still start on lk_tx (lk_tx_sop and lk_tx_valid set) at any of the next eight rising edges of link_clk, and never later. The eight edges cover the five core_clk and three link_clk cycles (7.7 ns) that the drop takes through the crossings into the core domain and back. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since the outbound FIFOs were emptied behind the drop that left it, which is after a TLP of that epoch held on lk_tx has been taken.
+When lk_up falls, or link_rst_n is asserted, the epoch advances, cw_ready falls, every outstanding flush tag is released, and both outbound FIFOs are emptied. The link side drops any FIFO entry of an earlier epoch, so a TLP is either presented whole or not at all. After lk_up falls, a TLP of the old epoch can still start on lk_tx (lk_tx_sop and lk_tx_valid set) at any of the next eight rising edges of link_clk, and never later. The eight edges cover the five core_clk and three link_clk cycles (7.7 ns) that the drop takes through the crossings into the core domain and back. When lk_up is 1 again and the link domain is out of reset, the store is sent again from its tail, headers and payloads unchanged and flush reads with fresh tags, and new lines are taken after the replay has been queued. A fall of lk_up or a link reset that comes before the replay after the previous drop has started belongs to that drop, is not counted in LINK_DROPS and does not advance the epoch. An epoch value (3 bits) is not used again until CPL_TIMEOUT has passed since the outbound FIFOs were emptied behind the drop that left it, which is after a TLP of that epoch held on lk_tx has been taken.
 
 Resets of one domain
 --------------------
@@ -312,7 +312,7 @@ Resets of one domain
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, so that no completion of a read sent before the reset, or held on lk_tx across it, can prove a later write. The quiet time is counted from the time the outbound FIFOs run again, which is after the TLP presented at the reset has been taken, and ends when CTRL.ENABLE has then been 1 for between 1.0 and 1.0625 times the time-out programmed in CPL_TIMEOUT. CPL_TIMEOUT must therefore be written before CTRL.ENABLE is set. The next descriptor ID expected is 0.
+     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. A TABLE_CMD read of an entry not written since the reset returns VALID 0 and the other bits as last written, undefined after power-up. After core_rst_n is asserted, a TLP can still start on lk_tx at any of the next six rising edges of link_clk, and never later. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, so that no completion of a read sent before the reset, or held on lk_tx across it, can prove a later write. The quiet time is counted from the time the outbound FIFOs run again, which is after the TLP presented at the reset has been taken, and ends when CTRL.ENABLE has then been 1 for between 1.0 and 1.0625 times the time-out programmed in CPL_TIMEOUT. CPL_TIMEOUT must therefore be written before CTRL.ENABLE is set. The next descriptor ID expected is 0.
    * - link_rst_n alone
      - Acts as a link drop. A TLP being presented is cut, and lk_tx_valid is 0 until the link domain is out of reset.
    * - apb_rst_n alone
@@ -321,7 +321,7 @@ Resets of one domain
 Register map
 ------------
 
-Every register is 32 bits. Reset values are 0 unless given, and bits that the table does not list read as 0 and ignore writes.
+Every register is 32 bits. Reset values are 0 unless given, and bits that the table does not list read as 0 and ignore writes. A write to a read-only register and a read of TABLE_CMD complete without error. The write is ignored and the read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x004
      - STATUS
      - RO
-     - 0: LINK_UP as seen by the core domain. 1: REPLAY (a replay is being queued). 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 6:4: TC_IN_USE (traffic class of the TLPs entering the store), from release 1.1. 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
+     - 0: LINK_UP, 1 while lk_up, as seen by the core domain, is 1 and the outbound FIFOs are running; 0 while the link domain is in reset and while the FIFOs are cleared after a drop, a flush time-out or a core reset. 1: REPLAY, 1 while the store is being sent again after a drop or a time-out, from the time the link is up until new lines are taken. 2: QUIET (the time after a core reset). 3: IDLE (nothing held in the store). 6:4: TC_IN_USE (traffic class of the TLPs entering the store), from release 1.1. 15:8: EPOCH (bits 10:8). 31:16: entries held in the store.
    * - 0x008
      - WINDOW_SIZE
      - RW
@@ -353,11 +353,11 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x014
      - REQUESTER_ID
      - RW
-     - 15:0: requester ID of every request, and the one completions must carry.
+     - 15:0: requester ID of every request, and the one completions must carry. REQUESTER_ID is written only while STATUS.IDLE is 1, and before CTRL.ENABLE is set, because a replay re-sends requests with the ID they were built with.
    * - 0x018
      - CPL_TIMEOUT
      - RW
-     - 15:0: flush completion time-out in units of 16 core_clk cycles, reset 256 (4096 cycles). 0 acts as 1. The unit is 13.33 ns at 1.2 GHz and 15.09 ns at 1.06 GHz.
+     - 15:0: flush completion time-out in units of 16 core_clk cycles, reset 256 (4096 cycles). 0 reads as 0 and acts as 1. The unit is 13.33 ns at 1.2 GHz and 15.09 ns at 1.06 GHz.
    * - 0x020
      - TABLE_INDEX
      - RW
@@ -373,7 +373,7 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x02C
      - TABLE_CMD
      - WO
-     - Write 1: write TABLE_DATA to the entry. Write 2: read the entry into TABLE_DATA. The access is done before the APB write completes.
+     - Write 1: write TABLE_DATA to the entry. Write 2: read the entry into TABLE_DATA. Other values have no effect. The access is done before the APB write completes.
    * - 0x030
      - ERROR_STATUS
      - W1C
@@ -385,11 +385,11 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x038
      - FLUSH_DATA
      - RO
-     - DW0 of the last completion that was acted on since the core reset, 0 before the first.
+     - DW0 of the last completion that was acted on since the core reset, 0 before the first. For a Cpl, which has no data, bits 31:0 of lk_rx_data of its first beat.
    * - 0x040
      - LINES
      - RO
-     - Lines taken, modulo 2^32.
+     - Lines passed from the ingress to the window unit, modulo 2^32. A line taken on cw that waits in the ingress buffer counts when it leaves.
    * - 0x044
      - WRITES
      - RO
@@ -413,7 +413,7 @@ Every register is 32 bits. Reset values are 0 unless given, and bits that the ta
    * - 0x058
      - LINK_DROPS
      - RO
-     - Link drops seen by the core domain.
+     - Falls of lk_up and link resets seen by the core domain. One that comes before the replay after the previous drop has started belongs to that drop, is not counted and does not advance the epoch. Flush time-outs count in TIMEOUTS only.
 
 Where requests meet
 -------------------

@@ -230,7 +230,7 @@ A read always lies before the head, so K2 compares its position with the tail al
 
 K3 sets the done bit of every descriptor from the proven frontier up to the covered one, with a 256-bit range mask, and moves the frontier. The frontier and the covered descriptor are 9-bit sequence numbers (the ID and a wrap bit). With 256 descriptors open and none proven, the newest ID equals the frontier's ID, and an 8-bit range would mark nothing.
 
-A tag that is outstanding, not superseded and older than CPL_TIMEOUT x 16 cycles triggers the link-drop sequence below, with lk_up still high. A completion that reaches K2 in the cycle of its tag's time-out wins, and the time-out is ignored.
+A tag that is outstanding and older than CPL_TIMEOUT x 16 cycles triggers the link-drop sequence below, with lk_up still high. A completion that reaches K2 in the cycle of its tag's time-out wins, and the time-out is ignored.
 
 Retire loop
 -----------
@@ -810,7 +810,7 @@ The reserve is about 0.9 ns at 943 ps and 0.8 ns at 833 ps. write_latency_ns is 
 West port
 ~~~~~~~~~
 
-The west input and output delays are 65% of the period, 541.5 ps each, which leaves 291.5 ps of the 833 ps cycle inside the block, and 266.5 ps after the setup uncertainty (613, 330 and 302 ps at 943 ps). An input needs only a short wire and the setup of its port register, and the capture clock's insertion delay adds to its margin. An output needs the clock's arrival, the register's clock-to-output (about 55 ps at SS) and about 25 ps of wire, so the clock of cw_ready and the dd\_ registers must arrive by about 186 ps. Every cw\_ input therefore goes straight into a register within a few microns of its pin, every west output comes straight from a register, and the port registers hang on an early branch of the tree (see Skew schedule). The fan-out of the 350 input bits to the table and the store starts one cycle later, from those registers.
+The west input and output delays are 65% of the period, 541.5 ps each, which leaves 291.5 ps of the 833 ps cycle inside the block, and 266.5 ps after the setup uncertainty (613, 330 and 302 ps at 943 ps). An input needs only a short wire and the setup of its port register, and the capture clock's insertion delay adds to its margin. An output needs the clock's arrival, the register's clock-to-output (about 55 ps at SS) and about 25 ps of wire, so the clock of cw_ready and the dd\_ registers must arrive by about 186 ps. Every cw\_ input therefore goes straight into a register within a few microns of its pin, every west output comes straight from a register, and the port registers are held at the leaf mean (see Skew schedule). The fan-out of the 350 input bits to the table and the store starts one cycle later, from those registers.
 
 The minimum input delay is 0, so each input needs hold delay roughly equal to its register's clock arrival at FF. With the port registers near 80 ps at FF, about four hold buffers on each of the 510 registered west and east inputs (the unread completion data has no register) come to about 2,000 cells and 150 um2 (estimate), about 2% of the standard-cell area against the specification's 10% limit.
 
