@@ -54,7 +54,7 @@ PICTURE_INPUTS := $(LAYOUT_DIR)/place.def flow/libraries.tcl flow/picture.tcl
 # The outline is frozen at RTL freeze by setting the core's sites and rows here; left empty, the floorplan derives
 # them from the present netlist at the specification's utilization and aspect ratio. Release 2.2's RTL freeze, with
 # clock gates of up to 32 bits, gave 7,908.4 um2 of scan-swapped cells and clock gates and 7,617.6 um2 of macros, so
-# 53% at 1.4:1 is a core of 202.608 x 144.720 um.
+# 53% at 1.4:1 is a core of 202.608 x 144.720 um. The repaired RTL's 7,929.9 um2 fill it to 53.02%.
 CORE_SITES := 3752
 CORE_ROWS := 536
 OUTLINE_FLAGS := --utilization 0.53 --aspect 1.4 $(if $(CORE_SITES),--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS))
