@@ -43,6 +43,7 @@ EQUIVALENCE = tools/equiv.sh
 FOUR_STATE = tools/sim_four_state.sh
 RANDOM_START = tools/sim_random_start.sh
 RESET_PAIRS = tools/sim_reset_pairs.sh
+DIRECTED = tools/sim_directed.sh
 SCAN_SHIFT = tools/scan_shift.sh
 SIM_IDLE = tools/sim_idle.sh
 
