@@ -211,6 +211,11 @@ random-start:
 reset-pairs:
 	$(RESET_PAIRS) --damaged
 
+# directed cases at the ports (held flush read across a reset or drops, request formats, register reset values),
+# on the RTL and on a damaged copy for each, which must fail its case
+directed:
+	$(DIRECTED) --damaged
+
 # the window table's two surviving mutants, proved equal at the ports
 window-mutants:
 	python3 tests/cases/window_mutants/prove.py $(BUILD)/mutant_proofs
@@ -294,7 +299,7 @@ link-drop-seeds:
 	[ $$done_count -eq $${#seeds[@]} ] && [ $$failed -eq 0 ] && [ $$status -eq 0 ]
 
 # the project's own checks beside the sign-off command
-own-checks: check-clocks check-cells check-spares spare-faults scan-shift four-state random-start reset-pairs window-mutants \
+own-checks: check-clocks check-cells check-spares spare-faults scan-shift four-state random-start reset-pairs directed window-mutants \
   counter-proof free-search-proof side-drain-address gating-faults idle-power
 
 # Idle power of the routed block, with the fixed SRAM figures of the sign-off limits: the block enabled, the link up
@@ -478,7 +483,7 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place schedule-paths schedule-paths-final ir-map cts route finish gds final-picture handoff\
-  check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs \
+  check-clocks check-cells check-spares spare-faults scan-shift bounds endpoints four-state random-start reset-pairs directed \
   window-mutants counter-proof free-search-proof side-drain-address side-drain-proof gating-faults link-drop-seeds own-checks \
   idle-power idle-power-faults power-breakdown \
   signoff-run drc-seeds scan-gate-fault gating-report picture spare-picture spare-table layout equiv model test bench early check ci signoff clean FORCE
