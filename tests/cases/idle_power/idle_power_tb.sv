@@ -23,6 +23,11 @@ module idle_power_tb;
   localparam logic [47:0] WINDOW_BASE = 48'h0012_3400_0000;
   localparam logic [47:0] LOCAL_BASE = 48'h0000_0000_0200;
 
+  // Fmt and Type of each request: the 3-DW format for an address below 4 GB, the 4-DW format above (PCIe Base
+  // Specification, Transaction Layer, address-based routing). The flush address lies below 4 GB, the window above.
+  localparam logic [7:0] FLUSH_READ_TYPE = FLUSH_ADDRESS[47:32] == 16'h0 ? 8'h00 : 8'h20;
+  localparam logic [7:0] WRITE_TYPE = WINDOW_BASE[47:32] == 16'h0 ? 8'h40 : 8'h60;
+
   // clocks, resets and test controls
   logic core_clk = 0;
   logic link_clk = 0;
@@ -155,13 +160,13 @@ module idle_power_tb;
 
   always @(posedge link_clk)
     if (lk_tx_valid === 1'b1 && lk_tx_ready && lk_tx_sop === 1'b1) begin
-      if (lk_tx_hdr[31:24] === 8'h20) begin
+      if (lk_tx_hdr[31:24] === FLUSH_READ_TYPE) begin
         flush_t flush;
         flush.tag = {lk_tx_hdr[23], lk_tx_hdr[19], lk_tx_hdr[47:40]};
         flush.due = $realtime + 40.0;
         flushes.push_back(flush);
         flushes_seen++;
-      end else if (lk_tx_hdr[31:24] === 8'h60)
+      end else if (lk_tx_hdr[31:24] === WRITE_TYPE)
         writes_seen++;
       else
         fail($sformatf("unexpected TLP header %h", lk_tx_hdr));
