@@ -1,7 +1,7 @@
 Release 2.2's RTL freeze
 ========================
 
-Release 2.2 is release 2.1's function with every SRAM clock pin behind a gate of its own and the register banks gated by synthesis. The RTL (commit bcae1ba, with the synthesis script of 7ca69fb) was synthesized and placed at 833 ps with scan flops, the clock gates, 5% OCV and the 25.0 ps setup uncertainty, ideal clocks and placement parasitics, in a provisional outline derived from the netlist (``make place``, then ``make endpoints``). The freeze asks for a worst setup slack no worse than -42 ps (5% of the period) at SS, and for the latency and throughput to hold on the locked bench. The RTL placed at +85.7 ps, and ``make bench`` passed 17 of 17 items with a write latency of 12.993 ns (bound 14.33 ns) and a link throughput of 88.89%. No RTL change was needed for timing, so the RTL was frozen as it stood and the outline fixed at commit dd20dbd. The first pass in that outline missed the idle target on the clock inputs of 917 small gates, and synthesis was set to build gates of up to 32 bits (runs/gate-width-2.2.rst). The netlist then filled that outline to 52.34%, outside the half-point band around 53%, so the freeze was declared again at commit c35e2e3, with the same RTL, the synthesis script of 77d78cd and an outline derived by the same rule. The second declaration is the one of record.
+Release 2.2 is release 2.1's function with every SRAM clock pin behind a gate of its own and the register banks gated by synthesis. The RTL (commit bcae1ba, with the synthesis script of 7ca69fb) was synthesized and placed at 833 ps with scan flops, the clock gates, 5% OCV and the 25.0 ps setup uncertainty, ideal clocks and placement parasitics, in a provisional outline derived from the netlist (``make place``, then ``make endpoints``). The freeze asks for a worst setup slack no worse than -42 ps (5% of the period) at SS, and for the latency and throughput to hold on the locked bench. The RTL placed at +85.7 ps, and ``make bench`` passed 17 of 17 items with a write latency of 12.993 ns (bound 14.33 ns) and a link throughput of 88.89%. No RTL change was needed for timing, so the RTL was frozen as it stood and the outline fixed at commit dd20dbd. The first pass in that outline missed the idle target on the clock inputs of 917 small gates, and synthesis was set to build gates of up to 32 bits (runs/gate-width-2.2.rst). The netlist then filled that outline to 52.34%, outside the half-point band around 53%, so the freeze was declared again at commit c35e2e3, with the same RTL, the synthesis script of 77d78cd and an outline derived by the same rule. The second declaration was the one of record until the RTL repair of three faults seen at the ports, after which the freeze was declared a third time at commit 9068222 in the same outline (runs/port-repair-2.2.rst).
 
 Size and outline
 ----------------
@@ -52,7 +52,7 @@ Second declaration
    :header-rows: 1
 
    * - Figure
-     - Second declaration (c35e2e3), of record
+     - Second declaration (c35e2e3)
    * - cells after synthesis
      - 41,197
    * - registers

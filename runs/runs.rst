@@ -326,3 +326,13 @@ One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) 
      - 0
      - 51,289
      - 8,939
+   * - :doc:`port-repair-2.2` (three port faults repaired, freeze declared again in the same outline; whole sign-off)
+     - 08291fa
+     - GDS, whole sign-off
+     - +72.2 / +105.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 51,245
+     - 8,978

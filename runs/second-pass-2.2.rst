@@ -1,7 +1,7 @@
 Release 2.2's second full pass
 ==============================
 
-The second pass is the pass of record. It took the RTL of the freeze declared again at commit c35e2e3 (the same RTL as the first pass, clock gates of up to 32 bits, runs/gate-width-2.2.rst) through ``make layout`` from an empty build folder in a clean clone of that commit, in the outline of 3,752 sites by 536 rows. The macro arrangement, pin sides and pin order are release 2.0's, with each pin moved along its edge with the outline. ``signoff run signoff/pascoite_ntb_lp.toml --record`` then ran in full on that build, and every own check ran there too::
+The second pass was the pass of record until three faults seen at the ports were repaired in the RTL; the third pass, on the repaired RTL, replaces it (runs/port-repair-2.2.rst). The second pass took the RTL of the freeze declared again at commit c35e2e3 (the same RTL as the first pass, clock gates of up to 32 bits, runs/gate-width-2.2.rst) through ``make layout`` from an empty build folder in a clean clone of that commit, in the outline of 3,752 sites by 536 rows. The macro arrangement, pin sides and pin order are release 2.0's, with each pin moved along its edge with the outline. ``signoff run signoff/pascoite_ntb_lp.toml --record`` then ran in full on that build, and every own check ran there too::
 
     figures: bench_write_latency_ns=12.993 bench_link_throughput_pct=88.89 synth_cells=41187 die_area_um2=30076
     core_area_um2=29321 cell_area_um2=8938.5 wire_length_um=4.363e+05 power_mw=56.011 period_ns=0.833
@@ -60,7 +60,7 @@ Before and after
    * - Figure
      - Release 2.1
      - First pass (917 gates)
-     - Second pass (250 gates), of record
+     - Second pass (250 gates)
    * - power_mw (limit 84.0)
      - 99.01
      - 60.71

@@ -62,16 +62,16 @@ pascoite_ntb_eco2,timed_endpoints,61554
 pascoite_ntb_eco2,wire_length_um,478066
 pascoite_ntb_lp,bench_link_throughput_pct,88.89
 pascoite_ntb_lp,bench_write_latency_ns,12.993
-pascoite_ntb_lp,cell_area_um2,8938.5
+pascoite_ntb_lp,cell_area_um2,8978.45
 pascoite_ntb_lp,core_area_um2,29321.4
 pascoite_ntb_lp,die_area_um2,30076.3
-pascoite_ntb_lp,excepted_endpoints,7428
+pascoite_ntb_lp,excepted_endpoints,7494
 pascoite_ntb_lp,exceptions,34
-pascoite_ntb_lp,hold_slack_ns,0.007968
+pascoite_ntb_lp,hold_slack_ns,0.009005
 pascoite_ntb_lp,max_delays_ns,16.833
 pascoite_ntb_lp,period_ns,0.833
-pascoite_ntb_lp,power_mw,56.011
-pascoite_ntb_lp,setup_slack_ns,0.032419
-pascoite_ntb_lp,synth_cells,41187
-pascoite_ntb_lp,timed_endpoints,61980
-pascoite_ntb_lp,wire_length_um,436299
+pascoite_ntb_lp,power_mw,56.101
+pascoite_ntb_lp,setup_slack_ns,0.072213
+pascoite_ntb_lp,synth_cells,41231
+pascoite_ntb_lp,timed_endpoints,61986
+pascoite_ntb_lp,wire_length_um,450160
