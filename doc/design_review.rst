@@ -331,12 +331,12 @@ The plan was reviewed twice against the requirements before design work. Each fi
      - low
      - One more gate level, and the store's gates hung about 95 ps ahead of the leaf mean, lengthen the core_clk tree, whose insertion was 216 ps at SS in release 2.0 against 350 ps.
      - Insertion and skew are measured at every register, those behind gates included, from the first tree on.
-     - make check-clocks on the tree stage's and the routed layout's arrivals at SS and FF: 224.3 ps of insertion and 21.2 ps of skew for core_clk at SS on the routed layout (runs/second-pass-2.2.rst).
+     - make check-clocks on the tree stage's and the routed layout's arrivals at SS and FF: 227.2 ps of insertion and 23.4 ps of skew for core_clk at SS on the routed layout of the repaired RTL (runs/port-repair-2.2.rst).
    * - H3
      - low
      - The SLVT share and the hold-buffer share are taken over about 6,900 fewer cells and less area, so a layout near either limit in release 2.0 would cross it unchanged.
      - Both shares are reported at every stage. Release 2.0 had 4.4% and 2.62%, far from 25% and 10%.
-     - make check-cells on the routed layout: 3.70% hold buffers and 5.5% SLVT (runs/second-pass-2.2.rst, and 4.24% and 4.4% on the first pass with smaller gates).
+     - make check-cells on the routed layout: 3.58% hold buffers and 5.0% SLVT on the repaired RTL (runs/port-repair-2.2.rst; 3.70% and 5.5% on the second pass, 4.24% and 4.4% on the first pass with smaller gates).
 
 Also noted, with no fault: the latency reserve is about 1.9 ns, and the outline is computed at RTL freeze from the synthesized area, because 53% at 195 x 139 um was already 53.9% before taps.
 
