@@ -87,7 +87,7 @@ Every own check passed on that build but the idle power, whose bench failed as t
     clock 5.702, sequential 7.153, combinational 0.051, macro 1.289, macro fixed 29.450, total 43.644 mW
     idle power PASS: idle power 43.64 mW, limit 45 mW
 
-The own checks that passed in the first run: the clock checks at SS and FF, the cell report, the spare checks and their failing cases, the scan shift through all eight chains, the four-state runs, 36 random-start runs, 9,000 reset cases, the directed cases and their patches, the window, counter and free-search proofs, the side-drain case and the SRAM gate cases.
+``make -k own-checks`` then ran again in full on the same build with the repaired idle bench (commit bf714a8) and passed every check. The own checks are the clock checks at SS and FF, the cell report, the spare checks and their failing cases, the scan shift through all eight chains, the four-state runs, 36 random-start runs, 9,000 reset cases, the directed cases and their patches, the window, counter and free-search proofs, the side-drain case, the SRAM gate cases and the idle power.
 
 Stages
 ------
@@ -216,6 +216,6 @@ The layout is built from the RTL, so no script or patch of ECO 1 or ECO 2 takes 
 What was not run
 ----------------
 
-The hand-off views, ``signoff run --release`` and further DRC seeds were not run, and the Specification's list of spare groups is still release 2.0's (this layout places 46 groups, 782 cells). The own checks were not run again in full after the idle bench's repair, only the idle power and its damaged inputs. The message model (model/messages.m) abstracts the quiet time as "every completion of the previous run has arrived" and was not changed.
+The hand-off views, ``signoff run --release`` and further DRC seeds were not run, and the Specification's list of spare groups is still release 2.0's (this layout places 46 groups, 782 cells). The message model (model/messages.m) abstracts the quiet time as "every completion of the previous run has arrived" and was not changed.
 
 On this machine the clock tree stage took about 8 minutes, routing about 2, and the sign-off run 27 minutes; the own checks took 14 minutes.
