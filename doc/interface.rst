@@ -190,7 +190,7 @@ From release 2.1 a well-framed Msg or MsgD (Fmt 3'b001 or 3'b011, Type 5'b10rrr)
 Register port (south, apb_clk)
 ------------------------------
 
-APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes a few apb_clk cycles of wait (three when the clocks are at their nominal periods). An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. An access whose setup phase starts within two apb_clk cycles after core_rst_n is released, or while the APB domain is in reset, also completes with apb_pslverr = 1, reads 0 and has no effect. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
+APB with apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr and the level interrupt apb_irq. Every access is 32 bits wide on a word address. The registers are kept in the core domain, so an access takes a few apb_clk cycles of wait (three when the clocks are at their nominal periods). An access to an unmapped address, or any access while the core domain is in reset, completes with apb_pslverr = 1 and reads 0. An access whose setup phase starts within eight apb_clk cycles after core_rst_n is released, or while the APB domain is in reset, may also complete with apb_pslverr = 1. It then reads 0 and has no effect. If apb_rst_n alone is asserted during an access, that access is ended, and a write that had already reached the core domain takes effect.
 
 TLP formats
 -----------

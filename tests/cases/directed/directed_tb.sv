@@ -584,7 +584,7 @@ module directed_tb;
     generation++;
     note("core_rst_n released");
 
-    // an access that starts within two apb_clk cycles of the release ends with an error
+    // no access is in flight at these resets, so the first one started after two apb_clk edges is served
     repeat (2) @(posedge apb_clk);
   endtask
 
