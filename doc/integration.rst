@@ -269,7 +269,7 @@ core_rst_n, link_rst_n and apb_rst_n are active low and may be asserted and rele
 
 A core reset drops open descriptors and completions in any case (Interface document, Resets of one domain), so a pulse below the minimum adds at most the loss of a completion taken just after the core domain leaves reset.
 
-After core_rst_n is released, cw_ready stays low and every completion is dropped until CTRL.ENABLE has been set for one time-out at the value then in CPL_TIMEOUT, counted once the outbound FIFOs run again. They run again when the controller has taken the TLP presented on lk_tx at the reset. A core reset returns CPL_TIMEOUT to its reset value, so after every core reset the driver must write CPL_TIMEOUT, with a value that covers the partner's longest completion time, before it sets CTRL.ENABLE.
+After core_rst_n is released, cw_ready stays low and every completion is dropped until CTRL.ENABLE has been set for one time-out at the value then in CPL_TIMEOUT, counted once the outbound FIFOs run again. They run again once the link domain is out of reset and the controller has taken the TLP presented on lk_tx at the reset. A core reset returns CPL_TIMEOUT to its reset value, so after every core reset the driver must write CPL_TIMEOUT, with a value that covers the partner's longest completion time, before it sets CTRL.ENABLE.
 
 The domains may leave reset in any order, and each works on its own once out of reset. A driver brings the block up in this order:
 
@@ -287,7 +287,7 @@ The domains may leave reset in any order, and each works on its own once out of 
      - CPL_TIMEOUT must cover the partner's longest completion time before the quiet time starts
    * - 3
      - set CTRL.ENABLE
-     - the quiet time runs for one CPL_TIMEOUT from here (or from the time the TLP held on lk_tx at the reset is taken), then cw_ready may rise
+     - the quiet time runs for one CPL_TIMEOUT from here (or from the time the outbound FIFOs run again, see Resets), then cw_ready may rise
    * - 4
      - the PCIe controller raises lk_up
      - new lines are sent once the link is up, and a replay follows every later drop

@@ -312,7 +312,7 @@ Resets of one domain
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. A TABLE_CMD read of an entry not written since the reset returns VALID 0 and the other bits as last written, undefined after power-up. After core_rst_n is asserted, a TLP can still start on lk_tx at any of the next six rising edges of link_clk, and never later. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, so that no completion of a read sent before the reset, or held on lk_tx across it, can prove a later write. The quiet time is counted from the time the outbound FIFOs run again, which is after the TLP presented at the reset has been taken, and ends when CTRL.ENABLE has then been 1 for between 1.0 and 1.0625 times the time-out programmed in CPL_TIMEOUT. CPL_TIMEOUT must therefore be written before CTRL.ENABLE is set. The next descriptor ID expected is 0.
+     - Every open descriptor is dropped and not reported. The registers return to their reset values and the window table keeps its contents but is marked invalid until written. A TABLE_CMD read of an entry not written since the reset returns VALID 0 and the other bits as last written, undefined after power-up. After core_rst_n is asserted, a TLP can still start on lk_tx at any of the next six rising edges of link_clk, and never later. The link side finishes the TLP it is presenting, then empties the outbound FIFOs. After release, cw_ready stays 0 and every completion is dropped and counted in STALE for the quiet time, so that no completion of a read sent before the reset, or held on lk_tx across it, can prove a later write. The quiet time is counted from the time the outbound FIFOs run again, which is after the link domain is out of reset and the TLP presented at the reset has been taken, and ends when CTRL.ENABLE has then been 1 for between 1.0 and 1.0625 times the time-out programmed in CPL_TIMEOUT. CPL_TIMEOUT must therefore be written before CTRL.ENABLE is set. The next descriptor ID expected is 0.
    * - link_rst_n alone
      - Acts as a link drop. A TLP being presented is cut, and lk_tx_valid is 0 until the link domain is out of reset.
    * - apb_rst_n alone
