@@ -183,7 +183,7 @@ Link receive port (east, link_clk)
      - in
      - The link is up. Asynchronous level.
 
-The block expects completions and, from release 2.1, messages. A received TLP that is neither a completion (Cpl or CplD) for this requester ID nor a well-framed message is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. That TLP then ends at the next eop, and a header beside the inner sop is ignored. Completion data beyond the first DW is not read. Completions already received when lk_up falls are still delivered to the core domain and count as stale. Completions still in the completion FIFO when link_rst_n is asserted are cleared with it and count in no counter.
+The block expects completions and, from release 2.1, messages. A received TLP that is neither a completion (Cpl or CplD) for this requester ID nor a well-framed message is dropped and sets MALFORMED. Beats after sop up to eop are taken and ignored. A beat without sop outside a TLP, or a sop inside one, makes that TLP malformed. That TLP then ends at the next eop, and a header beside the inner sop is ignored. Completion data beyond the first DW is not read. Completions already received when lk_up falls are still delivered to the core domain and count as stale. Completions still in the completion FIFO when link_rst_n is asserted are cleared with it and count in no counter. A TLP whose eop has not been taken when the link domain enters reset is dropped in the same way, and its beats taken after the reset form a malformed TLP.
 
 From release 2.1 a well-framed Msg or MsgD (Fmt 3'b001 or 3'b011, Type 5'b10rrr) is taken and dropped with no effect. It sets no ERROR_STATUS bit, raises no apb_irq, counts in no counter and reaches no completion check, and its beats up to eop are taken and ignored as those of any other TLP. Well-framed means that its first beat carries sop outside a TLP. A message with a framing error stays malformed whatever its header says. The partner's switch and controller forward vendor-defined and power management messages to the transaction layer, and in releases up to 2.0 each one set MALFORMED and, with the bit enabled, raised apb_irq.
 
